@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the statement of work
+alone. Each finding below came with a concrete failing case, and the plan
+was corrected before the specification was written. The last column names
+the test or run that now covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - An element with EM 50 and HAD 0 below a halo tower with EM 30 and
+       HAD 30 was taken as a local maximum, because a halo position passed
+       only one of its two energies.
+     - high
+     - The tile forms each halo tower's Et (EM + HAD) in the load cycle and
+       a halo position holds and passes that 10-bit value. The default
+       program fits in 10 of the 16 steps.
+     - Model self-test of the default program against the direct
+       computation, and the review's own case. Bench run ``+test=framing``
+       with the ``halo`` case: energy in one halo tower at a time, EM and
+       HAD both nonzero.
+   * - DR2
+     - At full rate the four tiles are at different steps of four events
+       when one apply pulse arrives, so three events run partly on each
+       program and the tiles switch at different events.
+     - high
+     - A switching event ``N`` is chosen. ``cfg_apply`` accompanies beat 0 of
+       each tile's first event numbered ``N`` or later, and the tile copies
+       its segment only at that event's load. The top's masks switch with
+       beat 0 of ``N``.
+     - Bench run ``+test=commit``: a commit during sustained traffic, every
+       record compared against configuration A before ``N`` and B from
+       ``N``. Assertion in ``ctp_sequencer`` that the program shadow changes
+       only at a load or an apply without an event.
+   * - DR3
+     - Eight-bit accept numbers could not tell an unwritten or overwritten
+       event from a valid one, and accepts at every event overran the FIFO.
+     - high
+     - Event numbers and ``accept_event`` are 12 bits. The window (written,
+       fewer than 256 later records) is checked at arrival and at the read.
+       Accepts outside it, or finding the queue full, are dropped and
+       counted. The sustainable rate of four accepts in five events is
+       specified.
+     - Bench run ``+test=accept``: accepts before the write, 300 events old,
+       at every event for 5,000 cycles, and a readout stall of 1,200 cycles,
+       every readout record checked by event number and the drop counters
+       read through the ring.
+   * - DR4
+     - With a fixed 5-bit position and truncating division, 7 columns lost
+       record bits and 10 columns gave two towers one position and
+       overflowed the total Et.
+     - high if the column count moves
+     - Position, total Et, record, beat and SRAM widths follow the rules of
+       the size table, and the record is padded to a multiple of 32 bits.
+     - Elaboration of ``ctp_core`` at 6 to 10 columns
+       (``make elaborate-columns``). Model self-test at 10 columns with
+       equal Et at positions 1 and 33.
+   * - DR5
+     - Towers of 60 and 100 next to each other give a region total of 160,
+       which no sum of cluster codes reproduces.
+     - medium
+     - The feeder sums the masked tower Et of the region as the beats
+       arrive, and the sort network attaches it to the record.
+     - Bench run ``+test=framing`` with the ``outside`` case, and the model
+       self-test of the review's case.
+   * - DR6
+     - A commit with no traffic never completed, and shifts during a commit
+       were dropped without a sign.
+     - medium
+     - An idle tile switches at once. ``ring_out`` is high while a commit is
+       pending, and the commit ends within 64 ``ring_clk`` cycles.
+     - Bench run ``+test=idle_commit`` under a watchdog, and the shifts
+       right after a commit in ``+test=commit``.
+   * - DR7
+     - A ring reset just before the apply left the tiles on different or
+       corrupted configurations.
+     - medium
+     - Ring data and the handshake take the ring reset only while no
+       commit is pending. The handshake is reset by the core reset.
+     - Bench run ``+test=ring_reset``, with the ring reset asserted at
+       several points around the apply.
+   * - DR8
+     - The planned storage needed 74 to 78% utilization in the planned
+       tile outline.
+     - medium
+     - The separate working copy of the towers was removed. The tile size
+       follows from the trial synthesis at 58% utilization.
+     - Trial synthesis of ``ctp_tile`` with scan replacement, and the
+       floorplan check of tile utilization in CI.
+   * - DR9
+     - Found while the plan was turned into the specification. With back
+       to back events a tile loads its next event 16 cycles after the
+       current one, but the load and 16 steps take 17 cycles, and the codes
+       of the current event are formed one cycle after the next load.
+     - high
+     - The next load overlaps step 16 and writes only ``R0``, ``R1`` and the
+       halo ``ET``. Codes are formed from ``R2``, ``R3``, ``F`` and ``G``,
+       which the load leaves alone, with a copy of the thresholds taken for
+       each event, so that a configuration switch at the next load cannot
+       reach the codes of the current event.
+     - Bench run ``+test=workload`` at one event every four cycles (each
+       tile loads every 16 cycles), and ``+test=commit`` with thresholds
+       that differ between the two configurations.

@@ -1,0 +1,474 @@
+Interface
+=========
+
+This chapter gives what is seen at the ports of ``ctp_core`` and
+``ctp_tile`` and in the registers that the ring reaches. Widths are given at
+``COLUMNS = 8``; the rules that give them at other column counts are in
+:doc:`specification`. All data ports are sampled or launched on the rising
+edge of their clock.
+
+Ports of ctp_core
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 133.3 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``tower_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - a beat is on ``tower_data``
+   * - ``tower_start``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - the beat is beat 0 of an event
+   * - ``tower_data``
+     - in
+     - 240
+     - ``clk``
+     - west
+     - 15 towers of 16 bits (EM low byte, HAD high byte)
+   * - ``result_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - a record beat is on ``result_data``
+   * - ``result_start``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - the beat is beat 0 of a record
+   * - ``result_data``
+     - out
+     - 40
+     - ``clk``
+     - east
+     - record bits ``40k + 39 .. 40k`` in beat ``k``
+   * - ``accept_valid``
+     - in
+     - 1
+     - ``clk``
+     - north
+     - an accept is on ``accept_event``
+   * - ``accept_event``
+     - in
+     - 12
+     - ``clk``
+     - north
+     - number of the accepted event
+   * - ``readout_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - a word is on ``readout_data``
+   * - ``readout_last``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - the word is word 4 of a record
+   * - ``readout_data``
+     - out
+     - 32
+     - ``clk``
+     - east
+     - record bits ``32k + 31 .. 32k`` in word ``k``
+   * - ``readout_ready``
+     - in
+     - 1
+     - ``clk``
+     - east
+     - the reader takes the word
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north
+     - ring clock, 20 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - ring reset, active low
+   * - ``ring_shift``
+     - in
+     - 1
+     - ``ring_clk``
+     - north
+     - shift the ring one place
+   * - ``ring_update``
+     - in
+     - 1
+     - ``ring_clk``
+     - north
+     - start a commit
+   * - ``ring_in``
+     - in
+     - 1
+     - ``ring_clk``
+     - north
+     - serial data into the ring
+   * - ``ring_out``
+     - out
+     - 1
+     - ``ring_clk``
+     - north
+     - serial data out of the ring, high while a commit is in progress
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, 0 in ``func``
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - south
+     - reset synchronizer bypass, 0 in ``func``
+   * - ``scan_in``
+     - in
+     - 21
+     - chain
+     - south
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 21
+     - chain
+     - south
+     - scan chain outputs (0 in the RTL)
+
+Ports of ctp_tile
+-----------------
+
+Every port is on the spine edge. Every input but the clocks, resets and scan
+ports goes straight into a register, and every output but ``scan_out`` comes
+straight from one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core clock and released core reset
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring clock and released ring reset
+   * - ``feed_valid``
+     - in
+     - 1
+     - ``clk``
+     - a beat for this tile is on ``feed_data``
+   * - ``feed_start``
+     - in
+     - 1
+     - ``clk``
+     - the beat is beat 0
+   * - ``feed_data``
+     - in
+     - 240
+     - ``clk``
+     - the masked input beat, shared by the four tiles
+   * - ``cfg_apply``
+     - in
+     - 1
+     - ``clk``
+     - switch to the ring's configuration (see below)
+   * - ``code_valid``
+     - out
+     - 1
+     - ``clk``
+     - a code beat is on ``code_data``
+   * - ``code_start``
+     - out
+     - 1
+     - ``clk``
+     - the beat is beat 0 (row 0)
+   * - ``code_data``
+     - out
+     - 104
+     - ``clk``
+     - eight 13-bit codes of one row
+   * - ``ring_shift``
+     - in
+     - 1
+     - ``ring_clk``
+     - shift the tile's segment
+   * - ``ring_commit``
+     - in
+     - 1
+     - ``ring_clk``
+     - a commit is pending; the segment is stable
+   * - ``ring_in``
+     - in
+     - 1
+     - ``ring_clk``
+     - serial data into the segment
+   * - ``ring_out``
+     - out
+     - 1
+     - ``ring_clk``
+     - last bit of the segment
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     -
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 5
+     - chain
+     - chains 0 to 3 on ``clk``, chain 4 on ``ring_clk``
+
+``cfg_apply`` is high either with ``feed_valid`` and ``feed_start`` (the
+tile switches at the load of that event), or alone (the tile switches at
+once). The tile acts on it only while its own synchronized ``ring_commit``
+is high, and at most once a commit. The feeder keeps the beats of one tile
+at least 13 cycles apart from the last beat of that tile's previous event,
+and the tile needs no other flow control.
+
+Transfers and resets
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - A transfer
+     - During and after its reset
+   * - tower input
+     - a rising edge of ``clk`` with ``tower_valid`` high
+     - ignored while ``rst_n`` is low and at the first two edges after it
+       rises
+   * - accept
+     - a rising edge of ``clk`` with ``accept_valid`` high
+     - as for the tower input
+   * - result
+     - every edge with ``result_valid`` high; the port has no back-pressure
+     - ``result_valid`` low while the core is in reset
+   * - readout
+     - a rising edge of ``clk`` with ``readout_valid`` and
+       ``readout_ready`` high
+     - ``readout_valid`` low while the core is in reset; the FIFO is empty
+       after it
+   * - ring
+     - a rising edge of ``ring_clk`` with ``ring_shift`` or ``ring_update``
+       high
+     - ignored while ``ring_rst_n`` is low and at the first two edges after
+       it rises
+
+The ring is not affected by the core reset, apart from a commit in progress,
+which is abandoned. The core is not affected by the ring reset.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Accept for event ``e`` near the write of ``e``
+     - sampled at or before the edge that launches beat 0 of ``e``'s
+       record: dropped, ``window_drops`` + 1. Sampled two or more edges
+       later: queued. One edge later: either, the order is free
+   * - Accept for event ``e`` near the write of ``e + 256``
+     - sampled at or before the edge that launches beat 0 of ``e + 256``:
+       queued. Two or more edges later: dropped. One edge later: either
+   * - Accept for an event never written since the core reset, or 256 or
+       more records old
+     - dropped at arrival, ``window_drops`` + 1
+   * - Queued accept whose record is overwritten before it is read
+     - dropped at the read, ``window_drops`` + 1, nothing enters the FIFO
+   * - Accept while the queue holds eight accepts
+     - dropped, ``queue_drops`` + 1
+   * - Accept while ``accept_enable`` is 0
+     - ignored, not counted
+   * - Two accepts for one event
+     - both are served; the record is read out twice
+   * - Queued accept while the FIFO has fewer than five free words
+     - waits in the queue
+   * - Latency-buffer read and record write in one cycle
+     - cannot happen: reads use only the cycles without a write
+   * - ``tower_start`` in mid-event
+     - partial event discarded, ``frame_errors`` + 1, the beat starts the
+       event again with the same number
+   * - Beat without ``tower_start`` and no event in progress
+     - beat discarded, ``frame_errors`` + 1
+   * - ``ring_shift`` and ``ring_update`` at one edge
+     - the ring shifts, then the commit starts with the shifted data
+   * - ``ring_update`` or ``ring_shift`` during a commit
+     - ignored
+   * - Ring reset during a commit
+     - the commit completes with its data; the ring is cleared at its end
+       only if the ring reset is still asserted then
+   * - Core reset during a commit
+     - the commit is abandoned; ``ring_commit`` falls and no status is
+       captured
+   * - A status counter at 65535
+     - holds at 65535
+
+The ring
+--------
+
+The ring is one chain of registers on ``ring_clk``. From ``ring_in`` it runs
+through the top's configuration segment, the segments of tiles 0, 1, 2 and
+3, and the top's status segment, to ``ring_out``. Within each segment bit 0
+is nearest ``ring_out``. At 8 columns the ring has 1,238 bits, and ring
+place ``q`` (0 at ``ring_out``) holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Places
+     - Segment
+     - Bits
+   * - 0 to 72
+     - top status
+     - 73
+   * - 73 to 348
+     - tile 3
+     - 276
+   * - 349 to 624
+     - tile 2
+     - 276
+   * - 625 to 900
+     - tile 1
+     - 276
+   * - 901 to 1176
+     - tile 0
+     - 276
+   * - 1177 to 1237
+     - top configuration
+     - 61
+
+Before any shift ``ring_out`` shows place 0. Each shift moves place ``q``
+to ``q - 1``, so the ``k``-th shift presents place ``k`` on ``ring_out``, and
+after 1,238 shifts the first bit shifted in is at place 0.
+
+Tile segment
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Function
+   * - ``16s + 15 .. 16s``
+     - ``program[s]``
+     - microinstruction of step ``s + 1``, s = 0 to 15
+   * - 265:256
+     - ``seed_threshold``
+     - least cluster Et of a candidate
+   * - 275:266
+     - ``isolation_threshold``
+     - largest isolation sum of an isolated candidate
+
+Top configuration segment
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Function
+   * - 59:0
+     - ``tower_mask``
+     - bit ``i`` set: tower ``i`` enters with EM and HAD of zero
+   * - 60
+     - ``accept_enable``
+     - 0: accepts are ignored
+
+Status segment
+~~~~~~~~~~~~~~
+
+The status segment is loaded at the end of every commit from counters that
+``ctp_config`` captured when every tile had switched. It shifts like the rest
+of the ring, and reads as 0 after the ring reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Function
+   * - 0
+     - ``done``
+     - always 0 when loaded
+   * - 12:1
+     - ``switch_event``
+     - the switching event ``N`` of this commit
+   * - 24:13
+     - ``event_count``
+     - the next event number at the capture
+   * - 40:25
+     - ``frame_errors``
+     - framing errors since the core reset, saturating
+   * - 56:41
+     - ``window_drops``
+     - accepts dropped outside the window, saturating
+   * - 72:57
+     - ``queue_drops``
+     - accepts dropped with the queue full, saturating
+
+Commit timing
+~~~~~~~~~~~~~
+
+``ring_out`` is high from the edge that samples ``ring_update`` until the
+edge that ends the commit, and then shows place 0 (``done``, 0). A commit
+ends within 64 ``ring_clk`` cycles of ``ring_update`` while ``clk`` runs,
+the core is out of reset and no incomplete event waits at the input.
+
+Latency and throughput
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Last input beat to beat 0 of the record
+     - 30 cycles, the same for every event
+   * - Events
+     - one every four cycles, sustained
+   * - Accepts read out
+     - at most four in every five events, sustained
+   * - Readout
+     - one word every cycle while ``readout_ready`` is high

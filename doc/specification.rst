@@ -1,0 +1,648 @@
+Calorimeter trigger processor core: specification
+=================================================
+
+The calorimeter trigger processor core finds energy clusters in one 8 x 4
+tower region of a calorimeter at the 33.3 MHz crossing rate and keeps its
+results until the level-0 accept. It runs on one 133.3 MHz clock (``clk``),
+so one event of four input beats arrives at most every four cycles. A feeder
+deals the events to four identical tiles in turn, and each tile runs a
+16-step microprogram on its event. A sort network in the middle of the block
+collects each tile's 32 tower codes, keeps the eight highest and sends a
+160-bit record to the result port. The same record is written into a latency
+buffer of five single-port SRAMs, and records that receive an accept are
+copied into a two-port SRAM FIFO and read out on a 32-bit valid/ready port.
+Microprograms, thresholds and masks are loaded over a serial register ring on
+its own 20 MHz clock (``ring_clk``).
+
+The neighbour-exchange scheme, in which every processing element owns one
+tower and trades operands with its north, east, south and west neighbours
+in lock-step, follows *LHCb base-line level-0 trigger 3D-Flow
+implementation*, section 2.3, and *Fast particles identification in
+programmable form at level-0 trigger by means of the 3D-Flow system*,
+section 1. The pipelined accept buffering follows the same LHCb document,
+sections 6.3.6 and 6.3.7. Their board, crate and cable details do not apply.
+
+Ports, registers and the ring map are specified in :doc:`interface`.
+
+Size parameter
+--------------
+
+``COLUMNS`` is the number of processing-element columns of a tile. A tile
+always has 4 rows. Every width follows from ``COLUMNS`` by the rules below,
+and the RTL asserts them at elaboration. The design is built at
+``COLUMNS = 8``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Rule
+     - At 8 columns
+   * - Towers in the region
+     - 4 x COLUMNS
+     - 32
+   * - Towers with the halo
+     - 6 x (COLUMNS + 2)
+     - 60
+   * - Input beat
+     - towers with halo x 16 / 4
+     - 240 bits
+   * - Code beat
+     - towers x 13 / 4
+     - 104 bits
+   * - Position
+     - clog2(towers)
+     - 5 bits
+   * - Total Et
+     - clog2(towers x 510 + 1)
+     - 14 bits
+   * - Candidates
+     - COLUMNS
+     - 8
+   * - Record
+     - candidates x (13 + position) + total Et + 2, zero-padded to a multiple of 32
+     - 160 bits
+   * - Result beat
+     - record / 4
+     - 40 bits
+   * - Latency-buffer SRAMs
+     - record / 32
+     - 5
+
+Towers and events
+-----------------
+
+An event is the 60 towers of the region and its one-tower halo. The towers
+form a grid of ``COLUMNS + 2`` columns (x = 0 at the west) and 6 rows (y = 0
+at the south). The region is x = 1 to COLUMNS and y = 1 to 4; all other
+towers are the halo. Tower ``i = y * (COLUMNS + 2) + x`` carries an 8-bit
+electromagnetic Et (EM) and an 8-bit hadronic Et (HAD). Its tower Et is
+``EM + HAD`` (at most 510).
+
+A region tower has the position ``p = (y - 1) * COLUMNS + (x - 1)``, from 0
+at the south-west corner to 31 at the north-east corner. Row ``r = y - 1``
+and column ``c = x - 1`` of the element array follow the same order.
+
+Input framing
+~~~~~~~~~~~~~
+
+An event arrives as four beats on ``tower_data`` with ``tower_valid`` high.
+The event is a vector in which tower ``i`` has EM in bits ``16i + 7 .. 16i``
+and HAD in bits ``16i + 15 .. 16i + 8``, and beat ``b`` carries its
+quarter ``b``, from the low end. At 8 columns beat ``b`` therefore carries
+towers ``15b`` to ``15b + 14``.
+``tower_start`` is high with beat 0 only. Beats of one event may be separated
+by idle cycles, and so may events.
+
+Each complete event receives the next event number ``n``, a 12-bit count
+from 0 after the core reset that wraps at 4096. Two framing errors are
+detected and counted in ``frame_errors``:
+
+* a beat with ``tower_start`` high while an event is partly received: the
+  partial event is discarded and the beat starts the event again, with the
+  same event number;
+* a beat with ``tower_start`` low while no event is in progress: the beat is
+  discarded.
+
+``tower_start`` is ignored while ``tower_valid`` is low. A discarded event
+produces no record and consumes no event number.
+
+Masks
+~~~~~
+
+Each of the 60 towers has a mask bit in the configuration. A masked tower
+enters the tiles and the total Et with EM and HAD of zero. The total Et of
+an event is the exact sum of the tower Et of its 32 masked region towers.
+
+Tiles and rotation
+------------------
+
+Event ``n`` is processed by tile ``n mod 4``, and its tag is ``n mod 4``.
+Because an event takes at least four cycles to arrive, every tile has 16
+cycles for each of its events. No stage stalls, so the latency is fixed by
+construction.
+
+A tile contains a ``COLUMNS`` x 4 array of processing elements, one for each
+region tower, surrounded by 28 halo positions, one for each halo tower. The
+tile stages beats 0 to 2 of an event while its previous event runs, and loads
+the whole event into the array in one load cycle after beat 3 arrives.
+
+Processing element
+~~~~~~~~~~~~~~~~~~
+
+Each element holds four 10-bit registers ``R0`` to ``R3``, a 10-bit output
+register ``O`` that its four neighbours read, and two flags ``F`` and ``G``.
+In the load cycle ``R0`` receives the tower's EM and ``R1`` its HAD. No other
+register or flag of an element is written by the load, so a program must
+write a register before it reads it.
+
+Each halo position holds its tower Et in ``ET`` (written in the load cycle)
+and an output register ``O``. It has no adder. It obeys only the ``a_sel``
+and ``out`` fields of the microinstruction (see below): it loads ``O`` with
+``ET`` for ``out`` = sum or reg, or for pass with a register as ``a_sel``; and
+with the neighbour's ``O`` for pass with a direction as ``a_sel``.
+
+A neighbour operand (N, E, S or W) is the ``O`` register of the position one
+step north (y + 1), east (x + 1), south (y - 1) or west (x - 1). A position
+outside the 6 x (COLUMNS + 2) grid reads as zero.
+
+All additions saturate at 1023.
+
+Microinstruction
+~~~~~~~~~~~~~~~~
+
+A step executes one 16-bit microinstruction in every element and halo
+position at once. All operands are read before any register is written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 2:0
+     - ``a_sel``
+     - operand A: 0 to 3 are R0 to R3, 4 N, 5 E, 6 S, 7 W
+   * - 5:3
+     - ``b_sel``
+     - operand B, coded as ``a_sel``
+   * - 7:6
+     - ``dst``
+     - register that receives the sum
+   * - 8
+     - ``wr``
+     - 1: ``R[dst] = sat(A + B)``
+   * - 10:9
+     - ``c_reg``
+     - register compared with operand B
+   * - 12:11
+     - ``flag_op``
+     - 0: none, 1: ``F = cmp``, 2: ``F = F and cmp``, 3: ``G = cmp``
+   * - 13
+     - ``cmp_gt``
+     - 0: ``cmp = R[c_reg] >= B``, 1: ``cmp = R[c_reg] > B``
+   * - 15:14
+     - ``out``
+     - 0: hold, 1: ``O = sat(A + B)``, 2: ``O = R[c_reg]``, 3: ``O = A`` (pass)
+
+The all-zero word changes nothing and is the no-operation.
+
+Program timing
+~~~~~~~~~~~~~~
+
+The load happens in cycle ``L``. Step ``s`` (1 to 16) executes word ``s - 1``
+of the program store and writes its results at the end of cycle ``L + s``.
+The code registers capture the code of every tower at the end of cycle
+``L + 17`` from ``R2``, ``R3``, ``F`` and ``G`` and the thresholds of that
+event. The next event of the same tile can load in cycle ``L + 16``, the
+cycle of step 16. That load writes only ``R0``, ``R1`` and the halo ``ET``,
+so a program must not expect a step-16 write to ``R0`` or ``R1`` to stay.
+
+Default program
+~~~~~~~~~~~~~~~
+
+The default program forms the tower Et, the 2 x 2 cluster sum of the tower
+with its north, east and north-east neighbours, the isolation sum of the
+other five towers of its 3 x 3 window, and the local-maximum flag. Diagonal
+neighbours are reached by passing values through the output registers: after
+a pass from the north, the east neighbour's ``O`` holds the north-east tower
+Et. The local maximum is a strict order, so that exactly one tower of a
+plateau bounded by lower towers wins: a tower beats an equal neighbour to
+its north (N, NE, NW) and to its east (E), and must exceed its W, S, SE and
+SW neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Word
+     - Operation
+     - Compare
+     - Output
+   * - 1
+     - ``0x7948``
+     - R1 = EM + HAD (tower Et T)
+     - G = EM > HAD
+     - O = T
+   * - 2
+     - ``0x0BA1``
+     - R2 = T + N
+     - F = T >= N
+     - hold
+   * - 3
+     - ``0x13AA``
+     - R2 = R2 + E
+     - F &= T >= E
+     - hold
+   * - 4
+     - ``0x33F7``
+     - R3 = W + S
+     - F &= T > S
+     - hold
+   * - 5
+     - ``0xF23C``
+     - none
+     - F &= T > W
+     - O = N (pass)
+   * - 6
+     - ``0x13AA``
+     - R2 = R2 + E (NE)
+     - F &= T >= NE
+     - hold
+   * - 7
+     - ``0x93FB``
+     - R3 = R3 + W (NW)
+     - F &= T >= NW
+     - O = T
+   * - 8
+     - ``0xC006``
+     - none
+     - none
+     - O = S (pass)
+   * - 9
+     - ``0x33EB``
+     - R3 = R3 + E (SE)
+     - F &= T > SE
+     - hold
+   * - 10
+     - ``0x33FB``
+     - R3 = R3 + W (SW)
+     - F &= T > SW
+     - hold
+   * - 11 to 16
+     - ``0x0000``
+     - none
+     - none
+     - hold
+
+After step 10, ``R2`` holds the cluster Et, ``R3`` the isolation sum, ``F``
+the local-maximum flag and ``G`` the electromagnetic flag. The program uses
+10 of the 16 steps. The reference model (``model/``) runs it on every test
+event and checks it against a direct computation from the tower grid.
+
+Tower code
+~~~~~~~~~~
+
+Each tower's 13-bit code is formed from the final ``R2`` (cluster Et C),
+``R3`` (isolation sum I), ``F`` and ``G``, with the tile's seed threshold and
+isolation threshold. The tower is a candidate when ``F`` is 1 and
+``C >= seed_threshold``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Candidate
+     - Otherwise
+   * - 9:0
+     - Et
+     - C
+     - 0
+   * - 10
+     - isolated
+     - ``I <= isolation_threshold``
+     - 0
+   * - 12:11
+     - type
+     - 3 if C = 1023, else 1 if G, else 2
+     - 0
+
+Type 1 is electromagnetic (EM above HAD in the seed tower), 2 hadronic and 3
+saturated.
+
+Tile output
+~~~~~~~~~~~
+
+A tile sends its 32 codes as four beats on ``code_data`` in consecutive
+cycles, with ``code_valid`` high and ``code_start`` high on beat 0. Beat
+``k`` is row ``k``: the code of position ``COLUMNS * k + j`` is in bits
+``13j + 12 .. 13j``.
+
+Sort network and record
+-----------------------
+
+Events reach the sort network at least four cycles apart, so it never sees
+two tiles at once. For each event it selects the ``COLUMNS`` codes with the
+highest Et. Of two equal Et values the lower position ranks higher, so the
+result is unique even when many codes are zero.
+
+The record holds the candidates in rank order, then the total Et, then the
+tag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits (8 columns)
+     - Field
+   * - ``18i + 12 .. 18i``
+     - code of candidate ``i`` (i = 0 is the highest)
+   * - ``18i + 17 .. 18i + 13``
+     - position of candidate ``i``
+   * - 157:144
+     - total Et
+   * - 159:158
+     - tag (n mod 4)
+
+At other column counts the fields keep this order with their own widths, and
+zero bits fill the record to a multiple of 32. The record leaves on
+``result_data`` as four beats in consecutive cycles, beat ``k`` holding bits
+``40k + 39 .. 40k``, with ``result_valid`` high and ``result_start`` high on
+beat 0.
+
+Latency
+~~~~~~~
+
+If the last beat of an event is on ``tower_data`` in cycle ``c``, beat 0 of
+its record is on ``result_data`` in cycle ``c + 30``, for every event and
+whatever the gaps between events or between beats. The limit is 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Total
+   * - Input register at the west edge
+     - 1
+     - 1
+   * - Spine to the tile's port register
+     - 1
+     - 2
+   * - Load of the elements and halo positions
+     - 1
+     - 3
+   * - 16 program steps
+     - 16
+     - 19
+   * - Code registers
+     - 1
+     - 20
+   * - Code beats 0 to 3 into the sort network
+     - 4
+     - 24
+   * - Sort of the last beat and merge into the top eight
+     - 3
+     - 27
+   * - Record assembly, total Et, tag
+     - 1
+     - 28
+   * - Record to the east edge, result output register
+     - 2
+     - 30
+
+Latency buffer and accepts
+--------------------------
+
+Each record is written into the latency buffer at address ``n mod 256``,
+word ``k`` (record bits ``32k + 31 .. 32k``) into SRAM ``k``. The buffer
+therefore holds the last 256 records.
+
+``accept_event`` carries the 12-bit number of an accepted event while
+``accept_valid`` is high. An accept for event ``e`` is in the window while
+the record of ``e`` has been written and fewer than 256 later records have
+been written since. The window is checked when the accept arrives and again
+when its record is read. An accept that is outside the window at either
+check is dropped and counted in ``window_drops``. One that finds the
+eight-entry accept queue full is dropped and counted in ``queue_drops``. An
+accept is ignored, and not counted, while ``accept_enable`` is 0.
+
+The write of record ``e`` and an accept for ``e`` meet at one address. An
+accept sampled at the rising edge that launches beat 0 of ``e`` on
+``result_data``, or earlier, finds ``e`` unwritten and is dropped. One
+sampled two or more edges later finds it written. For the edge in between,
+the order is free. The same holds for the write of ``e + 256``, which ends
+the window of ``e``.
+
+Reads of the latency buffer use the cycles in which no record is written.
+The queue is served in order. A record is read only when the FIFO has five
+free words; all five SRAMs are read at once and the five words enter the FIFO
+in order, word 0 first.
+
+Readout
+-------
+
+The FIFO holds 256 words. It is written on port A and read on port B of the
+two-port SRAM, both on ``clk``. ``readout_valid`` and ``readout_ready``
+follow the usual handshake: a word moves at a rising edge at which both are
+high, and once ``readout_valid`` is high it stays high, with ``readout_data``
+and ``readout_last`` unchanged, until the word moves. ``readout_last`` marks
+word 4 of each record. With ``readout_ready`` held high the port delivers one
+word every cycle. Since a record takes five cycles to enter the FIFO, the
+readout sustains at most four accepts in every five events; further accepts
+fill the queue and are dropped.
+
+Configuration and the ring
+--------------------------
+
+The configuration is the program and thresholds of each tile, and the tower
+masks and ``accept_enable`` at the top. Each item is held twice: in the ring,
+a chain of registers on ``ring_clk``, and in shadow registers on ``clk`` that
+the logic uses. The core reset loads the shadow registers with the default
+configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Default
+   * - Program of each tile
+     - the default program
+   * - ``seed_threshold``
+     - 10
+   * - ``isolation_threshold``
+     - 40
+   * - Tower masks
+     - all 0 (no tower masked)
+   * - ``accept_enable``
+     - 1
+
+Shifting
+~~~~~~~~
+
+At a rising edge of ``ring_clk`` with ``ring_shift`` high every ring bit moves
+one place toward ``ring_out`` and ``ring_in`` enters at the far end. The ring
+order and the bit layout of each segment are given in :doc:`interface`. After
+as many shifts as the ring has bits, it holds exactly the bits shifted in,
+and it has shifted out its previous contents, first bit first.
+
+Commit
+~~~~~~
+
+At a rising edge with ``ring_update`` high a commit starts, after the shift
+of that edge if ``ring_shift`` is high too. The commit is a four-phase
+handshake between ``ctp_ring`` on ``ring_clk`` and ``ctp_config`` on
+``clk``:
+
+#. ``ctp_ring`` raises the level ``ring_commit``. From then on it ignores
+   ``ring_shift`` and ``ring_update`` and drives ``ring_out`` high.
+#. ``ctp_config`` synchronizes ``ring_commit``, waits four more cycles so
+   that every tile's own synchronizer has settled, and chooses the switching
+   event ``N``, the next event whose beat 0 arrives.
+#. The top's masks and ``accept_enable`` switch as beat 0 of event ``N``
+   arrives. Each tile switches at the load of its first event numbered ``N``
+   or later; ``cfg_apply`` accompanies beat 0 of that event on the tile's
+   feed. A tile that has no event in progress switches at once on a
+   ``cfg_apply`` without ``feed_valid``. With no events at all, every tile
+   switches within a few cycles of the choice of ``N``.
+#. Once every tile has switched, ``ctp_config`` captures the status counters
+   and raises its acknowledgment. ``ctp_ring`` synchronizes it, loads the
+   status segment, and lowers ``ring_commit``. ``ctp_config`` then lowers
+   the acknowledgment, and ``ctp_ring`` ends the commit once it sees it low.
+
+Every event below ``N`` is processed entirely with the old configuration and
+every event from ``N`` on entirely with the new one, in every tile. The
+status segment records ``N``.
+
+``ring_out`` is high from the edge after ``ring_update`` until the commit
+ends. The status segment then presents its first bit, which is always 0, so
+a controller polls ``ring_out`` without shifting until it reads 0. A commit
+ends within 64 ``ring_clk`` cycles of ``ring_update``, provided that ``clk``
+runs, the core is not in reset, and no incomplete event waits at the input.
+An incomplete event holds back the commit of its own tile until its beat 3
+arrives.
+
+Resets
+------
+
+Each clock domain has its own active-low reset, asserted asynchronously and
+released through a two-stage synchronizer (``ctp_reset_sync``) at the top.
+The tiles receive the released resets and time them as synchronous inputs.
+The first rising edge at which a port accepts a transfer is the third edge
+of its clock at which the reset input is sampled high. Transfers at the
+first two edges are ignored.
+
+Core reset (``rst_n``)
+   Empties the feeder, the tiles, the sort network, the result port, the
+   latency buffer's bookkeeping (no record counts as written), the accept
+   queue and the FIFO, clears the status counters and the event number, and
+   loads the default configuration into the shadow registers.
+   ``result_valid`` and ``readout_valid`` are low during the reset. The ring
+   keeps its contents. A commit in progress is abandoned: ``ring_commit``
+   falls and no status is captured.
+
+Ring reset (``ring_rst_n``)
+   Clears every ring bit and ends ``ring_out`` at 0, while no commit is in
+   progress. During a commit the ring bits and the handshake are left alone,
+   so the commit completes with the data it started with, and the reset takes
+   effect when the commit ends if it is still asserted then. The core keeps
+   running on its shadow configuration. Shifts and updates are ignored while
+   the ring reset is applied.
+
+Modes, scan and clock gating
+----------------------------
+
+The block has two modes. In ``func`` both ``scan_en`` and ``test_mode`` are
+0. In ``shift`` both are 1 and every scan chain shifts on its own domain's
+clock at 20 MHz. Every flip-flop is a scan flip-flop (``sg13g2_sdfrbpq_1``),
+swapped in after the floorplan and stitched by location after global
+placement, with separate chains for each clock. Reset synchronizers pass the
+reset port straight through while ``test_mode`` is 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+   * - ``ctp_tile``
+     - ``scan_in[3:0]`` on ``clk``, ``scan_in[4]`` on ``ring_clk``
+   * - ``ctp_core``
+     - ``scan_in[15:0]`` the tiles' ``clk`` chains (tile t, chain c at
+       4t + c), ``scan_in[19:16]`` the top's ``clk`` chains, ``scan_in[20]``
+       the top's ``ring_clk`` chain followed by the four tiles'
+
+Register banks with a common enable are clock-gated through
+``ctp_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``): the
+tiles' feed port registers, staging buffer, halo registers, shadow
+configuration and ring segments, and the top's configuration and ring
+segments.
+
+Clocks and timing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - ``clk``
+     - 7.5 ns
+     - 50 ns
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 50 ns
+     - 50 ns
+
+The clocks are asynchronous. Setup uncertainty is 225 ps and hold
+uncertainty 50 ps in both modes, at the slow corner (1.08 V, 125 C) and the
+fast corner (1.32 V, -40 C) with 5% on-chip variation. Port budgets count
+from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside the block (``func``)
+   * - ``tower_*``
+     - input 3.0 ns
+   * - ``result_*``
+     - output 3.75 ns
+   * - ``accept_*``
+     - input 3.4 ns
+   * - ``readout_*``
+     - input 3.0 ns, output 3.0 ns
+   * - ``ring_*``
+     - input 20 ns, output 20 ns on ``ring_clk``
+   * - ``scan_*`` (``shift``)
+     - input 20 ns, output 20 ns
+
+Every crossing between the domains goes through ``ctp_sync`` or is held
+data qualified by a synchronized handshake, and is bounded at 7.5 ns.
+
+Tile boundary
+~~~~~~~~~~~~~
+
+Every tile port but the clocks, resets and scan ports is registered inside
+the tile. A path from a tile input to its first register, or from its last
+register to a tile output, takes at most 40% of the period (3.0 ns); the
+other 60% (4.5 ns) belongs to the top's wire and its own registers. The
+tile's constraints therefore set 4.5 ns of input and output delay on its
+data ports.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 2:1. Tiles 0 and 1 sit above a
+horizontal spine and tiles 2 and 3 below it, mirrored about the x axis (MX),
+so that every tile's pins face the spine. The tiles of a pair are at most
+25 um apart. The spine carries the 240-bit beat bus from the feeder at the
+west edge to all four tiles, the four 104-bit code buses to the sort network
+at its centre, and the record path east to the SRAMs and the output
+registers. An east block beside the tiles holds the SRAMs, stacked above and
+below the spine with their pin edges facing it (R0 above, MX below), and
+the latency buffer, accept and readout logic between them. Tower inputs are
+on the west edge at the spine, results and readout on the east edge, and
+accept and ring pins on the north edge above the east block.
+
+Inside a tile the elements form a grid of ``COLUMNS`` x 4 that follows the
+towers, with the halo positions around it. The port registers, the staging
+buffer, the code registers and the sequencer lie in a strip along the spine
+edge.
+
+The tile's size follows from its placed cell area at 58% utilization. The
+die follows from two tile widths and the channel, the east block (the
+widest SRAM, 702.8 um, plus its halo), and two tile heights and the spine.
+The figures of the run that measured them are in the run records.
+
+Power
+-----
+
+One supply, ``VDD`` and ``VSS``. The tile routes signals and its grid on
+Metal1 to Metal5, with rails on Metal1, straps on Metal4 and Metal5, and its
+power pins on Metal5. The top routes signals on Metal1 to TopMetal1 and has
+its grid on Metal5, TopMetal1 and TopMetal2; its power pins are its
+TopMetal2 straps. The static IR-drop limit of 3% per rail is shared as 1.5%
+in the tile and 1.5% at the top, since the drops of the two levels add.

@@ -1,0 +1,31 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 36000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "Metal5"
+
+[timing]
+max_delay_ns = 7.5
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func", "shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.225]
