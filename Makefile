@@ -1,0 +1,143 @@
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+BUILD ?= $(CURDIR)/build
+RTL_DIR ?= rtl
+SDC_DIR ?= constraints
+SUMS := $(BUILD)/sums
+
+# process kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_TYP_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
+SRAM_SLOW_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+SIGNOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
+
+export PLATFORM_DIR TECH_LEF CELL_LEF SIGNOFF_SDC_HELPER THREADS DONT_USE
+export FLOW_DIR := flow
+
+# sources by level, the package first
+TILE_MODULES := ctp_tile ctp_tile_input ctp_pe ctp_halo ctp_sequencer ctp_tile_ring ctp_tile_output
+TILE_ONLY := $(filter-out ctp_tile,$(TILE_MODULES))
+SHARED_MODULES := ctp_clock_gate ctp_sync
+TILE_RTL := $(RTL_DIR)/ctp_pkg.sv $(foreach module,$(SHARED_MODULES) $(TILE_MODULES),$(RTL_DIR)/$(module).sv)
+CORE_RTL := $(RTL_DIR)/ctp_pkg.sv $(filter-out $(RTL_DIR)/ctp_pkg.sv $(foreach module,$(TILE_ONLY),$(RTL_DIR)/$(module).sv),$(sort $(wildcard $(RTL_DIR)/*.sv)))
+
+TILE := $(BUILD)/ctp_tile
+CORE := $(BUILD)/ctp_core
+TILE_SDC := $(SDC_DIR)/ctp_tile_func.sdc
+CORE_SDC := $(SDC_DIR)/ctp_core_func.sdc
+TILE_VIEWS := $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(TILE)/views/ctp_tile$(view))
+
+# content sums: a stage is redone when the sum of an input changes, not its date
+sums = $(patsubst /%,$(SUMS)/%.sha,$(abspath $(1)))
+
+.PHONY: FORCE
+$(SUMS)/%.sha: /% FORCE
+	@mkdir -p $(@D)
+	@sum=$$(sha256sum < $<); test -f $@ && test "$$(cat $@)" = "$$sum" || echo "$$sum" > $@
+
+FLOW_COMMON := flow/common.tcl tools/tools.mk Makefile
+
+# per level environment of the stage scripts
+$(TILE)/%: export DESIGN := ctp_tile
+$(TILE)/%: export LEVEL_DIR := $(TILE)
+$(TILE)/%: export SDC_FILE := $(TILE_SDC)
+$(TILE)/%: export LEF_FILES := $(TECH_LEF) $(CELL_LEF)
+$(TILE)/%: export LIB_FILES := $(CELL_SLOW_LIB)
+$(TILE)/%: export TYP_LIB_FILES := $(CELL_TYP_LIB)
+$(TILE)/%: export FAST_LIB_FILES := $(CELL_FAST_LIB)
+$(CORE)/%: export DESIGN := ctp_core
+$(CORE)/%: export LEVEL_DIR := $(CORE)
+$(CORE)/%: export SDC_FILE := $(CORE_SDC)
+$(CORE)/%: export LEF_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TILE)/views/ctp_tile.lef
+$(CORE)/%: export LIB_FILES := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(TILE)/views/ctp_tile_slow.lib
+
+define run_stage
+	@mkdir -p $(LEVEL_DIR)/logs
+	@echo "$(DESIGN): $(1) $(2)"
+	@start=$$(date +%s); log=$(LEVEL_DIR)/logs/$(1)$(subst CORNER=,_,$(2)).log; \
+	  $(2) $(call run_layout,flow/$(1).tcl) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  echo "$(DESIGN): $(1) $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
+# synthesis
+define synthesize
+	@mkdir -p $(LEVEL_DIR)/logs
+	@echo "$(DESIGN): synthesis"
+	@start=$$(date +%s); log=$(LEVEL_DIR)/logs/synth.log; \
+	  RTL_FILES="$(1)" BLACKBOXES="$(2)" KEEP_MODULES="$(3)" LIB_FILES="$(4)" \
+	  REPORTS_DIR=$(LEVEL_DIR)/reports NETLIST=$@ $(run_synthesis) > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  echo "$(DESIGN): synthesis took $$(( $$(date +%s) - start )) s"
+endef
+
+$(TILE)/1_synth.v: $(call sums,$(TILE_RTL) $(TILE_SDC) tools/synth.tcl tools/tools.mk Makefile)
+	$(call synthesize,$(TILE_RTL),,ctp_pe ctp_halo,$(CELL_SLOW_LIB))
+
+$(CORE)/1_synth.v: $(call sums,$(CORE_RTL) $(CORE_SDC) tools/synth.tcl tools/tools.mk Makefile)
+	$(call synthesize,$(CORE_RTL),ctp_tile,,$(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS))
+
+# layout stages, each from the checkpoint of the one before
+define layout_stages
+$(1)/2_floorplan.odb: $(call sums,flow/floorplan.tcl flow/$(2)/settings.tcl $(1)/1_synth.v $(3) $(FLOW_COMMON))
+	$$(call run_stage,floorplan)
+$(1)/3_scan.odb: $(call sums,flow/scan.tcl flow/$(2)/settings.tcl $(1)/2_floorplan.odb $(FLOW_COMMON))
+	$$(call run_stage,scan)
+$(1)/4_pdn.odb: $(call sums,flow/pdn.tcl flow/$(2)/settings.tcl $(1)/3_scan.odb $(FLOW_COMMON))
+	$$(call run_stage,pdn)
+$(1)/5_place.odb: $(call sums,flow/place.tcl flow/checks.tcl flow/$(2)/settings.tcl $(1)/4_pdn.odb $(3) $(FLOW_COMMON))
+	$$(call run_stage,place)
+$(1)/$(2).png: $(call sums,flow/picture.tcl $(1)/5_place.odb $(FLOW_COMMON))
+	@echo "$(2): picture"
+	@$$(call run_viewer,flow/picture.tcl) > $(1)/logs/picture.log 2>&1 || { tail -20 $(1)/logs/picture.log; exit 1; }
+endef
+
+$(eval $(call layout_stages,$(TILE),ctp_tile,$(TILE_SDC)))
+$(eval $(call layout_stages,$(CORE),ctp_core,$(CORE_SDC) $(TILE_VIEWS)))
+
+# views of the placed tile for the top, one session a corner
+$(TILE)/views/ctp_tile.lef: $(call sums,flow/views.tcl $(TILE)/5_place.odb $(TILE_SDC) $(FLOW_COMMON))
+	$(call run_stage,views,CORNER=slow)
+	$(call run_stage,views,CORNER=typ)
+	$(call run_stage,views,CORNER=fast)
+$(filter %.lib,$(TILE_VIEWS)): $(TILE)/views/ctp_tile.lef
+
+.PHONY: synth-tile floorplan-tile scan-tile pdn-tile place-tile views-tile picture-tile tile
+.PHONY: synth-core floorplan-core scan-core pdn-core place-core picture-core core
+.PHONY: pictures ci-flow versions clean-tile clean-core
+synth-tile: $(TILE)/1_synth.v
+floorplan-tile: $(TILE)/2_floorplan.odb
+scan-tile: $(TILE)/3_scan.odb
+pdn-tile: $(TILE)/4_pdn.odb
+place-tile: $(TILE)/5_place.odb
+views-tile: $(TILE_VIEWS)
+picture-tile: $(TILE)/ctp_tile.png
+tile: place-tile views-tile picture-tile
+
+synth-core: $(CORE)/1_synth.v
+floorplan-core: $(CORE)/2_floorplan.odb
+scan-core: $(CORE)/3_scan.odb
+pdn-core: $(CORE)/4_pdn.odb
+place-core: $(CORE)/5_place.odb
+picture-core: $(CORE)/ctp_core.png
+core: place-core picture-core
+
+pictures: picture-tile picture-core
+ci-flow: place-tile synth-core
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean-tile:
+	rm -rf $(TILE)
+clean-core:
+	rm -rf $(CORE)

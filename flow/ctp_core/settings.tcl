@@ -1,0 +1,94 @@
+# floorplan
+set row_site CoreSite
+set scan_cell sg13g2_sdfrbpq_1
+set flop_pattern sg13g2_dfrbp*
+set core_margin {3.78 3.78 4.8 4.8}
+
+# Tiles 0 and 1 stand above the spine (R0) and tiles 2 and 3 below it (MX), so that the ports of
+# all four face the spine. Their channel is under the specification's 25 um.
+set tile_channel 20.0
+set tile_regexp {^u_tile(\d+)$}
+
+# The spine carries the 240-bit beat bus to all four tiles, two tiles' 104-bit code buses on each
+# side of the sort and the record path east, about 660 nets at the worst cut. That is half of
+# the 1,286 Metal3 and Metal5 tracks (0.42 um) in 270 um, which is rounded up to whole rows.
+set spine_height 270.0
+
+# East block: the two-port SRAM (702.8 um) with 117 um of rows on its west side for the read
+# registers and the readout stage beside the SRAM pins
+set east_width 820.0
+
+# SRAMs stack away from the spine line, pin edges toward it, 40 um apart; words 0 to 2 above,
+# the readout FIFO and words 3 and 4 below
+set sram_channel 40.0
+set sram_stacks {
+  above {{^u_latency_buffer\.g_sram\[0\]\.} {^u_latency_buffer\.g_sram\[1\]\.} {^u_latency_buffer\.g_sram\[2\]\.}}
+  below {{^u_readout\.} {^u_latency_buffer\.g_sram\[3\]\.} {^u_latency_buffer\.g_sram\[4\]\.}}
+}
+
+# Rows stop 4 um from a macro, beyond the 2 um halo of the SRAM grid, so that every rail
+# meets a strap.
+set macro_halo 4.0
+
+# tracks: x on the site pitch, y on a ninth of the row; the top metals as the platform has them
+set tracks {
+  Metal1 0.48 0.42 0.0 0.0
+  Metal2 0.48 0.42 0.0 0.0
+  Metal3 0.48 0.42 0.0 0.0
+  Metal4 0.48 0.42 0.0 0.0
+  Metal5 0.48 0.42 0.0 0.0
+  TopMetal1 2.28 2.28 1.46 1.46
+  TopMetal2 4.0 4.0 2.0 2.0
+}
+
+# pins: towers west and results and readout east, on the spine; accept and ring north and the
+# clock, resets and test ports south, both over the east block
+set pin_rows {
+  west $spine_bottom $spine_top {Metal3 Metal5} {tower_valid tower_start tower_data*}
+  east $spine_bottom $spine_top {Metal3 Metal5} {result_valid result_start result_data* readout_*}
+  north $east_left [expr {$core_x + $core_width}] {Metal4 Metal2} {accept_* ring_*}
+  south $east_left [expr {$core_x + $core_width}] {Metal4 Metal2} {scan_in* clk rst_n scan_en test_mode scan_out*}
+}
+
+# layers
+set signal_layers Metal2-TopMetal1
+
+# Power grid: rails on Metal1 joined to TopMetal1 straps, which also cross the tiles' Metal5
+# pins, and TopMetal2 straps as pins. Metal5 straps over each SRAM cross its Metal4 supply pins.
+set supply_pins {
+  VDD {^VDD$} power
+  VSS {^VSS$} ground
+  VDD {^VDD!$} power
+  VDD {^VDDARRAY!$} power
+  VSS {^VSS!$} ground
+}
+set rail_width 0.44
+set straps {
+  TopMetal1 3.0 50.4 12.6
+  TopMetal2 3.0 50.4 12.6
+}
+set grid_connects {{Metal1 TopMetal1} {TopMetal1 TopMetal2}}
+set grid_pins TopMetal2
+set macro_grids {
+  sram_grid {RM_IHPSG13_.*} {2 2 2 2} {Metal5 2.2 20.16 5.0} {{Metal4 Metal5} {Metal5 TopMetal1}}
+  tile_grid {ctp_tile} {0 0 0 0} {} {{Metal5 TopMetal1}}
+}
+
+# Scan chains, by clock: {clock input output}. The top's ring_clk chain ends at tile 0, whose
+# chain the RTL wires to scan_in[20].
+set scan_chains {
+  clk scan_in[16] scan_out[16]
+  clk scan_in[17] scan_out[17]
+  clk scan_in[18] scan_out[18]
+  clk scan_in[19] scan_out[19]
+  ring_clk scan_in[20] u_tile0/scan_in[4]
+}
+set sync_first_stage {*.stage1[[$]*}
+
+# chains snake up and down bands 100 um wide
+set scan_band 100.0
+
+# placement
+# The top's cells fill about a fifth of the rows beside the macros. A target density of 0.6
+# keeps the spine and east block logic together instead of spreading it over the free rows.
+set place_density 0.60

@@ -1,0 +1,109 @@
+# floorplan
+set row_site CoreSite
+set scan_cell sg13g2_sdfrbpq_1
+set flop_pattern sg13g2_dfrbp*
+
+# The core is sized from the synthesized cells with every flip-flop counted as its scan twin
+# (63.5 um2 against 49.0), at the specification's 58% tile utilization. The 1.8:1 aspect puts the
+# long edge on the spine, which carries all the tile's ports.
+set core_utilization 0.58
+set core_aspect 1.8
+
+# one row and ten sites, enough for the pin access on the spine edge
+set core_margin {3.78 3.78 4.8 4.8}
+
+# tracks: x on the site pitch, y on a ninth of the row, so that pins of the cells sit on tracks
+set tracks {
+  Metal1 0.48 0.42 0.0 0.0
+  Metal2 0.48 0.42 0.0 0.0
+  Metal3 0.48 0.42 0.0 0.0
+  Metal4 0.48 0.42 0.0 0.0
+  Metal5 0.48 0.42 0.0 0.0
+}
+
+# pins: all on the spine edge (south), in the order of the grid columns above them
+set columns 8
+set rows 4
+set grid_columns [expr {$columns + 2}]
+set beat_groups 15
+set code_bits 13
+set tower_bits 16
+set controls {
+  clk rst_n ring_clk ring_rst_n feed_valid feed_start cfg_apply code_valid code_start
+  ring_shift ring_commit ring_in ring_out scan_en test_mode scan_in* scan_out*
+}
+
+# Group k of a beat holds towers 15b + k, which lie in grid columns k and k + 5, so it is placed
+# under column k mod 10. Codes leave each element column from its foot.
+set spine_pins {}
+for {set column 0} {$column < $grid_columns} {incr column} {
+  for {set group $column} {$group < $beat_groups} {incr group $grid_columns} {
+    for {set bit 0} {$bit < $tower_bits} {incr bit} {
+      lappend spine_pins "feed_data\[[expr {$group * $tower_bits + $bit}]\]"
+    }
+  }
+  if {$column >= 1 && $column <= $columns} {
+    for {set bit 0} {$bit < $code_bits} {incr bit} {
+      lappend spine_pins "code_data\[[expr {($column - 1) * $code_bits + $bit}]\]"
+    }
+  }
+  if {$column == $grid_columns / 2 - 1} {
+    lappend spine_pins {*}$controls
+  }
+}
+set pin_rows {
+  south $core_x [expr {$core_x + $core_width}] {Metal4 Metal2} {$spine_pins}
+}
+
+# spine strip: ports, staging, code registers, sequencer and ring; above it the element array
+set element_regexp {^g_y\[(\d+)\]\.g_x\[(\d+)\]\.g_element\.u_pe\.}
+set halo_regexp {^g_y\[(\d+)\]\.g_x\[(\d+)\]\.g_halo\.u_halo\.}
+
+# Each column's control registers sit at its foot. A field of w bits a column holds bit
+# c * w + b of column c.
+set control_regexp {^u_sequencer\.(\w+)\[(\d+)\]\$}
+set column_controls {
+  operand_a 8 operand_b 8 compare_register 4 compare_greater 1 flag_f_load 1 flag_f_and 1
+  flag_g_load 1 out_sum 1 out_register 1 out_pass 1 register_write 4 output_write 1 halo_take_et 1
+}
+
+# Boxes stand 10 um apart: the channels hold the buffers of repair and of the clock tree, which
+# belong to no box, about a tenth of the cell area.
+set region_gap 10.0
+
+# layers
+set signal_layers Metal2-Metal5
+
+# power grid: rails on Metal1, straps on Metal4 and Metal5, pins on the Metal5 straps, which the
+# top's TopMetal1 straps cross
+set supply_pins {
+  VDD {^VDD$} power
+  VSS {^VSS$} ground
+}
+# A VDD and a VSS strap of 2.2 um every 50.4 um take 9% of each layer.
+set rail_width 0.44
+set straps {
+  Metal4 2.2 50.4 10.0
+  Metal5 2.2 50.4 10.0
+}
+set grid_connects {{Metal1 Metal4} {Metal4 Metal5}}
+set grid_pins Metal5
+set macro_grids {}
+
+# scan chains, by clock: {clock input output}
+set scan_chains {
+  clk scan_in[0] scan_out[0]
+  clk scan_in[1] scan_out[1]
+  clk scan_in[2] scan_out[2]
+  clk scan_in[3] scan_out[3]
+  ring_clk scan_in[4] scan_out[4]
+}
+set sync_first_stage {*.stage1[[$]*}
+
+# chains snake up and down bands 50 um wide
+set scan_band 50.0
+
+# placement
+# The channels take a tenth of the core, so the strip and the boxes are filled to about 67%
+# (the floorplan prints both) before timing repair. The target density leaves room above that.
+set place_density 0.70

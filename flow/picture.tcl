@@ -1,0 +1,20 @@
+set design $::env(DESIGN)
+set level_dir $::env(LEVEL_DIR)
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $level_dir/5_place.def
+
+# cells and macros only, the whole die 1000 pixels wide
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+  expr {double($value) / [$block getDbUnitsPerMicron]}
+}]
+gui::fit
+foreach nets {Power Ground Signal Clock} {
+  gui::set_display_controls "Nets/$nets" visible false
+}
+gui::set_display_controls "Misc/Instances/Pins" visible false
+save_image -area $area -width 1000 $level_dir/$design.png
