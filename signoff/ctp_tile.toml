@@ -1,0 +1,85 @@
+include = "signoff/ctp_tile.limits.toml"
+design = "designs/ctp_tile.json"
+patience = 2
+
+[files]
+synth = "build/ctp_tile/1_synth.v"
+def = "build/ctp_tile/final.def"
+gds = "build/ctp_tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ctp_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ctp_tile_shift.sdc"]
+
+# port budgets, with 60% of each period left to the top
+[[timing.port]]
+name = ["feed_*", "cfg_apply", "code_*", "rst_n"]
+modes = ["func", "shift"]
+input_ns = [0.1, 4.5]
+output_ns = [0.0, 4.5]
+
+# ring_commit, with 4.5 ns of the 7.5 ns crossing bound left to the top
+[[timing.port]]
+name = ["ring_commit"]
+modes = ["func", "shift"]
+input_ns = [0.1, 4.5]
+
+[[timing.port]]
+name = ["ring_*"]
+modes = ["func", "shift"]
+input_ns = [0.1, 30.0]
+output_ns = [0.0, 30.0]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.1, 4.5]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["shift"]
+input_ns = [0.1, 20.0]
+output_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+# crossings
+# The tile sees ring_commit only as a port, so the check can't follow the segment's
+# qualifier back to ring_clk. The segment's crossing is listed as other for that reason.
+[[crossing]]
+scheme = "other"
+from = ["ring_commit"]
+to = ["u_ring.segment", "u_ring.u_segment_gate.u_gate"]
+reason = "the segment's clear takes ring_commit on ring_clk, the clock that launches it at the top"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_commit"]
+reason = "a commit is pending; synchronized on clk by ctp_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring.segment"]
+reason = "program and thresholds, held still while ring_commit is high; the shadow copies them, and the column control registers decode word 0 of them, only at a switch, which follows from the synchronized ring_commit (pending, armed)"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement"
+
+# the top's bench runs the tile in place, with the latency buffer and FIFO around it
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
