@@ -42,7 +42,7 @@ if {$design eq "ctp_tile"} {
       set cell_area [expr {$cell_area + [master_area $master]}]
     }
   }
-  set core_area [expr {$cell_area / $core_utilization}]
+  set core_area [expr {$cell_area * $core_growth / $core_utilization}]
   set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
   set core_height [snap [expr {$core_area / $core_width}] $row_height]
   puts [format "floorplan: %d cells, %d flip-flops, %.0f um2 after the scan swap" \
@@ -146,8 +146,8 @@ if {$design eq "ctp_tile"} {
       dict lappend elements "$row $column" $inst
     } elseif {[regexp $halo_regexp $name -> row column]} {
       dict lappend halo "$row $column" $inst
-    } elseif {[regexp $control_regexp $name -> field bit] && [dict exists $column_controls $field]} {
-      dict lappend controls [expr {$bit / [dict get $column_controls $field]}] $inst
+    } elseif {[regexp $control_regexp $name -> column]} {
+      dict lappend controls $column $inst
     } else {
       lappend strip_cells $inst
     }

@@ -4,9 +4,12 @@ set scan_cell sg13g2_sdfrbpq_1
 set flop_pattern sg13g2_dfrbp*
 
 # The core is sized from the synthesized cells with every flip-flop counted as its scan twin
-# (63.5 um2 against 49.0), at the specification's 58% tile utilization. The 1.8:1 aspect puts the
-# long edge on the spine, which carries all the tile's ports.
+# (63.5 um2 against 49.0), grown by what repair and the clock tree add, so that the finished tile
+# sits at the specification's 58%. Placement repair added 4.4% to the cell area in the first
+# placed run (435,540 to 454,866 um2); the tree and hold repair are allowed another 3.6%.
+# The 1.8:1 aspect puts the long edge on the spine, which carries all the tile's ports.
 set core_utilization 0.58
+set core_growth 1.08
 set core_aspect 1.8
 
 # one row and ten sites, enough for the pin access on the spine edge
@@ -59,13 +62,8 @@ set pin_rows {
 set element_regexp {^g_y\[(\d+)\]\.g_x\[(\d+)\]\.g_element\.u_pe\.}
 set halo_regexp {^g_y\[(\d+)\]\.g_x\[(\d+)\]\.g_halo\.u_halo\.}
 
-# Each column's control registers sit at its foot. A field of w bits a column holds bit
-# c * w + b of column c.
-set control_regexp {^u_sequencer\.(\w+)\[(\d+)\]\$}
-set column_controls {
-  operand_a 8 operand_b 8 compare_register 4 compare_greater 1 flag_f_load 1 flag_f_and 1
-  flag_g_load 1 out_sum 1 out_register 1 out_pass 1 register_write 4 output_write 1 halo_take_et 1
-}
+# Each column's control registers sit at its foot: control[c] is the decoded word of column c.
+set control_regexp {^u_sequencer\.control\[(\d+)\]}
 
 # Boxes stand 10 um apart: the channels hold the buffers of repair and of the clock tree, which
 # belong to no box, about a tenth of the cell area.
