@@ -13,3 +13,7 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; openroad -version
 run_synthesis = $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
 run_layout = $(LAYOUT) $(1)
 run_viewer = $(VIEWER) $(1)
+
+# lint and elaboration of the RTL, with the kit's SRAM models where they lie
+LINT = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style
+run_lint = $(LINT) --top-module $(1) $(2)
