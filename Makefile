@@ -141,3 +141,43 @@ clean-tile:
 	rm -rf $(TILE)
 clean-core:
 	rm -rf $(CORE)
+
+# checks held at every landing
+SIGNOFF ?= signoff
+SIGNOFF_OUT := $(BUILD)/signoff
+COLUMN_COUNTS := 6 7 8 9 10
+FRONT_CHECKS ?= lock,design,bench
+SRAM_MODELS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+CORE_LINT_FILES := -DFUNCTIONAL $(RTL_DIR)/ctp_pkg.sv $(filter-out $(RTL_DIR)/ctp_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) \
+  $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v
+
+.PHONY: ci model-check elaborate-columns front-tile front-core early-tile early-core equivalence-tile floorplan-tile
+ci:
+	scripts/ci.sh
+
+model-check:
+	python3 model/test_model.py
+
+# every width follows the column count: the core elaborates at each count the specification allows
+elaborate-columns:
+	@for columns in $(COLUMN_COUNTS); do \
+	  echo "elaborating ctp_core at $$columns columns"; \
+	  $(call run_lint,ctp_core,-DCTP_COLUMNS=$$columns $(CORE_LINT_FILES)) || exit 1; \
+	done
+
+front-tile front-core: front-%:
+	$(SIGNOFF) run signoff/ctp_$*.toml --only $(FRONT_CHECKS) --out $(SIGNOFF_OUT)/ctp_$*.front
+
+early-tile: place-tile
+	$(SIGNOFF) run signoff/ctp_tile.toml --early $(TILE)/5_place.def --out $(SIGNOFF_OUT)/ctp_tile.early
+
+early-core: synth-core
+	$(SIGNOFF) run signoff/ctp_core.toml --early $(CORE)/1_synth.v --out $(SIGNOFF_OUT)/ctp_core.early
+
+equivalence-tile: place-tile
+	tools/eqcheck_tile.sh $(TILE)/5_place.odb
+
+floorplan-tile: place-tile
+	STAGE=placed LEVEL=ctp_tile DEF=$(TILE)/5_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl

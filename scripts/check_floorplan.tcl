@@ -137,12 +137,17 @@ if {[catch {
       set free_area [expr {$free_area - [um [$box getDX]] * [um [$box getDY]]}]
     }
     set utilization [expr {100.0 * $cell_area / $free_area}]
+    # before the clock tree, the tree's share of the growth is still to come
     set goal [dict get $target utilization]
+    set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "routed"}]
+    if {$stage eq "placed"} {
+      set goal [expr {$goal / [setting tree_growth]}]
+    }
     set tolerance [dict get $target tolerance]
     report [expr {abs($utilization - $goal) <= $tolerance}] utilization \
-      [format "%.1f%% of the core (%.0f of %.0f um2), target %.0f +- %.0f points" $utilization $cell_area $free_area $goal $tolerance]
+      [format "%.1f%% of the core (%.0f of %.0f um2), target %.1f +- %.0f points when %s" $utilization $cell_area $free_area $goal $tolerance $stage]
     set planned [expr {100.0 * [setting core_utilization]}]
-    report [expr {abs($planned - $goal) < 0.05}] utilization_setting "the flow sizes the core at [format %.1f $planned]%"
+    report [expr {abs($planned - [dict get $target utilization]) < 0.05}] utilization_setting "the flow sizes the core at [format %.1f $planned]%"
   }
 
   # pins on their edges

@@ -9,7 +9,9 @@ set flop_pattern sg13g2_dfrbp*
 # placed run (435,540 to 454,866 um2); the tree and hold repair are allowed another 3.6%.
 # The 1.8:1 aspect puts the long edge on the spine, which carries all the tile's ports.
 set core_utilization 0.58
-set core_growth 1.08
+set repair_growth 1.044
+set tree_growth 1.036
+set core_growth [expr {$repair_growth * $tree_growth}]
 set core_aspect 1.8
 
 # one row and ten sites, enough for the pin access on the spine edge
