@@ -100,7 +100,7 @@ module ctp_accept
   assign head_valid = (queue_count != '0);
   assign head_in_window = in_window(next_record, written, head);
 
-  // no read in a write cycle, and one record at a time into the readout
+  // no read in a write cycle, nor while the readout has no room
   assign read_request = head_valid & head_in_window & ~record_write & record_room;
   assign read_window_drop = head_valid & ~head_in_window;
   assign pop = read_request | read_window_drop;

@@ -171,13 +171,15 @@ module ctp_config
   end
 
   // shadow configuration
+  // the gate is open during the reset so that a clock edge applies it too,
+  // since a simulation that starts in reset never sees a reset edge.
   logic shadow_clk;
   logic [GRID_TOWERS-1:0] shadow_mask;
   logic [EVENT_NUMBER_W-1:0] switch_event;
 
   ctp_clock_gate u_shadow_gate (
     .clk(clk),
-    .enable(switch_now),
+    .enable(switch_now | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(shadow_clk)
   );
@@ -202,7 +204,7 @@ module ctp_config
 
   ctp_clock_gate u_status_gate (
     .clk(clk),
-    .enable(capture),
+    .enable(capture | ~rst_n),
     .test_enable(scan_en),
     .gated_clk(status_clk)
   );

@@ -22,52 +22,92 @@ module ctp_readout
   // cycles of read latency, so the port runs without a bubble.
   localparam int QUEUE_PLACES = 3;
 
-  // space and spacing of records
-  // the latency buffer holds a record in its read registers until the last
-  // word is written here, so a new record is read at least WORDS cycles
-  // after the previous one.
+  // space and schedule of records
+  // a reserved record reaches the latency buffer's read registers two cycles
+  // later and waits there until the writer is free. The next reservation is
+  // allowed once the record before it will have started by the time the read
+  // registers load again, so schedule counts the cycles until the writer has
+  // written every reserved word, idle gaps included.
+  localparam int SCHEDULE_W = $clog2(2 * WORDS + 1);
+  localparam int READ_DELAY = 2;
+  localparam int ROOM_LIMIT = WORDS + 1;
+
   logic [FIFO_ADDRESS_W:0] free_words;
-  logic [WORD_INDEX_W-1:0] spacing;
+  logic [SCHEDULE_W-1:0] schedule;
+  logic [SCHEDULE_W-1:0] schedule_base;
   logic sram_read;
   logic [FIFO_ADDRESS_W:0] free_less;
   logic [FIFO_ADDRESS_W:0] free_more;
 
-  assign record_room = (free_words >= (FIFO_ADDRESS_W + 1)'(WORDS)) & (spacing == '0);
+  assign record_room = (free_words >= (FIFO_ADDRESS_W + 1)'(WORDS)) & (schedule <= SCHEDULE_W'(ROOM_LIMIT));
   assign free_less = free_words - (record_reserve ? (FIFO_ADDRESS_W + 1)'(WORDS) : '0);
   assign free_more = free_less + 1'b1;
+  assign schedule_base = (schedule > SCHEDULE_W'(READ_DELAY)) ? schedule : SCHEDULE_W'(READ_DELAY);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_words <= (FIFO_ADDRESS_W + 1)'(FIFO_DEPTH);
-      spacing <= '0;
+      schedule <= '0;
     end else begin
       free_words <= sram_read ? free_more : free_less;
       if (record_reserve) begin
-        spacing <= WORD_INDEX_W'(WORDS - 1);
-      end else if (spacing != '0) begin
-        spacing <= spacing - 1'b1;
+        schedule <= schedule_base + SCHEDULE_W'(WORDS - 1);
+      end else if (schedule != '0) begin
+        schedule <= schedule - 1'b1;
       end
     end
   end
 
-  // word writer
+  // record waiting in the read registers
+  logic held;
+  logic start;
   logic writing;
+
+  assign start = (record_valid | held) & ~writing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= (record_valid | held) & writing;
+    end
+  end
+
+  // drain buffer
+  // word 0 goes straight from the read registers, the rest from here, so the
+  // read registers are free for the next record after the first word.
+  logic drain_clk;
+  logic [WORDS-1:0][31:0] record_words;
+  logic [WORDS-1:1][31:0] drain_words;
+
+  assign record_words = record_data;
+
+  ctp_clock_gate u_drain_gate (
+    .clk(clk),
+    .enable(start),
+    .test_enable(scan_en),
+    .gated_clk(drain_clk)
+  );
+
+  always_ff @(posedge drain_clk) begin
+    drain_words <= record_words[WORDS-1:1];
+  end
+
+  // word writer
   logic [WORD_INDEX_W-1:0] write_word;
   logic [WORD_INDEX_W-1:0] word;
   logic fifo_write;
   logic [FIFO_ADDRESS_W-1:0] write_pointer;
-  logic [WORDS-1:0][31:0] record_words;
   logic [31:0] write_data;
 
-  assign record_words = record_data;
-  assign fifo_write = record_valid | writing;
-  assign word = record_valid ? '0 : write_word;
+  assign fifo_write = start | writing;
+  assign word = start ? '0 : write_word;
 
   always_comb begin
-    write_data = '0;
-    for (int k = 0; k < WORDS; k++) begin
-      if (word == WORD_INDEX_W'(k)) begin
-        write_data = record_words[k];
+    write_data = record_words[0];
+    for (int k = 1; k < WORDS; k++) begin
+      if (!start && (write_word == WORD_INDEX_W'(k))) begin
+        write_data = drain_words[k];
       end
     end
   end
@@ -221,5 +261,6 @@ module ctp_readout
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) fetch_valid |-> !keep2_valid);
+  assert property (@(posedge clk) disable iff (!rst_n) record_valid |-> !held);
 
 endmodule

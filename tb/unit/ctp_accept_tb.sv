@@ -138,10 +138,10 @@ module ctp_accept_tb;
     repeat (2) @(posedge clk);
     check("queue full", queue_drops == 1 && reads == base_reads);
 
-    // the queue drains in order
+    // the queue drains in order, the first read at the edge after the room returns
     record_room <= 1'b1;
     @(posedge clk);
-    check("first of queue", read_address == 8'd200);
+    check("first of queue", reads == base_reads + 1 && last_read == 8'd200);
     repeat (12) @(posedge clk);
     check("queue drained", reads == base_reads + 8 && last_read == 8'd207);
 

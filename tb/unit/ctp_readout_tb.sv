@@ -22,6 +22,17 @@ module ctp_readout_tb;
   logic held_last;
   logic [31:0] held_data;
 
+  // accept side at full input rate: a record write every four cycles blocks
+  // the read in that cycle, and four of every five events are accepted
+  localparam int QUEUE_DEPTH = 8;
+  logic four_in_five = 1'b0;
+  int rate_cycle = 0;
+  int queued = 0;
+  int queue_peak = 0;
+  int queue_drops = 0;
+  int write_port_busy = 0;
+  logic write_slot;
+
   ctp_readout dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -50,7 +61,33 @@ module ctp_readout_tb;
     end
   end
 
-  assign record_reserve = rst_n & want_records & record_room;
+  assign write_slot = (rate_cycle % 4) == 0;
+  assign record_reserve = rst_n & record_room & (four_in_five ? ((queued != 0) & ~write_slot) : want_records);
+
+  always @(posedge clk) begin
+    int next;
+    if (four_in_five) begin
+      next = queued - int'(record_reserve);
+      if (write_slot && ((rate_cycle / 4) % 5 != 4)) begin
+        if (queued == QUEUE_DEPTH) begin
+          queue_drops++;
+        end else begin
+          next++;
+        end
+      end
+      if (next > queue_peak) begin
+        queue_peak = next;
+      end
+      queued <= next;
+      rate_cycle <= rate_cycle + 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (four_in_five) begin
+      write_port_busy += int'(dut.fifo_write);
+    end
+  end
 
   // reader
   always @(posedge clk) begin
@@ -119,6 +156,31 @@ module ctp_readout_tb;
       failures++;
       $display("FAIL sustained rate %0d words in 1000 cycles", taken_words - start_words);
     end
+
+    // four accepts in every five events at full input rate, ready high
+    want_records = 1'b0;
+    repeat (20) @(posedge clk);
+    four_in_five = 1'b1;
+    repeat (400) @(posedge clk);
+    write_port_busy = 0;
+    start_words = taken_words;
+    repeat (4000) @(posedge clk);
+    if (queue_drops != 0) begin
+      failures++;
+      $display("FAIL four in five: %0d queue drops, queue peak %0d", queue_drops, queue_peak);
+    end
+    if (write_port_busy != 4000) begin
+      failures++;
+      $display("FAIL four in five: FIFO written in %0d of 4000 cycles", write_port_busy);
+    end
+    if (taken_words - start_words < 3990) begin
+      failures++;
+      $display("FAIL four in five: %0d words read out in 4000 cycles", taken_words - start_words);
+    end
+    $display("four in five: queue peak %0d, queue drops %0d, FIFO written in %0d of 4000 cycles",
+             queue_peak, queue_drops, write_port_busy);
+    four_in_five = 1'b0;
+    want_records = 1'b1;
 
     // reset in mid-traffic empties the FIFO
     ready_percent = 50;
