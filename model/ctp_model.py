@@ -1,7 +1,22 @@
 #!/usr/bin/env python3
 import argparse
+import os
+import re
 import sys
 from dataclasses import dataclass
+
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "ctp_pkg.sv")
+
+
+def package_columns(path=PACKAGE):
+    with open(path) as package:
+        found = re.search(r"`define\s+CTP_COLUMNS\s+(\d+)", package.read())
+    if not found:
+        raise SystemExit(f"no CTP_COLUMNS default in {path}")
+    return int(found.group(1))
+
+
+COLUMNS = package_columns()
 
 ROWS = 4
 BEATS = 4
@@ -37,7 +52,7 @@ def clog2(value):
 
 
 class Sizes:
-    def __init__(self, columns=8):
+    def __init__(self, columns=COLUMNS):
         if not 6 <= columns <= 10:
             raise ValueError(f"columns must be 6 to 10, not {columns}")
         self.columns = columns
@@ -85,7 +100,7 @@ class Sizes:
 _SIZES = {}
 
 
-def sizes(columns=8):
+def sizes(columns=COLUMNS):
     if columns not in _SIZES:
         _SIZES[columns] = Sizes(columns)
     return _SIZES[columns]
@@ -168,7 +183,7 @@ class Status:
 
 # ring places
 
-def ring_layout(columns=8):
+def ring_layout(columns=COLUMNS):
     size = sizes(columns)
     layout = [("status", 0, STATUS_W)]
     place = STATUS_W
@@ -208,7 +223,7 @@ def unpack_status(value):
                   value >> 25 & 0xFFFF, value >> 41 & 0xFFFF, value >> 57 & 0xFFFF)
 
 
-def pack_ring(config, status=Status(), columns=8):
+def pack_ring(config, status=Status(), columns=COLUMNS):
     size = sizes(columns)
     if config.tower_mask >> size.grid_towers:
         raise ValueError("tower mask wider than the grid")
@@ -225,7 +240,7 @@ def pack_ring(config, status=Status(), columns=8):
     return ring
 
 
-def unpack_ring(ring, columns=8):
+def unpack_ring(ring, columns=COLUMNS):
     size = sizes(columns)
     if ring >> size.ring_w:
         raise ValueError("ring value wider than the ring")
@@ -244,13 +259,13 @@ def unpack_ring(ring, columns=8):
     return Config(tuple(tiles), tower_mask, accept_enable), status
 
 
-def ring_shift_order(ring, columns=8):
+def ring_shift_order(ring, columns=COLUMNS):
     return [ring >> q & 1 for q in range(sizes(columns).ring_w)]
 
 
 # events
 
-def event_vector(towers, columns=8):
+def event_vector(towers, columns=COLUMNS):
     size = sizes(columns)
     assert len(towers) == size.grid_towers
     vector = 0
@@ -260,13 +275,13 @@ def event_vector(towers, columns=8):
     return vector
 
 
-def event_towers(vector, columns=8):
+def event_towers(vector, columns=COLUMNS):
     size = sizes(columns)
     return [(vector >> (16 * i) & 0xFF, vector >> (16 * i + 8) & 0xFF)
             for i in range(size.grid_towers)]
 
 
-def event_beats(vector, columns=8):
+def event_beats(vector, columns=COLUMNS):
     width = sizes(columns).beat_w
     return [vector >> (width * b) & ((1 << width) - 1) for b in range(BEATS)]
 
@@ -275,7 +290,7 @@ def apply_mask(towers, tower_mask):
     return [(0, 0) if tower_mask >> i & 1 else t for i, t in enumerate(towers)]
 
 
-def total_et(towers, columns=8):
+def total_et(towers, columns=COLUMNS):
     return sum(towers[i][0] + towers[i][1] for i in sizes(columns).region_indices())
 
 
@@ -291,13 +306,13 @@ class ArrayState:
     g: list
 
 
-def zero_state(columns=8):
+def zero_state(columns=COLUMNS):
     count = sizes(columns).grid_towers
     return ArrayState([[0] * count for _ in range(4)], [0] * count,
                       [0] * count, [0] * count, [0] * count)
 
 
-def random_state(rng, columns=8):
+def random_state(rng, columns=COLUMNS):
     state = zero_state(columns)
     count = len(state.o)
     for register in state.r:
@@ -330,7 +345,7 @@ def neighbours(columns):
     return _NEIGHBOURS[columns]
 
 
-def load(state, towers, columns=8):
+def load(state, towers, columns=COLUMNS):
     _, elements, halo = neighbours(columns)
     for i in elements:
         state.r[0][i], state.r[1][i] = towers[i]
@@ -338,7 +353,7 @@ def load(state, towers, columns=8):
         state.et[i] = towers[i][0] + towers[i][1]
 
 
-def execute(state, word, columns=8):
+def execute(state, word, columns=COLUMNS):
     table, elements, halo = neighbours(columns)
     ins = decode(word)
     r, o = state.r, state.o
@@ -390,7 +405,7 @@ def execute(state, word, columns=8):
         o[i] = value
 
 
-def run_array(towers, program, columns=8, state=None):
+def run_array(towers, program, columns=COLUMNS, state=None):
     # A standalone event starts from zero registers and flags, whereas the RTL
     # keeps R2, R3, O, F, G and the halo O from the tile's previous event. Pass
     # the tile's state along to reproduce that, since the load that overlaps
@@ -424,7 +439,7 @@ def tower_codes(results, tile):
             for c, i, f, g in results]
 
 
-def code_beats(codes, columns=8):
+def code_beats(codes, columns=COLUMNS):
     beats = []
     for row in range(ROWS):
         beat = 0
@@ -434,12 +449,12 @@ def code_beats(codes, columns=8):
     return beats
 
 
-def sort_codes(codes, columns=8):
+def sort_codes(codes, columns=COLUMNS):
     ranked = sorted(range(len(codes)), key=lambda p: (-(codes[p] & ET_MAX), p))
     return [(codes[p], p) for p in ranked[:sizes(columns).candidates]]
 
 
-def pack_record(candidates, total, tag, columns=8):
+def pack_record(candidates, total, tag, columns=COLUMNS):
     size = sizes(columns)
     assert 0 <= total < (1 << size.total_w)
     record = 0
@@ -450,7 +465,7 @@ def pack_record(candidates, total, tag, columns=8):
     return record
 
 
-def unpack_record(record, columns=8):
+def unpack_record(record, columns=COLUMNS):
     size = sizes(columns)
     candidates = []
     for rank in range(size.candidates):
@@ -463,12 +478,12 @@ def unpack_record(record, columns=8):
     return candidates, total, tag, padding
 
 
-def result_beats(record, columns=8):
+def result_beats(record, columns=COLUMNS):
     width = sizes(columns).result_beat_w
     return [record >> (width * k) & ((1 << width) - 1) for k in range(BEATS)]
 
 
-def buffer_words(record, columns=8):
+def buffer_words(record, columns=COLUMNS):
     return [record >> (32 * k) & 0xFFFFFFFF for k in range(sizes(columns).words)]
 
 
@@ -476,7 +491,7 @@ def buffer_address(event_number):
     return event_number % BUFFER_DEPTH
 
 
-def process_event(towers, event_number, config=DEFAULT_CONFIG, columns=8, state=None):
+def process_event(towers, event_number, config=DEFAULT_CONFIG, columns=COLUMNS, state=None):
     masked = apply_mask(towers, config.tower_mask)
     tile = config.tile(event_number)
     results = run_array(masked, tile.program, columns, state)
@@ -485,11 +500,11 @@ def process_event(towers, event_number, config=DEFAULT_CONFIG, columns=8, state=
                        event_number % TILES, columns)
 
 
-def process_vector(vector, event_number, config=DEFAULT_CONFIG, columns=8):
+def process_vector(vector, event_number, config=DEFAULT_CONFIG, columns=COLUMNS):
     return process_event(event_towers(vector, columns), event_number, config, columns)
 
 
-def readout(records, accepted, columns=8):
+def readout(records, accepted, columns=COLUMNS):
     words = sizes(columns).words
     out = []
     for event in accepted:
@@ -500,7 +515,7 @@ def readout(records, accepted, columns=8):
 
 # direct reference of the default program
 
-def direct_default(towers, columns=8):
+def direct_default(towers, columns=COLUMNS):
     size = sizes(columns)
 
     def et(x, y):
@@ -524,7 +539,7 @@ def direct_default(towers, columns=8):
     return results
 
 
-def direct_record(towers, event_number, config=DEFAULT_CONFIG, columns=8):
+def direct_record(towers, event_number, config=DEFAULT_CONFIG, columns=COLUMNS):
     masked = apply_mask(towers, config.tower_mask)
     tile = config.tile(event_number)
     codes = tower_codes(direct_default(masked, columns), tile)

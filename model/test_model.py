@@ -503,7 +503,8 @@ def read_case(name, root):
 
 
 def case_files(name, config_b=None, minimum=1, root=CASES):
-    size = m.sizes(8)
+    columns = m.COLUMNS
+    size = m.sizes(columns)
     directory, meta = read_case(name, root)
     events = m.read_hex(os.path.join(directory, "events.hex"))
     records_a = m.read_hex(os.path.join(directory, "records_a.hex"))
@@ -511,8 +512,8 @@ def case_files(name, config_b=None, minimum=1, root=CASES):
           f"{name}: {len(events)} events, {len(records_a)} records")
     check(all(v >> size.event_w == 0 for v in events) and all(r >> size.record_w == 0 for r in records_a))
     for n, (vector, record) in enumerate(zip(events, records_a)):
-        towers = m.event_towers(vector, 8)
-        check(m.direct_record(towers, n, m.DEFAULT_CONFIG, 8) == record, f"{name} event {n}, A")
+        towers = m.event_towers(vector, columns)
+        check(m.direct_record(towers, n, m.DEFAULT_CONFIG, columns) == record, f"{name} event {n}, A")
     if config_b is None:
         check(not os.path.exists(os.path.join(directory, "records_b.hex")))
         return events, records_a, None
@@ -520,13 +521,13 @@ def case_files(name, config_b=None, minimum=1, root=CASES):
     ring_a = m.read_hex(os.path.join(directory, "ring_a.hex"))
     ring_b = m.read_hex(os.path.join(directory, "ring_b.hex"))
     check(len(ring_a) == len(ring_b) == 1)
-    check(m.unpack_ring(ring_a[0], 8) == (m.DEFAULT_CONFIG, m.Status()))
-    decoded, status = m.unpack_ring(ring_b[0], 8)
+    check(m.unpack_ring(ring_a[0], columns) == (m.DEFAULT_CONFIG, m.Status()))
+    decoded, status = m.unpack_ring(ring_b[0], columns)
     check(decoded == config_b and status == m.Status())
     records_b = m.read_hex(os.path.join(directory, "records_b.hex"))
     check(len(records_b) == len(events))
     for n, (vector, record) in enumerate(zip(events, records_b)):
-        check(m.process_vector(vector, n, decoded, 8) == record, f"{name} event {n}, B")
+        check(m.process_vector(vector, n, decoded, columns) == record, f"{name} event {n}, B")
     return events, records_a, records_b
 
 
@@ -538,24 +539,24 @@ def case_workload():
 @test
 def case_halo():
     events, records, _ = case_files("halo")
-    dr1 = m.event_vector(single(8, {(3, 4): (50, 0), (3, 5): (30, 30)}), 8)
+    dr1 = m.event_vector(single(m.COLUMNS, {(3, 4): (50, 0), (3, 5): (30, 30)}), m.COLUMNS)
     check(dr1 in events, "review halo event missing")
     n = events.index(dr1)
-    check(all(code == 0 for code, _ in m.unpack_record(records[n], 8)[0]))
+    check(all(code == 0 for code, _ in m.unpack_record(records[n], m.COLUMNS)[0]))
 
 
 @test
 def case_outside():
     events, records, _ = case_files("outside")
-    dr5 = m.event_vector(single(8, {(1, 2): (35, 25), (2, 2): (45, 55)}), 8)
-    check(events[0] == dr5 and m.unpack_record(records[0], 8)[1] == 160)
+    dr5 = m.event_vector(single(m.COLUMNS, {(1, 2): (35, 25), (2, 2): (45, 55)}), m.COLUMNS)
+    check(events[0] == dr5 and m.unpack_record(records[0], m.COLUMNS)[1] == 160)
 
 
 @test
 def case_saturate():
     events, records, _ = case_files("saturate")
-    check(events[0] == m.event_vector([(255, 255)] * 60, 8))
-    kinds = {code >> 11 for r in records for code, _ in m.unpack_record(r, 8)[0]}
+    check(events[0] == m.event_vector([(255, 255)] * m.sizes(m.COLUMNS).grid_towers, m.COLUMNS))
+    kinds = {code >> 11 for r in records for code, _ in m.unpack_record(r, m.COLUMNS)[0]}
     check(kinds == {0, 1, 2, 3}, f"types seen {kinds}")
 
 
