@@ -196,7 +196,7 @@ module ctp_tile_unit_tb;
     return data;
   endfunction
 
-  // The event at a switch shows a stale first word in its type (EM equal to HAD)
+  // the event at a switch shows a stale first word in its type (EM equal to HAD)
   // and stale thresholds in a tower of cluster Et 20.
   function automatic event_t switch_event();
     event_t data;
@@ -227,7 +227,7 @@ module ctp_tile_unit_tb;
     @(negedge clk);
   endtask
 
-  // Beats of one event with random idle cycles between them. The event is checked
+  // beats of one event with random idle cycles between them. The event is checked
   // against the setup that is active when its beat 3 is sent.
   task automatic send_event(event_t data, int max_gap, bit apply);
     for (int b = 0; b < BEATS; b++) begin
@@ -243,7 +243,7 @@ module ctp_tile_unit_tb;
     idle(0);
   endtask
 
-  // A partial event is broken off by a new beat 0 and must leave no trace.
+  // a partial event is broken off by a new beat 0 and must leave no trace.
   task automatic send_partial(int beats);
     event_t junk;
     junk = random_event(1);
@@ -298,7 +298,7 @@ module ctp_tile_unit_tb;
     return segment;
   endfunction
 
-  // The segment must shift out its previous contents, bit 0 first.
+  // the segment must shift out its previous contents, bit 0 first.
   task automatic ring_load(logic [TILE_SEGMENT_W-1:0] segment);
     for (int i = 0; i < TILE_SEGMENT_W; i++) begin
       @(negedge ring_clk);
@@ -514,7 +514,7 @@ module ctp_tile_unit_tb;
     send_stream(4, 1, 1'b0);
     drain();
 
-    // Switch at a load while the previous event forms its codes at the next edge,
+    // switch at a load while the previous event forms its codes at the next edge,
     // with a gap after the event. The ring reset is asserted during the commit
     // and must leave the segment alone. A second apply in the same commit is
     // ignored.
