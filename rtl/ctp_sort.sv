@@ -147,8 +147,8 @@ module ctp_sort
   end
 
   // input framing
-  // The checks wait for a register that leaves reset, since rst_n itself is
-  // kept to the asynchronous reset pins.
+  // The checks wait for a register that leaves reset as well as for rst_n, so
+  // that a random start state before the first edge in reset cannot fire them.
   logic checking;
   logic beat_expected;
 
@@ -162,12 +162,12 @@ module ctp_sort
 
   assign beat_expected = |start_line[3:1];
 
-  assert property (@(posedge clk) disable iff (!checking) $onehot0(code_valid));
-  assert property (@(posedge clk) disable iff (!checking) start_line[0] |-> !beat_expected);
-  assert property (@(posedge clk) disable iff (!checking) !start_line[0] |-> beat_valid == beat_expected);
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) $onehot0(code_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) start_line[0] |-> !beat_expected);
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) !start_line[0] |-> beat_valid == beat_expected);
 
   // total Et written before its record is built, and never more than eight ahead
-  assert property (@(posedge clk) disable iff (!checking) start_line[6] |-> total_count != next_event[3:0]);
-  assert property (@(posedge clk) disable iff (!checking) total_valid && !start_line[6] |-> 4'(total_count - next_event[3:0]) < 4'd8);
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) start_line[6] |-> total_count != next_event[3:0]);
+  assert property (@(posedge clk) disable iff (!rst_n || !checking) total_valid && !start_line[6] |-> 4'(total_count - next_event[3:0]) < 4'd8);
 
 endmodule
