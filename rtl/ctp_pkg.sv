@@ -1,5 +1,5 @@
 `ifndef CTP_COLUMNS
-`define CTP_COLUMNS 8
+`define CTP_COLUMNS 7
 `endif
 
 package ctp_pkg;

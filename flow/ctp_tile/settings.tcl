@@ -27,24 +27,24 @@ set tracks {
 }
 
 # pins: all on the spine edge (south), in the order of the grid columns above them
-set columns 8
+set columns 7
 set rows 4
 set grid_columns [expr {$columns + 2}]
-set beat_groups 15
-set code_bits 13
 set tower_bits 16
+set beat_bits [expr {$grid_columns * ($rows + 2) * $tower_bits / 4}]
+set code_bits 13
 set controls {
   clk rst_n ring_clk ring_rst_n feed_valid feed_start cfg_apply code_valid code_start
   ring_shift ring_commit ring_in ring_out scan_en test_mode scan_in* scan_out*
 }
 
-# Group k of a beat holds towers 15b + k, which lie in grid columns k and k + 5, so it is placed
-# under column k mod 10. Codes leave each element column from its foot.
+# A feed bit carries part of tower bit / 16 in beat 0 and other towers in later beats. It is
+# placed under the grid column of its beat-0 tower. Codes leave each element column from its foot.
 set spine_pins {}
 for {set column 0} {$column < $grid_columns} {incr column} {
-  for {set group $column} {$group < $beat_groups} {incr group $grid_columns} {
-    for {set bit 0} {$bit < $tower_bits} {incr bit} {
-      lappend spine_pins "feed_data\[[expr {$group * $tower_bits + $bit}]\]"
+  for {set bit 0} {$bit < $beat_bits} {incr bit} {
+    if {($bit / $tower_bits) % $grid_columns == $column} {
+      lappend spine_pins "feed_data\[$bit\]"
     }
   }
   if {$column >= 1 && $column <= $columns} {
