@@ -3,7 +3,7 @@ Interface
 
 This chapter gives what is seen at the ports of ``ctp_core`` and
 ``ctp_tile`` and in the registers that the ring reaches. Widths are given at
-``COLUMNS = 8``; the rules that give them at other column counts are in
+``COLUMNS = 7``, the built size; the rules that give them at other column counts are in
 :doc:`specification`. All data ports are sampled or launched on the rising
 edge of their clock.
 
@@ -45,10 +45,10 @@ Ports of ctp_core
      - the beat is beat 0 of an event
    * - ``tower_data``
      - in
-     - 240
+     - 216
      - ``clk``
      - west
-     - 15 towers of 16 bits (EM low byte, HAD high byte)
+     - a quarter of the event, towers of 16 bits (EM low byte, HAD high byte)
    * - ``result_valid``
      - out
      - 1
@@ -201,7 +201,7 @@ straight from one.
      - the beat is beat 0
    * - ``feed_data``
      - in
-     - 240
+     - 216
      - ``clk``
      - the masked input beat, shared by the four tiles
    * - ``cfg_apply``
@@ -221,9 +221,9 @@ straight from one.
      - the beat is beat 0 (row 0)
    * - ``code_data``
      - out
-     - 104
+     - 91
      - ``clk``
-     - eight 13-bit codes of one row
+     - seven 13-bit codes of one row
    * - ``ring_shift``
      - in
      - 1
@@ -349,7 +349,7 @@ The ring
 The ring is one chain of registers on ``ring_clk``. From ``ring_in`` it runs
 through the top's configuration segment, the segments of tiles 0, 1, 2 and
 3, and the top's status segment, to ``ring_out``. Within each segment bit 0
-is nearest ``ring_out``. At 8 columns the ring has 1,238 bits, and ring
+is nearest ``ring_out``. At 7 columns the ring has 1,232 bits, and ring
 place ``q`` (0 at ``ring_out``) holds:
 
 .. list-table::
@@ -373,13 +373,13 @@ place ``q`` (0 at ``ring_out``) holds:
    * - 901 to 1176
      - tile 0
      - 276
-   * - 1177 to 1237
+   * - 1177 to 1231
      - top configuration
-     - 61
+     - 55
 
 Before any shift ``ring_out`` shows place 0. Each shift moves place ``q``
 to ``q - 1``, so the ``k``-th shift presents place ``k`` on ``ring_out``, and
-after 1,238 shifts the first bit shifted in is at place 0.
+after 1,232 shifts the first bit shifted in is at place 0.
 
 Tile segment
 ~~~~~~~~~~~~
@@ -409,10 +409,10 @@ Top configuration segment
    * - Bits
      - Field
      - Function
-   * - 59:0
+   * - 53:0
      - ``tower_mask``
      - bit ``i`` set: tower ``i`` enters with EM and HAD of zero
-   * - 60
+   * - 54
      - ``accept_enable``
      - 0: accepts are ignored
 

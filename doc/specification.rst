@@ -1,13 +1,13 @@
 Calorimeter trigger processor core: specification
 =================================================
 
-The calorimeter trigger processor core finds energy clusters in one 8 x 4
+The calorimeter trigger processor core finds energy clusters in one 7 x 4
 tower region of a calorimeter at the 33.3 MHz crossing rate and keeps its
 results until the level-0 accept. It runs on one 133.3 MHz clock (``clk``),
 so one event of four input beats arrives at most every four cycles. A feeder
 deals the events to four identical tiles in turn, and each tile runs a
 16-step microprogram on its event. A sort network in the middle of the block
-collects each tile's 32 tower codes, keeps the eight highest and sends a
+collects each tile's 28 tower codes, keeps the seven highest and sends a
 160-bit record to the result port. The same record is written into a latency
 buffer of five single-port SRAMs, and records that receive an accept are
 copied into a two-port SRAM FIFO and read out on a 32-bit valid/ready port.
@@ -28,28 +28,28 @@ Size parameter
 --------------
 
 ``COLUMNS`` is the number of processing-element columns of a tile. A tile
-always has 4 rows. Every width follows from ``COLUMNS`` by the rules below,
-and the RTL asserts them at elaboration. The design is built at
-``COLUMNS = 8``.
+always has 4 rows. Every width follows from ``COLUMNS`` by the rules below.
+The design is built at ``COLUMNS = 7``, the count whose trial synthesis
+came nearest the planned 18,000 cells a tile (run R01).
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Rule
-     - At 8 columns
+     - At 7 columns
    * - Towers in the region
      - 4 x COLUMNS
-     - 32
+     - 28
    * - Towers with the halo
      - 6 x (COLUMNS + 2)
-     - 60
+     - 54
    * - Input beat
      - towers with halo x 16 / 4
-     - 240 bits
+     - 216 bits
    * - Code beat
      - towers x 13 / 4
-     - 104 bits
+     - 91 bits
    * - Position
      - clog2(towers)
      - 5 bits
@@ -58,10 +58,10 @@ and the RTL asserts them at elaboration. The design is built at
      - 14 bits
    * - Candidates
      - COLUMNS
-     - 8
+     - 7
    * - Record
      - candidates x (13 + position) + total Et + 2, zero-padded to a multiple of 32
-     - 160 bits
+     - 142 bits in 160
    * - Result beat
      - record / 4
      - 40 bits
@@ -72,7 +72,7 @@ and the RTL asserts them at elaboration. The design is built at
 Towers and events
 -----------------
 
-An event is the 60 towers of the region and its one-tower halo. The towers
+An event is the 54 towers of the region and its one-tower halo. The towers
 form a grid of ``COLUMNS + 2`` columns (x = 0 at the west) and 6 rows (y = 0
 at the south). The region is x = 1 to COLUMNS and y = 1 to 4; all other
 towers are the halo. Tower ``i = y * (COLUMNS + 2) + x`` carries an 8-bit
@@ -80,7 +80,7 @@ electromagnetic Et (EM) and an 8-bit hadronic Et (HAD). Its tower Et is
 ``EM + HAD`` (at most 510).
 
 A region tower has the position ``p = (y - 1) * COLUMNS + (x - 1)``, from 0
-at the south-west corner to 31 at the north-east corner. Row ``r = y - 1``
+at the south-west corner to 27 at the north-east corner. Row ``r = y - 1``
 and column ``c = x - 1`` of the element array follow the same order.
 
 Input framing
@@ -89,8 +89,8 @@ Input framing
 An event arrives as four beats on ``tower_data`` with ``tower_valid`` high.
 The event is a vector in which tower ``i`` has EM in bits ``16i + 7 .. 16i``
 and HAD in bits ``16i + 15 .. 16i + 8``, and beat ``b`` carries its
-quarter ``b``, from the low end. At 8 columns beat ``b`` therefore carries
-towers ``15b`` to ``15b + 14``.
+quarter ``b``, from the low end. At 7 columns a beat is 13.5 towers, so
+towers 13, 27 and 40 are split between two beats.
 ``tower_start`` is high with beat 0 only. Beats of one event may be separated
 by idle cycles, and so may events.
 
@@ -110,9 +110,9 @@ produces no record and consumes no event number.
 Masks
 ~~~~~
 
-Each of the 60 towers has a mask bit in the configuration. A masked tower
+Each of the 54 towers has a mask bit in the configuration. A masked tower
 enters the tiles and the total Et with EM and HAD of zero. The total Et of
-an event is the exact sum of the tower Et of its 32 masked region towers.
+an event is the exact sum of the tower Et of its 28 masked region towers.
 
 Tiles and rotation
 ------------------
@@ -123,7 +123,7 @@ cycles for each of its events. No stage stalls, so the latency is fixed by
 construction.
 
 A tile contains a ``COLUMNS`` x 4 array of processing elements, one for each
-region tower, surrounded by 28 halo positions, one for each halo tower. The
+region tower, surrounded by 26 halo positions, one for each halo tower. The
 tile stages beats 0 to 2 of an event while its previous event runs, and loads
 the whole event into the array in one load cycle after beat 3 arrives.
 
@@ -314,7 +314,7 @@ saturated.
 Tile output
 ~~~~~~~~~~~
 
-A tile sends its 32 codes as four beats on ``code_data`` in consecutive
+A tile sends its 28 codes as four beats on ``code_data`` in consecutive
 cycles, with ``code_valid`` high and ``code_start`` high on beat 0. Beat
 ``k`` is row ``k``: the code of position ``COLUMNS * k + j`` is in bits
 ``13j + 12 .. 13j``.
@@ -333,16 +333,18 @@ tag:
 .. list-table::
    :header-rows: 1
 
-   * - Bits (8 columns)
+   * - Bits (7 columns)
      - Field
    * - ``18i + 12 .. 18i``
-     - code of candidate ``i`` (i = 0 is the highest)
+     - code of candidate ``i`` (i = 0 to 6, 0 is the highest)
    * - ``18i + 17 .. 18i + 13``
      - position of candidate ``i``
-   * - 157:144
+   * - 139:126
      - total Et
-   * - 159:158
+   * - 141:140
      - tag (n mod 4)
+   * - 159:142
+     - zero
 
 At other column counts the fields keep this order with their own widths, and
 zero bits fill the record to a multiple of 32. The record leaves on
@@ -381,7 +383,7 @@ whatever the gaps between events or between beats. The limit is 32.
    * - Code beats 0 to 3 into the sort network
      - 4
      - 24
-   * - Sort of the last beat and merge into the top eight
+   * - Sort of the last beat and merge into the top seven
      - 3
      - 27
    * - Record assembly, total Et, tag
