@@ -1,0 +1,64 @@
+Runs
+====
+
+Each row is one run that decided something. Slack figures are at the slow
+corner in ``func``; at placement they use ideal clocks and the platform's
+placement parasitics. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - R01
+     - tile at 6 to 10 columns
+     - synthesis
+     - +0.37 to +0.76
+     - 0
+     - -
+     - -
+     - -
+     - 295,495 to 447,664
+   * - R02
+     - tile, 8 columns
+     - placement
+     - +0.918
+     - 0
+     - -
+     - -
+     - -
+     - 455,153
+   * - R02
+     - top, 8 columns
+     - placement
+     - +0.218
+     - 0
+     - -
+     - -
+     - -
+     - 288,845
+   * - R03
+     - tile, 7 columns
+     - placement
+     - +1.240
+     - 0
+     - -
+     - -
+     - -
+     - 409,744
+   * - R03
+     - top, 7 columns
+     - placement
+     - +0.600
+     - 0
+     - -
+     - -
+     - -
+     - 286,185
