@@ -15,5 +15,5 @@ run_layout = $(LAYOUT) $(1)
 run_viewer = $(VIEWER) $(1)
 
 # lint and elaboration of the RTL, with the kit's SRAM models where they lie
-LINT = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style
+LINT = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Werror-USERERROR
 run_lint = $(LINT) --top-module $(1) $(2)
