@@ -27,6 +27,26 @@ module ctp_core
   output logic [CORE_SCAN_CHAINS-1:0] scan_out
 );
 
+  // size checks
+  if (BEAT_W * BEATS != EVENT_W) begin : g_beat_check
+    $error("four beats must carry the whole event");
+  end
+  if (CODE_BEAT_W * BEATS != TOWERS * CODE_W) begin : g_code_beat_check
+    $error("four code beats must carry every tower's code");
+  end
+  if ((1 << POSITION_W) < TOWERS) begin : g_position_check
+    $error("positions must be unique");
+  end
+  if ((1 << TOTAL_W) <= TOWERS * 510) begin : g_total_check
+    $error("the total Et must hold the largest region sum exactly");
+  end
+  if (RECORD_W < RECORD_USED_W || RECORD_W % 32 != 0) begin : g_record_check
+    $error("the record must hold its fields in whole 32-bit words");
+  end
+  if (WORDS * 32 != RECORD_W || RESULT_BEAT_W * BEATS != RECORD_W) begin : g_word_check
+    $error("the SRAM words and the result beats must hold the whole record");
+  end
+
   // resets
   logic core_rst_n;
   logic ring_reset_n;
