@@ -20,6 +20,10 @@ CELL_FAST_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 SRAM_SLOW_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
+SRAM_FAST_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+KLAYOUT ?= klayout
 SIGNOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
 
 export PLATFORM_DIR TECH_LEF CELL_LEF SIGNOFF_SDC_HELPER THREADS DONT_USE
@@ -56,11 +60,16 @@ $(TILE)/%: export LEF_FILES := $(TECH_LEF) $(CELL_LEF)
 $(TILE)/%: export LIB_FILES := $(CELL_SLOW_LIB)
 $(TILE)/%: export TYP_LIB_FILES := $(CELL_TYP_LIB)
 $(TILE)/%: export FAST_LIB_FILES := $(CELL_FAST_LIB)
+$(TILE)/%: export GDS_FILES := $(CELL_GDS)
 $(CORE)/%: export DESIGN := ctp_core
 $(CORE)/%: export LEVEL_DIR := $(CORE)
 $(CORE)/%: export SDC_FILE := $(CORE_SDC)
 $(CORE)/%: export LEF_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TILE)/views/ctp_tile.lef
 $(CORE)/%: export LIB_FILES := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(TILE)/views/ctp_tile_slow.lib
+$(CORE)/%: export FAST_LIB_FILES := $(CELL_FAST_LIB) $(SRAM_FAST_LIBS) $(TILE)/views/ctp_tile_fast.lib
+$(CORE)/%: export GDS_FILES := $(CELL_GDS) $(SRAM_GDS) $(TILE)/final.gds
+# the SRAMs' GDS leaves some cells of their bit kit empty
+$(CORE)/%: export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 define run_stage
 	@mkdir -p $(LEVEL_DIR)/logs
@@ -96,40 +105,72 @@ $(1)/4_pdn.odb: $(call sums,flow/pdn.tcl flow/$(2)/settings.tcl $(1)/3_scan.odb 
 	$$(call run_stage,pdn)
 $(1)/5_place.odb: $(call sums,flow/place.tcl flow/checks.tcl flow/$(2)/settings.tcl $(1)/4_pdn.odb $(3) $(FLOW_COMMON))
 	$$(call run_stage,place)
+$(1)/6_cts.odb: $(call sums,flow/cts.tcl flow/$(2)/settings.tcl $(1)/5_place.odb $(3) $(FLOW_COMMON))
+	$$(call run_stage,cts)
+$(1)/7_groute.odb: $(call sums,flow/groute.tcl flow/$(2)/settings.tcl $(1)/6_cts.odb $(3) $(FLOW_COMMON))
+	$$(call run_stage,groute)
+$(1)/8_route.odb: $(call sums,flow/route.tcl flow/$(2)/settings.tcl $(1)/7_groute.odb $(3) $(FLOW_COMMON))
+	$$(call run_stage,route)
+$(1)/9_eco.odb: $(call sums,flow/eco.tcl flow/$(2)/settings.tcl $(1)/8_route.odb $(3) $(FLOW_COMMON))
+	$$(call run_stage,eco)
+$(1)/final.odb: $(call sums,flow/finish.tcl flow/$(2)/settings.tcl $(1)/9_eco.odb $(3) $(FLOW_COMMON))
+	$$(call run_stage,finish)
+$(1)/final.def $(1)/final.v $(1)/final.spef: $(1)/final.odb
+$(1)/final.gds: $(call sums,flow/gds.py $(1)/final.def $(4) Makefile)
+	@echo "$(2): gds"
+	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(2) -rd def_file=$(1)/final.def -rd lefs="$$(LEF_FILES)" \
+	  -rd gds="$$(GDS_FILES)" -rd out=$$@ > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
 $(1)/$(2).png: $(call sums,flow/picture.tcl $(1)/5_place.odb $(FLOW_COMMON))
 	@echo "$(2): picture"
-	@$$(call run_viewer,flow/picture.tcl) > $(1)/logs/picture.log 2>&1 || { tail -20 $(1)/logs/picture.log; exit 1; }
+	@STAGE=5_place $$(call run_viewer,flow/picture.tcl) > $(1)/logs/picture.log 2>&1 || { tail -20 $(1)/logs/picture.log; exit 1; }
+$(1)/$(2)_final.png: $(call sums,flow/picture.tcl $(1)/final.odb $(FLOW_COMMON))
+	@echo "$(2): picture of the routed layout"
+	@STAGE=final $$(call run_viewer,flow/picture.tcl) > $(1)/logs/picture_final.log 2>&1 || { tail -20 $(1)/logs/picture_final.log; exit 1; }
 endef
 
-$(eval $(call layout_stages,$(TILE),ctp_tile,$(TILE_SDC)))
-$(eval $(call layout_stages,$(CORE),ctp_core,$(CORE_SDC) $(TILE_VIEWS)))
+$(eval $(call layout_stages,$(TILE),ctp_tile,$(TILE_SDC),$(CELL_GDS)))
+$(eval $(call layout_stages,$(CORE),ctp_core,$(CORE_SDC) $(TILE_VIEWS),$(CELL_GDS) $(SRAM_GDS) $(TILE)/final.gds))
 
-# views of the placed tile for the top, one session a corner
-$(TILE)/views/ctp_tile.lef: $(call sums,flow/views.tcl $(TILE)/5_place.odb $(TILE_SDC) $(FLOW_COMMON))
+# views of the routed tile for the top, one session a corner
+$(TILE)/views/ctp_tile.lef: $(call sums,flow/views.tcl $(TILE)/final.odb $(TILE)/final.spef $(TILE_SDC) $(FLOW_COMMON))
 	$(call run_stage,views,CORNER=slow)
 	$(call run_stage,views,CORNER=typ)
 	$(call run_stage,views,CORNER=fast)
 $(filter %.lib,$(TILE_VIEWS)): $(TILE)/views/ctp_tile.lef
 
-.PHONY: synth-tile floorplan-tile scan-tile pdn-tile place-tile views-tile picture-tile tile
-.PHONY: synth-core floorplan-core scan-core pdn-core place-core picture-core core
+.PHONY: synth-tile floorplan-tile scan-tile pdn-tile place-tile cts-tile groute-tile route-tile eco-tile finish-tile
+.PHONY: gds-tile views-tile picture-tile tile
+.PHONY: synth-core floorplan-core scan-core pdn-core place-core cts-core groute-core route-core eco-core finish-core
+.PHONY: gds-core picture-core core signoff
 .PHONY: pictures ci-flow versions clean-tile clean-core
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 scan-tile: $(TILE)/3_scan.odb
 pdn-tile: $(TILE)/4_pdn.odb
 place-tile: $(TILE)/5_place.odb
+cts-tile: $(TILE)/6_cts.odb
+groute-tile: $(TILE)/7_groute.odb
+route-tile: $(TILE)/8_route.odb
+eco-tile: $(TILE)/9_eco.odb
+finish-tile: $(TILE)/final.odb
+gds-tile: $(TILE)/final.gds
 views-tile: $(TILE_VIEWS)
-picture-tile: $(TILE)/ctp_tile.png
-tile: place-tile views-tile picture-tile
+picture-tile: $(TILE)/ctp_tile.png $(TILE)/ctp_tile_final.png
+tile: gds-tile views-tile picture-tile
 
 synth-core: $(CORE)/1_synth.v
 floorplan-core: $(CORE)/2_floorplan.odb
 scan-core: $(CORE)/3_scan.odb
 pdn-core: $(CORE)/4_pdn.odb
 place-core: $(CORE)/5_place.odb
-picture-core: $(CORE)/ctp_core.png
-core: place-core picture-core
+cts-core: $(CORE)/6_cts.odb
+groute-core: $(CORE)/7_groute.odb
+route-core: $(CORE)/8_route.odb
+eco-core: $(CORE)/9_eco.odb
+finish-core: $(CORE)/final.odb
+gds-core: $(CORE)/final.gds
+picture-core: $(CORE)/ctp_core.png $(CORE)/ctp_core_final.png
+core: gds-core picture-core
 
 pictures: picture-tile picture-core
 ci-flow: place-tile synth-core
@@ -166,6 +207,11 @@ elaborate-columns:
 	  echo "elaborating ctp_core at $$columns columns"; \
 	  $(call run_lint,ctp_core,-DCTP_COLUMNS=$$columns $(CORE_LINT_FILES)) || exit 1; \
 	done
+
+# whole sign-off, the tile first, since the top takes its run
+signoff:
+	$(SIGNOFF) run signoff/ctp_tile.toml
+	$(SIGNOFF) run signoff/ctp_core.toml
 
 front-tile front-core: front-%:
 	$(SIGNOFF) run signoff/ctp_$*.toml --only $(FRONT_CHECKS) --out $(SIGNOFF_OUT)/ctp_$*.front

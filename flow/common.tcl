@@ -11,11 +11,50 @@ proc read_libraries {} {
   }
 }
 
-proc load_stage {name} {
-  read_libraries
+# From the tree on, every stage times the slow and the fast corner in one session.
+proc read_corners {} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+}
+
+proc load_stage {name {corners slow}} {
+  if {$corners eq "both"} {
+    read_corners
+  } else {
+    read_libraries
+  }
   read_db $::level_dir/$name.odb
   read_sdc $::env(SDC_FILE)
   source $::platform/setRC.tcl
+}
+
+# The constraints hold scan_en and test_mode at 0. Freed, the chains' paths from Q to SCD and
+# the reset ports' paths past the synchronizers are timed as well, so that repair covers the
+# shift mode too: hold on the same edge and uncertainty, the resets by the same bound.
+proc free_test_ports {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+proc report_corners {stage} {
+  set summary [open $::reports/${stage}_timing.rpt w]
+  foreach corner {slow fast} {
+    foreach {side check} {-max setup -min hold} {
+      set line [format "%s %s: worst slack %.3f ns, total negative slack %.3f ns" $corner $check \
+        [sta::worst_slack $side -scene $corner] [sta::total_negative_slack $side -scene $corner]]
+      puts "$stage: $line"
+      puts $summary $line
+    }
+  }
+  close $summary
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} > $::reports/${stage}_setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} > $::reports/${stage}_hold.rpt
 }
 
 proc save_stage {name} {

@@ -1,10 +1,11 @@
 set design $::env(DESIGN)
 set level_dir $::env(LEVEL_DIR)
+set stage $::env(STAGE)
 
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-read_def $level_dir/5_place.def
+read_def $level_dir/$stage.def
 
 # cells and macros only, the whole die 1000 pixels wide
 set block [ord::get_db_block]
@@ -17,4 +18,5 @@ foreach nets {Power Ground Signal Clock} {
   gui::set_display_controls "Nets/$nets" visible false
 }
 gui::set_display_controls "Misc/Instances/Pins" visible false
-save_image -area $area -width 1000 $level_dir/$design.png
+set picture [expr {$stage eq "final" ? "${design}_final.png" : "$design.png"}]
+save_image -area $area -width 1000 $level_dir/$picture

@@ -1,3 +1,6 @@
+# The views carry the routed tile's clock tree, so clocks are propagated and port budgets
+# count from the tree.
+set clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
 set corner $::env(CORNER)
 set views $level_dir/views
@@ -19,10 +22,10 @@ close $copy
 foreach lib $::env([dict get {slow LIB_FILES typ TYP_LIB_FILES fast FAST_LIB_FILES} $corner]) {
   read_liberty $lib
 }
-read_db $level_dir/5_place.odb
+read_db $level_dir/final.odb
 read_sdc $view_sdc
 source $platform/setRC.tcl
-estimate_parasitics -placement
+read_spef $level_dir/final.spef
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

@@ -92,3 +92,46 @@ set scan_band 100.0
 # The top's cells fill about a fifth of the rows beside the macros. A target density of 0.6
 # keeps the spine and east block logic together instead of spreading it over the free rows.
 set place_density 0.60
+
+# clock tree
+# The kit's Liberty limits fanout to 8, on clock nets too. The tiles' insertion delay comes
+# from their timing views. The SRAMs' clock pins are held out of the tree and join a leaf of
+# the register tree after it.
+set cts_cluster_size 8
+set held_clock_pins {
+  RM_IHPSG13_1P_* {A_CLK}
+  RM_IHPSG13_2P_* {A_CLK B_CLK}
+}
+set held_clock_buffer sg13g2_buf_4
+
+# repair
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance that the flow
+# estimates, so slew and load limits are repaired with margin on the global routes.
+set setup_margin 0.05
+set hold_margin 0.05
+set slew_margin 20
+set cap_margin 20
+
+# global route
+set layer_adjustments {
+  Metal2 0.5
+  Metal3 0.45
+  Metal4 0.1
+  Metal5-TopMetal1 0.15
+}
+
+# antennas
+# Each tile input gets a diode one row outside the tile, each gate that a tile drives one
+# beside it.
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set antenna_rounds 3
+set diode_blocks ctp_tile
+set diode_offset 3.78
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO on the routed database
+set eco_slew_margin 10
+set eco_cap_margin 10

@@ -107,3 +107,41 @@ set scan_band 50.0
 # The channels take a tenth of the core, so the strip and the boxes are filled to about 67%
 # (the floorplan prints both) before timing repair. The target density leaves room above that.
 set place_density 0.70
+
+# clock tree
+# The kit's Liberty limits fanout to 8, on clock nets too.
+set cts_cluster_size 8
+set held_clock_pins {}
+
+# repair
+# Sign-off extracts the slow corner at 1.12 times the nominal capacitance that the flow
+# estimates, so slew and load limits are repaired with margin on the global routes.
+set setup_margin 0.05
+set hold_margin 0.05
+set slew_margin 20
+set cap_margin 20
+
+# global route
+# Metal2 carries most pin access and is cut hardest. At 0.65 the vertical layers overflowed
+# where the spine strip feeds the control band and the first element row, and at 0.5 the
+# staging registers at the top of the strip overflowed once the ports had buffers.
+set layer_adjustments {
+  Metal2 0.4
+  Metal3 0.45
+  Metal4 0.1
+  Metal5 0.15
+}
+
+# antennas
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set antenna_rounds 3
+set diode_blocks {}
+set diode_offset 0
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ECO on the routed database
+set eco_slew_margin 10
+set eco_cap_margin 10

@@ -1,0 +1,40 @@
+set clock_tree_built 1
+source $::env(FLOW_DIR)/common.tcl
+load_stage 8_route both
+free_test_ports
+set_routing_layers -signal $signal_layers
+set_dont_use $::env(DONT_USE)
+
+# limits on the extracted routes
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/8_route.spef
+read_spef $level_dir/8_route.spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits_before.rpt
+
+# The detailed router takes some nets from the channels between the SRAMs the long way round,
+# which their global routes did not foretell. Their drivers are sized or buffered, and hold is
+# repaired again, here, and only the nets that changed are routed again.
+foreach {layers adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+proc cell_list {} {
+  lmap inst [[ord::get_db_block] getInsts] { list [$inst getName] [[$inst getMaster] getName] }
+}
+global_route
+set cells_before [cell_list]
+global_route -start_incremental
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+
+# A layout that the repair left as it was is not routed again.
+if {[cell_list] ne $cells_before} {
+  detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+  set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
+  puts "eco: [expr {[llength [cell_list]] - [llength $cells_before]}] cells added, $antennas antenna violations"
+} else {
+  puts "eco: nothing to repair"
+}
+
+save_stage 9_eco

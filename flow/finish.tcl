@@ -1,0 +1,69 @@
+set clock_tree_built 1
+source $::env(FLOW_DIR)/common.tcl
+load_stage 9_eco both
+
+# fill, without decaps, whose Metal1 breaks M1.b
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# checks
+drt::check_drc -output_file $reports/final_drc.rpt
+set antennas [check_antennas -report_file $reports/final_antenna.rpt]
+set markers 0
+set report [open $reports/final_drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[regexp {^\s*violation type:} $line]} {
+    incr markers
+  }
+}
+close $report
+puts "finish: $markers router markers, $antennas antenna violations"
+
+# The database and DEF are written ahead of extraction, which drops the router's patches.
+save_stage final
+write_verilog -remove_cells $fill_cells $level_dir/final.v
+
+# parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/final.spef
+read_spef $level_dir/final.spef
+report_corners final
+report_clock_skew > $reports/final_skew.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
+
+# area and utilization, fill left out
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
+  incr cells
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core [$block getCoreArea]
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set summary [open $reports/final_summary.rpt w]
+foreach line [list \
+  [format "instances %d, fill left out" $cells] \
+  [format "standard cell area %.0f um2" $cell_area] \
+  [format "macro area %.0f um2" $macro_area] \
+  [format "core %.2f x %.2f um" [um [$core dx]] [um [$core dy]]] \
+  [format "utilization %.1f%% of the core beside the macros" [expr {100 * $cell_area / ($core_area - $macro_area)}]] \
+  [format "router markers %d" $markers] \
+  [format "antenna violations %d" $antennas]] {
+  puts "finish: $line"
+  puts $summary $line
+}
+close $summary
+
+if {$markers || $antennas} {
+  error "the routed layout has $markers router markers and $antennas antenna violations"
+}
