@@ -86,9 +86,9 @@ reason = "test_mode bypasses ctp_reset_sync so that the reset ports control ever
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_tile0/scan_in[4]"]
 stage = "layout"
-reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement; the top's ring_clk chain is stitched in ahead of tile 0's ring_clk chain"
 
 # macros
 [[macro]]

@@ -70,6 +70,12 @@ scheme = "other"
 from = ["u_ring.segment"]
 reason = "program and thresholds, held still while ring_commit is high; the shadow copies them, and the column control registers decode word 0 of them, only at a switch, which follows from the synchronized ring_commit (pending, armed)"
 
+# structure
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the tile's resets are released at the top, so the tile has no reset synchronizer for test_mode to bypass; the port stays so that every level has the same test interface"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
