@@ -69,7 +69,9 @@
       "+test=commit",
       "+test=idle_commit",
       "+test=accept",
-      "+test=framing"
+      "+test=framing",
+      "+test=switch",
+      "+test=core_pulse"
     ]
   },
   "spec": "doc/specification.rst",

@@ -63,7 +63,16 @@
     ],
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=ring_reset",
+      "+test=ring_reset_commit",
+      "+test=commit",
+      "+test=idle_commit",
+      "+test=accept",
+      "+test=framing",
+      "+test=switch",
+      "+test=core_pulse"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,10 +16,15 @@ them at every landing.
    * - Model self-checks (``make model-check``)
      - The default program against a direct computation at 6 to 10
        columns, the review's cases, record widths, ring packing, and the
-       committed case files against a fresh run of the model.
+       committed case files against a fresh run of the model. The program
+       of configuration C in the ``switch`` case uses every field value,
+       reads R0 two steps after writing it, passes in every direction and
+       does not depend on the previous event.
      - Five corrupted default programs, a flipped bit in a copy of
        ``records_b.hex``, a line that is not hex, a missing file, and a
-       model with a broken compare (31 passed, 7 failed).
+       model with a broken compare (31 passed, 7 failed). A flipped bit in
+       a copy of ``records_c.hex``, and a program C that passes no register
+       and compares R3 before writing it (35 passed, 5 failed).
    * - Size checks (``make elaborate-columns``)
      - ``ctp_core`` elaborates at 6 to 10 columns with its checks that
        beats, code beats, positions, total Et, SRAM words and result beats
@@ -28,9 +33,16 @@ them at every landing.
    * - Bench
      - Every record and readout word against the model, the latency of
        every event, the handshake rules, the reset and commit behaviour
-       (see the bench's runs in ``design.json``).
+       (see the bench's runs in ``design.json``). Commits run at full
+       rate, in spread traffic and in bursts, and once with each tile
+       busy when the switching event is chosen. Restarts are made on every
+       tile after one, two and three beats, and short core resets hit
+       records inside the sort network.
      - A flipped record bit in one case file, and an expected latency moved
-       by one cycle, in a scratch copy.
+       by one cycle, in a scratch copy. Scratch copies of the RTL in which
+       ``start_line`` of the sort network has no reset (``core_pulse``),
+       the tile's staging takes a restart beat as a further beat
+       (``framing``), and tile 3 switches alone while busy (``switch``).
    * - Flow checks in the placement stage
      - No unconstrained endpoint, no constraint that matches nothing, every
        macro inside the core, on the grid and clear of the others, every
@@ -49,3 +61,81 @@ them at every landing.
      - The tile's netlist after placement and scan stitching against its
        RTL, with the scan inputs held and the scan outputs taken off.
      - One ``nand2`` of the netlist replaced by a ``nor2``.
+
+Checks of the routed layout
+---------------------------
+
+``make own-checks`` runs five further checks on the routed layouts of both
+levels, which the sign-off command leaves to the project. Their reports are
+written under ``build/own``. Each check stops with an error on a miss, and
+also on any input that it cannot read.
+
+Flat timing (``make flat-timing``) reads both routed netlists, links
+``ctp_core`` with the tile's netlist at ``u_tile0`` to ``u_tile3``, and reads
+the top's parasitics and the tile's below each instance. Paths across the
+tile boundary are therefore timed through the tile's own clock tree and not
+through its timing view, as at sign-off. Each mode is timed at the slow and
+the fast corner in a session of its own, from the top's constraints of the
+mode with clocks propagated, and the worst paths between top and tile
+registers are reported in both directions. A negative setup or hold slack
+fails the check (recovery and removal count as setup and hold), and so does
+a driver whose net has a load but no parasitics. The flow writes one
+extraction for each level (``final.spef``), which is read at both corners,
+so the slow corner is somewhat more optimistic than sign-off's own
+extraction. Read flat, the top's constraints also count the port budgets
+from the mean clock arrival over the tiles' registers, which is about
+0.19 ns earlier at the slow corner than the top's own, so port paths do not
+match sign-off's exactly. The check was seen to fail on a tile SPEF cut short after
+15,000 of its 22,804 nets (31,144 drivers without parasitics), and on a
+copy of the functional constraints with ``clk`` at 6.5 ns (setup slack
+-0.388 ns at the slow corner).
+
+Scan shift (``make scan-shift``) traces every chain of the routed netlists
+from its ``scan_out`` back to its ``scan_in`` through SCD pins, buffers and
+inverters, and at the top through the tiles' chains. The chain lengths must
+add up to the flip-flops of the netlists, and chain n must start at
+``scan_in[n]``. A testbench then runs the netlists in the simulator with
+the PDK's cell models and timing checks turned off, with ``scan_en`` and
+``test_mode`` at 1 and both resets released. The ``clk`` chains are shifted
+while ``ring_clk`` is stopped, and then the ``ring_clk`` chain while
+``clk`` is stopped. Each chain receives a random pattern 37 bits longer
+than itself, which must leave its ``scan_out`` bit for bit after exactly
+as many edges as the chain has flip-flops. The check was seen to fail on a
+copy of the tile netlist in which the SCE pin of one flip-flop of chain 3
+was tied low (500 bits of chain 3 wrong).
+
+The four-state reset check (``make xprop``) runs the RTL of ``ctp_core`` in
+the simulator with the PDK's SRAM models, starting from an unknown state.
+Both resets are asserted for four ``ring_clk`` cycles with both clocks
+running and released together, with all inputs idle and ``scan_en`` and
+``test_mode`` at 0. From three ``ring_clk`` cycles after the release and
+for 40 more, ``result_valid``, ``result_start``, ``readout_valid``,
+``readout_last`` and ``scan_out`` are sampled at every ``clk`` cycle and
+``ring_out`` at every ``ring_clk`` cycle, and none of them may be unknown.
+The check was seen to fail on a scratch copy of ``ctp_result_out`` whose
+reset leaves ``sending`` alone (``result_valid`` unknown in 266 samples).
+
+The IR-drop sum (``make ir-sum``) adds the static drops of both levels for
+each supply net, as their last sign-off runs report them under
+``build/signoff``, and holds each sum to 3% of the supply. A report counts
+only if it was made from the layout that is in the build, compared by the
+checksum of its DEF, because a drop of an earlier layout says nothing about
+the present one. The check was seen to fail on a build without sign-off
+reports, and on a tile report whose layout had since been rebuilt.
+
+The clock report (``make clock-report``) gives the insertion delay of every
+flip-flop of both clocks, midway between its early and late arrival, at
+the slow and the fast corner in the functional mode. Each level is read
+from its routed database with the flow's parasitics, the top with the
+tile's timing view. Both levels are then read flat as in the flat timing,
+where the delay to each tile's clock pin and the delay inside the tile are
+given apart. The table gives the count, the least, mean and greatest delay
+and their spread for each group, and the timer's setup and hold skew
+(``report_clock_skew``, with uncertainty and CRPR). Sign-off holds the
+registers on port paths within 3% of the period or 500 ps of the mean at a
+level with macros, and within 2% or 300 ps without. The flat reading is
+held to that limit, because the top's constraints read flat take their mean
+over the tiles' registers too. The figures of each level are reported only,
+since sign-off judges them. The check was seen to fail on a build without
+the tile's routed database, and on the tile SPEF cut short that the flat
+timing failed on.

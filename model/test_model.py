@@ -11,7 +11,7 @@ from contextlib import redirect_stdout
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import ctp_model as m
-from gen_cases import COMMIT_CONFIG, MASKS_CONFIG, MIRRORED_PROGRAM, Events
+from gen_cases import COMMIT_CONFIG, FIELDS_PROGRAM, MASKS_CONFIG, MIRRORED_PROGRAM, SWITCH_CONFIG, Events
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 TESTS = []
@@ -165,9 +165,35 @@ def mirrored_program_matches_its_reference():
 
 
 @test
+def fields_program_uses_every_field():
+    words = [m.decode(word) for word in FIELDS_PROGRAM]
+    check(len(FIELDS_PROGRAM) == m.STEPS and all(FIELDS_PROGRAM))
+    check({w.a_sel for w in words} | {w.b_sel for w in words} == set(range(8)))
+    check({w.dst for w in words if w.wr} == set(range(4)))
+    check({w.c_reg for w in words if w.flag_op} == set(range(4)))
+    check({w.c_reg for w in words if w.out == m.OUT_REG} == {2, 3})
+    check({w.flag_op for w in words} == set(range(4)) and {w.cmp_gt for w in words} == {0, 1})
+    check({w.out for w in words} == set(range(4)))
+    check({w.c_reg for w in words if w.flag_op == m.FLAG_G_LOAD} - {0, 1} != set())
+
+    # a pass of a register after step 1, and a pass in every direction
+    check(any(w.out == m.OUT_PASS and w.a_sel < 4 for w in words[1:]))
+    check({w.a_sel for w in words if w.out == m.OUT_PASS} >= {m.SEL_N, m.SEL_E, m.SEL_S, m.SEL_W})
+
+    # R0 written by the program and read two or more steps after its last write, and no step-16 write to R0 or R1
+    late = []
+    for step, word in enumerate(words):
+        written = [s for s in range(step) if words[s].wr and words[s].dst == 0]
+        if written and step - written[-1] >= 2 and (0 in (word.a_sel, word.b_sel) or word.c_reg == 0):
+            late.append(step)
+    check(late, "R0 never read late")
+    check(not (words[-1].wr and words[-1].dst < 2))
+
+
+@test
 def programs_do_not_depend_on_the_previous_event():
     rng = random.Random(15)
-    for program in (m.DEFAULT_PROGRAM, MIRRORED_PROGRAM):
+    for program in (m.DEFAULT_PROGRAM, MIRRORED_PROGRAM, FIELDS_PROGRAM):
         for columns in (6, 8, 10):
             for towers in random_events(rng, columns, 100):
                 state = m.random_state(rng, columns)
@@ -178,7 +204,7 @@ def programs_do_not_depend_on_the_previous_event():
 @test
 def events_in_turn_on_one_tile():
     rng = random.Random(20)
-    for program in (m.DEFAULT_PROGRAM, MIRRORED_PROGRAM):
+    for program in (m.DEFAULT_PROGRAM, MIRRORED_PROGRAM, FIELDS_PROGRAM):
         state = m.random_state(rng, 8)
         for towers in random_events(rng, 8, 60):
             check(m.run_array(towers, program, 8, state) == m.run_array(towers, program, 8))
@@ -502,7 +528,19 @@ def read_case(name, root):
     return directory, meta
 
 
-def case_files(name, config_b=None, minimum=1, root=CASES):
+def other_records(name, directory, events, label, config):
+    ring = m.read_hex(os.path.join(directory, f"ring_{label}.hex"))
+    check(len(ring) == 1)
+    decoded, status = m.unpack_ring(ring[0], m.COLUMNS)
+    check(decoded == config and status == m.Status())
+    records = m.read_hex(os.path.join(directory, f"records_{label}.hex"))
+    check(len(records) == len(events))
+    for n, (vector, record) in enumerate(zip(events, records)):
+        check(m.process_vector(vector, n, decoded, m.COLUMNS) == record, f"{name} event {n}, {label.upper()}")
+    return records
+
+
+def case_files(name, config_b=None, minimum=1, root=CASES, config_c=None):
     columns = m.COLUMNS
     size = m.sizes(columns)
     directory, meta = read_case(name, root)
@@ -514,20 +552,18 @@ def case_files(name, config_b=None, minimum=1, root=CASES):
     for n, (vector, record) in enumerate(zip(events, records_a)):
         towers = m.event_towers(vector, columns)
         check(m.direct_record(towers, n, m.DEFAULT_CONFIG, columns) == record, f"{name} event {n}, A")
+    if config_c is None:
+        check(not os.path.exists(os.path.join(directory, "records_c.hex")))
     if config_b is None:
         check(not os.path.exists(os.path.join(directory, "records_b.hex")))
         return events, records_a, None
 
     ring_a = m.read_hex(os.path.join(directory, "ring_a.hex"))
-    ring_b = m.read_hex(os.path.join(directory, "ring_b.hex"))
-    check(len(ring_a) == len(ring_b) == 1)
+    check(len(ring_a) == 1)
     check(m.unpack_ring(ring_a[0], columns) == (m.DEFAULT_CONFIG, m.Status()))
-    decoded, status = m.unpack_ring(ring_b[0], columns)
-    check(decoded == config_b and status == m.Status())
-    records_b = m.read_hex(os.path.join(directory, "records_b.hex"))
-    check(len(records_b) == len(events))
-    for n, (vector, record) in enumerate(zip(events, records_b)):
-        check(m.process_vector(vector, n, decoded, columns) == record, f"{name} event {n}, B")
+    records_b = other_records(name, directory, events, "b", config_b)
+    if config_c is not None:
+        return events, records_a, records_b, other_records(name, directory, events, "c", config_c)
     return events, records_a, records_b
 
 
@@ -579,6 +615,30 @@ def case_masks():
 
 
 @test
+def case_switch():
+    events, records_a, records_b, records_c = case_files("switch", COMMIT_CONFIG, minimum=500,
+                                                         config_c=SWITCH_CONFIG)
+    for first, second in ((records_a, records_b), (records_a, records_c), (records_b, records_c)):
+        differ = sum(x != y for x, y in zip(first, second))
+        check(differ > 0.9 * len(events), f"only {differ} records differ")
+
+    # every tile of C has candidates whose Et has bit 8 set and meets its seed threshold
+    # above 256, and isolated and not isolated ones
+    for tile in range(4):
+        seed = SWITCH_CONFIG.tiles[tile].seed_threshold
+        codes = [code for n, record in enumerate(records_c) if n % 4 == tile
+                 for code, _ in m.unpack_record(record, m.COLUMNS)[0] if code]
+        check(seed > 256 and sum(seed <= code & m.ET_MAX < 512 for code in codes) >= 20, f"tile {tile}")
+        check({code >> 10 & 1 for code in codes} == {0, 1}, f"tile {tile}")
+
+    # equal Et on neighbouring candidates under every configuration
+    for records in (records_a, records_b, records_c):
+        ties = sum(len({code & m.ET_MAX for code, _ in m.unpack_record(r, m.COLUMNS)[0] if code})
+                   < len([code for code, _ in m.unpack_record(r, m.COLUMNS)[0] if code]) for r in records)
+        check(ties > 20, f"{ties} records with ties")
+
+
+@test
 def corrupted_case_is_caught():
     with tempfile.TemporaryDirectory() as root:
         shutil.copytree(os.path.join(CASES, "commit"), os.path.join(root, "commit"))
@@ -609,8 +669,24 @@ def corrupted_case_is_caught():
         try:
             case_files("commit", COMMIT_CONFIG, root=root)
         except FileNotFoundError:
-            return
-        raise AssertionError("missing file not seen")
+            pass
+        else:
+            raise AssertionError("missing file not seen")
+
+        # a flipped bit in the records of configuration C
+        shutil.copytree(os.path.join(CASES, "switch"), os.path.join(root, "switch"))
+        path = os.path.join(root, "switch", "records_c.hex")
+        with open(path) as handle:
+            lines = handle.readlines()
+        lines[300] = lines[300][:-2] + ("1" if lines[300][-2] == "0" else "0") + "\n"
+        with open(path, "w") as handle:
+            handle.writelines(lines)
+        try:
+            case_files("switch", COMMIT_CONFIG, root=root, config_c=SWITCH_CONFIG)
+        except AssertionError as error:
+            check("switch event 299, C" in str(error), str(error))
+        else:
+            raise AssertionError("flipped record bit of C not seen")
 
 
 def main():

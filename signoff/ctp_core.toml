@@ -102,3 +102,14 @@ name = "ctp_tile"
 lef = "build/ctp_tile/views/ctp_tile.lef"
 gds = "build/ctp_tile/final.gds"
 lib = { slow = "build/ctp_tile/views/ctp_tile_slow.lib", typical = "build/ctp_tile/views/ctp_tile_typ.lib", fast = "build/ctp_tile/views/ctp_tile_fast.lib" }
+
+# coverage
+[[coverage.exclude]]
+module = "ctp_config"
+text = ["if (!commit_sync) begin"]
+reason = "ring_commit falls only at the status load, which needs the acknowledgment of the ACK state, or with the core reset, which resets this state machine at the same time, so SETTLE and ARMED never see it fall"
+
+[[coverage.exclude]]
+module = "ctp_reset_sync"
+text = ["test_mode ? async_rst_n : stage2"]
+reason = "test_mode is 1 only in the shift mode, and the functional bench runs in func"

@@ -17,7 +17,7 @@ module ctp_tb;
   localparam int COUNTER_MAX = (1 << COUNTER_W) - 1;
 
   // test cases
-  localparam int CASES = 7;
+  localparam int CASES = 8;
   localparam int CASE_DEPTH = 600;
   localparam int WORKLOAD = 0;
   localparam int COMMIT = 1;
@@ -26,6 +26,8 @@ module ctp_tb;
   localparam int SATURATE = 4;
   localparam int MASKS = 5;
   localparam int EDGES = 6;
+  localparam int SWITCH = 7;
+  localparam int CONFIGS = 3;
 
   // accept expectations
   localparam int KEEP = 0;
@@ -141,8 +143,9 @@ module ctp_tb;
     case (test_name)
       "workload": watchdog_us = 60.0;
       "framing": watchdog_us = 40.0;
-      "accept": watchdog_us = 150.0;
+      "accept": watchdog_us = 700.0;
       "ring_reset_commit": watchdog_us = 400.0;
+      "switch": watchdog_us = 900.0;
       default: watchdog_us = 250.0;
     endcase
     #(watchdog_us * 1000.0);
@@ -204,13 +207,13 @@ module ctp_tb;
   endfunction
 
   // test data
-  string case_names[CASES] = '{"workload", "commit", "halo", "outside", "saturate", "masks", "edges"};
+  string case_names[CASES] = '{"workload", "commit", "halo", "outside", "saturate", "masks", "edges", "switch"};
   int case_events[CASES];
   logic [EVENT_W-1:0] event_data[CASES][CASE_DEPTH];
-  logic [RECORD_W-1:0] record_data[CASES][2][CASE_DEPTH];
-  bit records_present[CASES][2];
-  logic [RING_W-1:0] ring_data[CASES][2];
-  bit ring_present[CASES][2];
+  logic [RECORD_W-1:0] record_data[CASES][CONFIGS][CASE_DEPTH];
+  bit records_present[CASES][CONFIGS];
+  logic [RING_W-1:0] ring_data[CASES][CONFIGS];
+  bit ring_present[CASES][CONFIGS];
   logic [RING_W-1:0] default_ring;
 
   logic [EVENT_W-1:0] load_events[CASE_DEPTH];
@@ -260,7 +263,7 @@ module ctp_tb;
 
   task automatic load_case(int index);
     string folder = {"tests/cases/", case_names[index], "/"};
-    string letters[2] = '{"a", "b"};
+    string letters[CONFIGS] = '{"a", "b", "c"};
     int count;
 
     count = read_event_count({folder, "meta.txt"});
@@ -282,7 +285,7 @@ module ctp_tb;
     for (int i = 0; i < CASE_DEPTH; i++)
       event_data[index][i] = load_events[i];
 
-    for (int letter = 0; letter < 2; letter++) begin
+    for (int letter = 0; letter < CONFIGS; letter++) begin
       string records_file = {folder, "records_", letters[letter], ".hex"};
       string ring_file = {folder, "ring_", letters[letter], ".hex"};
       records_present[index][letter] = file_exists(records_file);
@@ -344,7 +347,7 @@ module ctp_tb;
                                        output logic [RECORD_W-1:0] record);
     logic [RING_W-1:0] key;
     record = '0;
-    for (int letter = 1; letter >= 0; letter--) begin
+    for (int letter = CONFIGS - 1; letter >= 0; letter--) begin
       if (config_key(index, letter, key) && same_processing(configuration, key)) begin
         record = record_data[index][letter][position];
         record[RECORD_USED_W-1 -: TAG_W] = number[TAG_W-1:0];
@@ -823,8 +826,14 @@ module ctp_tb;
     end
   end
 
+  // traffic pace
+  localparam int PACE_FULL = 0;
+  localparam int PACE_SPREAD = 1;
+  localparam int PACE_BURST = 2;
+
   // tower driver
   bit traffic_run = 0;
+  int traffic_pace = PACE_FULL;
   bit traffic_active = 0;
   bit traffic_abort = 0;
   int traffic_case = WORKLOAD;
@@ -877,11 +886,28 @@ module ctp_tb;
     tower_start = 1'b0;
   endtask
 
+  // A spread pace sends one event every 10 to 20 cycles with gaps between its beats. A
+  // burst pace sends 2 to 12 events at full rate and then waits 20 to 60 cycles.
   task automatic traffic_loop();
     int sent = 0;
+    int burst_left = 0;
     traffic_active = 1;
     while (traffic_run && !traffic_abort && sent < traffic_limit) begin
-      send_event(traffic_case, traffic_position, 0);
+      case (traffic_pace)
+        PACE_SPREAD: begin
+          send_event(traffic_case, traffic_position, 2);
+          idle_cycles(6 + random_below(RANDOM_TEST, 9));
+        end
+        PACE_BURST: begin
+          if (burst_left == 0) begin
+            idle_cycles(20 + random_below(RANDOM_TEST, 41));
+            burst_left = 2 + random_below(RANDOM_TEST, 11);
+          end
+          send_event(traffic_case, traffic_position, 0);
+          burst_left--;
+        end
+        default: send_event(traffic_case, traffic_position, 0);
+      endcase
       traffic_position = (traffic_position + 1) % case_events[traffic_case];
       sent++;
     end
@@ -1706,11 +1732,22 @@ module ctp_tb;
     if (read_in_phase[3] != 51)
       fail($sformatf("%0d records read out after the stall, the FIFO holds 51", read_in_phase[3]));
 
+    // window_drops holds at 65535, with accepts for events 2000 ahead
+    accept_phase = 5;
+    for (int chunk = 0; chunk * 256 <= COUNTER_MAX; chunk++) begin
+      for (int i = 0; i < 256; i++)
+        request_accept(cycle + 2 + i, event_next + 2000, KEEP, 0);
+      ticks(256);
+    end
+    wait_readout_drain();
+    if (drops.must + drops.window <= COUNTER_MAX)
+      fail($sformatf("bench: only %0d accepts dropped outside the window", drops.must + drops.window));
+
     // accept_enable = 0 ignores accepts without counting them
     wait (ring_loaded);
     ring_commit(cycles);
     ticks(20);
-    accept_phase = 5;
+    accept_phase = 6;
     for (int i = 0; i < 5; i++)
       request_accept(cycle + 2 + 3 * i, launched - 3 - i, KEEP, 0);
     request_accept(cycle + 20, event_next + 3, KEEP, 0);
@@ -1737,14 +1774,24 @@ module ctp_tb;
       idle_cycles(random_below(RANDOM_TEST, 6));
     end
 
-    // restarts after one, two and three beats
-    for (int kept = 1; kept < BEATS; kept++) begin
+    // restarts after one, two and three beats, on every tile
+    for (int restart = 0; restart < 4 * (BEATS - 1); restart++) begin
+      int kept = 1 + restart / 4;
       for (int beat = 0; beat < kept; beat++) begin
-        drive_beat(WORKLOAD, 30 + kept, beat, beat == 0);
+        drive_beat(WORKLOAD, 30 + restart, beat, beat == 0);
         tick();
       end
       idle_cycles(kept - 1);
-      send_event(WORKLOAD, 40 + kept, kept - 1);
+
+      // the rest of the event comes late, so that a load wrongly taken at the restart would run its program to the end
+      drive_beat(WORKLOAD, 60 + restart, 0, 1);
+      tick();
+      idle_cycles(20);
+      for (int beat = 1; beat < BEATS; beat++) begin
+        drive_beat(WORKLOAD, 60 + restart, beat, 0);
+        tick();
+      end
+      tower_valid = 1'b0;
     end
 
     // stray beats
@@ -1774,8 +1821,117 @@ module ctp_tb;
     ring_commit(cycles);
     read_status(status);
     check_status(status, last_switch(), frame_errors, drops, "framing");
-    if (frame_errors != 7)
-      fail($sformatf("bench: %0d framing errors sent, expected 7", frame_errors));
+    if (frame_errors != 16)
+      fail($sformatf("bench: %0d framing errors sent, expected 16", frame_errors));
+  endtask
+
+  // short core resets at every phase of the event rhythm, so that records are inside the sort network
+  task automatic test_core_pulse();
+    logic [STATUS_W-1:0] status;
+    int cycles;
+
+    ready_mode = READY_HIGH;
+    for (int pulse = 0; pulse < 8; pulse++) begin
+      traffic_case = WORKLOAD;
+      traffic_position = 70 * pulse;
+      traffic_limit = NEVER;
+      traffic_run = 1;
+      traffic_abort = 0;
+      fork
+        traffic_loop();
+      join_none
+      ticks(45 + pulse);
+
+      // low for one edge, so that the synchronized reset lasts three
+      #(CORE_RESET_DELAY_NS);
+      rst_n = 1'b0;
+      tick();
+      #(CORE_RESET_DELAY_NS);
+      rst_n = 1'b1;
+      ticks(40);
+      stop_traffic();
+      wait_records();
+    end
+
+    ring_align();
+    ring_commit(cycles);
+    read_status(status);
+    check_status(status, last_switch(), frame_errors, drops, "core pulse");
+  endtask
+
+  // the next configuration goes in as the status and the configuration of the last commit come out
+  task automatic switch_load(int letter, int previous, string where);
+    logic [RING_W-1:0] image;
+    ring_align();
+    ring_transfer(ring_data[SWITCH][letter], RING_W, 0, image);
+    if (previous >= 0) begin
+      check_ring_image(image, ring_data[SWITCH][previous], where);
+      check_status(image[STATUS_W-1:0], last_switch(), frame_errors, drops, where);
+    end
+  endtask
+
+  task automatic next_switch_event();
+    traffic_position = (traffic_position + 1) % case_events[SWITCH];
+  endtask
+
+  // commits among configurations A, B and C of the switch case
+  task automatic test_switch();
+    int order[8] = '{2, 1, 2, 0, 2, 1, 2, 0};
+    int pace[4] = '{PACE_FULL, PACE_SPREAD, PACE_BURST, PACE_SPREAD};
+    string pace_names[4] = '{"full rate", "spread", "bursts", "spread"};
+    int previous = -1;
+    int cycles;
+
+    ready_mode = READY_HIGH;
+    traffic_pace = PACE_FULL;
+    start_traffic(SWITCH, NEVER);
+
+    // free traffic at each pace
+    for (int step = 0; step < 4; step++) begin
+      switch_load(order[step], previous, $sformatf("commit %0d", step - 1));
+      traffic_pace = pace[step];
+      ring_commit(cycles);
+      $display("commit %0d at %s took %0d ring_clk cycles", step, pace_names[step], cycles);
+      previous = order[step];
+    end
+    stop_traffic();
+
+    // One commit for each tile, with an event of that tile open when N is chosen. The
+    // other tiles are idle and switch at once, and this one must wait for its event.
+    for (int tile = 0; tile < 4; tile++) begin
+      switch_load(order[4 + tile], previous, $sformatf("commit %0d", 3 + tile));
+      while (event_next % 4 != tile) begin
+        send_event(SWITCH, traffic_position, 0);
+        next_switch_event();
+      end
+      idle_cycles(40);
+      fork
+        ring_commit(cycles);
+        begin
+          wait (ring_update === 1'b1);
+          @(posedge ring_clk);
+          tick();
+          for (int beat = 0; beat < BEATS; beat++) begin
+            if (beat > 0)
+              idle_cycles(12);
+            drive_beat(SWITCH, traffic_position, beat, beat == 0);
+            tick();
+          end
+          tower_valid = 1'b0;
+          next_switch_event();
+          for (int i = 0; i < 8; i++) begin
+            send_event(SWITCH, traffic_position, 0);
+            next_switch_event();
+            idle_cycles(3);
+          end
+        end
+      join
+      $display("commit %0d with tile %0d busy took %0d ring_clk cycles", 4 + tile, tile, cycles);
+      previous = order[4 + tile];
+    end
+
+    switch_load(0, previous, "commit 7");
+    wait_records();
   endtask
 
   task automatic run_test();
@@ -1788,6 +1944,8 @@ module ctp_tb;
       "idle_commit": test_idle_commit();
       "accept": test_accept();
       "framing": test_framing();
+      "switch": test_switch();
+      "core_pulse": test_core_pulse();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1803,6 +1961,8 @@ module ctp_tb;
         fail($sformatf("%s/ring_a.hex is not the default configuration", case_names[i]));
     if (!ring_present[COMMIT][1] || !ring_present[MASKS][1])
       fail("commit/ring_b.hex or masks/ring_b.hex missing");
+    if (!ring_present[SWITCH][1] || !ring_present[SWITCH][2])
+      fail("switch/ring_b.hex or switch/ring_c.hex missing");
     if (error_count > 0)
       finish_run();
     reset_all();

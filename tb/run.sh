@@ -16,6 +16,8 @@ runs=(
   "+test=idle_commit"
   "+test=accept"
   "+test=framing"
+  "+test=switch"
+  "+test=core_pulse"
 )
 if [ $# -gt 0 ]; then
   runs=()
