@@ -123,6 +123,8 @@ $(1)/final.gds: $(call sums,flow/gds.py $(1)/final.def $(4) Makefile)
 $(1)/$(2).png: $(call sums,flow/picture.tcl $(1)/5_place.odb $(FLOW_COMMON))
 	@echo "$(2): picture"
 	@STAGE=5_place $$(call run_viewer,flow/picture.tcl) > $(1)/logs/picture.log 2>&1 || { tail -20 $(1)/logs/picture.log; exit 1; }
+$(1)/$(2)_small.png: $(call sums,flow/picture.tcl $(1)/final.odb $(FLOW_COMMON))
+	@STAGE=final PICTURE=$(2)_small.png PICTURE_WIDTH=$$(SMALL_PICTURE_WIDTH) $$(call run_viewer,flow/picture.tcl) > $(1)/logs/picture_small.log 2>&1 || { tail -20 $(1)/logs/picture_small.log; exit 1; }
 $(1)/$(2)_final.png: $(call sums,flow/picture.tcl $(1)/final.odb $(FLOW_COMMON))
 	@echo "$(2): picture of the routed layout"
 	@STAGE=final $$(call run_viewer,flow/picture.tcl) > $(1)/logs/picture_final.log 2>&1 || { tail -20 $(1)/logs/picture_final.log; exit 1; }
@@ -142,7 +144,7 @@ $(filter %.lib,$(TILE_VIEWS)): $(TILE)/views/ctp_tile.lef
 .PHONY: gds-tile views-tile picture-tile tile
 .PHONY: synth-core floorplan-core scan-core pdn-core place-core cts-core groute-core route-core eco-core finish-core
 .PHONY: gds-core picture-core core signoff
-.PHONY: pictures ci-flow versions clean-tile clean-core
+.PHONY: pictures ci-flow versions clean-tile clean-core record-pictures
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 scan-tile: $(TILE)/3_scan.odb
@@ -227,3 +229,9 @@ equivalence-tile: place-tile
 
 floorplan-tile: place-tile
 	STAGE=placed LEVEL=ctp_tile DEF=$(TILE)/5_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# small pictures of the routed levels, committed with the run records
+SMALL_PICTURE_WIDTH ?= 400
+record-pictures: $(TILE)/ctp_tile_small.png $(CORE)/ctp_core_small.png
+	cp $(TILE)/ctp_tile_small.png runs/ctp_tile.png
+	cp $(CORE)/ctp_core_small.png runs/ctp_core.png

@@ -19,4 +19,8 @@ foreach nets {Power Ground Signal Clock} {
 }
 gui::set_display_controls "Misc/Instances/Pins" visible false
 set picture [expr {$stage eq "final" ? "${design}_final.png" : "$design.png"}]
-save_image -area $area -width 1000 $level_dir/$picture
+if {[info exists ::env(PICTURE)]} {
+  set picture $::env(PICTURE)
+}
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1000}]
+save_image -area $area -width $width $level_dir/$picture
