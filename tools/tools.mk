@@ -17,3 +17,13 @@ run_viewer = $(VIEWER) $(1)
 # lint and elaboration of the RTL, with the kit's SRAM models where they lie
 LINT = verilator --lint-only -Wno-fatal -Wno-lint -Wno-style -Werror-USERERROR
 run_lint = $(LINT) --top-module $(1) $(2)
+
+# timing sessions of the project's own checks
+CHECK_THREADS ?= 4
+TIMING = laypnr -no_init -no_splash -threads $(CHECK_THREADS) -exit
+run_timing = $(TIMING) $(1)
+
+# four-state simulation, of the RTL or of a netlist with the kit's cell models, timing off
+SIMULATOR = poppy sim --seed 1 --threads $(CHECK_THREADS)
+run_simulator = $(SIMULATOR) --top $(1)
+run_gate_simulator = $(SIMULATOR) -nospecify --top $(1)
