@@ -230,6 +230,78 @@ equivalence-tile: place-tile
 floorplan-tile: place-tile
 	STAGE=placed LEVEL=ctp_tile DEF=$(TILE)/5_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# checks after routing that sign-off leaves to the project
+OWN_OUT ?= $(BUILD)/own
+CHECK_TIMEOUT ?= 600
+IR_LIMIT_PCT := 3.0
+SLOW_LIBS := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS)
+FAST_LIBS := $(CELL_FAST_LIB) $(SRAM_FAST_LIBS)
+CELL_MODEL_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+CELL_MODELS := $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v
+FLAT_FILES = TILE_NETLIST=$(TILE)/final.v TOP_NETLIST=$(CORE)/final.v \
+  TILE_SPEF=$(TILE)/final.spef TOP_SPEF=$(CORE)/final.spef
+
+.PHONY: flat-timing scan-shift xprop ir-sum clock-report own-checks
+
+# one session for each mode and corner
+flat-timing:
+	@mkdir -p $(OWN_OUT)/flat
+	@failed=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	  log=$(OWN_OUT)/flat/$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner OUT_DIR=$(OWN_OUT)/flat LIB_FILES="$$libs" $(FLAT_FILES) \
+	    SDC_FILE=$(SDC_DIR)/ctp_core_$$mode.sdc timeout $(CHECK_TIMEOUT) \
+	    $(call run_timing,scripts/flat_timing.tcl) > $$log 2>&1 || { failed=1; tail -5 $$log; }; \
+	  grep '^flat timing: ' $$log || true; \
+	done; done; \
+	exit $$failed
+
+scan-shift:
+	@failed=0; \
+	for level in ctp_tile ctp_core; do \
+	  BUILD=$(BUILD) SIMULATOR="$(call run_gate_simulator,scan_shift_tb)" CELL_MODELS="$(CELL_MODELS) $(SRAM_MODELS)" \
+	    timeout $(CHECK_TIMEOUT) scripts/scan_shift $$level $(OWN_OUT)/scan || failed=1; \
+	done; \
+	exit $$failed
+
+xprop:
+	@SIMULATOR="$(call run_simulator,xprop_tb)" timeout $(CHECK_TIMEOUT) \
+	  scripts/xprop $(OWN_OUT)/xprop $(CORE_LINT_FILES) tb/xprop/xprop_tb.sv
+
+ir-sum:
+	@python3 scripts/ir_sum.py $(IR_LIMIT_PCT) $(SIGNOFF_OUT)/ctp_tile/report.json $(TILE)/final.def \
+	  $(SIGNOFF_OUT)/ctp_core/report.json $(CORE)/final.def
+
+# each level from its routed database, then both read flat, in the functional mode
+clock-report:
+	@mkdir -p $(OWN_OUT)/clock
+	@failed=0; \
+	for level in ctp_tile ctp_core flat; do for corner in slow fast; do \
+	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
+	  case $$level in \
+	    ctp_tile) files="DB_FILE=$(TILE)/final.odb SPEF_FILE=$(TILE)/final.spef"; sdc=$(TILE_SDC);; \
+	    ctp_core) files="DB_FILE=$(CORE)/final.odb SPEF_FILE=$(CORE)/final.spef"; sdc=$(CORE_SDC); \
+	      libs="$$libs $(TILE)/views/ctp_tile_$$corner.lib";; \
+	    flat) files="$(FLAT_FILES)"; sdc=$(CORE_SDC);; \
+	  esac; \
+	  log=$(OWN_OUT)/clock/$${level}_$$corner.log; \
+	  env LEVEL=$$level CORNER=$$corner OUT_DIR=$(OWN_OUT)/clock LIB_FILES="$$libs" SDC_FILE=$$sdc $$files \
+	    timeout $(CHECK_TIMEOUT) $(call run_timing,scripts/clock_tree.tcl) > $$log 2>&1 || { failed=1; tail -5 $$log; }; \
+	done; done; \
+	cat $(OWN_OUT)/clock/*.table > $(OWN_OUT)/clock/clock_report.txt 2>/dev/null; \
+	cat $(OWN_OUT)/clock/clock_report.txt; \
+	exit $$failed
+
+own-checks:
+	@failed=""; \
+	for check in flat-timing scan-shift xprop ir-sum clock-report; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
 # small pictures of the routed levels, committed with the run records
 SMALL_PICTURE_WIDTH ?= 400
 record-pictures: $(TILE)/ctp_tile_small.png $(CORE)/ctp_core_small.png
