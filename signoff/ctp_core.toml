@@ -85,10 +85,10 @@ reason = "test_mode bypasses ctp_reset_sync so that the reset ports control ever
 
 # scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_tile0/scan_in[4]"]
+hold = { scan_en = 0, test_mode = 0, "u_tile0/scan_in[4]" = 0 }
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement; the top's ring_clk chain is stitched in ahead of tile 0's ring_clk chain"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement; the top's ring_clk chain is stitched in ahead of tile 0's ring_clk chain, so that tile pin is driven by the chain's last flip-flop in the layout and by scan_in[20] in the RTL, and with scan_en at 0 no tile register reads it"
 
 # macros
 [[macro]]
