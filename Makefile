@@ -189,7 +189,8 @@ clean-core:
 SIGNOFF ?= signoff
 SIGNOFF_OUT := $(BUILD)/signoff
 COLUMN_COUNTS := 6 7 8 9 10
-FRONT_CHECKS ?= lock,design,bench
+FRONT_CHECKS ?= lock,design,bench,mutants,coverage
+SIGNOFF_JOBS ?= 12
 SRAM_MODELS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
@@ -216,7 +217,7 @@ signoff:
 	$(SIGNOFF) run signoff/ctp_core.toml
 
 front-tile front-core: front-%:
-	$(SIGNOFF) run signoff/ctp_$*.toml --only $(FRONT_CHECKS) --out $(SIGNOFF_OUT)/ctp_$*.front
+	$(SIGNOFF) run signoff/ctp_$*.toml --only $(FRONT_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ctp_$*.front
 
 early-tile: place-tile
 	$(SIGNOFF) run signoff/ctp_tile.toml --early $(TILE)/5_place.def --out $(SIGNOFF_OUT)/ctp_tile.early
