@@ -8,7 +8,7 @@ VIEWER = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit
 # cells that synthesis must not pick, the platform's list
 DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
-TOOL_VERSIONS = gatesyn --version; laypnr --version; openroad -version
+TOOL_VERSIONS = gatesyn --version; laypnr --version; openroad -version; poppy --version; eqcheck --version
 
 run_synthesis = $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
 run_layout = $(LAYOUT) $(1)
