@@ -231,6 +231,11 @@ equivalence-tile: place-tile
 floorplan-tile: place-tile
 	STAGE=placed LEVEL=ctp_tile DEF=$(TILE)/5_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# the same targets on the routed layouts
+floorplan-routed: $(TILE)/final.odb $(CORE)/final.odb
+	STAGE=routed LEVEL=ctp_tile DEF=$(TILE)/final.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	STAGE=routed LEVEL=ctp_core DEF=$(CORE)/final.def TILE_LEF=$(TILE)/views/ctp_tile.lef openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
 # checks after routing that sign-off leaves to the project
 OWN_OUT ?= $(BUILD)/own
 CHECK_TIMEOUT ?= 600
@@ -296,7 +301,7 @@ clock-report:
 
 own-checks:
 	@failed=""; \
-	for check in flat-timing scan-shift xprop ir-sum clock-report; do \
+	for check in floorplan-routed flat-timing scan-shift xprop ir-sum clock-report; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

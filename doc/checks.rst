@@ -52,11 +52,13 @@ them at every landing.
        another and a tile moved outside the core, an opened VDD pin and a
        grid without its Metal4 straps.
    * - Floorplan and scan targets (``make floorplan-tile``)
-     - Tile utilization, pin edges, orientations, channel, halos, routing
-       layers, every flip-flop a scan flip-flop on exactly one chain of its
-       clock.
-     - ``cfg_apply`` moved to the north edge, ``u_tile2`` turned to R0, and
-       a missing layout file.
+     - Tile utilization, the top's outline of about 2:1, pin edges,
+       orientations, channel, halos, routing layers, every flip-flop a scan
+       flip-flop on exactly one chain of its clock. ``make floorplan-routed``
+       holds both routed levels to the same targets.
+     - ``cfg_apply`` moved to the north edge, ``u_tile2`` turned to R0, a
+       top whose die was made 2,100 um high (aspect 1.51), and a missing
+       layout file.
    * - Equivalence of the placed tile (``make equivalence-tile``)
      - The tile's netlist after placement and scan stitching against its
        RTL, with the scan inputs held and the scan outputs taken off.

@@ -199,6 +199,10 @@ if {[catch {
     set spine [expr {($upper_bottom + $lower_top) / 2}]
     report [expr {$upper_bottom > $lower_top}] spine [format "tiles 0 and 1 above tiles 2 and 3, spine %.1f um high at y = %.1f um" [um [expr {$upper_bottom - $lower_top}]] [um $spine]]
 
+    # outline of about 2:1
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    report [expr {$aspect >= 1.8 && $aspect <= 2.2}] outline [format "die %.1f x %.1f um, aspect %.2f, target about 2:1 (1.8 to 2.2)" [um [$die dx]] [um [$die dy]] $aspect]
+
     # tower pins at the spine, accept and ring pins over the east block
     set east_block [tcl::mathfunc::max {*}[lmap inst [dict values $tiles] { [$inst getBBox] xMax }]]
     set off_spine {}
