@@ -36,10 +36,12 @@ the test or run that now covers the finding.
        each tile's first event numbered ``N`` or later, and the tile copies
        its segment only at that event's load. The top's masks switch with
        beat 0 of ``N``.
-     - Bench run ``+test=commit``: a commit during sustained traffic, every
-       record compared against configuration A before ``N`` and B from
-       ``N``. Assertion in ``ctp_sequencer`` that the program shadow changes
-       only at a load or an apply without an event.
+     - Bench runs ``+test=commit`` and ``+test=switch``: commits at full
+       rate, in spread traffic and in bursts, and once with each tile busy
+       when ``N`` is chosen, every record compared against the old
+       configuration before ``N`` and the new one from ``N``. Assertion in
+       ``ctp_sequencer`` that the program shadow changes only at a load or
+       an apply without an event.
    * - DR3
      - Eight-bit accept numbers could not tell an unwritten or overwritten
        event from a valid one, and accepts at every event overran the FIFO.
@@ -85,16 +87,18 @@ the test or run that now covers the finding.
      - medium
      - Ring data and the handshake take the ring reset only while no
        commit is pending. The handshake is reset by the core reset.
-     - Bench run ``+test=ring_reset``, with the ring reset asserted at
-       several points around the apply.
+     - Bench run ``+test=ring_reset_commit``, with the ring reset asserted
+       at several points around the apply, and ``+test=ring_reset`` for the
+       ring reset alone in mid-traffic.
    * - DR8
      - The planned storage needed 74 to 78% utilization in the planned
        tile outline.
      - medium
      - The separate working copy of the towers was removed. The tile size
        follows from the trial synthesis at 58% utilization.
-     - Trial synthesis of ``ctp_tile`` with scan replacement, and the
-       floorplan check of tile utilization in CI.
+     - Trial synthesis at 6 to 10 columns (run R01), which moved the tile
+       to 7 columns, and the floorplan check of tile utilization in CI and
+       on the routed tile (58.4%, run R04).
    * - DR9
      - Found while the plan was turned into the specification. With back
        to back events a tile loads its next event 16 cycles after the
