@@ -53,7 +53,7 @@ against the plan's 84,000: the top's repair buffers on the spine and the
 tiles' operand selects account for most of the difference. The worst
 paths at both levels are recovery checks of the released core reset; the
 worst register path of the top now ends in the configuration's status
-capture. Both levels are within the milestone's 5% of the period with
+capture. Both levels are within 5% of the period (-0.375 ns) with
 margin at placement.
 
 Not checked here: the clock tree, routing, hold, and parasitics from
