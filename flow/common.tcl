@@ -69,3 +69,22 @@ proc um {dbu} {
 proc dbu {um} {
   expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}
 }
+
+# cell and macro area, fill left out: {cells cell_area macro_area}
+proc placed_areas {block} {
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} continue
+    incr cells
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  return [list $cells $cell_area $macro_area]
+}

@@ -34,20 +34,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 # area and utilization, fill left out
 set block [ord::get_db_block]
-set cell_area 0.0
-set macro_area 0.0
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getType] eq "CORE_SPACER"} continue
-  incr cells
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+lassign [placed_areas $block] cells cell_area macro_area
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set summary [open $reports/final_summary.rpt w]

@@ -150,17 +150,7 @@ source $::env(FLOW_DIR)/checks.tcl
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
   > $reports/place_paths.rpt
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
+lassign [placed_areas $block] cells cell_area macro_area
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set summary [open $reports/place_summary.rpt w]
