@@ -62,3 +62,39 @@ placement parasitics. A dash means the stage was not reached.
      - -
      - -
      - 286,185
+   * - R04
+     - tile, 7 columns
+     - GDS
+     - +0.883
+     - 0
+     - +0.071
+     - 3 edges over reduced capacity
+     - 0
+     - 427,683
+   * - R04
+     - top, 7 columns
+     - GDS
+     - +0.612
+     - 0
+     - +0.103
+     - 6 edges over reduced capacity
+     - 0
+     - 297,286
+   * - R05
+     - tile
+     - sign-off, OPEN (mutants)
+     - +0.782
+     - 0
+     - +0.077
+     - -
+     - 0
+     - 427,683
+   * - R06
+     - top
+     - sign-off, FAIL (equiv, rtl)
+     - +0.605
+     - 0
+     - +0.097
+     - -
+     - 0
+     - 297,290
