@@ -634,10 +634,24 @@ towers, with the halo positions around it. The port registers, the staging
 buffer, the code registers and the sequencer lie in a strip along the spine
 edge.
 
-The tile's size follows from its placed cell area at 58% utilization. The
-die follows from two tile widths and the channel, the east block (the
-widest SRAM, 702.8 um, plus its halo), and two tile heights and the spine.
-The figures of the run that measured them are in the run records.
+The tile's size follows from its cell area at 58% utilization. The trial
+synthesis at 7 columns gave 18,583 cells with 4,030 flip-flops (run R01).
+With every flip-flop counted as a scan flip-flop the cells cover
+391,684 um2, and the core allows 8% more for placement repair (4.4%
+measured in R02) and the clock tree and hold repair. At 58% and an aspect
+of 1.8, so that the long edge carries the ports, the tile core is
+1146.72 x 638.82 um and the tile 1156.32 x 646.38 um. The routed tile
+covers 427,683 um2 of it, 58.4% (run R05).
+
+The spine carries the 216-bit beat bus to all four tiles, the code buses of
+two tiles on each side of the sort network and the record path east, about
+580 nets at the worst cut. That is under half of the Metal3 and Metal5
+tracks in 270 um, which is rounded up to whole rows (272.16 um). The east
+block is 820 um wide, the two-port SRAM (702.8 um) and 117 um of rows for
+the registers beside the SRAM pins. Two tile widths, the 20.16 um channel
+and the east block give a core of 3153.12 um, and two tile heights and the
+spine 1564.92 um, so the die is 3162.72 x 1572.48 um, an aspect of 2.01
+(run R03).
 
 Power
 -----

@@ -9,9 +9,10 @@ set core_margin {3.78 3.78 4.8 4.8}
 set tile_channel 20.0
 set tile_regexp {^u_tile(\d+)$}
 
-# The spine carries the 240-bit beat bus to all four tiles, two tiles' 104-bit code buses on each
-# side of the sort and the record path east, about 660 nets at the worst cut. That is half of
-# the 1,286 Metal3 and Metal5 tracks (0.42 um) in 270 um, which is rounded up to whole rows.
+# The spine carries the 216-bit beat bus to all four tiles, two tiles' 91-bit code buses on each
+# side of the sort and the 160-bit record path east, about 580 nets at the worst cut. That is
+# under half of the 1,286 Metal3 and Metal5 tracks (0.42 um) in 270 um, which is rounded up to
+# whole rows. The plan's 8 columns needed about 660.
 set spine_height 270.0
 
 # East block: the two-port SRAM (702.8 um) with 117 um of rows on its west side for the read
