@@ -98,3 +98,21 @@ placement parasitics. A dash means the stage was not reached.
      - -
      - 0
      - 297,290
+   * - R07
+     - tile
+     - sign-off, OPEN (mutants)
+     - +0.782
+     - 0
+     - +0.077
+     - -
+     - 0
+     - 427,683
+   * - R07
+     - top
+     - sign-off, OPEN (levels)
+     - +0.605
+     - 0
+     - +0.097
+     - -
+     - 0
+     - 297,286

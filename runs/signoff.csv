@@ -1,17 +1,34 @@
 name,figure,value
+ctp_core,bench_cycles_per_event,4
+ctp_core,bench_latency_max_cycles,30
+ctp_core,bench_latency_min_cycles,30
+ctp_core,cell_area_um2,297286
+ctp_core,core_area_um2,4.93438e+06
+ctp_core,die_area_um2,4.97331e+06
+ctp_core,excepted_endpoints,1818
+ctp_core,exceptions,16
+ctp_core,hold_slack_ns,0.097471
+ctp_core,latency_spread_cycles,0
+ctp_core,max_delays_ns,7.5
+ctp_core,period_ns,7.5
+ctp_core,power_mw,75.0731
+ctp_core,setup_slack_ns,0.604595
+ctp_core,synth_cells,11435
+ctp_core,timed_endpoints,13553
+ctp_core,wire_length_um,1.84182e+06
 ctp_tile,bench_cycles_per_event,4
 ctp_tile,bench_latency_max_cycles,30
 ctp_tile,bench_latency_min_cycles,30
-ctp_tile,cell_area_um2,427494
+ctp_tile,cell_area_um2,427683
 ctp_tile,core_area_um2,732548
 ctp_tile,die_area_um2,747422
 ctp_tile,excepted_endpoints,2032
 ctp_tile,exceptions,8
-ctp_tile,hold_slack_ns,0.077158
+ctp_tile,hold_slack_ns,0.077169
 ctp_tile,max_delays_ns,7.5
 ctp_tile,period_ns,7.5
-ctp_tile,power_mw,11.5907
+ctp_tile,power_mw,11.5925
 ctp_tile,setup_slack_ns,0.782143
 ctp_tile,synth_cells,18583
 ctp_tile,timed_endpoints,17412
-ctp_tile,wire_length_um,1.79561e+06
+ctp_tile,wire_length_um,1.79643e+06
