@@ -89,3 +89,9 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# the tile's own bench drives its ports directly
+[[extra_bench]]
+top = "ctp_tile_tb"
+files = ["tb/ctp_tile_tb.sv"]
+plusargs = ["+test=ports"]
