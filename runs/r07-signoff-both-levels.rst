@@ -1,10 +1,11 @@
 R07: whole sign-off of both levels on the final configuration
 =============================================================
 
-Both levels were built from a clean ``build/`` and signed off, the tile
-first, at commit ``5149db6`` (``make tile core``, then ``signoff run`` of each
-level with ``--record``, 10 jobs). The layouts are those of R04, rebuilt
-from the same inputs. The tile ran for 10 minutes and the top for 18.
+Both levels were brought up to date with ``make tile core`` in a checkout
+of commit ``5149db6`` (stages whose inputs had changed were redone) and
+signed off, the tile first (``signoff run`` of each level with
+``--record``, 10 jobs). The layouts are those of R04, rebuilt from the same
+inputs. The tile ran for 10 minutes and the top for 18.
 
 ::
 
