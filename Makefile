@@ -212,9 +212,11 @@ elaborate-columns:
 	done
 
 # whole sign-off, the tile first, since the top takes its run
-signoff:
-	$(SIGNOFF) run signoff/ctp_tile.toml
-	$(SIGNOFF) run signoff/ctp_core.toml
+# both levels to GDS, the sign-off command on each, the tile first, then the project's own checks
+signoff: tile core
+	$(SIGNOFF) run signoff/ctp_tile.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ctp_core.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory own-checks
 
 front-tile front-core: front-%:
 	$(SIGNOFF) run signoff/ctp_$*.toml --only $(FRONT_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ctp_$*.front
