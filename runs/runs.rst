@@ -116,3 +116,21 @@ placement parasitics. A dash means the stage was not reached.
      - -
      - 0
      - 297,286
+   * - R08
+     - tile
+     - sign-off, PASS
+     - +0.782
+     - 0
+     - +0.077
+     - -
+     - 0
+     - 427,683
+   * - R08
+     - top
+     - sign-off, PASS
+     - +0.605
+     - 0
+     - +0.097
+     - -
+     - 0
+     - 297,286
