@@ -30,8 +30,12 @@ them at every landing.
        beats, code beats, positions, total Et, SRAM words and result beats
        hold their fields.
      - A package whose total Et is one bit short.
-   * - Bench
-     - Every record and readout word against the model, the latency of
+   * - Benches
+     - The tile's own bench (``tb/ctp_tile_tb.sv``) drives the tile's ports
+       directly: start beats without a valid beat, and an apply in the
+       first edges after a short reset during a commit, with every code
+       checked. The top-level bench checks every record and readout word
+       against the model, the latency of
        every event, the handshake rules, the reset and commit behaviour
        (see the bench's runs in ``design.json``). Commits run at full
        rate, in spread traffic and in bursts, and once with each tile
@@ -39,7 +43,10 @@ them at every landing.
        tile after one, two and three beats, and short core resets hit
        records inside the sort network.
      - A flipped record bit in one case file, and an expected latency moved
-       by one cycle, in a scratch copy. Scratch copies of the RTL in which
+       by one cycle, in a scratch copy. The tile's bench fails on scratch
+       copies of the RTL with a start taken without a valid beat, and with
+       the second stage of the ``ring_commit`` synchronizer left out of the
+       reset. Scratch copies of the RTL in which
        ``start_line`` of the sort network has no reset (``core_pulse``),
        the tile's staging takes a restart beat as a further beat
        (``framing``), and tile 3 switches alone while busy (``switch``).
