@@ -54,3 +54,9 @@ them.
 
 Note that the tile's extra bench counts for mutants and coverage but not at
 a release, where the top's bench alone gives the tile 80%.
+
+The whole sign-off was then repeated from a fresh clone of commit
+``5a5f3d0`` with an empty ``build/`` and an empty home folder: ``make signoff``
+built both levels to GDS, gave ``SIGNOFF PASS ctp_tile: 28 passed`` and
+``SIGNOFF PASS ctp_core: 31 passed``, and ended with ``own checks passed``,
+in 28 minutes and 17 seconds.
