@@ -21,6 +21,7 @@ SRAMS := RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef)
 SRAM_SLOW_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib)
 SRAM_FAST_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib)
+SRAM_TYP_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.lib)
 SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 KLAYOUT ?= klayout
@@ -66,6 +67,7 @@ $(CORE)/%: export LEVEL_DIR := $(CORE)
 $(CORE)/%: export SDC_FILE := $(CORE_SDC)
 $(CORE)/%: export LEF_FILES := $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(TILE)/views/ctp_tile.lef
 $(CORE)/%: export LIB_FILES := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(TILE)/views/ctp_tile_slow.lib
+$(CORE)/%: export TYP_LIB_FILES := $(CELL_TYP_LIB) $(SRAM_TYP_LIBS) $(TILE)/views/ctp_tile_typ.lib
 $(CORE)/%: export FAST_LIB_FILES := $(CELL_FAST_LIB) $(SRAM_FAST_LIBS) $(TILE)/views/ctp_tile_fast.lib
 $(CORE)/%: export GDS_FILES := $(CELL_GDS) $(SRAM_GDS) $(TILE)/final.gds
 # the SRAMs' GDS leaves some cells of their bit kit empty
@@ -140,10 +142,18 @@ $(TILE)/views/ctp_tile.lef: $(call sums,flow/views.tcl $(TILE)/final.odb $(TILE)
 	$(call run_stage,views,CORNER=fast)
 $(filter %.lib,$(TILE_VIEWS)): $(TILE)/views/ctp_tile.lef
 
+# hand-off views of the top, one session a corner
+CORE_VIEWS := $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(CORE)/views/ctp_core$(view))
+$(CORE)/views/ctp_core.lef: $(call sums,flow/views.tcl $(CORE)/final.odb $(CORE)/final.spef $(CORE_SDC) $(TILE_VIEWS) $(FLOW_COMMON))
+	$(call run_stage,views,CORNER=slow)
+	$(call run_stage,views,CORNER=typ)
+	$(call run_stage,views,CORNER=fast)
+$(filter %.lib,$(CORE_VIEWS)): $(CORE)/views/ctp_core.lef
+
 .PHONY: synth-tile floorplan-tile scan-tile pdn-tile place-tile cts-tile groute-tile route-tile eco-tile finish-tile
 .PHONY: gds-tile views-tile picture-tile tile
 .PHONY: synth-core floorplan-core scan-core pdn-core place-core cts-core groute-core route-core eco-core finish-core
-.PHONY: gds-core picture-core core signoff
+.PHONY: gds-core views-core picture-core core signoff
 .PHONY: pictures ci-flow versions clean-tile clean-core record-pictures
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
@@ -172,7 +182,8 @@ eco-core: $(CORE)/9_eco.odb
 finish-core: $(CORE)/final.odb
 gds-core: $(CORE)/final.gds
 picture-core: $(CORE)/ctp_core.png $(CORE)/ctp_core_final.png
-core: gds-core picture-core
+views-core: $(CORE_VIEWS)
+core: gds-core views-core picture-core
 
 pictures: picture-tile picture-core
 ci-flow: place-tile synth-core

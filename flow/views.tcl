@@ -1,4 +1,4 @@
-# The views carry the routed tile's clock tree, so clocks are propagated and port budgets
+# The views carry the routed level's clock tree, so clocks are propagated and port budgets
 # count from the tree.
 set clock_tree_built 1
 source $::env(FLOW_DIR)/common.tcl
