@@ -96,7 +96,8 @@ Ports of ctp_core
      - 32
      - ``clk``
      - east
-     - record bits ``32k + 31 .. 32k`` in word ``k``
+     - buffered record bits ``32k + 31 .. 32k`` in word ``k``, the event
+       number in bits 31:20 of word 4
    * - ``readout_ready``
      - in
      - 1
@@ -314,13 +315,15 @@ Where requests meet
        more records old
      - dropped at arrival, ``window_drops`` + 1
    * - Queued accept whose record is overwritten before it is read
-     - dropped at the read, ``window_drops`` + 1, nothing enters the FIFO
+     - dropped at the read, ``window_drops`` + 1, nothing enters the FIFO,
+       however many records have been written meanwhile (also 4,096 or more)
    * - Accept while the queue holds eight accepts
      - dropped, ``queue_drops`` + 1
    * - Accept while ``accept_enable`` is 0
      - ignored, not counted
    * - Two accepts for one event
-     - both are served; the record is read out twice
+     - both are served; the record is read out twice, with the same event
+       number
    * - Queued accept while the FIFO has fewer than five free words
      - waits in the queue
    * - Latency-buffer read and record write in one cycle

@@ -196,7 +196,13 @@ The code registers capture the code of every tower at the end of cycle
 ``L + 17`` from ``R2``, ``R3``, ``F`` and ``G`` and the thresholds of that
 event. The next event of the same tile can load in cycle ``L + 16``, the
 cycle of step 16. That load writes only ``R0``, ``R1`` and the halo ``ET``,
-so a program must not expect a step-16 write to ``R0`` or ``R1`` to stay.
+and it takes precedence over a step-16 write to ``R0`` or ``R1``. Since every
+load replaces ``R0`` and ``R1`` before the next program runs, a step-16 write
+to them never has an effect, at any event rate. The codes are formed only
+from ``R2``, ``R3``, ``F`` and ``G``, which no load writes, so the results do
+not depend on the spacing of events as long as the program writes ``R2``,
+``R3``, ``O``, ``F`` and ``G`` before it reads them. The reference model
+checks every program of the test cases against these rules.
 
 Default program
 ~~~~~~~~~~~~~~~
@@ -344,7 +350,8 @@ tag:
    * - 141:140
      - tag (n mod 4)
    * - 159:142
-     - zero
+     - zero on ``result_data``, and bits 159:148 hold the event number in
+       the latency buffer
 
 At other column counts the fields keep this order with their own widths, and
 zero bits fill the record to a multiple of 32. The record leaves on
@@ -396,18 +403,30 @@ whatever the gaps between events or between beats. The limit is 32.
 Latency buffer and accepts
 --------------------------
 
-Each record is written into the latency buffer at address ``n mod 256``,
-word ``k`` (record bits ``32k + 31 .. 32k``) into SRAM ``k``. The buffer
-therefore holds the last 256 records.
+Each record is written into the latency buffer at address ``n mod 256``
+together with its 12-bit event number ``n``, which takes the top 12 bits of
+the last word (record bits 159:148). Word ``k`` (bits ``32k + 31 .. 32k``)
+goes into SRAM ``k``. The buffer therefore holds the last 256 records, each
+marked with its event. At a column count whose record leaves fewer than 12
+zero bits, the buffered record is one word longer than the record, and the
+event number again takes the top 12 bits of its last word.
 
 ``accept_event`` carries the 12-bit number of an accepted event while
 ``accept_valid`` is high. An accept for event ``e`` is in the window while
 the record of ``e`` has been written and fewer than 256 later records have
-been written since. The window is checked when the accept arrives and again
-when its record is read. An accept that is outside the window at either
+been written since. The window is checked when the accept arrives, and
+again in every cycle in which the accept is at the head of the queue, also
+while the readout stalls. An accept that is outside the window at either
 check is dropped and counted in ``window_drops``. One that finds the
 eight-entry accept queue full is dropped and counted in ``queue_drops``. An
 accept is ignored, and not counted, while ``accept_enable`` is 0.
+
+Every entry was in the window when it arrived and reaches the head of the
+queue within about 256 records, since each entry ahead of it leaves at the
+end of its own window at the latest. Its age is therefore checked long before
+the 12-bit event numbers wrap, however long the readout stalls. A check only
+at the read would take an accept that waited through 4,096 or more records
+for a recent one.
 
 The write of record ``e`` and an accept for ``e`` meet at one address. An
 accept sampled at the rising edge that launches beat 0 of ``e`` on
@@ -429,7 +448,10 @@ two-port SRAM, both on ``clk``. ``readout_valid`` and ``readout_ready``
 follow the usual handshake: a word moves at a rising edge at which both are
 high, and once ``readout_valid`` is high it stays high, with ``readout_data``
 and ``readout_last`` unchanged, until the word moves. ``readout_last`` marks
-word 4 of each record. With ``readout_ready`` held high the port delivers one
+word 4 of each record. A reader matches every record to its accept by the
+event number in bits 31:20 of word 4. Accepts that were dropped leave no
+record, so the numbers also show where drops occurred. With
+``readout_ready`` held high the port delivers one
 word every cycle. Since a record takes five cycles to enter the FIFO, the
 readout sustains at most four accepts in every five events; further accepts
 fill the queue and are dropped.
@@ -484,9 +506,12 @@ handshake between ``ctp_ring`` on ``ring_clk`` and ``ctp_config`` on
 #. The top's masks and ``accept_enable`` switch as beat 0 of event ``N``
    arrives. Each tile switches at the load of its first event numbered ``N``
    or later; ``cfg_apply`` accompanies beat 0 of that event on the tile's
-   feed. A tile that has no event in progress switches at once on a
-   ``cfg_apply`` without ``feed_valid``. With no events at all, every tile
-   switches within a few cycles of the choice of ``N``.
+   feed. Because the control word of step 1 is fetched in the load cycle
+   itself, a tile that switches at a load takes that word from its ring
+   segment, which the commit holds still, and the shadow store receives the
+   whole segment at the same edge. A tile that has no event in progress
+   switches at once on a ``cfg_apply`` without ``feed_valid``. With no events
+   at all, every tile switches within a few cycles of the choice of ``N``.
 #. Once every tile has switched, ``ctp_config`` captures the status counters
    and raises its acknowledgment. ``ctp_ring`` synchronizes it, loads the
    status segment, and lowers ``ring_commit``. ``ctp_config`` then lowers
@@ -521,7 +546,13 @@ Core reset (``rst_n``)
    loads the default configuration into the shadow registers.
    ``result_valid`` and ``readout_valid`` are low during the reset. The ring
    keeps its contents. A commit in progress is abandoned: ``ring_commit``
-   falls and no status is captured.
+   and the handshake on ``ring_clk`` take the core reset through a
+   synchronizer of their own, so ``ring_commit`` falls as soon as ``rst_n``
+   is asserted, and no status is captured. A ``ring_update`` starts a commit
+   again from the third ``ring_clk`` edge at which ``rst_n`` is sampled high.
+   After a core reset, however short, the core therefore
+   never sees a ``ring_commit`` raised before it, and every tile holds the
+   default configuration until the next commit.
 
 Ring reset (``ring_rst_n``)
    Clears every ring bit and ends ``ring_out`` at 0, while no commit is in
@@ -530,6 +561,13 @@ Ring reset (``ring_rst_n``)
    effect when the commit ends if it is still asserted then. The core keeps
    running on its shadow configuration. Shifts and updates are ignored while
    the ring reset is applied.
+
+Power-up
+   Both resets must be asserted together at power-up, when ``ring_commit``
+   and the ring bits can hold any value. The core reset clears
+   ``ring_commit`` and the handshake at once, so the ring reset then clears
+   every ring bit on the following ``ring_clk`` edges, and the core starts
+   with the default configuration, whatever state the ring powered up in.
 
 Modes, scan and clock gating
 ----------------------------

@@ -71,7 +71,8 @@ class Sizes:
         self.record_used_w = self.candidates * self.candidate_w + self.total_w + TAG_W
         self.record_w = (self.record_used_w + 31) // 32 * 32
         self.result_beat_w = self.record_w // BEATS
-        self.words = self.record_w // 32
+        self.buffer_w = (self.record_used_w + EVENT_NUMBER_W + 31) // 32 * 32
+        self.words = self.buffer_w // 32
         self.top_config_w = self.grid_towers + 1
         self.ring_w = self.top_config_w + TILES * TILE_SEGMENT_W + STATUS_W
 
@@ -419,6 +420,42 @@ def run_array(towers, program, columns=COLUMNS, state=None):
             for i in sizes(columns).region_indices()]
 
 
+def program_problems(program):
+    # Reads of what the program has not yet written see the previous event of the
+    # tile, so the codes would depend on the event order and rate. A write of R0 or
+    # R1 at step 16 needs no rule, since the next load always replaces it first.
+    problems = []
+    registers = {SEL_R0, SEL_R1}
+    outputs = f_flag = g_flag = False
+    for step, word in enumerate(program, 1):
+        ins = decode(word)
+        reads = set()
+        if ins.wr or ins.out in (OUT_SUM, OUT_PASS):
+            reads.add(ins.a_sel)
+        if ins.wr or ins.out == OUT_SUM or ins.flag_op != FLAG_NONE:
+            reads.add(ins.b_sel)
+        if ins.flag_op != FLAG_NONE or ins.out == OUT_REG:
+            reads.add(ins.c_reg)
+        for sel in sorted(reads):
+            if sel < 4 and sel not in registers:
+                problems.append(f"step {step} reads R{sel} before the program writes it")
+            message = f"step {step} reads a neighbour's O before the program writes O"
+            if sel >= 4 and not outputs and message not in problems:
+                problems.append(message)
+        if ins.flag_op == FLAG_F_AND and not f_flag:
+            problems.append(f"step {step} reads F before the program writes it")
+        if ins.wr:
+            registers.add(ins.dst)
+        outputs |= ins.out != OUT_HOLD
+        f_flag |= ins.flag_op == FLAG_F_LOAD
+        g_flag |= ins.flag_op == FLAG_G_LOAD
+    for name, written in (("R2", SEL_R2 in registers), ("R3", SEL_R3 in registers),
+                          ("F", f_flag), ("G", g_flag)):
+        if not written:
+            problems.append(f"the code reads {name}, which the program never writes")
+    return problems
+
+
 # codes, sort and record
 
 def tower_code(cluster, isolation, local_max, electromagnetic, seed, isolation_threshold):
@@ -483,8 +520,15 @@ def result_beats(record, columns=COLUMNS):
     return [record >> (width * k) & ((1 << width) - 1) for k in range(BEATS)]
 
 
-def buffer_words(record, columns=COLUMNS):
-    return [record >> (32 * k) & 0xFFFFFFFF for k in range(sizes(columns).words)]
+def buffered_record(record, event_number, columns=COLUMNS):
+    # the event number fills the top bits of the last buffer word
+    size = sizes(columns)
+    return record | (event_number % (1 << EVENT_NUMBER_W)) << (size.buffer_w - EVENT_NUMBER_W)
+
+
+def buffer_words(record, event_number, columns=COLUMNS):
+    stored = buffered_record(record, event_number, columns)
+    return [stored >> (32 * k) & 0xFFFFFFFF for k in range(sizes(columns).words)]
 
 
 def buffer_address(event_number):
@@ -508,7 +552,7 @@ def readout(records, accepted, columns=COLUMNS):
     words = sizes(columns).words
     out = []
     for event in accepted:
-        for k, word in enumerate(buffer_words(records[event], columns)):
+        for k, word in enumerate(buffer_words(records[event], event, columns)):
             out.append((word, int(k == words - 1)))
     return out
 

@@ -87,6 +87,23 @@ SWITCH_CONFIG = Config(
     tower_mask=mask_of(SWITCH_MASKED),
 )
 
+# configuration D of the switch case: the default program one step later, so that
+# step 1 differs from that of A, B and C, and step 16 writing R0 (tiles 0 and 2) or
+# R1 (tiles 1 and 3) in the cycle in which the next event of the tile loads
+def late_program(late_register):
+    return (0x0000,) + DEFAULT_PROGRAM[:10] + (0x0000,) * 4 + (
+        encode(a_sel=SEL_R2, b_sel=SEL_R3, dst=late_register, wr=1),)
+
+
+LATE_MASKED = [(2, 2), (5, 4), (7, 1), (1, 0), (8, 5), (0, 2)]
+LATE_CONFIG = Config(
+    tiles=tuple(
+        TileConfig(late_program(tile % 2), seed, isolation)
+        for tile, (seed, isolation) in enumerate(((15, 35), (25, 50), (12, 45), (18, 30)))
+    ),
+    tower_mask=mask_of(LATE_MASKED),
+)
+
 
 # event shapes
 
@@ -423,6 +440,9 @@ def describe_config(config):
         parts.append("default program")
     elif programs == {MIRRORED_PROGRAM}:
         parts.append("mirrored program (2x2 cluster self+S+W+SW, isolation N+E+NE+NW+SE, ties won toward south and west)")
+    elif programs == {late_program(0), late_program(1)}:
+        parts.append("default program one step later, with step 16 writing R2 + R3 into R0 "
+                     "(tiles 0 and 2) or R1 (tiles 1 and 3)")
     elif programs == {FIELDS_PROGRAM}:
         parts.append("program of every field (" + " ".join(f"{w:04x}" for w in FIELDS_PROGRAM) + ")")
     else:
@@ -444,11 +464,11 @@ def write_lines(path, lines):
             handle.write(line + "\n")
 
 
-def write_case(root, name, event_list, description, config_b=None, config_c=None):
+def write_case(root, name, event_list, description, configs=()):
     size = sizes(COLUMNS)
     directory = os.path.join(root, name)
     os.makedirs(directory, exist_ok=True)
-    for stale in ("records_b.hex", "records_c.hex", "ring_a.hex", "ring_b.hex", "ring_c.hex"):
+    for stale in [f"{kind}_{label}.hex" for kind in ("records", "ring") for label in "abcd"][1:]:
         if os.path.exists(os.path.join(directory, stale)):
             os.remove(os.path.join(directory, stale))
 
@@ -460,7 +480,7 @@ def write_case(root, name, event_list, description, config_b=None, config_c=None
 
     meta = [f"events {len(event_list)}", f"columns {COLUMNS}", "first_event 0",
             f"description {description}", f"config_a {describe_config(DEFAULT_CONFIG)}"]
-    others = [(label, config) for label, config in (("b", config_b), ("c", config_c)) if config is not None]
+    others = list(zip("bcd", configs))
     for label, config in others:
         records = [process_event(t, n, config, COLUMNS) for n, t in enumerate(event_list)]
         write_lines(os.path.join(directory, f"records_{label}.hex"),
@@ -483,18 +503,18 @@ def main(argv=None):
     args = parser.parse_args(argv)
 
     cases = [
-        ("workload", workload, None, None, 1),
-        ("halo", halo, None, None, 2),
-        ("outside", outside, None, None, 3),
-        ("saturate", saturate, None, None, 4),
-        ("edges", edges, None, None, 5),
-        ("commit", commit, COMMIT_CONFIG, None, 6),
-        ("masks", masks, MASKS_CONFIG, None, 7),
-        ("switch", switch, COMMIT_CONFIG, SWITCH_CONFIG, 8),
+        ("workload", workload, (), 1),
+        ("halo", halo, (), 2),
+        ("outside", outside, (), 3),
+        ("saturate", saturate, (), 4),
+        ("edges", edges, (), 5),
+        ("commit", commit, (COMMIT_CONFIG,), 6),
+        ("masks", masks, (MASKS_CONFIG,), 7),
+        ("switch", switch, (COMMIT_CONFIG, SWITCH_CONFIG, LATE_CONFIG), 8),
     ]
-    for name, build, config_b, config_c, seed in cases:
+    for name, build, configs, seed in cases:
         event_list, description = build(Events(random.Random(seed)))
-        write_case(args.out, name, event_list, description, config_b, config_c)
+        write_case(args.out, name, event_list, description, configs)
         print(f"{name}: {len(event_list)} events")
     return 0
 

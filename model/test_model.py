@@ -11,7 +11,8 @@ from contextlib import redirect_stdout
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import ctp_model as m
-from gen_cases import COMMIT_CONFIG, FIELDS_PROGRAM, MASKS_CONFIG, MIRRORED_PROGRAM, SWITCH_CONFIG, Events
+from gen_cases import (COMMIT_CONFIG, FIELDS_PROGRAM, LATE_CONFIG, MASKS_CONFIG, MIRRORED_PROGRAM,
+                       SWITCH_CONFIG, Events, late_program)
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 TESTS = []
@@ -64,6 +65,54 @@ def single(columns, points):
     return towers
 
 
+# program rules
+
+@test
+def program_rules():
+    for program in (m.DEFAULT_PROGRAM, MIRRORED_PROGRAM, FIELDS_PROGRAM, late_program(0), late_program(1)):
+        check(m.program_problems(program) == [], str(m.program_problems(program)))
+    early_read = m.pad_program([m.encode(a_sel=m.SEL_R2, b_sel=m.SEL_R1, dst=2, wr=1)] + list(m.DEFAULT_PROGRAM[:10]))
+    check(m.program_problems(early_read) == ["step 1 reads R2 before the program writes it"])
+    early_o = m.pad_program([m.encode(a_sel=m.SEL_N, out=m.OUT_PASS)] + list(m.DEFAULT_PROGRAM[:10]))
+    check(m.program_problems(early_o) == ["step 1 reads a neighbour's O before the program writes O"])
+    early_f = m.pad_program([m.encode(b_sel=m.SEL_R0, flag_op=m.FLAG_F_AND)] + list(m.DEFAULT_PROGRAM[:10]))
+    check(m.program_problems(early_f) == ["step 1 reads F before the program writes it"])
+    check("the code reads G, which the program never writes" in m.program_problems(m.DEFAULT_PROGRAM[1:]))
+
+
+@test
+def step_16_write_of_r0_and_r1_has_no_effect():
+    # a tile's events run on the state of its previous event, as at full rate
+    rng = random.Random(16)
+    events = random_events(rng, m.COLUMNS, 60)
+    for register in (0, 1):
+        state = m.zero_state(m.COLUMNS)
+        for towers in events:
+            carried = m.run_array(towers, late_program(register), m.COLUMNS, state)
+            check(carried == m.run_array(towers, late_program(register), m.COLUMNS))
+            check(carried == m.run_array(towers, m.DEFAULT_PROGRAM, m.COLUMNS))
+
+
+@test
+def switch_case_shows_a_mixed_step_1():
+    # an event that ran step 1 of the old program and steps 2 to 16 of the new one must
+    # give a record that differs from the new configuration's
+    directory, _ = read_case("switch", CASES)
+    events = m.read_hex(os.path.join(directory, "events.hex"))
+    configs = (m.DEFAULT_CONFIG, COMMIT_CONFIG, SWITCH_CONFIG, LATE_CONFIG)
+    for old in configs:
+        for new in configs:
+            if old is new or LATE_CONFIG not in (old, new):
+                continue
+            mixed = m.Config(
+                tiles=tuple(m.TileConfig((o.program[0],) + n.program[1:], n.seed_threshold,
+                                         n.isolation_threshold) for o, n in zip(old.tiles, new.tiles)),
+                tower_mask=new.tower_mask, accept_enable=new.accept_enable)
+            differ = sum(m.process_vector(v, k, mixed, m.COLUMNS) != m.process_vector(v, k, new, m.COLUMNS)
+                         for k, v in enumerate(events))
+            check(differ > 0.5 * len(events), f"only {differ} records show the mixture")
+
+
 # sizes
 
 @test
@@ -72,11 +121,12 @@ def widths_follow_the_rules():
     for columns, record_w in expected.items():
         check(m.sizes(columns).record_w == record_w, f"{columns} columns: {m.sizes(columns).record_w}")
     size = m.sizes(10)
-    check((size.position_w, size.total_w, size.record_w, size.words) == (6, 15, 224, 7))
+    check((size.position_w, size.total_w, size.record_w, size.buffer_w, size.words) == (6, 15, 224, 224, 7))
     size = m.sizes(8)
     check((size.position_w, size.total_w, size.event_w, size.beat_w, size.code_beat_w,
-           size.result_beat_w, size.words, size.ring_w) == (5, 14, 960, 240, 104, 40, 5, 1238))
-    check(m.sizes(6).words == 4 and m.sizes(7).words == 5 and m.sizes(9).words == 6)
+           size.result_beat_w, size.words, size.ring_w) == (5, 14, 960, 240, 104, 40, 6, 1238))
+    check(m.sizes(6).words == 5 and m.sizes(7).words == 5 and m.sizes(9).words == 7)
+    check(m.sizes(7).buffer_w == m.sizes(7).record_w == 160)
     for bad in (5, 11):
         try:
             m.sizes(bad)
@@ -399,22 +449,24 @@ def record_layout_at_8_columns():
     check(m.unpack_record(record, 8) == (candidates, 12345, 2, 0))
     beats = m.result_beats(record, 8)
     check(sum(b << (40 * k) for k, b in enumerate(beats)) == record)
-    words = m.buffer_words(record, 8)
-    check(len(words) == 5 and sum(w << (32 * k) for k, w in enumerate(words)) == record)
+    words = m.buffer_words(record, 4095, 8)
+    check(len(words) == 6 and sum(w << (32 * k) for k, w in enumerate(words)) == record | 4095 << 180)
+    words = m.buffer_words(m.pack_record(candidates[:7], 12345, 2, 7), 4097, 7)
+    check(len(words) == 5 and words[4] >> 20 == 1 and words[4] & 0xFFFFF == 12345 >> 2 | 2 << 12)
     check(m.buffer_address(4095) == 255 and m.buffer_address(256) == 0)
 
 
 @test
 def readout_words():
-    records = {7: (1 << 160) - 1, 300: 0x1234_5678_9ABC_DEF0_0000_0001_2345_6789_ABCD_EF01}
-    words = m.readout(records, [300, 7, 300], 8)
+    records = {7: (1 << 142) - 1, 300: 0x1678_9ABC_DEF0_0000_0001_2345_6789_ABCD_EF01}
+    words = m.readout(records, [300, 7, 300], 7)
     check(len(words) == 15)
     check([last for _, last in words] == [0, 0, 0, 0, 1] * 3)
-    check(words[0] == (0xABCDEF01, 0) and words[4] == (0x12345678, 1))
-    check(words[5:10] == [(0xFFFFFFFF, 0)] * 4 + [(0xFFFFFFFF, 1)])
+    check(words[0] == (0xABCDEF01, 0) and words[4] == (0x12C01678, 1))
+    check(words[5:9] == [(0xFFFFFFFF, 0)] * 4 and words[9] == (0x00703FFF, 1))
     check(words[10:] == words[:5])
     words = m.readout({1: 1}, [1], 10)
-    check(len(words) == 7 and words[6][1] == 1 and words[0] == (1, 0))
+    check(len(words) == 7 and words[6] == (1 << 20, 1) and words[0] == (1, 0))
 
 
 @test
@@ -540,7 +592,7 @@ def other_records(name, directory, events, label, config):
     return records
 
 
-def case_files(name, config_b=None, minimum=1, root=CASES, config_c=None):
+def case_files(name, config_b=None, minimum=1, root=CASES, config_c=None, config_d=None):
     columns = m.COLUMNS
     size = m.sizes(columns)
     directory, meta = read_case(name, root)
@@ -562,6 +614,9 @@ def case_files(name, config_b=None, minimum=1, root=CASES, config_c=None):
     check(len(ring_a) == 1)
     check(m.unpack_ring(ring_a[0], columns) == (m.DEFAULT_CONFIG, m.Status()))
     records_b = other_records(name, directory, events, "b", config_b)
+    if config_d is not None:
+        return (events, records_a, records_b, other_records(name, directory, events, "c", config_c),
+                other_records(name, directory, events, "d", config_d))
     if config_c is not None:
         return events, records_a, records_b, other_records(name, directory, events, "c", config_c)
     return events, records_a, records_b
@@ -616,11 +671,13 @@ def case_masks():
 
 @test
 def case_switch():
-    events, records_a, records_b, records_c = case_files("switch", COMMIT_CONFIG, minimum=500,
-                                                         config_c=SWITCH_CONFIG)
-    for first, second in ((records_a, records_b), (records_a, records_c), (records_b, records_c)):
-        differ = sum(x != y for x, y in zip(first, second))
-        check(differ > 0.9 * len(events), f"only {differ} records differ")
+    events, records_a, records_b, records_c, records_d = case_files(
+        "switch", COMMIT_CONFIG, minimum=500, config_c=SWITCH_CONFIG, config_d=LATE_CONFIG)
+    every = (records_a, records_b, records_c, records_d)
+    for i, first in enumerate(every):
+        for second in every[i + 1:]:
+            differ = sum(x != y for x, y in zip(first, second))
+            check(differ > 0.9 * len(events), f"only {differ} records differ")
 
     # every tile of C has candidates whose Et has bit 8 set and meets its seed threshold
     # above 256, and isolated and not isolated ones
