@@ -43,8 +43,11 @@ module ctp_core
   if (RECORD_W < RECORD_USED_W || RECORD_W % 32 != 0) begin : g_record_check
     $error("the record must hold its fields in whole 32-bit words");
   end
-  if (WORDS * 32 != RECORD_W || RESULT_BEAT_W * BEATS != RECORD_W) begin : g_word_check
-    $error("the SRAM words and the result beats must hold the whole record");
+  if (RESULT_BEAT_W * BEATS != RECORD_W) begin : g_result_beat_check
+    $error("the result beats must hold the whole record");
+  end
+  if (BUFFER_RECORD_W < RECORD_USED_W + EVENT_NUMBER_W || WORDS * 32 != BUFFER_RECORD_W) begin : g_word_check
+    $error("the SRAM words must hold the whole record and its event number");
   end
 
   // resets
@@ -296,15 +299,12 @@ module ctp_core
   );
 
   // latency buffer and accepts
-  logic [EVENT_NUMBER_W-BUFFER_ADDRESS_W-1:0] unused_record_event;
   logic record_write;
   logic read_request;
   logic [BUFFER_ADDRESS_W-1:0] read_address;
   logic read_valid;
-  logic [RECORD_W-1:0] read_data;
+  logic [BUFFER_RECORD_W-1:0] read_data;
   logic record_room;
-
-  assign unused_record_event = record_event[EVENT_NUMBER_W-1:BUFFER_ADDRESS_W];
 
   ctp_latency_buffer u_latency_buffer (
     .clk(clk),
@@ -312,7 +312,7 @@ module ctp_core
     .scan_en(scan_en),
     .record_valid(record_valid),
     .record_data(record_data),
-    .record_address(record_event[BUFFER_ADDRESS_W-1:0]),
+    .record_event(record_event),
     .record_write(record_write),
     .read_request(read_request),
     .read_address(read_address),

@@ -6,12 +6,12 @@ module ctp_latency_buffer
   input  logic scan_en,
   input  logic record_valid,
   input  logic [RECORD_W-1:0] record_data,
-  input  logic [BUFFER_ADDRESS_W-1:0] record_address,
+  input  logic [EVENT_NUMBER_W-1:0] record_event,
   output logic record_write,
   input  logic read_request,
   input  logic [BUFFER_ADDRESS_W-1:0] read_address,
   output logic read_valid,
-  output logic [RECORD_W-1:0] read_data
+  output logic [BUFFER_RECORD_W-1:0] read_data
 );
 
   // write stage
@@ -26,9 +26,18 @@ module ctp_latency_buffer
     .gated_clk(write_clk)
   );
 
+  // the event number takes the top bits of the last word
+  logic [BUFFER_RECORD_W-1:0] stored_record;
+
+  always_comb begin
+    stored_record = '0;
+    stored_record[RECORD_USED_W-1:0] = record_data[RECORD_USED_W-1:0];
+    stored_record[BUFFER_RECORD_W-1 -: EVENT_NUMBER_W] = record_event;
+  end
+
   always_ff @(posedge write_clk) begin
-    write_address <= record_address;
-    write_data <= record_data;
+    write_address <= record_event[BUFFER_ADDRESS_W-1:0];
+    write_data <= stored_record;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

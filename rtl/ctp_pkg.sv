@@ -34,10 +34,11 @@ package ctp_pkg;
   localparam int RECORD_USED_W = CANDIDATES * CANDIDATE_W + TOTAL_W + TAG_W;
   localparam int RECORD_W = (RECORD_USED_W + 31) / 32 * 32;
   localparam int RESULT_BEAT_W = RECORD_W / BEATS;
-  localparam int WORDS = RECORD_W / 32;
 
   // events and buffers
   localparam int EVENT_NUMBER_W = 12;
+  localparam int BUFFER_RECORD_W = (RECORD_USED_W + EVENT_NUMBER_W + 31) / 32 * 32;
+  localparam int WORDS = BUFFER_RECORD_W / 32;
   localparam int BUFFER_DEPTH = 256;
   localparam int BUFFER_ADDRESS_W = 8;
   localparam int ACCEPT_QUEUE_DEPTH = 8;

@@ -7,7 +7,7 @@ module ctp_readout
   input  logic record_reserve,
   output logic record_room,
   input  logic record_valid,
-  input  logic [RECORD_W-1:0] record_data,
+  input  logic [BUFFER_RECORD_W-1:0] record_data,
   output logic readout_valid,
   output logic readout_last,
   output logic [31:0] readout_data,
