@@ -208,12 +208,16 @@ SRAM_MODELS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
 CORE_LINT_FILES := -DFUNCTIONAL $(RTL_DIR)/ctp_pkg.sv $(filter-out $(RTL_DIR)/ctp_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) \
   $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v
 
-.PHONY: ci model-check elaborate-columns front-tile front-core early-tile early-core equivalence-tile floorplan-tile
+.PHONY: ci model-check unit elaborate-columns front-tile front-core early-tile early-core equivalence-tile floorplan-tile
 ci:
 	scripts/ci.sh
 
 model-check:
 	python3 model/test_model.py
+
+# unit benches and the power-up bench, on the RTL
+unit:
+	BUILD_DIR=$(BUILD)/tb_unit tb/unit/run.sh
 
 # every width follows the column count: the core elaborates at each count the specification allows
 elaborate-columns:

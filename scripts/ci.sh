@@ -10,6 +10,7 @@ mkdir -p "$logs"
 
 checks=(
   model-check
+  unit
   elaborate-columns
   front-core
   front-tile

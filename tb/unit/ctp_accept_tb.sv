@@ -15,6 +15,7 @@ module ctp_accept_tb;
   logic [COUNTER_W-1:0] queue_drops;
   int failures = 0;
   int reads = 0;
+  int written = 0;
   logic [BUFFER_ADDRESS_W-1:0] last_read;
 
   ctp_accept dut (
@@ -50,6 +51,7 @@ module ctp_accept_tb;
   // record_write high in the cycle before the write edge
   task automatic write_records(int count);
     for (int i = 0; i < count; i++) begin
+      written++;
       record_write <= 1'b1;
       @(posedge clk);
       record_write <= 1'b0;
@@ -61,6 +63,7 @@ module ctp_accept_tb;
   task automatic accept_near_write(int offset, int number);
     fork
       begin
+        written++;
         record_write <= 1'b1;
         @(posedge clk);
         record_write <= 1'b0;
@@ -177,6 +180,28 @@ module ctp_accept_tb;
     end
     write_records(8);
     check("reads around writes", reads == base_reads + 10);
+
+    // a wait of 255 records keeps the accept
+    record_room <= 1'b0;
+    base_reads = reads;
+    accept(written - 1);
+    write_records(255);
+    record_room <= 1'b1;
+    repeat (3) @(posedge clk);
+    check("long wait in window", reads == base_reads + 1 && last_read == 8'(written - 256));
+
+    // The head leaves the queue once its window ends, during the stall. A check
+    // only at the read would see a 12-bit age of 11 after 4,096 + 10 records.
+    record_room <= 1'b0;
+    base_reads = reads;
+    base_drops = window_drops;
+    accept(written - 1);
+    write_records(257);
+    check("expired during the stall", window_drops == base_drops + 1);
+    write_records(4096 + 10 - 257);
+    record_room <= 1'b1;
+    repeat (3) @(posedge clk);
+    check("expired after the count wraps", window_drops == base_drops + 1 && reads == base_reads);
 
     // reset in mid-traffic empties the queue and the counters
     record_room <= 1'b0;
