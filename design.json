@@ -71,7 +71,9 @@
       "+test=accept",
       "+test=framing",
       "+test=switch",
-      "+test=core_pulse"
+      "+test=core_pulse",
+      "+test=stall",
+      "+test=commit_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -15,6 +15,9 @@ module ctp_tb;
   localparam int TOP_BASE = STATUS_W + 4 * TILE_SEGMENT_W;
   localparam int ENABLE_PLACE = TOP_BASE + GRID_TOWERS;
   localparam int COUNTER_MAX = (1 << COUNTER_W) - 1;
+  localparam int FIFO_WORDS = 256;
+  localparam int FIFO_RECORDS = FIFO_WORDS / WORDS;
+  localparam int NUMBER_WRAP = 1 << EVENT_NUMBER_W;
 
   // test cases
   localparam int CASES = 8;
@@ -27,7 +30,7 @@ module ctp_tb;
   localparam int MASKS = 5;
   localparam int EDGES = 6;
   localparam int SWITCH = 7;
-  localparam int CONFIGS = 3;
+  localparam int CONFIGS = 4;
 
   // accept expectations
   localparam int KEEP = 0;
@@ -145,7 +148,9 @@ module ctp_tb;
       "framing": watchdog_us = 40.0;
       "accept": watchdog_us = 700.0;
       "ring_reset_commit": watchdog_us = 400.0;
-      "switch": watchdog_us = 900.0;
+      "switch": watchdog_us = 1200.0;
+      "stall": watchdog_us = 450.0;
+      "commit_reset": watchdog_us = 1200.0;
       default: watchdog_us = 250.0;
     endcase
     #(watchdog_us * 1000.0);
@@ -263,7 +268,7 @@ module ctp_tb;
 
   task automatic load_case(int index);
     string folder = {"tests/cases/", case_names[index], "/"};
-    string letters[CONFIGS] = '{"a", "b", "c"};
+    string letters[CONFIGS] = '{"a", "b", "c", "d"};
     int count;
 
     count = read_event_count({folder, "meta.txt"});
@@ -301,6 +306,8 @@ module ctp_tb;
           record_data[index][letter][i] = load_records[i];
           if (load_records[i][RECORD_USED_W-1 -: TAG_W] !== i[TAG_W-1:0])
             fail($sformatf("%s line %0d: tag is not the event number mod 4", records_file, i));
+          if (load_records[i] >> RECORD_USED_W !== '0)
+            fail($sformatf("%s line %0d: padding bits are not zero", records_file, i));
         end
       end
       ring_present[index][letter] = file_exists(ring_file);
@@ -619,6 +626,10 @@ module ctp_tb;
     result_buffer[result_beat * RESULT_BEAT_W +: RESULT_BEAT_W] = result_data;
     result_beat++;
     if (result_beat == BEATS) begin
+      // the event number goes into the latency buffer only, so every bit above the tag is 0 here
+      if (result_buffer >> RECORD_USED_W !== '0)
+        fail($sformatf("event %0d: bits %0d to %0d of the record on result_data are %0h, expected 0",
+                       result_event, RECORD_W - 1, RECORD_USED_W, result_buffer >> RECORD_USED_W));
       check_record(result_event, result_buffer);
       result_beat = 0;
     end
@@ -720,7 +731,7 @@ module ctp_tb;
   bit readout_reset_before = 1;
   bit readout_moved_before = 0;
   int readout_word = 0;
-  logic [RECORD_W-1:0] readout_buffer = '0;
+  logic [WORDS*32-1:0] readout_buffer = '0;
 
   function automatic void account_skip(accept_entry_t entry);
     skipped_in_phase[entry.phase]++;
@@ -736,19 +747,33 @@ module ctp_tb;
       drops.queue++;
   endfunction
 
-  function automatic void match_readout(logic [RECORD_W-1:0] record);
+  // the buffered record is the result record with the event number in the top bits of its last word
+  function automatic logic [WORDS*32-1:0] buffered_record(int number);
+    logic [WORDS*32-1:0] value = '0;
+    value[RECORD_USED_W-1:0] = ev_record[slot(number)][RECORD_USED_W-1:0];
+    value[WORDS*32-1 -: EVENT_NUMBER_W] = number[EVENT_NUMBER_W-1:0];
+    return value;
+  endfunction
+
+  // Records are matched to accepts by their event number, and every accept passed over counts as a drop.
+  function automatic void match_readout(logic [WORDS*32-1:0] record);
     accept_entry_t entry;
+    int number = int'(record[WORDS*32-1 -: EVENT_NUMBER_W]);
     while (accept_list.size() > 0) begin
       entry = accept_list.pop_front();
-      if (!(entry.flags & MUST_DROP) && entry.target < launched && ev_checked[slot(entry.target)]
-          && ev_record[slot(entry.target)] === record) begin
+      if (!(entry.flags & MUST_DROP) && entry.target[EVENT_NUMBER_W-1:0] == number[EVENT_NUMBER_W-1:0]) begin
+        if (entry.target >= launched || !ev_checked[slot(entry.target)])
+          fail($sformatf("readout record of event %0d before its result record was checked", entry.target));
+        else if (record !== buffered_record(entry.target))
+          fail($sformatf("readout record for the accept of event %0d (cycle %0d) differs: got %h expected %h",
+                         entry.target, entry.cycle, record, buffered_record(entry.target)));
         readout_records++;
         read_in_phase[entry.phase]++;
         return;
       end
       account_skip(entry);
     end
-    fail($sformatf("readout record %h matches no outstanding accept", record));
+    fail($sformatf("readout record of event number %0d matches no outstanding accept: %h", number, record));
   endfunction
 
   function automatic void resolve_accepts();
@@ -756,8 +781,7 @@ module ctp_tb;
       account_skip(accept_list.pop_front());
   endfunction
 
-  function automatic void monitor_readout();
-    bit in_reset = rst_n !== 1'b1;
+  function automatic void monitor_readout(bit in_reset);
     if (!in_reset && !readout_reset_before && readout_valid_before === 1'b1 && readout_ready_before === 1'b0) begin
       if (readout_valid !== 1'b1)
         fail("readout_valid fell before the word was taken");
@@ -806,9 +830,18 @@ module ctp_tb;
     reset_config = default_ring;
   endfunction
 
+  // A pulse shorter than half a period can fall between two samples, so it is noted as it starts.
+  bit core_reset_seen = 0;
+
+  always @(negedge rst_n)
+    core_reset_seen = 1;
+
   always @(negedge clk) begin
+    bit in_reset;
     if (core_checks_on) begin
-      if (rst_n !== 1'b1) begin
+      in_reset = rst_n !== 1'b1 || core_reset_seen;
+      core_reset_seen = 0;
+      if (in_reset) begin
         core_model_reset();
         if (core_reset_edges >= 1 && (result_valid !== 1'b0 || readout_valid !== 1'b0))
           fail($sformatf("result_valid %b, readout_valid %b during the core reset", result_valid, readout_valid));
@@ -822,7 +855,7 @@ module ctp_tb;
         monitor_accept();
         monitor_tower();
       end
-      monitor_readout();
+      monitor_readout(in_reset);
     end
   end
 
@@ -839,6 +872,17 @@ module ctp_tb;
   int traffic_case = WORKLOAD;
   int traffic_position = 0;
   int traffic_limit = NEVER;
+  bit traffic_align = 0;
+
+  // The records of a case are for event number = position, and the tile of an event follows
+  // from its number. After a core reset the numbers restart at 0, so the position is moved on
+  // to the next one that falls on the same tile.
+  function automatic void align_position();
+    int number = core_reset_seen || rst_n !== 1'b1 ? 0 : events_started();
+    traffic_position += (number - traffic_position) & 3;
+    if (traffic_position >= case_events[traffic_case])
+      traffic_position = number & 3;
+  endfunction
 
   function automatic logic [BEAT_W-1:0] beat_of(int index, int position, int beat);
     return event_data[index][position][beat * BEAT_W +: BEAT_W];
@@ -893,6 +937,8 @@ module ctp_tb;
     int burst_left = 0;
     traffic_active = 1;
     while (traffic_run && !traffic_abort && sent < traffic_limit) begin
+      if (traffic_align)
+        align_position();
       case (traffic_pace)
         PACE_SPREAD: begin
           send_event(traffic_case, traffic_position, 2);
@@ -1094,7 +1140,7 @@ module ctp_tb;
       if ($isunknown(ring_out))
         fail("ring_out unknown");
       if (ring_busy) begin
-        if (ring_busy_cycles == 0) begin
+        if (ring_busy_cycles == 0 && !commit_abandoned) begin
           if (ring_out !== 1'b1)
             fail("ring_out low on the first ring_clk cycle after ring_update");
         end else if (ring_out === 1'b0) begin
@@ -1874,12 +1920,14 @@ module ctp_tb;
     traffic_position = (traffic_position + 1) % case_events[SWITCH];
   endtask
 
-  // commits among configurations A, B and C of the switch case
+  // commits among configurations A to D of the switch case
   task automatic test_switch();
-    int order[8] = '{2, 1, 2, 0, 2, 1, 2, 0};
-    int pace[4] = '{PACE_FULL, PACE_SPREAD, PACE_BURST, PACE_SPREAD};
-    string pace_names[4] = '{"full rate", "spread", "bursts", "spread"};
-    int previous = -1;
+    localparam int FREE_COMMITS = 6;
+    int order[FREE_COMMITS + 4] = '{3, 0, 2, 3, 2, 1, 2, 3, 1, 0};
+    int pace[FREE_COMMITS] = '{PACE_FULL, PACE_FULL, PACE_SPREAD, PACE_FULL, PACE_FULL, PACE_BURST};
+    string pace_names[3] = '{"full rate", "spread", "bursts"};
+    string letters = "ABCD";
+    int previous = 0;
     int cycles;
 
     ready_mode = READY_HIGH;
@@ -1887,11 +1935,12 @@ module ctp_tb;
     start_traffic(SWITCH, NEVER);
 
     // free traffic at each pace
-    for (int step = 0; step < 4; step++) begin
-      switch_load(order[step], previous, $sformatf("commit %0d", step - 1));
+    for (int step = 0; step < FREE_COMMITS; step++) begin
+      switch_load(order[step], step == 0 ? -1 : previous, $sformatf("commit %0d", step - 1));
       traffic_pace = pace[step];
       ring_commit(cycles);
-      $display("commit %0d at %s took %0d ring_clk cycles", step, pace_names[step], cycles);
+      $display("commit %0d, %s to %s at %s, took %0d ring_clk cycles", step, letters.substr(previous, previous),
+               letters.substr(order[step], order[step]), pace_names[pace[step]], cycles);
       previous = order[step];
     end
     stop_traffic();
@@ -1899,7 +1948,7 @@ module ctp_tb;
     // One commit for each tile, with an event of that tile open when N is chosen. The
     // other tiles are idle and switch at once, and this one must wait for its event.
     for (int tile = 0; tile < 4; tile++) begin
-      switch_load(order[4 + tile], previous, $sformatf("commit %0d", 3 + tile));
+      switch_load(order[FREE_COMMITS + tile], previous, $sformatf("commit %0d", FREE_COMMITS - 1 + tile));
       while (event_next % 4 != tile) begin
         send_event(SWITCH, traffic_position, 0);
         next_switch_event();
@@ -1926,12 +1975,211 @@ module ctp_tb;
           end
         end
       join
-      $display("commit %0d with tile %0d busy took %0d ring_clk cycles", 4 + tile, tile, cycles);
-      previous = order[4 + tile];
+      $display("commit %0d, %s to %s with tile %0d busy, took %0d ring_clk cycles", FREE_COMMITS + tile,
+               letters.substr(previous, previous), letters.substr(order[FREE_COMMITS + tile], order[FREE_COMMITS + tile]),
+               tile, cycles);
+      previous = order[FREE_COMMITS + tile];
     end
 
-    switch_load(0, previous, "commit 7");
+    switch_load(0, previous, $sformatf("commit %0d", FREE_COMMITS + 3));
     wait_records();
+  endtask
+
+  task automatic wait_launched(int count);
+    while (launched < count)
+      tick();
+  endtask
+
+  // accepts for the latest record, one every other event at full rate
+  task automatic accept_latest(int count, int flags, output int last_target);
+    repeat (count) begin
+      last_target = launched - 1;
+      request_accept(cycle + 2, last_target, flags, 0);
+      ticks(8);
+    end
+  endtask
+
+  // The FIFO fills while readout_ready is low, and the accepts behind it wait in the queue.
+  // Those that wait until their address has been written again must all be dropped.
+  task automatic long_stall(int phase, int wait_records_after, string where);
+    int first;
+    int last;
+    int target;
+
+    accept_phase = phase;
+    ready_mode = READY_LOW;
+    accept_latest(FIFO_RECORDS, KEEP, target);
+    accept_latest(1, MUST_DROP, first);
+    accept_latest(ACCEPT_QUEUE_DEPTH - 1, MUST_DROP, last);
+    accept_latest(2, MAY_QUEUE, target);
+    wait_launched(last + wait_records_after);
+    $display("%s: queued accepts for events %0d to %0d, readout resumes after %0d to %0d later records",
+             where, first, last, launched - 1 - last, launched - 1 - first);
+    ready_mode = READY_HIGH;
+
+    accept_phase = phase + 1;
+    accept_policy = POLICY_THREE_IN_FIVE;
+    accept_policy_flags = KEEP;
+    ticks(240);
+    accept_policy = POLICY_NONE;
+    wait_readout_drain();
+    $display("%s: %0d accepts, %0d read out, %0d dropped, then %0d of %0d read out", where, accepted_in_phase[phase],
+             read_in_phase[phase], skipped_in_phase[phase], read_in_phase[phase + 1], accepted_in_phase[phase + 1]);
+    if (read_in_phase[phase] != FIFO_RECORDS || skipped_in_phase[phase] != ACCEPT_QUEUE_DEPTH + 2)
+      fail($sformatf("%s: %0d records read out and %0d accepts dropped, expected %0d and %0d", where,
+                     read_in_phase[phase], skipped_in_phase[phase], FIFO_RECORDS, ACCEPT_QUEUE_DEPTH + 2));
+    if (read_in_phase[phase + 1] != accepted_in_phase[phase + 1] || accepted_in_phase[phase + 1] == 0)
+      fail($sformatf("%s: %0d of %0d later accepts read out", where, read_in_phase[phase + 1], accepted_in_phase[phase + 1]));
+  endtask
+
+  // readout stalls shorter and much longer than the latency buffer holds a record
+  task automatic test_stall();
+    logic [STATUS_W-1:0] status;
+    int target;
+    int cycles;
+
+    ready_mode = READY_HIGH;
+    start_traffic(WORKLOAD, NEVER);
+    ticks(60);
+
+    accept_phase = 1;
+    accept_policy = POLICY_THREE_IN_FIVE;
+    accept_policy_flags = KEEP;
+    ticks(400);
+    accept_policy = POLICY_NONE;
+    wait_readout_drain();
+
+    // one accept waits behind a full FIFO until its record is 250 records old, and is read before 256
+    accept_phase = 2;
+    ready_mode = READY_LOW;
+    accept_latest(FIFO_RECORDS, KEEP, target);
+    accept_latest(1, KEEP, target);
+    wait_launched(target + BUFFER_DEPTH - 6);
+    ready_mode = READY_HIGH;
+    wait_readout_drain();
+    $display("short stall: %0d accepts, %0d read out", accepted_in_phase[2], read_in_phase[2]);
+    if (read_in_phase[2] != FIFO_RECORDS + 1)
+      fail($sformatf("short stall: %0d records read out, expected %0d", read_in_phase[2], FIFO_RECORDS + 1));
+
+    // the queued accepts are 4,352 or more records old when read, beyond the wrap of the event number
+    long_stall(3, NUMBER_WRAP + BUFFER_DEPTH + 16, "long stall");
+
+    // read where a record of the same 12-bit number, 4,096 events later, sits at the address
+    long_stall(5, NUMBER_WRAP + 64, "stall across the wrap");
+
+    stop_traffic();
+    wait_records();
+    wait_readout_drain();
+    ring_align();
+    ring_commit(cycles);
+    read_status(status);
+    check_status(status, last_switch(), frame_errors, drops, "stall");
+  endtask
+
+  // A core reset pulse at each point of a commit and of its handshake, and up to some
+  // microseconds after it. The commit is abandoned or undone, and every tile returns to
+  // the defaults even though the ring still holds configuration B. The offsets end in
+  // 0.03 ns and the widths in whole tenths, so that no pulse edge meets an edge of either
+  // clock or a drive time.
+  localparam real PULSE_START_NS = 0.93;
+  localparam real PULSE_STEP_NS = 21.6;
+  localparam real PULSE_AFTER_NS = 2500.0;
+
+  task automatic commit_with_pulse(real offset_ns, real width_ns);
+    int cycles = 1;
+    ring_align();
+    ring_update = 1'b1;
+    @(posedge ring_clk);
+    fork
+      begin
+        bit busy;
+        #(offset_ns);
+        busy = ring_busy;
+        rst_n = 1'b0;
+        #(width_ns);
+        rst_n = 1'b1;
+        if (busy) begin
+          @(posedge ring_clk);
+          @(negedge ring_clk);
+          if (ring_out !== 1'b0)
+            fail($sformatf("ring_out still high a ring_clk cycle after a core reset %0.2f ns into a commit", offset_ns));
+        end
+      end
+      begin
+        @(negedge ring_clk);
+        ring_update = 1'b0;
+        while (ring_out !== 1'b0 && cycles <= COMMIT_LIMIT) begin
+          @(negedge ring_clk);
+          cycles++;
+        end
+        if (ring_out !== 1'b0)
+          fail($sformatf("commit with a reset pulse %0.2f ns after ring_update did not end", offset_ns));
+      end
+    join
+  endtask
+
+  task automatic idle_core_reset();
+    tick();
+    #(CORE_RESET_DELAY_NS);
+    rst_n = 1'b0;
+    ticks(2);
+    #(CORE_RESET_DELAY_NS);
+    rst_n = 1'b1;
+    ticks(30);
+  endtask
+
+  task automatic test_commit_reset();
+    real widths[4] = '{3.1, 5.9, 2.2, 30.9};
+    logic [STATUS_W-1:0] status;
+    int pulses = 0;
+    int records_before;
+    int length;
+    int cycles;
+
+    if (ring_data[COMMIT][1][0] !== 1'b0)
+      fail("bench: commit/ring_b.hex has the done bit set");
+    ready_mode = READY_HIGH;
+    accept_policy = POLICY_THREE_IN_FIVE;
+    accept_policy_flags = KEEP;
+    traffic_align = 1;
+    start_traffic(COMMIT, NEVER);
+    ring_align();
+    ring_load(ring_data[COMMIT][1]);
+    ring_commit(length);
+    ticks(40);
+    idle_core_reset();
+
+    while (PULSE_START_NS + pulses * PULSE_STEP_NS < length * RING_PERIOD_NS + PULSE_AFTER_NS) begin
+      real offset = PULSE_START_NS + pulses * PULSE_STEP_NS;
+
+      // each pulse interrupts a commit from the defaults to B
+      commit_with_pulse(offset, widths[pulses % 4]);
+      pulses++;
+
+      records_before = records_seen;
+      ticks(120);
+      if (records_seen - records_before < 16)
+        fail($sformatf("only %0d records after the reset pulse %0.2f ns after ring_update", records_seen - records_before, offset));
+      if (switches.size() != 0)
+        fail("bench: a commit is still recorded after the reset pulse");
+
+      // the next commit applies B, and a reset outside any commit brings back the defaults
+      ring_commit(cycles);
+      ticks(80);
+      idle_core_reset();
+    end
+    $display("commit_reset: %0d pulses from %0.2f to %0.2f ns after ring_update, commit length %0d ring_clk cycles",
+             pulses, PULSE_START_NS, PULSE_START_NS + (pulses - 1) * PULSE_STEP_NS, length);
+
+    ring_align();
+    ring_commit(cycles);
+    ticks(60);
+    read_status(status);
+    check_status(status, last_switch(), frame_errors, drops, "commit after the reset pulses");
+    accept_policy = POLICY_NONE;
+    stop_traffic();
+    wait_records();
+    wait_readout_drain();
   endtask
 
   task automatic run_test();
@@ -1946,6 +2194,8 @@ module ctp_tb;
       "framing": test_framing();
       "switch": test_switch();
       "core_pulse": test_core_pulse();
+      "stall": test_stall();
+      "commit_reset": test_commit_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
@@ -1961,8 +2211,8 @@ module ctp_tb;
         fail($sformatf("%s/ring_a.hex is not the default configuration", case_names[i]));
     if (!ring_present[COMMIT][1] || !ring_present[MASKS][1])
       fail("commit/ring_b.hex or masks/ring_b.hex missing");
-    if (!ring_present[SWITCH][1] || !ring_present[SWITCH][2])
-      fail("switch/ring_b.hex or switch/ring_c.hex missing");
+    if (!ring_present[SWITCH][1] || !ring_present[SWITCH][2] || !ring_present[SWITCH][3])
+      fail("switch/ring_b.hex, ring_c.hex or ring_d.hex missing");
     if (error_count > 0)
       finish_run();
     reset_all();

@@ -18,6 +18,8 @@ runs=(
   "+test=framing"
   "+test=switch"
   "+test=core_pulse"
+  "+test=stall"
+  "+test=commit_reset"
 )
 if [ $# -gt 0 ]; then
   runs=()
