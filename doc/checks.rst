@@ -25,6 +25,30 @@ them at every landing.
        model with a broken compare (31 passed, 7 failed). A flipped bit in
        a copy of ``records_c.hex``, and a program C that passes no register
        and compares R3 before writing it (35 passed, 5 failed).
+   * - Program rules and the switch case's configuration D (in ``make
+       model-check``)
+     - Every program of the test cases writes ``R2``, ``R3``, ``O``, ``F``
+       and ``G`` before it reads them, a step-16 write of ``R0`` or ``R1``
+       leaves every code unchanged when the tile's state is carried from
+       event to event, and configuration D of the ``switch`` case changes
+       more than half of its records when an event runs step 1 of the
+       previous configuration with steps 2 to 16 of D (43 checks pass).
+     - Programs that read ``R2``, a neighbour's ``O`` or ``F`` first, and a
+       program without ``G``, and the same mixture check on two
+       configurations with the same step 1 (no record differs).
+   * - Unit benches (``make unit``)
+     - ``ctp_accept`` (window edges, queue, and an accept that waits
+       through a stall of 4,106 records, which must leave the queue as a
+       window drop during the stall and never be read), ``ctp_readout``
+       (handshake, rate, reset) and ``ctp_sort`` (4,800 records against a
+       direct sort). The power-up bench (``tb/power_up``) forces
+       ``ring_commit``, the busy flag and every ring bit to random values at
+       time 0 under both resets, and requires an all-zero ring, the default
+       configuration in every tile and a working commit afterwards.
+     - A scratch ``ctp_accept`` that checks the window only at the read
+       (both stall checks fail). A scratch ring whose handshake is cleared
+       only by a ring reset outside a commit (577 ring bits set after
+       power-up, 40 wrong records).
    * - Size checks (``make elaborate-columns``)
      - ``ctp_core`` elaborates at 6 to 10 columns with its checks that
        beats, code beats, positions, total Et, SRAM words and result beats
@@ -49,7 +73,10 @@ them at every landing.
        reset. Scratch copies of the RTL in which
        ``start_line`` of the sort network has no reset (``core_pulse``),
        the tile's staging takes a restart beat as a further beat
-       (``framing``), and tile 3 switches alone while busy (``switch``).
+       (``framing``), tile 3 switches alone while busy (``switch``), and
+       the sequencer fetches step 1 from the shadow store at a switch
+       (``switch``, configuration D). A wrong event-number bit in the
+       readout (``workload``, ``stall``).
    * - Flow checks in the placement stage
      - No unconstrained endpoint, no constraint that matches nothing, every
        macro inside the core, on the grid and clear of the others, every
@@ -74,7 +101,7 @@ them at every landing.
 Checks of the routed layout
 ---------------------------
 
-``make own-checks`` runs five further checks on the routed layouts of both
+``make own-checks`` runs six further checks on the routed layouts of both
 levels, which the sign-off command leaves to the project. Their reports are
 written under ``build/own``. Each check stops with an error on a miss, and
 also on any input that it cannot read.
@@ -148,3 +175,14 @@ over the tiles' registers too. The figures of each level are reported only,
 since sign-off judges them. The check was seen to fail on a build without
 the tile's routed database, and on the tile SPEF cut short that the flat
 timing failed on.
+
+The strict antenna check (``make antenna-strict``) runs the PDK's antenna
+deck on the top's GDS, tiles included, with a diode credited to a gate only
+where it joins the gate's net below the layer being checked. The stock deck
+credits a diode that only a higher metal joins, so it passes most nets that
+cross a tile's edge, and sign-off does not see these nets at all, because
+the tile's abstract has no antenna areas. The edited deck is written at run
+time under ``build/own/antenna``, and every edit must match the installed
+deck. Any violation fails the check. It takes about 15 minutes. The check
+was seen to fail on a copy of the top's GDS without the top's 1,337 antenna
+diodes (674 violations, 156 of them on TopMetal1).

@@ -113,3 +113,77 @@ the test or run that now covers the finding.
      - Bench run ``+test=workload`` at one event every four cycles (each
        tile loads every 16 cycles), and ``+test=commit`` with thresholds
        that differ between the two configurations.
+   * - DR10
+     - Second reading of the plan. An accept waits in the queue through a
+       readout stall of about 4,150 events. Its 12-bit age has wrapped to
+       54 when five words are free again, so a check at the read alone
+       passes it and reads out the record of a later event with the same
+       tag.
+     - high
+     - The design already checks the head of the queue in every cycle, also
+       while the readout stalls, and drops it once its window ends. Every
+       other entry reaches the head within about 256 records, so no age is
+       judged after the numbers wrap. The specification now says so.
+     - Unit bench of ``ctp_accept``: an accept that waits through 4,106
+       records is dropped during the stall and never read, and one that
+       waits through 255 is read. Bench run ``+test=stall``.
+   * - DR11
+     - Second reading of the plan. At power-up ``ring_commit`` settles at 1
+       and the ring holds random bits. With a ring reset that clears the
+       ring only while no commit is pending, the core would copy the random
+       configuration as soon as the core reset ends.
+     - high
+     - The design already resets ``ring_commit`` and the handshake on
+       ``ring_clk`` with the core reset (through its own synchronizer), so
+       with both resets asserted the ring reset clears every ring bit. The
+       specification now states the power-up sequence.
+     - RTL bench that forces ``ring_commit`` and the ring bits at time 0
+       (``tb/power_up``), and the four-state reset check.
+   * - DR12
+     - Second reading of the plan. Step 1 of an event is fetched in its
+       load cycle, so a tile that copies the new program into its shadow
+       store at that load would run step 1 of the old program and steps 2
+       to 16 of the new one.
+     - high
+     - The design already takes the step-1 word from the ring segment when
+       the tile switches at that load. The specification now says so.
+     - Bench run ``+test=switch`` with configuration D, whose step 1 differs
+       from that of the other three. The model shows that a mixed step 1
+       changes more than half of the switch case's records.
+   * - DR13
+     - Second reading of the plan. At full rate the next load writes ``R0``
+       and ``R1`` in the cycle of step 16, so a program that keeps a result
+       there, or writes them at step 16, would be right in a sequential
+       model and wrong at full rate.
+     - medium
+     - Covered by DR9, with the rules now complete in the specification:
+       the load takes precedence over a step-16 write, codes come only from
+       ``R2``, ``R3``, ``F`` and ``G``, and a program must write what it
+       reads. The model checks every program of the test cases against
+       these rules.
+     - Model self-tests of the program rules, and bench run
+       ``+test=switch`` with configuration D, whose step 16 writes ``R0`` or
+       ``R1`` at full rate.
+   * - DR14
+     - Second reading of the plan. A core reset of 25 ns just after a
+       commit has finished clears the acknowledgment while ``ring_commit``
+       is still high. The core would take the old ``ring_commit`` for a new
+       commit, and the tiles would end up with different configurations.
+     - high
+     - The design already abandons the commit on the ring side at once,
+       since ``ring_commit`` takes the core reset asynchronously. The core
+       never sees a ``ring_commit`` from before its reset.
+     - Bench run ``+test=commit_reset``: short core resets swept across the
+       end of a commit under traffic, every record afterwards checked
+       against the default configuration.
+   * - DR15
+     - Second reading of the plan. After a dropped accept, the reader
+       can't tell which event a readout record belongs to, because the
+       record carries only the 2-bit tag.
+     - medium
+     - Fixed. The latency buffer stores each record with its 12-bit event
+       number in the top bits of the last word (bits 159:148, zero on
+       ``result_data``), so the readout record names its event. The record
+       still takes five words, and the readout rate is unchanged.
+     - Every bench run with accepts matches each readout record to its
+       accept by that number.
