@@ -134,3 +134,21 @@ placement parasitics. A dash means the stage was not reached.
      - -
      - 0
      - 297,286
+   * - R09
+     - tile
+     - sign-off, PASS
+     - +0.782
+     - 0
+     - +0.077
+     - -
+     - 0
+     - 427,683
+   * - R09
+     - top
+     - sign-off, FAIL (record), then PASS
+     - +0.693
+     - 0
+     - +0.089
+     - -
+     - 0
+     - 294,405

@@ -2,20 +2,20 @@ name,figure,value
 ctp_core,bench_cycles_per_event,4
 ctp_core,bench_latency_max_cycles,30
 ctp_core,bench_latency_min_cycles,30
-ctp_core,cell_area_um2,297286
+ctp_core,cell_area_um2,294405
 ctp_core,core_area_um2,4.93438e+06
 ctp_core,die_area_um2,4.97331e+06
-ctp_core,excepted_endpoints,1818
+ctp_core,excepted_endpoints,1826
 ctp_core,exceptions,16
-ctp_core,hold_slack_ns,0.097471
+ctp_core,hold_slack_ns,0.08941
 ctp_core,latency_spread_cycles,0
 ctp_core,max_delays_ns,7.5
 ctp_core,period_ns,7.5
-ctp_core,power_mw,75.0731
-ctp_core,setup_slack_ns,0.604595
-ctp_core,synth_cells,11435
-ctp_core,timed_endpoints,13553
-ctp_core,wire_length_um,1.84182e+06
+ctp_core,power_mw,75.096
+ctp_core,setup_slack_ns,0.693053
+ctp_core,synth_cells,11464
+ctp_core,timed_endpoints,13581
+ctp_core,wire_length_um,1.83244e+06
 ctp_tile,bench_cycles_per_event,4
 ctp_tile,bench_latency_max_cycles,30
 ctp_tile,bench_latency_min_cycles,30
