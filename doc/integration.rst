@@ -60,7 +60,17 @@ may be asserted at any time without a clock. They are released inside the
 macro through two-stage synchronizers, so a port takes its first transfer
 at the third edge of its clock that samples the reset input high. Either
 reset may be applied alone. The core reset keeps the ring's contents and
-the ring reset keeps the core running.
+the ring reset keeps the core running. At power-up both resets must be
+asserted together, since only the core reset clears a commit that the ring
+may appear to hold.
+
+Readout
+-------
+
+Each readout record carries the 12-bit number of its event in bits 31:20 of
+its last word (word 4). The receiver matches records to its accepts by
+that number, which also shows where accepts were dropped. The drop counters
+are read through the ring.
 
 Configuration
 -------------
