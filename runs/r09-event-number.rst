@@ -95,3 +95,10 @@ release, stays at 80% (24 of 30). The survivors are three control
 registers whose input during reset is the reset value, and a threshold bit
 sampled at a fixed distance from its load. No test is known that reaches
 them.
+
+The whole sign-off was then repeated by ``make signoff`` in a checkout of
+commit ``36763d7`` with an empty ``build/`` and an empty home folder. It
+built both levels to GDS, gave ``SIGNOFF PASS ctp_tile: 28 passed`` and
+``SIGNOFF PASS ctp_core: 31 passed`` with the recorded figures, and ended
+with ``own checks passed`` (strict antenna deck included), in 43 minutes and
+36 seconds.
