@@ -2086,7 +2086,7 @@ module ctp_tb;
   localparam real PULSE_AFTER_NS = 2500.0;
 
   task automatic commit_with_pulse(real offset_ns, real width_ns);
-    int cycles = 1;
+    int cycles;
     ring_align();
     ring_update = 1'b1;
     @(posedge ring_clk);
@@ -2108,12 +2108,7 @@ module ctp_tb;
       begin
         @(negedge ring_clk);
         ring_update = 1'b0;
-        while (ring_out !== 1'b0 && cycles <= COMMIT_LIMIT) begin
-          @(negedge ring_clk);
-          cycles++;
-        end
-        if (ring_out !== 1'b0)
-          fail($sformatf("commit with a reset pulse %0.2f ns after ring_update did not end", offset_ns));
+        ring_wait_end(1, cycles);
       end
     join
   endtask
