@@ -29,3 +29,7 @@ name = ["ring_clk"]
 modes = ["func", "shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.225]
+
+[[goal]]
+figure = "die_area_um2"
+max = 748000
