@@ -43,6 +43,11 @@ TILE_SDC := $(SDC_DIR)/ctp_tile_func.sdc
 CORE_SDC := $(SDC_DIR)/ctp_core_func.sdc
 TILE_VIEWS := $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(TILE)/views/ctp_tile$(view))
 
+# extraction of each level at the slow, typical and fast corner
+CORNERS := slow typ fast
+TILE_SPEFS := $(foreach corner,$(CORNERS),$(TILE)/final_$(corner).spef)
+CORE_SPEFS := $(foreach corner,$(CORNERS),$(CORE)/final_$(corner).spef)
+
 # content sums: a stage is redone when the sum of an input changes, not its date
 sums = $(patsubst /%,$(SUMS)/%.sha,$(abspath $(1)))
 
@@ -117,7 +122,7 @@ $(1)/9_eco.odb: $(call sums,flow/eco.tcl flow/$(2)/settings.tcl $(1)/8_route.odb
 	$$(call run_stage,eco)
 $(1)/final.odb: $(call sums,flow/finish.tcl flow/$(2)/settings.tcl $(1)/9_eco.odb $(3) $(FLOW_COMMON))
 	$$(call run_stage,finish)
-$(1)/final.def $(1)/final.v $(1)/final.spef: $(1)/final.odb
+$(1)/final.def $(1)/final.v $(foreach corner,$(CORNERS),$(1)/final_$(corner).spef): $(1)/final.odb
 $(1)/final.gds: $(call sums,flow/gds.py $(1)/final.def $(4) Makefile)
 	@echo "$(2): gds"
 	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(2) -rd def_file=$(1)/final.def -rd lefs="$$(LEF_FILES)" \
@@ -136,7 +141,7 @@ $(eval $(call layout_stages,$(TILE),ctp_tile,$(TILE_SDC),$(CELL_GDS)))
 $(eval $(call layout_stages,$(CORE),ctp_core,$(CORE_SDC) $(TILE_VIEWS),$(CELL_GDS) $(SRAM_GDS) $(TILE)/final.gds))
 
 # views of the routed tile for the top, one session a corner
-$(TILE)/views/ctp_tile.lef: $(call sums,flow/views.tcl $(TILE)/final.odb $(TILE)/final.spef $(TILE_SDC) $(FLOW_COMMON))
+$(TILE)/views/ctp_tile.lef: $(call sums,flow/views.tcl $(TILE)/final.odb $(TILE_SPEFS) $(TILE_SDC) $(FLOW_COMMON))
 	$(call run_stage,views,CORNER=slow)
 	$(call run_stage,views,CORNER=typ)
 	$(call run_stage,views,CORNER=fast)
@@ -144,7 +149,7 @@ $(filter %.lib,$(TILE_VIEWS)): $(TILE)/views/ctp_tile.lef
 
 # hand-off views of the top, one session a corner
 CORE_VIEWS := $(foreach view,.lef _slow.lib _typ.lib _fast.lib,$(CORE)/views/ctp_core$(view))
-$(CORE)/views/ctp_core.lef: $(call sums,flow/views.tcl $(CORE)/final.odb $(CORE)/final.spef $(CORE_SDC) $(TILE_VIEWS) $(FLOW_COMMON))
+$(CORE)/views/ctp_core.lef: $(call sums,flow/views.tcl $(CORE)/final.odb $(CORE_SPEFS) $(CORE_SDC) $(TILE_VIEWS) $(FLOW_COMMON))
 	$(call run_stage,views,CORNER=slow)
 	$(call run_stage,views,CORNER=typ)
 	$(call run_stage,views,CORNER=fast)
@@ -263,7 +268,7 @@ FAST_LIBS := $(CELL_FAST_LIB) $(SRAM_FAST_LIBS)
 CELL_MODEL_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CELL_MODELS := $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v
 FLAT_FILES = TILE_NETLIST=$(TILE)/final.v TOP_NETLIST=$(CORE)/final.v \
-  TILE_SPEF=$(TILE)/final.spef TOP_SPEF=$(CORE)/final.spef
+  TILE_SPEF=$(TILE)/final_$$corner.spef TOP_SPEF=$(CORE)/final_$$corner.spef
 
 .PHONY: flat-timing scan-shift xprop ir-sum antenna-strict clock-report own-checks
 
@@ -309,8 +314,8 @@ clock-report:
 	for level in ctp_tile ctp_core flat; do for corner in slow fast; do \
 	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
 	  case $$level in \
-	    ctp_tile) files="DB_FILE=$(TILE)/final.odb SPEF_FILE=$(TILE)/final.spef"; sdc=$(TILE_SDC);; \
-	    ctp_core) files="DB_FILE=$(CORE)/final.odb SPEF_FILE=$(CORE)/final.spef"; sdc=$(CORE_SDC); \
+	    ctp_tile) files="DB_FILE=$(TILE)/final.odb SPEF_FILE=$(TILE)/final_$$corner.spef"; sdc=$(TILE_SDC);; \
+	    ctp_core) files="DB_FILE=$(CORE)/final.odb SPEF_FILE=$(CORE)/final_$$corner.spef"; sdc=$(CORE_SDC); \
 	      libs="$$libs $(TILE)/views/ctp_tile_$$corner.lib";; \
 	    flat) files="$(FLAT_FILES)"; sdc=$(CORE_SDC);; \
 	  esac; \

@@ -5,6 +5,9 @@ file mkdir $reports
 set platform $::env(PLATFORM_DIR)
 source $::env(FLOW_DIR)/$design/settings.tcl
 
+# capacitance of the slow and the fast extraction against nominal, as sign-off takes it
+set rc_corners {slow 1.12 fast 0.88}
+
 proc read_libraries {} {
   foreach lib $::env(LIB_FILES) {
     read_liberty $lib

@@ -25,7 +25,7 @@ foreach lib $::env([dict get {slow LIB_FILES typ TYP_LIB_FILES fast FAST_LIB_FIL
 read_db $level_dir/final.odb
 read_sdc $view_sdc
 source $platform/setRC.tcl
-read_spef $level_dir/final.spef
+read_spef $level_dir/final_$corner.spef
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
