@@ -134,6 +134,155 @@ foreach clock $chain_clocks {
   }
 }
 
+# constant and scan enable nets
+# A tie cell drives thousands of reset pins of the flip-flops without a reset, and scan_en every
+# scan enable. Placement buffered both by its own rules, which left about a third more cells than
+# the fanout limit needs (tile: 615 on the tie net and 800 on scan_en, for 438 and 582). Each such
+# net is taken back to its loads and rebuilt: a tie cell for each group of loads, and a tree of
+# buffers for scan_en, the groups taken in bands by location.
+proc is_repair_buffer {inst} {
+  regexp {^(rebuffer|fanout|load_slew|split)\d} [$inst getName]
+}
+
+proc input_iterms {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }
+}
+
+# the loads behind the buffers of a net, with the buffers removed
+proc collapse_buffers {net} {
+  set loads {}
+  set removed 0
+  set pending [list $net 0]
+  while {[llength $pending]} {
+    set pending [lassign $pending current inversions]
+    foreach iterm [input_iterms $current] {
+      set inst [$iterm getInst]
+      if {![is_repair_buffer $inst]} {
+        if {$inversions % 2} {
+          error "[$inst getName] is behind an odd number of inverters on [$net getName]"
+        }
+        lappend loads $iterm
+        continue
+      }
+      set inverting [string match *inv* [[$inst getMaster] getName]]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet] [expr {$inversions + $inverting}]
+        }
+      }
+    }
+  }
+  foreach iterm $loads {
+    set old [$iterm getNet]
+    if {$old ne $net} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  # buffers left without loads go, with their nets, from the loads up
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$::block getInsts] {
+      if {![is_repair_buffer $inst]} continue
+      set output [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+      set out_net [$output getNet]
+      if {$out_net ne "NULL" && ([llength [input_iterms $out_net]] || [llength [$out_net getBTerms]])} continue
+      odb::dbInst_destroy $inst
+      if {$out_net ne "NULL"} {
+        odb::dbNet_destroy $out_net
+      }
+      incr removed
+      set changed 1
+    }
+  }
+  return [list $loads $removed]
+}
+
+proc iterm_location {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# loads in vertical bands, up and down in turn, cut into groups of at most group_size
+proc location_groups {iterms band group_size} {
+  set keyed [lmap iterm $iterms {
+    lassign [iterm_location $iterm] x y
+    set column [expr {$x / $band}]
+    list $column [expr {$column % 2 ? -$y : $y}] $iterm
+  }]
+  set ordered [lmap row [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $row 2 }]
+  set groups {}
+  for {set first 0} {$first < [llength $ordered]} {incr first $group_size} {
+    lappend groups [lrange $ordered $first [expr {$first + $group_size - 1}]]
+  }
+  return $groups
+}
+
+# a new cell in the middle of its loads, which it drives on a net of its own
+proc drive_group {group master_name output_pin name} {
+  set xs [lmap iterm $group { lindex [iterm_location $iterm] 0 }]
+  set ys [lmap iterm $group { lindex [iterm_location $iterm] 1 }]
+  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
+  $cell setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $name]
+  [$cell findITerm $output_pin] connect $net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  return $cell
+}
+
+set tie_count 0
+set ties [lmap inst [$block getInsts] { expr {[dict exists $tie_cells [[$inst getMaster] getName]] ? $inst : [continue]} }]
+foreach inst $ties {
+  set master [[$inst getMaster] getName]
+  set pin [dict get $tie_cells $master]
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} continue
+  lassign [collapse_buffers $net] loads removed
+  if {[llength $loads] <= $fanout_limit} continue
+  foreach group [location_groups $loads [dbu $tie_band] $fanout_limit] {
+    drive_group $group $master $pin "tie_group_$tie_count"
+    incr tie_count
+  }
+
+  # a port on the net keeps the first tie cell
+  if {![llength [$net getBTerms]]} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  puts "place: [llength $loads] loads of $master, $removed buffers removed, $tie_count tie cells so far"
+}
+
+set enable_net [[$block findBTerm scan_en] getNet]
+lassign [collapse_buffers $enable_net] loads removed
+set level 0
+set buffers 0
+set tree {}
+while {[llength $loads] > $fanout_limit} {
+  set inputs {}
+  foreach group [location_groups $loads [dbu $scan_band] $fanout_limit] {
+    set buffer [drive_group $group [expr {$level ? $scan_enable_buffer : $scan_enable_leaf}] X "scan_enable_buffer_$buffers"]
+    lappend tree $buffer
+    [$buffer findITerm A] connect $enable_net
+    lappend inputs [$buffer findITerm A]
+    incr buffers
+  }
+  set loads $inputs
+  incr level
+}
+puts "place: scan_en rebuilt as $buffers buffers in $level levels, $removed buffers removed"
+global_connect
+
+# Timing repair removed part of the tree again, and fanout repair then split its groups anew.
+foreach buffer $tree {
+  [[$buffer findITerm X] getNet] setDoNotTouch 1
+  $buffer setDoNotTouch 1
+}
+
 # legal placement
 # The constraints hold scan_en at 0, and repair leaves a constant net as it is. It is released
 # for the repair so that its thousands of scan enables get a buffer tree.

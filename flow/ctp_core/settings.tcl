@@ -90,6 +90,13 @@ set sync_first_stage {*.stage1[[$]*}
 set scan_band 100.0
 
 # placement
+# tie cells and the scan_en tree, at most the kit's fanout limit of 8 loads a cell
+set fanout_limit 8
+set tie_cells {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+set tie_band 20.0
+set scan_enable_leaf sg13g2_buf_2
+set scan_enable_buffer sg13g2_buf_4
+
 # The top's cells fill about a fifth of the rows beside the macros. A target density of 0.6
 # keeps the spine and east block logic together instead of spreading it over the free rows.
 set place_density 0.60

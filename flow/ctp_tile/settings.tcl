@@ -104,6 +104,13 @@ set sync_first_stage {*.stage1[[$]*}
 set scan_band 50.0
 
 # placement
+# tie cells and the scan_en tree, at most the kit's fanout limit of 8 loads a cell
+set fanout_limit 8
+set tie_cells {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+set tie_band 20.0
+set scan_enable_leaf sg13g2_buf_2
+set scan_enable_buffer sg13g2_buf_4
+
 # The channels take a tenth of the core, so the strip and the boxes are filled to about 67%
 # (the floorplan prints both) before timing repair. The target density leaves room above that.
 set place_density 0.70
