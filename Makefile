@@ -270,7 +270,7 @@ CELL_MODELS := $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v
 FLAT_FILES = TILE_NETLIST=$(TILE)/final.v TOP_NETLIST=$(CORE)/final.v \
   TILE_SPEF=$(TILE)/final_$$corner.spef TOP_SPEF=$(CORE)/final_$$corner.spef
 
-.PHONY: flat-timing scan-shift xprop ir-sum antenna-strict clock-report own-checks
+.PHONY: flat-timing scan-shift xprop ir-sum antenna-strict clock-report own-checks cell-classes
 
 # one session for each mode and corner
 flat-timing:
@@ -335,6 +335,18 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
+
+# the routed levels' cells by where they came from, against the synthesized netlist
+cell-classes:
+	@mkdir -p $(OWN_OUT)/cells
+	@for level in ctp_tile ctp_core; do \
+	  names=$(OWN_OUT)/cells/$$level.synthesized; rm -f $$names; \
+	  DB_FILE=$(BUILD)/$$level/2_floorplan.odb NAMES_FILE=$$names $(call run_timing,scripts/cell_classes.tcl) \
+	    > $(OWN_OUT)/cells/$$level.log 2>&1 || { tail -5 $(OWN_OUT)/cells/$$level.log; exit 1; }; \
+	  DB_FILE=$(BUILD)/$$level/final.odb NAMES_FILE=$$names $(call run_timing,scripts/cell_classes.tcl) \
+	    >> $(OWN_OUT)/cells/$$level.log 2>&1 || { tail -5 $(OWN_OUT)/cells/$$level.log; exit 1; }; \
+	  echo "$$level"; grep '^cell classes: ' $(OWN_OUT)/cells/$$level.log | tail -11 | sed 's/^cell classes: /  /'; \
+	done
 
 # small pictures of the routed levels, committed with the run records
 SMALL_PICTURE_WIDTH ?= 400
