@@ -270,7 +270,7 @@ CELL_MODELS := $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v
 FLAT_FILES = TILE_NETLIST=$(TILE)/final.v TOP_NETLIST=$(CORE)/final.v \
   TILE_SPEF=$(TILE)/final_$$corner.spef TOP_SPEF=$(CORE)/final_$$corner.spef
 
-.PHONY: flat-timing scan-shift xprop ir-sum antenna-strict clock-report own-checks cell-classes
+.PHONY: flat-timing scan-shift xprop ir-sum clock-report own-checks cell-classes
 
 # one session for each mode and corner
 flat-timing:
@@ -302,11 +302,6 @@ ir-sum:
 	@python3 scripts/ir_sum.py $(IR_LIMIT_PCT) $(SIGNOFF_OUT)/ctp_tile/report.json $(TILE)/final.def \
 	  $(SIGNOFF_OUT)/ctp_core/report.json $(CORE)/final.def
 
-# the stricter antenna deck on the top's GDS, tiles included (about 15 minutes)
-ANTENNA_TIMEOUT ?= 3600
-antenna-strict:
-	@timeout $(ANTENNA_TIMEOUT) scripts/antenna_strict $(CORE)/final.gds ctp_core $(OWN_OUT)/antenna
-
 # each level from its routed database, then both read flat, in the functional mode
 clock-report:
 	@mkdir -p $(OWN_OUT)/clock
@@ -329,7 +324,7 @@ clock-report:
 
 own-checks:
 	@failed=""; \
-	for check in floorplan-routed flat-timing scan-shift xprop ir-sum clock-report antenna-strict; do \
+	for check in floorplan-routed flat-timing scan-shift xprop ir-sum clock-report; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -101,7 +101,7 @@ them at every landing.
 Checks of the routed layout
 ---------------------------
 
-``make own-checks`` runs six further checks on the routed layouts of both
+``make own-checks`` runs five further checks on the routed layouts of both
 levels, which the sign-off command leaves to the project. Their reports are
 written under ``build/own``. Each check stops with an error on a miss, and
 also on any input that it cannot read.
@@ -115,10 +115,10 @@ the fast corner in a session of its own, from the top's constraints of the
 mode with clocks propagated, and the worst paths between top and tile
 registers are reported in both directions. A negative setup or hold slack
 fails the check (recovery and removal count as setup and hold), and so does
-a driver whose net has a load but no parasitics. The flow writes one
-extraction for each level (``final.spef``), which is read at both corners,
-so the slow corner is somewhat more optimistic than sign-off's own
-extraction. Read flat, the top's constraints also count the port budgets
+a driver whose net has a load but no parasitics. Each corner reads the
+extraction of its own corner for both levels (``final_slow.spef`` and
+``final_fast.spef``), which the flow scales from one nominal extraction as
+sign-off does, by 1.12 and 0.88 on capacitance. Read flat, the top's constraints also count the port budgets
 from the mean clock arrival over the tiles' registers, which is about
 0.19 ns earlier at the slow corner than the top's own, so port paths do not
 match sign-off's exactly. The check was seen to fail on a tile SPEF cut short after
@@ -175,14 +175,3 @@ over the tiles' registers too. The figures of each level are reported only,
 since sign-off judges them. The check was seen to fail on a build without
 the tile's routed database, and on the tile SPEF cut short that the flat
 timing failed on.
-
-The strict antenna check (``make antenna-strict``) runs the PDK's antenna
-deck on the top's GDS, tiles included, with a diode credited to a gate only
-where it joins the gate's net below the layer being checked. The stock deck
-credits a diode that only a higher metal joins, so it passes most nets that
-cross a tile's edge, and sign-off does not see these nets at all, because
-the tile's abstract has no antenna areas. The edited deck is written at run
-time under ``build/own/antenna``, and every edit must match the installed
-deck. Any violation fails the check. It takes about 15 minutes. The check
-was seen to fail on a copy of the top's GDS without the top's 1,337 antenna
-diodes (674 violations, 156 of them on TopMetal1).

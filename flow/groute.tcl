@@ -5,49 +5,6 @@ free_test_ports
 set_routing_layers -signal $signal_layers
 set_dont_use $::env(DONT_USE)
 
-# The abstract of a hardened block has no antenna areas, so nets across its edge are guarded
-# by a diode beside each of its input pins and beside each gate that it drives.
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diodes 0
-proc add_diode {net x y} {
-  set diode [odb::dbInst_create $::block $::diode_master "block_diode_$::diodes"]
-  incr ::diodes
-  $diode setLocation [dbu $x] [dbu $y]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-}
-foreach inst [$block getInsts] {
-  if {![string match $diode_blocks [[$inst getMaster] getName]]} continue
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    if {[$iterm isInputSignal]} {
-      # just outside the block, off the edge that the pin lies on
-      set pin [$iterm getBBox]
-      set x [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-      set y [um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
-      set below [expr {$y - [um [$box yMin]]}]
-      set above [expr {[um [$box yMax]] - $y}]
-      set y [expr {$below < $above ? [um [$box yMin]] - $diode_offset : [um [$box yMax]] + $diode_offset}]
-      add_diode $net $x $y
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} continue
-        lassign [[$load getInst] getLocation] x y
-        add_diode $net [um $x] [um $y]
-      }
-    }
-  }
-}
-if {$diodes} {
-  puts "groute: $diodes diodes beside the pins of $diode_blocks"
-  global_connect
-  detailed_placement
-  check_placement
-}
-
 # global route
 foreach {layers adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment

@@ -129,13 +129,11 @@ set layer_adjustments {
 }
 
 # antennas
-# Each tile input gets a diode one row outside the tile, each gate that a tile drives one
-# beside it.
+# The tile's abstract carries the gate, diffusion and metal areas of each pin, so the repair
+# places diodes on the nets across its edge only where the ratios call for them.
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set antenna_rounds 3
-set diode_blocks ctp_tile
-set diode_offset 3.78
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

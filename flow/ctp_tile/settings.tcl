@@ -143,8 +143,6 @@ set layer_adjustments {
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set antenna_rounds 3
-set diode_blocks {}
-set diode_offset 0
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
