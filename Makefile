@@ -130,8 +130,6 @@ $(1)/final.gds: $(call sums,flow/gds.py $(1)/final.def $(4) Makefile)
 $(1)/$(2).png: $(call sums,flow/picture.tcl $(1)/5_place.odb $(FLOW_COMMON))
 	@echo "$(2): picture"
 	@STAGE=5_place $$(call run_viewer,flow/picture.tcl) > $(1)/logs/picture.log 2>&1 || { tail -20 $(1)/logs/picture.log; exit 1; }
-$(1)/$(2)_small.png: $(call sums,flow/picture.tcl $(1)/final.odb $(FLOW_COMMON))
-	@STAGE=final PICTURE=$(2)_small.png PICTURE_WIDTH=$$(SMALL_PICTURE_WIDTH) $$(call run_viewer,flow/picture.tcl) > $(1)/logs/picture_small.log 2>&1 || { tail -20 $(1)/logs/picture_small.log; exit 1; }
 $(1)/$(2)_final.png: $(call sums,flow/picture.tcl $(1)/final.odb $(FLOW_COMMON))
 	@echo "$(2): picture of the routed layout"
 	@STAGE=final $$(call run_viewer,flow/picture.tcl) > $(1)/logs/picture_final.log 2>&1 || { tail -20 $(1)/logs/picture_final.log; exit 1; }
@@ -159,7 +157,7 @@ $(filter %.lib,$(CORE_VIEWS)): $(CORE)/views/ctp_core.lef
 .PHONY: gds-tile views-tile picture-tile tile
 .PHONY: synth-core floorplan-core scan-core pdn-core place-core cts-core groute-core route-core eco-core finish-core
 .PHONY: gds-core views-core picture-core core signoff
-.PHONY: pictures ci-flow versions clean-tile clean-core record-pictures
+.PHONY: pictures ci-flow versions clean-tile clean-core
 synth-tile: $(TILE)/1_synth.v
 floorplan-tile: $(TILE)/2_floorplan.odb
 scan-tile: $(TILE)/3_scan.odb
@@ -190,7 +188,7 @@ picture-core: $(CORE)/ctp_core.png $(CORE)/ctp_core_final.png
 views-core: $(CORE_VIEWS)
 core: gds-core views-core picture-core
 
-pictures: picture-tile picture-core
+pictures: picture-tile picture-core unit-pictures
 ci-flow: place-tile synth-core
 
 versions:
@@ -343,8 +341,5 @@ cell-classes:
 	  echo "$$level"; grep '^cell classes: ' $(OWN_OUT)/cells/$$level.log | tail -11 | sed 's/^cell classes: /  /'; \
 	done
 
-# small pictures of the routed levels, committed with the run records
-SMALL_PICTURE_WIDTH ?= 400
-record-pictures: $(TILE)/ctp_tile_small.png $(CORE)/ctp_core_small.png
-	cp $(TILE)/ctp_tile_small.png runs/ctp_tile.png
-	cp $(CORE)/ctp_core_small.png runs/ctp_core.png
+# pictures of the routed levels by unit, and of the top's wiring over the spine
+include mk/pictures.mk
