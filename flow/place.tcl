@@ -219,14 +219,15 @@ proc location_groups {iterms band group_size} {
   return $groups
 }
 
-# a new cell in the middle of its loads, which it drives on a net of its own
+# A new cell in the middle of its loads, which it drives on a net of its own. The net's name
+# differs from the cell's, since a reader of the SPEF takes the node name:N for a pin of the cell.
 proc drive_group {group master_name output_pin name} {
   set xs [lmap iterm $group { lindex [iterm_location $iterm] 0 }]
   set ys [lmap iterm $group { lindex [iterm_location $iterm] 1 }]
   set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
   $cell setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   $cell setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   [$cell findITerm $output_pin] connect $net
   foreach iterm $group {
     $iterm disconnect
