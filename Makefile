@@ -76,7 +76,8 @@ $(CORE)/%: export TYP_LIB_FILES := $(CELL_TYP_LIB) $(SRAM_TYP_LIBS) $(TILE)/view
 $(CORE)/%: export FAST_LIB_FILES := $(CELL_FAST_LIB) $(SRAM_FAST_LIBS) $(TILE)/views/ctp_tile_fast.lib
 $(CORE)/%: export GDS_FILES := $(CELL_GDS) $(SRAM_GDS) $(TILE)/final.gds
 # the SRAMs' GDS leaves some cells of their bit kit empty
-$(CORE)/%: export GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+$(CORE)/%: export GDS_ALLOW_EMPTY := $(SRAM_EMPTY_CELLS)
 
 define run_stage
 	@mkdir -p $(LEVEL_DIR)/logs
@@ -343,3 +344,6 @@ cell-classes:
 
 # pictures of the routed levels by unit, and of the top's wiring over the spine
 include mk/pictures.mk
+
+# hand-off views of both levels, each read back by the rule that writes it
+include mk/handoff.mk

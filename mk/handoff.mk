@@ -1,0 +1,108 @@
+# hand-off views of both levels, from the routed layouts
+# The rule that writes a view also reads it back, and a view that fails to read is deleted.
+
+LAYOUTS := $(BUILD)
+HANDOFF := $(LAYOUTS)/handoff
+HANDOFF_SDC_DIR := $(SDC_DIR)
+HANDOFF_LEVELS := ctp_tile ctp_core
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+
+# read-back sessions
+HANDOFF_STA = sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
+HANDOFF_FAULTS := warning|error|not found|black box
+
+GDS_EMPTY_ctp_tile :=
+GDS_EMPTY_ctp_core := $(SRAM_EMPTY_CELLS)
+
+# commit of the sources, and whether they differ from it
+handoff_commit = $(shell git rev-parse HEAD)
+handoff_tree = $(if $(shell git status --porcelain),with local changes,clean)
+
+# libraries of a level at a corner: the kit's cells, and at the top the SRAMs and the hand-off tile
+corner_key.slow := SLOW
+corner_key.typ := TYP
+corner_key.fast := FAST
+handoff_libs = $(CELL_$(corner_key.$(2))_LIB) \
+  $(if $(filter ctp_core,$(1)),$(SRAM_$(corner_key.$(2))_LIBS) $(HANDOFF)/ctp_tile/ctp_tile_$(2).lib)
+handoff_lib_env = $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(strip $(call handoff_libs,$(1),$(corner)))")
+handoff_tile_libs = $(if $(filter ctp_core,$(1)),$(foreach corner,$(2),$(HANDOFF)/ctp_tile/ctp_tile_$(corner).lib))
+
+# A session logged beside the views. It fails on an error, and also on any warning or object
+# not found, since the timer reads on past both.
+define handoff_run
+	@mkdir -p $(HANDOFF)/logs
+	@log=$(HANDOFF)/logs/$(notdir $@)$(1).log; \
+	  status=0; $(2) > $$log 2>&1 || status=$$?; \
+	  faults=$$(grep -ciE '$(HANDOFF_FAULTS)' $$log || true); \
+	  if [ $$status -ne 0 ] || [ $$faults -gt 0 ]; then \
+	    { grep -iE '$(HANDOFF_FAULTS)' $$log | head -5; tail -2 $$log; } | uniq || true; \
+	    echo "$(notdir $@) failed: exit status $$status, $$faults lines of errors and warnings in $$log"; exit 1; \
+	  fi; \
+	  grep -E '^(read back|resolve sdc): ' $$log
+endef
+
+define handoff_level
+$(HANDOFF)/$(1)/$(1).gds: $(call sums,$(LAYOUTS)/$(1)/final.gds scripts/handoff/check_gds.py)
+	@mkdir -p $$(@D)
+	cp $(LAYOUTS)/$(1)/final.gds $$@
+	$$(call handoff_run,,$$(HANDOFF_PYTHON) scripts/handoff/check_gds.py $$@ $(1) '$$(GDS_EMPTY_$(1))')
+
+$(HANDOFF)/$(1)/$(1).lef: $(call sums,$(LAYOUTS)/$(1)/views/$(1).lef scripts/handoff/read_lef.tcl)
+	@mkdir -p $$(@D)
+	cp $(LAYOUTS)/$(1)/views/$(1).lef $$@
+	$$(call handoff_run,,DESIGN=$(1) VIEW_FILE=$$@ TECH_LEF=$$(TECH_LEF) $$(HANDOFF_OPENROAD) scripts/handoff/read_lef.tcl)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): $(HANDOFF)/$(1)/$(1)_%.lib: \
+  $(call sums,$(LAYOUTS)/$(1)/views/$(1)_%.lib scripts/handoff/read_back.tcl)
+	@mkdir -p $$(@D)
+	cp $(LAYOUTS)/$(1)/views/$(1)_$$*.lib $$@
+	$$(call handoff_run,,DESIGN=$(1) VIEW=liberty CORNER=$$* VIEW_FILE=$$@ $$(HANDOFF_STA) scripts/handoff/read_back.tcl)
+
+$(HANDOFF)/$(1)/$(1).v: $(call sums,$(LAYOUTS)/$(1)/final.v scripts/handoff/read_back.tcl) $(call handoff_tile_libs,$(1),slow)
+	@mkdir -p $$(@D)
+	cp $(LAYOUTS)/$(1)/final.v $$@
+	$$(call handoff_run,,DESIGN=$(1) VIEW=netlist VIEW_FILE=$$@ $$(call handoff_lib_env,$(1)) \
+	  $$(HANDOFF_STA) scripts/handoff/read_back.tcl)
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1)/$(1)_%.spef: \
+  $(call sums,$(LAYOUTS)/$(1)/final_%.spef scripts/handoff/read_back.tcl) $(HANDOFF)/$(1)/$(1).v $(call handoff_tile_libs,$(1),%)
+	@mkdir -p $$(@D)
+	cp $(LAYOUTS)/$(1)/final_$$*.spef $$@
+	$$(call handoff_run,,DESIGN=$(1) VIEW=spef CORNER=$$* VIEW_FILE=$$@ NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  $$(call handoff_lib_env,$(1)) $$(HANDOFF_STA) scripts/handoff/read_back.tcl)
+
+# the constraints of each mode, resolved on the routed layout and written out whole
+$(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(1)/$(1)_%.sdc: \
+  $(call sums,$(HANDOFF_SDC_DIR)/$(1)_%.sdc $(LAYOUTS)/$(1)/final.odb scripts/handoff/resolve_sdc.tcl) $(HANDOFF)/$(1)/$(1).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+  $(call handoff_tile_libs,$(1),$(HANDOFF_CORNERS))
+	@mkdir -p $$(@D) $(HANDOFF)/logs $(HANDOFF)/work
+	@echo "$(1): constraints of the $$* mode"
+	$$(call handoff_run,.resolve,DESIGN=$(1) MODE=$$* SDC_FILE=$(HANDOFF_SDC_DIR)/$(1)_$$*.sdc DB_FILE=$(LAYOUTS)/$(1)/final.odb OUT_FILE=$$@ \
+	  SLACK_FILE=$(HANDOFF)/work/$(1)_$$*.slack BUILD_COMMIT=$$(handoff_commit) BUILD_TREE="$$(handoff_tree)" \
+	  $(foreach corner,$(HANDOFF_CORNERS),SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+	  $$(call handoff_lib_env,$(1)) $$(call run_timing,scripts/handoff/resolve_sdc.tcl))
+	$$(call handoff_run,,DESIGN=$(1) VIEW=sdc VIEW_FILE=$$@ NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  SLACK_FILE=$(HANDOFF)/work/$(1)_$$*.slack \
+	  $(foreach corner,$(HANDOFF_CORNERS),SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
+	  $$(call handoff_lib_env,$(1)) $$(HANDOFF_STA) scripts/handoff/read_back.tcl)
+
+$(HANDOFF)/$(1)_pins.rst: $(HANDOFF)/$(1)/$(1).lef $(call sums,scripts/lef_pins.py)
+	python3 scripts/lef_pins.py $$(patsubst $(CURDIR)/%,%,$$<) $$@
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+
+HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level), \
+  .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+
+$(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(call sums,scripts/handoff/manifest.py)
+	python3 scripts/handoff/manifest.py $@ $(handoff_commit) "$(handoff_tree)" $(HANDOFF_VIEWS)
+
+.PHONY: handoff pin-tables
+handoff: $(HANDOFF)/MANIFEST.txt
+pin-tables: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)_pins.rst)
+
