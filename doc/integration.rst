@@ -4,65 +4,204 @@ Integration notes
 ``ctp_core`` is delivered as a hard macro for the level-0 trigger ASIC. It
 contains four placed copies of the hardened ``ctp_tile`` and six SRAMs, and
 it needs one supply, two clocks and two resets. The port list and the
-behaviour at the ports are in :doc:`interface`.
+behaviour at the ports are in :doc:`interface`. Figures below come from run
+R10 (``runs/r10-release-closure.rst``) unless another run is named.
 
 Views
 -----
 
-``make core`` builds the views of the macro under ``build/ctp_core`` from a
-clean checkout, and ``make tile`` those of the tile, which the top needs
-first.
+``make handoff`` builds the views of both levels under ``build/handoff``
+from the routed layouts, and reads each one back in the rule that writes
+it. ``build/handoff/MANIFEST.txt`` lists every view with its checksum, its
+corner or mode, and the commit that it was built from. No view is
+committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Use
+     - Read back by
    * - GDS
      - the layout, with the tiles' and the SRAMs' cells merged in
+     - KLayout, with no cell missing or empty (the SRAMs' empty bit-kit
+       cells aside)
    * - LEF
-     - the abstract for placement at the chip level
+     - the abstract for placement, with the pins' layers and antenna
+       figures
+     - the timer, against the PDK's technology LEF
    * - Liberty at the slow, typical and fast corners
-     - timing of the macro at the chip level, each written alone
+     - timing of the macro at the chip level, each corner written in a
+       session of its own
+     - the timer
    * - Verilog netlist
      - gate-level simulation and equivalence at the chip level
-   * - SPEF
+     - the timer, linked against the PDK's cells, the SRAMs and the tile
+   * - SPEF at the slow, typical and fast corners
      - the macro's own parasitics, for flat timing
-   * - SDC, one for each mode
+     - the timer on the netlist, with every loaded driver annotated
+   * - SDC for ``func`` and ``shift``
      - the budgets that the macro was closed against
+     - the timer on the netlist and SPEF, with no object left unmatched
+       and the slack of each corner equal to the layout's
 
-The figures that each view rests on, and the checks that were and were not
-run on them, are in the run records (``runs/``). Figures that rest on the
+The SDC of the sign-off runs computes the port budgets at run time from the
+mean clock arrival at the registers. The hand-off SDC has them written out
+as numbers, each port delay counted from the clock pin of one named
+register whose arrival lies within 4 ps of the mean at all three corners.
+Its header names the commit that resolved it. Figures that rest on the
 SRAMs' own Liberty are estimates wherever only a typical view exists.
 
-Placement at the chip level
----------------------------
+Outline and pins
+----------------
 
+The macro measures 3162.72 x 1572.48 um and the tile 1156.32 x 646.38 um.
 The tower inputs are on the west edge at the height of the spine, the
-result and readout ports on the east edge, the accept and ring ports on
-the north edge above the east block, and the clocks, resets and scan ports
-on the south edge. The receivers should adjoin the west edge, since the
-tower input leaves only 3.0 ns outside the macro. The serializers may sit
-across the die, since the result port leaves 3.75 ns.
+result and readout ports on the east edge, the accept and ring ports,
+``ring_clk`` and ``ring_rst_n`` among them, on the north edge above the
+east block, and ``clk``, ``rst_n`` and the scan ports on the south edge.
+The receivers should adjoin the west edge, since the tower input leaves
+only 3.0 ns outside the macro. The serializers may sit across the die,
+since the result port leaves 3.75 ns.
 
-The macro's power pins are its TopMetal2 straps. Signals use Metal1 to
-TopMetal1 inside it, so the chip can route over it only on TopMetal2. The
-static IR drop inside the macro is held to 1.5% of the supply, so the
-chip's grid must keep its own share to 1.5% at the macro's pins.
+The tables below are generated from the hand-off LEF by
+``scripts/lef_pins.py`` (``make doc-pins``).
 
-Clocks and resets
------------------
+.. include:: pins_ctp_core.inc
+
+The tile's own pins all lie on its spine edge. It is placed only inside
+``ctp_core``, and its table is given for the macro's owners.
+
+.. include:: pins_ctp_tile.inc
+
+Keep-outs
+---------
+
+Signals use Metal2 to TopMetal1 inside the macro, so the chip can route
+over it only on TopMetal2, between the macro's own straps. Inside the
+macro, rows stop 4 um from every SRAM, and the four tiles stand 20.16 um
+apart across the spine. The chip needs no halo of its own around the
+macro beyond the PDK's spacing rules, since the macro's outline already
+contains its core margin of 3.78 to 4.8 um.
+
+Power
+-----
+
+The macro's power pins are its TopMetal2 straps, ``VDD`` and ``VSS``, 3.0
+um wide on a 50.4 um pitch across the whole width of the macro. Its
+TopMetal1 straps, which also reach the north and south edges, join them
+through vias inside the macro. The chip's grid must join every TopMetal2
+strap, either by straps of its own on the same tracks or at the east and
+west edges, since the macro's static drop was computed with each level fed
+over all of its TopMetal2 (top) or Metal5 (tile) straps.
+
+The IR-drop limit of 3% of the supply is shared between the levels, 1.5%
+each. The drops of the tile and of the macro add to 0.108% on ``VDD`` and
+0.095% on ``VSS`` (own check ``ir-sum``, R09), at the power of the
+bench's workload. The chip's grid must keep its own drop to the macro's
+pins within the rest of the 3%.
+
+Clocks
+------
 
 ``clk`` runs at 133.3 MHz from the timing system, four times the crossing
 rate, and ``ring_clk`` at 20 MHz. The two are asynchronous and every
-crossing inside the macro is synchronized. Both resets are active low and
-may be asserted at any time without a clock. They are released inside the
-macro through two-stage synchronizers, so a port takes its first transfer
-at the third edge of its clock that samples the reset input high. Either
-reset may be applied alone. The core reset keeps the ring's contents and
-the ring reset keeps the core running. At power-up both resets must be
-asserted together, since only the core reset clears a commit that the ring
-may appear to hold.
+crossing inside the macro is synchronized. The insertion delay from each
+clock pin to the macro's flip-flops, which the chip's clock tree must
+balance against, is given below (own check ``clock-report``, read flat,
+midway between early and late arrival).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Least (ns)
+     - Mean (ns)
+     - Greatest (ns)
+   * - ``clk``
+     - slow
+     - 1.729
+     - 2.008
+     - 2.565
+   * - ``clk``
+     - fast
+     - 0.709
+     - 0.822
+     - 1.028
+   * - ``ring_clk``
+     - slow
+     - 1.382
+     - 1.397
+     - 1.475
+   * - ``ring_clk``
+     - fast
+     - 0.584
+     - 0.591
+     - 0.610
+
+Port budgets
+------------
+
+Each budget counts from the mean arrival of the port's clock at the
+macro's registers. The chip owes the macro the input delays and may use
+the output delays below. The macro was closed with an ``sg13g2_buf_4``
+driving each input and 20 fF on each output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max and min (ns)
+     - Output delay, max and min (ns)
+   * - ``tower_valid``, ``tower_start``, ``tower_data``
+     - ``clk``
+     - 3.0, 0.1
+     -
+   * - ``accept_valid``, ``accept_event``
+     - ``clk``
+     - 3.4, 0.1
+     -
+   * - ``readout_ready``
+     - ``clk``
+     - 3.0, 0.1
+     -
+   * - ``result_valid``, ``result_start``, ``result_data``
+     - ``clk``
+     -
+     - 3.75, 0.0
+   * - ``readout_valid``, ``readout_last``, ``readout_data``
+     - ``clk``
+     -
+     - 3.0, 0.0
+   * - ``scan_in[0:19]``, ``scan_out[0:19]``
+     - ``clk``
+     - 3.0, 0.1
+     - 3.0, 0.0
+   * - ``ring_shift``, ``ring_update``, ``ring_in``, ``ring_out``,
+       ``scan_in[20]``, ``scan_out[20]``
+     - ``ring_clk``
+     - 20.0, 0.1
+     - 20.0, 0.0
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and reach only the reset
+synchronizers, within 7.5 ns of the pin. ``scan_en`` and ``test_mode`` are
+static in each mode.
+
+Resets
+------
+
+Both resets are active low and may be asserted at any time without a
+clock. They are released inside the macro through two-stage
+synchronizers, so a port takes its first transfer at the third edge of its
+clock that samples the reset input high. Either reset may be applied
+alone. The core reset (``rst_n``) clears the core and abandons a commit in
+progress, and keeps the ring's contents. The ring reset (``ring_rst_n``)
+clears the ring and keeps the core running with the configuration that it
+holds. At power-up both resets must be asserted together, for at least
+four ``ring_clk`` cycles with both clocks running, since only the core
+reset clears a commit that the ring may appear to hold.
 
 Readout
 -------
@@ -87,7 +226,54 @@ round once, with ``ring_out`` fed back to ``ring_in``, and commits it.
 Test
 ----
 
-In the ``shift`` mode ``scan_en`` and ``test_mode`` are held at 1 and the
-21 chains shift at 20 MHz on their own clocks: chains 0 to 19 on ``clk``,
-chain 20 on ``ring_clk``. In the ``func`` mode both inputs are held at 0.
-The SRAMs' BIST inputs are tied off inside the macro.
+In the ``shift`` mode ``scan_en`` and ``test_mode`` are held at 1, and the
+21 chains shift at 20 MHz on their own clocks, each with the other clock
+stopped. In the ``func`` mode both inputs are held at 0. ``test_mode``
+bypasses the reset synchronizers, so that in test each reset pin acts
+directly on its flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+     - Path
+   * - 0 to 15
+     - ``clk``
+     - 938 or 939 each
+     - the four clock chains of each tile, tile 0 first
+   * - 16 to 19
+     - ``clk``
+     - 593 or 594 each
+     - the macro's own flip-flops
+   * - 20
+     - ``ring_clk``
+     - 1,240
+     - the macro's ring flip-flops, then the ring chains of the four tiles
+
+The lengths are those that the own check ``scan-shift`` traced and shifted
+through the routed netlists. The SRAMs' BIST inputs are tied inactive
+inside the macro (``A_BIST_EN`` and the other BIST pins at 0), their
+``A_DLY`` and ``B_DLY`` at 1 as the SRAMs' datasheet asks, and their bit
+masks at all ones, so the SRAMs are tested only through the logic around
+them.
+
+Antennas
+--------
+
+The LEF of each level carries, for every signal pin, the gate area behind
+it (``ANTENNAGATEAREA``), the diffusion area of its driver or diode
+(``ANTENNADIFFAREA``), the metal area inside the level on each layer
+(``ANTENNAPARTIALMETALAREA`` and its side area) and the worst ratio inside
+(``ANTENNAMAXAREACAR``), under the ``OXIDE1`` model. The chip's antenna
+repair must read them. The macro's inputs carry 0.18 to 1.93 um2 of gate
+area and its outputs 0.63 to 0.71 um2 of diffusion. The macro's own
+repair reads the tile's figures in the same way, and places 71 diodes
+where its ratios call for them.
+
+Known limits
+------------
+
+The limits that stand at the hand-off are listed in the README under
+Known limits, each with the run behind it.

@@ -102,7 +102,11 @@ HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(leve
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(call sums,scripts/handoff/manifest.py)
 	python3 scripts/handoff/manifest.py $@ $(handoff_commit) "$(handoff_tree)" $(HANDOFF_VIEWS)
 
-.PHONY: handoff pin-tables
+.PHONY: handoff pin-tables doc-pins
 handoff: $(HANDOFF)/MANIFEST.txt
 pin-tables: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)_pins.rst)
+
+# the tables that the integration notes include, committed
+doc-pins: pin-tables
+	$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF)/$(level)_pins.rst doc/pins_$(level).inc;)
 
