@@ -154,6 +154,12 @@ $(CORE)/views/ctp_core.lef: $(call sums,flow/views.tcl $(CORE)/final.odb $(CORE_
 	$(call run_stage,views,CORNER=fast)
 $(filter %.lib,$(CORE_VIEWS)): $(CORE)/views/ctp_core.lef
 
+# pictures of the routed levels by unit, and of the top's wiring over the spine
+include mk/pictures.mk
+
+# hand-off views of both levels, each read back by the rule that writes it
+include mk/handoff.mk
+
 .PHONY: synth-tile floorplan-tile scan-tile pdn-tile place-tile cts-tile groute-tile route-tile eco-tile finish-tile
 .PHONY: gds-tile views-tile picture-tile tile
 .PHONY: synth-core floorplan-core scan-core pdn-core place-core cts-core groute-core route-core eco-core finish-core
@@ -231,12 +237,15 @@ elaborate-columns:
 	  $(call run_lint,ctp_core,-DCTP_COLUMNS=$$columns $(CORE_LINT_FILES)) || exit 1; \
 	done
 
-# whole sign-off, the tile first, since the top takes its run
-# both levels to GDS, the sign-off command on each, the tile first, then the project's own checks
+# Both levels to GDS and the sign-off command on each, the tile first, since the top takes its
+# run. Then each level again at the release bars, the project's own checks and the hand-off views.
 signoff: tile core
 	$(SIGNOFF) run signoff/ctp_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/ctp_core.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ctp_tile.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ctp_tile.release
+	$(SIGNOFF) run signoff/ctp_core.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ctp_core.release
 	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory handoff
 
 front-tile front-core: front-%:
 	$(SIGNOFF) run signoff/ctp_$*.toml --only $(FRONT_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ctp_$*.front
@@ -271,15 +280,16 @@ FLAT_FILES = TILE_NETLIST=$(TILE)/final.v TOP_NETLIST=$(CORE)/final.v \
 
 .PHONY: flat-timing scan-shift xprop ir-sum clock-report own-checks cell-classes
 
-# one session for each mode and corner
-flat-timing:
+# One session for each mode and corner. The constraints are the hand-off's, whose port budgets
+# count from a register of the top, as at sign-off, where the tiles' registers are not seen.
+flat-timing: $(foreach mode,func shift,$(HANDOFF)/ctp_core/ctp_core_$(mode).sdc)
 	@mkdir -p $(OWN_OUT)/flat
 	@failed=0; \
 	for mode in func shift; do for corner in slow fast; do \
 	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
 	  log=$(OWN_OUT)/flat/$${mode}_$$corner.log; \
 	  MODE=$$mode CORNER=$$corner OUT_DIR=$(OWN_OUT)/flat LIB_FILES="$$libs" $(FLAT_FILES) \
-	    SDC_FILE=$(SDC_DIR)/ctp_core_$$mode.sdc timeout $(CHECK_TIMEOUT) \
+	    SDC_FILE=$(HANDOFF)/ctp_core/ctp_core_$$mode.sdc timeout $(CHECK_TIMEOUT) \
 	    $(call run_timing,scripts/flat_timing.tcl) > $$log 2>&1 || { failed=1; tail -5 $$log; }; \
 	  grep '^flat timing: ' $$log || true; \
 	done; done; \
@@ -342,8 +352,3 @@ cell-classes:
 	  echo "$$level"; grep '^cell classes: ' $(OWN_OUT)/cells/$$level.log | tail -11 | sed 's/^cell classes: /  /'; \
 	done
 
-# pictures of the routed levels by unit, and of the top's wiring over the spine
-include mk/pictures.mk
-
-# hand-off views of both levels, each read back by the rule that writes it
-include mk/handoff.mk

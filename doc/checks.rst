@@ -107,24 +107,27 @@ written under ``build/own``. Each check stops with an error on a miss, and
 also on any input that it cannot read.
 
 Flat timing (``make flat-timing``) reads both routed netlists, links
-``ctp_core`` with the tile's netlist at ``u_tile0`` to ``u_tile3``, and reads
-the top's parasitics and the tile's below each instance. Paths across the
-tile boundary are therefore timed through the tile's own clock tree and not
-through its timing view, as at sign-off. Each mode is timed at the slow and
-the fast corner in a session of its own, from the top's constraints of the
+``ctp_core`` with the tile's netlist at ``u_tile0`` to ``u_tile3``, and
+reads the top's parasitics and the tile's below each instance. Paths across
+the tile boundary are therefore timed through the tile's own clock tree and
+not through its timing view, as at sign-off. Each mode is timed at the slow
+and the fast corner in a session of its own, from the constraints of the
 mode with clocks propagated, and the worst paths between top and tile
 registers are reported in both directions. A negative setup or hold slack
 fails the check (recovery and removal count as setup and hold), and so does
 a driver whose net has a load but no parasitics. Each corner reads the
 extraction of its own corner for both levels (``final_slow.spef`` and
 ``final_fast.spef``), which the flow scales from one nominal extraction as
-sign-off does, by 1.12 and 0.88 on capacitance. Read flat, the top's constraints also count the port budgets
-from the mean clock arrival over the tiles' registers, which is about
-0.19 ns earlier at the slow corner than the top's own, so port paths do not
-match sign-off's exactly. The check was seen to fail on a tile SPEF cut short after
-15,000 of its 22,804 nets (31,144 drivers without parasitics), and on a
-copy of the functional constraints with ``clk`` at 6.5 ns (setup slack
--0.388 ns at the slow corner).
+sign-off does, by 1.12 and 0.88 on capacitance. The constraints are the
+hand-off's (``make handoff``), in which each port budget counts from the
+clock pin of one register of the top, as at the top's sign-off, where the
+tiles' registers are not seen. Read flat, the project's own constraints
+would take the mean arrival over the tiles' registers too, about 0.3 ns
+earlier at the slow corner, and the tower input's hold paths then missed by
+0.06 ns (R10). The check was seen to fail on a tile SPEF cut short after
+15,000 of its 22,804 nets (31,144 drivers without parasitics), and on a copy
+of the functional constraints with ``clk`` at 6.5 ns (setup slack -0.388 ns
+at the slow corner).
 
 Scan shift (``make scan-shift``) traces every chain of the routed netlists
 from its ``scan_out`` back to its ``scan_in`` through SCD pins, buffers and

@@ -33,6 +33,15 @@ if {$start < 0} {
 }
 set body [lrange $lines $start end]
 
+# The driving cell is named without its library, so that the file reads with one corner's
+# Liberty alone.
+set body [lmap line $body {
+  if {[regexp {^set_driving_cell\M} $line]} {
+    regsub { -library \S+} $line {} line
+  }
+  set line
+}]
+
 # every port delay must count from a register of the tree
 set references {}
 set delays 0
