@@ -38,41 +38,22 @@
     }
   ],
   "bench": {
-    "top": "ctp_tb",
+    "top": "ctp_tile_tb",
     "files": [
-      "rtl/ctp_reset_sync.sv",
-      "rtl/ctp_sram_sp.sv",
-      "rtl/ctp_sram_tp.sv",
-      "rtl/ctp_feeder.sv",
-      "rtl/ctp_sort_rank.sv",
-      "rtl/ctp_sort_merge.sv",
-      "rtl/ctp_sort_network.sv",
-      "rtl/ctp_sort.sv",
-      "rtl/ctp_result_out.sv",
-      "rtl/ctp_latency_buffer.sv",
-      "rtl/ctp_accept.sv",
-      "rtl/ctp_readout.sv",
-      "rtl/ctp_ring.sv",
-      "rtl/ctp_config.sv",
-      "rtl/ctp_core.sv",
-      "tb/ctp_tb.sv"
+      "tb/ctp_tile_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=ring_reset_commit",
-      "+test=commit",
-      "+test=idle_commit",
-      "+test=accept",
-      "+test=framing",
+      "+test=ports",
+      "+test=cases",
       "+test=switch",
-      "+test=core_pulse"
+      "+test=compare",
+      "+test=core_reset",
+      "+test=ring_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,9 +56,8 @@ them at every landing.
      - A package whose total Et is one bit short.
    * - Benches
      - The tile's own bench (``tb/ctp_tile_tb.sv``) drives the tile's ports
-       directly: start beats without a valid beat, and an apply in the
-       first edges after a short reset during a commit, with every code
-       checked. The top-level bench checks every record and readout word
+       directly (see its runs in ``designs/ctp_tile.json``). The top-level
+       bench checks every record and readout word
        against the model, the latency of
        every event, the handshake rules, the reset and commit behaviour
        (see the bench's runs in ``design.json``). Commits run at full
@@ -97,6 +96,25 @@ them at every landing.
      - The tile's netlist after placement and scan stitching against its
        RTL, with the scan inputs held and the scan outputs taken off.
      - One ``nand2`` of the netlist replaced by a ``nor2``.
+
+The tile is signed off with its own bench rather than in place in the
+top's bench. It drives the tile's ports directly, which the top's bench
+reaches only through the feeder, the configuration block and the ring:
+beats and applies at every spacing that the interface allows, each reset
+alone in mid-traffic with a transfer at the first edge after it, a core
+reset asserted between clock edges or through a stopped clock, and
+thresholds switched at loads 16 to 33 cycles after the previous load. Its
+first run feeds the model's workload case at a tile's full rate with the
+default program and thresholds, and this run gives the tile's power. Every
+code is checked against the microprogram run as the specification
+describes it, and the seven highest against the model's records. The runs
+catch 26 of the 30 drawn mutants and 18 of the 20 in control logic, which
+a release run counts, where the top's bench alone caught 24 of 30. The
+mutants left change no port: the column control registers, whose input
+during a reset is already the no-operation word, the copy of the seed
+threshold, which the codes always sample 16 edges after it is loaded, and
+the start bit of the feed port, which is read only with its valid bit.
+Each was missed by three tests aimed at it (R10).
 
 Checks of the routed layout
 ---------------------------

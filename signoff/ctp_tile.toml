@@ -82,16 +82,3 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flip-flops are swapped for scan flip-flops after the floorplan and stitched after global placement"
-
-# the top's bench runs the tile in place, with the latency buffer and FIFO around it
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# the tile's own bench drives its ports directly
-[[extra_bench]]
-top = "ctp_tile_tb"
-files = ["tb/ctp_tile_tb.sv"]
-plusargs = ["+test=ports"]
