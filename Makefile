@@ -25,6 +25,7 @@ SRAM_TYP_LIBS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_typ_1p20V_25C.l
 SRAM_GDS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
 CELL_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 KLAYOUT ?= klayout
+OPENROAD_BATCH ?= openroad -no_init -no_splash -threads 4 -exit
 SIGNOFF_SDC_HELPER ?= /opt/signoff/sdc.tcl
 
 export PLATFORM_DIR TECH_LEF CELL_LEF SIGNOFF_SDC_HELPER THREADS DONT_USE
@@ -119,10 +120,16 @@ $(1)/7_groute.odb: $(call sums,flow/groute.tcl flow/$(2)/settings.tcl $(1)/6_cts
 	$$(call run_stage,groute)
 $(1)/8_route.odb: $(call sums,flow/route.tcl flow/$(2)/settings.tcl $(1)/7_groute.odb $(3) $(FLOW_COMMON))
 	$$(call run_stage,route)
-$(1)/9_eco.odb: $(call sums,flow/eco.tcl flow/$(2)/settings.tcl $(1)/8_route.odb $(3) $(FLOW_COMMON))
+$(1)/8_route_antennas.rpt: $(call sums,flow/antennas.tcl $(1)/8_route.def $(3) Makefile)
+	@echo "$(2): antenna report of the routed nets"
+	@DEF_FILE=$(1)/8_route.def REPORT_FILE=$$@ $(OPENROAD_BATCH) flow/antennas.tcl > $(1)/logs/antennas.log 2>&1 \
+	  || { tail -20 $(1)/logs/antennas.log; exit 1; }
+$(1)/9_eco.odb: export ANTENNA_REPORT := $(1)/8_route_antennas.rpt
+$(1)/9_eco.odb: $(call sums,flow/eco.tcl flow/$(2)/settings.tcl $(1)/8_route.odb $(1)/8_route_antennas.rpt $(3) $(FLOW_COMMON))
 	$$(call run_stage,eco)
 $(1)/final.odb: $(call sums,flow/finish.tcl flow/$(2)/settings.tcl $(1)/9_eco.odb $(3) $(FLOW_COMMON))
 	$$(call run_stage,finish)
+$(1)/8_route.def: $(1)/8_route.odb
 $(1)/final.def $(1)/final.v $(foreach corner,$(CORNERS),$(1)/final_$(corner).spef): $(1)/final.odb
 $(1)/final.gds: $(call sums,flow/gds.py $(1)/final.def $(4) Makefile)
 	@echo "$(2): gds"

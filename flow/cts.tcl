@@ -6,10 +6,39 @@ set_dont_use $::env(DONT_USE)
 # Every port that switches meets a buffer, so that the level above sees one known driver and
 # load. Constant ports (scan_en and test_mode under case analysis) get none.
 buffer_ports
+set block [ord::get_db_block]
+
+# With input_buffers_at_pins, each input buffer stands at its pin, inside the region there if
+# there is one.
+proc region_at {x y} {
+  foreach region [$::block getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return $region
+      }
+    }
+  }
+  return NULL
+}
+
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {!$input_buffers_at_pins || [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  set loads [lmap iterm [[$bterm getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![regexp {^input\d+$} [$buffer getName]]} continue
+  set pin [$bterm getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  set region [region_at $x $y]
+  if {$region ne "NULL"} {
+    $region addInst $buffer
+  }
+}
 detailed_placement
 estimate_parasitics -placement
-
-set block [ord::get_db_block]
 
 # The tree builder would give macros' clock pins a tree of their own, clocked apart from the
 # registers, so the pins named in held_clock_pins wait outside it and join a leaf after it.

@@ -23,6 +23,52 @@ proc cell_list {} {
 global_route
 set cells_before [cell_list]
 global_route -start_incremental
+
+# A diode beside each pin that OpenROAD's antenna check of the routed nets found over a ratio,
+# just outside the block where the pin is a block's.
+set violations {}
+set report [open $::env(ANTENNA_REPORT)]
+while {[gets $report line] >= 0} {
+  if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin]} {
+    set current $pin
+  } elseif {[string match *VIOLATED* $line]} {
+    dict set violations $current 1
+  }
+}
+close $report
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+foreach pin [dict keys $violations] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: no pin $pin in the layout"
+  }
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    set outline [$inst getBBox]
+    set offset [dbu $diode_offset]
+    set sides [list \
+      [expr {$y - [$outline yMin]}] [list $x [expr {[$outline yMin] - $offset - [$diode_master getHeight]}]] \
+      [expr {[$outline yMax] - $y}] [list $x [expr {[$outline yMax] + $offset}]] \
+      [expr {$x - [$outline xMin]}] [list [expr {[$outline xMin] - $offset - [$diode_master getWidth]}] $y] \
+      [expr {[$outline xMax] - $x}] [list [expr {[$outline xMax] + $offset}] $y]]
+    lassign [lindex [lsort -stride 2 -integer -index 0 $sides] 1] x y
+  }
+  set diode [odb::dbInst_create $block $diode_master "eco_diode_$diodes"]
+  incr diodes
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect [$iterm getNet]
+}
+puts "eco: $diodes diodes for the antenna report's pins"
+if {$diodes} {
+  global_connect
+}
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -101,6 +101,11 @@ set scan_enable_buffer sg13g2_buf_4
 # keeps the spine and east block logic together instead of spreading it over the free rows.
 set place_density 0.60
 
+# port buffers
+# The top's input buffers stay where placement puts them. Moved to their pins, they drew the
+# placement apart and the sort network lost 0.45 ns of setup.
+set input_buffers_at_pins 0
+
 # clock tree
 # The kit's Liberty limits fanout to 8, on clock nets too. The tiles' insertion delay comes
 # from their timing views. The SRAMs' clock pins are held out of the tree and join a leaf of
@@ -134,6 +139,8 @@ set layer_adjustments {
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set antenna_rounds 3
+# ECO diodes beside a block pin stand one row outside the block
+set diode_offset 3.78
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -115,6 +115,12 @@ set scan_enable_buffer sg13g2_buf_4
 # (the floorplan prints both) before timing repair. The target density leaves room above that.
 set place_density 0.70
 
+# port buffers
+# Input buffers stand at their pins, in the spine strip. Kept out of the strip, a tile input ran up
+# to 220 um of Metal4 from its pin to the buffer's gate, which the top's antenna check counts
+# against that gate from the tile's abstract (ratio 240, limit 200).
+set input_buffers_at_pins 1
+
 # clock tree
 # The kit's Liberty limits fanout to 8, on clock nets too.
 set cts_cluster_size 8
