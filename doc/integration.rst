@@ -121,24 +121,24 @@ midway between early and late arrival).
      - Greatest (ns)
    * - ``clk``
      - slow
-     - 1.729
-     - 2.008
-     - 2.565
+     - 2.067
+     - 2.407
+     - 2.927
    * - ``clk``
      - fast
-     - 0.709
-     - 0.822
-     - 1.028
+     - 0.819
+     - 0.948
+     - 1.168
    * - ``ring_clk``
      - slow
-     - 1.382
-     - 1.397
-     - 1.475
+     - 1.507
+     - 1.534
+     - 1.588
    * - ``ring_clk``
      - fast
-     - 0.584
-     - 0.591
-     - 0.610
+     - 0.612
+     - 0.620
+     - 0.652
 
 Port budgets
 ------------

@@ -33,8 +33,9 @@ $(PICTURES)/ctp_core_routing.png: $(call sums,$(BUILD)/ctp_core/final.def $(PICT
 .PHONY: unit-pictures record-pictures
 unit-pictures: $(PICTURES)/ctp_core_units.png $(PICTURES)/ctp_tile_units.png $(PICTURES)/ctp_core_routing.png
 
-# the unit pictures, committed with the run records
-record-pictures: $(PICTURES)/ctp_core_units.png $(PICTURES)/ctp_tile_units.png
+# the pictures committed with the run records
+record-pictures: $(PICTURES)/ctp_core_units.png $(PICTURES)/ctp_tile_units.png $(PICTURES)/ctp_core_routing.png
 	cp $(PICTURES)/ctp_tile_units.png runs/ctp_tile.png
 	cp $(PICTURES)/ctp_core_units.png runs/ctp_core.png
+	cp $(PICTURES)/ctp_core_routing.png runs/ctp_core_routing.png
 

@@ -152,3 +152,21 @@ placement parasitics. A dash means the stage was not reached.
      - -
      - 0
      - 294,405
+   * - R10
+     - tile
+     - sign-off, PASS
+     - +0.836
+     - 0
+     - +0.080
+     - -
+     - 0
+     - 427,233
+   * - R10
+     - top
+     - sign-off, PASS
+     - +0.612
+     - 0
+     - +0.094
+     - -
+     - 0
+     - 287,850

@@ -2,33 +2,31 @@ name,figure,value
 ctp_core,bench_cycles_per_event,4
 ctp_core,bench_latency_max_cycles,30
 ctp_core,bench_latency_min_cycles,30
-ctp_core,cell_area_um2,294405
+ctp_core,cell_area_um2,287851
 ctp_core,core_area_um2,4.93438e+06
 ctp_core,die_area_um2,4.97331e+06
-ctp_core,excepted_endpoints,1826
+ctp_core,excepted_endpoints,1802
 ctp_core,exceptions,16
-ctp_core,hold_slack_ns,0.08941
+ctp_core,hold_slack_ns,0.093728
 ctp_core,latency_spread_cycles,0
 ctp_core,max_delays_ns,7.5
 ctp_core,period_ns,7.5
-ctp_core,power_mw,75.096
-ctp_core,setup_slack_ns,0.693053
+ctp_core,power_mw,83.4447
+ctp_core,setup_slack_ns,0.61222
 ctp_core,synth_cells,11464
-ctp_core,timed_endpoints,13581
-ctp_core,wire_length_um,1.83244e+06
-ctp_tile,bench_cycles_per_event,4
-ctp_tile,bench_latency_max_cycles,30
-ctp_tile,bench_latency_min_cycles,30
-ctp_tile,cell_area_um2,427683
+ctp_core,timed_endpoints,13569
+ctp_core,wire_length_um,1.90733e+06
+ctp_tile,bench_cycles,9615
+ctp_tile,cell_area_um2,427233
 ctp_tile,core_area_um2,732548
 ctp_tile,die_area_um2,747422
 ctp_tile,excepted_endpoints,2032
 ctp_tile,exceptions,8
-ctp_tile,hold_slack_ns,0.077169
+ctp_tile,hold_slack_ns,0.079839
 ctp_tile,max_delays_ns,7.5
 ctp_tile,period_ns,7.5
-ctp_tile,power_mw,11.5925
-ctp_tile,setup_slack_ns,0.782143
+ctp_tile,power_mw,13.807
+ctp_tile,setup_slack_ns,0.835581
 ctp_tile,synth_cells,18583
 ctp_tile,timed_endpoints,17412
-ctp_tile,wire_length_um,1.79643e+06
+ctp_tile,wire_length_um,1.74644e+06
