@@ -96,9 +96,9 @@ west edges, since the macro's static drop was computed with each level fed
 over all of its TopMetal2 (top) or Metal5 (tile) straps.
 
 The IR-drop limit of 3% of the supply is shared between the levels, 1.5%
-each. The drops of the tile and of the macro add to 0.108% on ``VDD`` and
-0.095% on ``VSS`` (own check ``ir-sum``, R09), at the power of the
-bench's workload. The chip's grid must keep its own drop to the macro's
+each. The drops of the tile and of the macro add to 0.104% on ``VDD`` and
+0.098% on ``VSS`` (own check ``ir-sum``, R10), at the power of the
+benches' workloads (83.4 mW for the macro). The chip's grid must keep its own drop to the macro's
 pins within the rest of the 3%.
 
 Clocks
