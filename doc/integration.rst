@@ -275,5 +275,23 @@ where its ratios call for them.
 Known limits
 ------------
 
-The limits that stand at the hand-off are listed in the README under
-Known limits, each with the run behind it.
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - Run
+   * - Four of the tile's 30 drawn mutants survive its bench (bar 26). None
+       changes the tile's ports.
+     - R10
+   * - The placed cells come to 105,045 against about 84,000 in the
+       statement. The logic is 81,847 cells, the rest fanout trees, clock
+       trees, tie cells and hold buffers.
+     - R10
+   * - The IR drop of each level is computed with its supply fed over all
+       of its power pins, not from the chip's bumps.
+     - R10
+   * - The hand-off SDC names registers inside the macro as the reference
+       of its port budgets, so it applies to the netlist with its SPEF.
+       At the chip level the Liberty view's arcs give the macro's port
+       timing.
+     - R10
