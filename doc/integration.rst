@@ -290,6 +290,14 @@ Known limits
    * - The IR drop of each level is computed with its supply fed over all
        of its power pins, not from the chip's bumps.
      - R10
+   * - Seventeen inputs (``ring_in``, ``ring_shift``, ``ring_update`` and
+       14 of ``scan_in[0:18]``) run over 200 times their gate area in metal
+       inside the macro before their first gate, read as OpenROAD's
+       antenna check reads the LEF. The chip's antenna repair must place a
+       diode on each of these nets outside the macro. A diode or a buffer
+       at each pin inside the macro cost the sort network up to 0.7 ns of
+       setup in trial layouts, so neither was kept.
+     - R10
    * - The hand-off SDC names registers inside the macro as the reference
        of its port budgets, so it applies to the netlist with its SPEF.
        At the chip level the Liberty view's arcs give the macro's port
