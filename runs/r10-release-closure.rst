@@ -197,6 +197,17 @@ their pins as well cost the sort network 0.45 ns of setup at sign-off
 (+0.158 against +0.612 ns), so the top keeps them where placement puts
 them.
 
+The top's own inputs keep long wires to their first gates: seventeen of
+them (``ring_in``, ``ring_shift``, ``ring_update`` and 14 scan inputs) run
+over 200 times their gate area in metal, as OpenROAD reads the top's LEF.
+Two more trials tried to cure that inside the top. Buffers moved to the
+pins only where they stood more than 100 um away gave a setup slack of
++0.011 ns at the flow's final report, and a diode at each such pin
+-0.054 ns (from ``u_sort.sorted_list`` to ``u_sort.top_list``), against
++0.532 ns for the layout kept. The top's worst path is that sensitive to its
+placement, so neither was kept, and the integration notes leave those
+diodes to the chip.
+
 Once, outside the project's checks, the strict deck that 'signoff help
 closing' gives was run over the first top GDS without the diodes and over
 a later one: no violation in either.
