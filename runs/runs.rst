@@ -170,3 +170,21 @@ placement parasitics. A dash means the stage was not reached.
      - -
      - 0
      - 287,850
+   * - R11
+     - tile
+     - release sign-off, PASS
+     - +0.836
+     - 0
+     - +0.080
+     - -
+     - 0
+     - 427,233
+   * - R11
+     - top
+     - release sign-off, PASS
+     - +0.612
+     - 0
+     - +0.094
+     - -
+     - 0
+     - 287,850
