@@ -1,9 +1,9 @@
 import argparse
 import sys
 
-from klayout import db, lay
+from klayout import db
 
-from picture_units import MACRO_FILL, TEXT, label, read_def, read_lef
+from picture_units import MACRO_FILL, TEXT, label, read_def, read_lef, save_picture
 
 COLOURS = ["#1f77b4", "#d62728", "#2ca02c", "#ff7f0e", "#9467bd", "#17becf", "#8c564b"]
 SKIPPED_WORDS = {"TAPER", "TAPERRULE", "STYLE", "MASK", "VIRTUAL"}
@@ -138,32 +138,11 @@ def main():
         top.shapes(text_layer).insert(label(note, area.left + 4 * pixel, bottom - (6 + 18 * row) * pixel, False))
     view_box = db.DBox(area.left, bottom - (14 + 18 * (len(notes) - 1)) * pixel, area.right, area.top)
 
-    view = lay.LayoutView()
-    view.set_config("background-color", "#ffffff")
-    view.set_config("grid-visible", "false")
-    view.set_config("grid-show-ruler", "false")
-    view.set_config("text-visible", "true")
-    view.set_config("text-color", TEXT)
-    view.show_layout(layout, False)
-    view.max_hier()
-    view.clear_layers()
-
     # the top routes over the tiles, so the wires are drawn over their outlines
-    styles = [(macro_layer, MACRO_FILL, "#000000")]
-    styles += [(layer, colour, colour) for layer, colour in zip(layers, COLOURS)]
-    styles += [(backing_layer, MACRO_FILL, MACRO_FILL), (text_layer, TEXT, "#ffffff")]
-    for layer, fill, frame in styles:
-        info = layout.get_info(layer)
-        node = lay.LayerPropertiesNode()
-        node.source = f"{info.layer}/{info.datatype}@1"
-        node.fill_color = int(fill[1:], 16)
-        node.frame_color = int(frame[1:], 16)
-        node.dither_pattern = 0
-        node.width = 1
-        view.insert_layer(view.end_layers(), node)
-    height = round(view_box.height() / view_box.width() * args.width)
-    view.save_image_with_options(args.out, args.width, height, 0, 0, 0, view_box * layout.dbu, False)
-
+    styles = [(macro_layer, MACRO_FILL, "#000000", 0)]
+    styles += [(layer, colour, colour, 0) for layer, colour in zip(layers, COLOURS)]
+    styles += [(backing_layer, MACRO_FILL, MACRO_FILL, 0), (text_layer, TEXT, "#ffffff", 0)]
+    save_picture(layout, styles, view_box, args.width, args.out)
 
 if __name__ == "__main__":
     main()

@@ -283,7 +283,17 @@ def main():
         bottom -= row_height
     view_box = db.DBox(die_box.left - margin, bottom + 6 * pixel, die_box.right + margin, die_box.top + margin)
 
-    # draw
+    # later layers are drawn over earlier ones
+    styles = [(die_layer, "#ffffff", "#000000", 1)]
+    styles += [(layers[index], colour, colour, 0) for index, (_, colour) in enumerate(legend)]
+    # the viewer marks the origin of a text in the frame colour, so that is white
+    styles += [(macro_layer, MACRO_FILL, "#000000", 0), (backing_layer, MACRO_FILL, MACRO_FILL, 0),
+               (text_layer, TEXT, "#ffffff", 1)]
+    save_picture(layout, styles, view_box, args.width, args.out)
+
+
+# layers drawn in the order given, each as (layer, fill, frame, dither pattern), on white
+def save_picture(layout, styles, view_box, width, out):
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -293,12 +303,6 @@ def main():
     view.show_layout(layout, False)
     view.max_hier()
     view.clear_layers()
-    # later layers are drawn over earlier ones
-    styles = [(die_layer, "#ffffff", "#000000", 1)]
-    styles += [(layers[index], colour, colour, 0) for index, (_, colour) in enumerate(legend)]
-    # the viewer marks the origin of a text in the frame colour, so that is white
-    styles += [(macro_layer, MACRO_FILL, "#000000", 0), (backing_layer, MACRO_FILL, MACRO_FILL, 0),
-               (text_layer, TEXT, "#ffffff", 1)]
     for layer, fill, frame, pattern in styles:
         info = layout.get_info(layer)
         node = lay.LayerPropertiesNode()
@@ -308,9 +312,8 @@ def main():
         node.dither_pattern = pattern
         node.width = 1
         view.insert_layer(view.end_layers(), node)
-    height = round(view_box.height() / view_box.width() * args.width)
-    view.save_image_with_options(args.out, args.width, height, 0, 0, 0, view_box * layout.dbu, False)
-
+    height = round(view_box.height() / view_box.width() * width)
+    view.save_image_with_options(out, width, height, 0, 0, 0, view_box * layout.dbu, False)
 
 if __name__ == "__main__":
     main()
