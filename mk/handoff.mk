@@ -68,7 +68,7 @@ $(HANDOFF)/$(1)/$(1).v: $(call sums,$(LAYOUTS)/$(1)/final.v scripts/handoff/read
 	  $$(HANDOFF_STA) scripts/handoff/read_back.tcl)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1)/$(1)_%.spef: \
-  $(call sums,$(LAYOUTS)/$(1)/final_%.spef scripts/handoff/read_back.tcl) $(HANDOFF)/$(1)/$(1).v $(call handoff_tile_libs,$(1),%)
+  $(call sums,$(LAYOUTS)/$(1)/final_%.spef scripts/handoff/read_back.tcl scripts/annotation.tcl) $(HANDOFF)/$(1)/$(1).v $(call handoff_tile_libs,$(1),%)
 	@mkdir -p $$(@D)
 	cp $(LAYOUTS)/$(1)/final_$$*.spef $$@
 	$$(call handoff_run,,DESIGN=$(1) VIEW=spef CORNER=$$* VIEW_FILE=$$@ NETLIST=$(HANDOFF)/$(1)/$(1).v \

@@ -26,23 +26,10 @@ if {$level eq "flat"} {
 }
 
 # every driver that has a load must have parasitics
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $annotation -> listed partial]} {
-  error "clock tree: no count of unannotated drivers in\n$annotation"
-}
-set unannotated $partial
-foreach line [lrange [split $annotation \n] 1 $listed] {
-  set pin [get_pins -quiet [string trim $line]]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet [string trim $line]]
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$pin eq "" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]])} {
-    incr unannotated
-  }
-}
-if {$unannotated} {
-  error "clock tree: $unannotated drivers without parasitics"
+source [file join [file dirname [info script]] annotation.tcl]
+lassign [annotation_gaps "clock tree"] loaded unloaded partial
+if {[llength $loaded] + [llength $partial]} {
+  error "clock tree: [expr {[llength $loaded] + [llength $partial]}] drivers without parasitics"
 }
 
 set clock_tree_built 1

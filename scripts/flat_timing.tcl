@@ -27,38 +27,11 @@ foreach tile $tiles {
   read_spef -path $tile $::env(TILE_SPEF)
 }
 
-# Drivers without parasitics fail the check, unless the pin drives nothing, as the FIFO
-# SRAM's unused read port does.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
-  error "flat timing: no count of unannotated drivers in\n$annotation"
-}
-set unannotated {}
-set unloaded 0
-set section ""
-foreach line [split $annotation \n] {
-  set driver [string trim $line]
-  if {[regexp {^Found \d+ (partially )?unannotated} $driver -> section]} continue
-  if {$driver eq ""} continue
-  if {$section ne ""} {
-    error "flat timing: $driver is partially annotated"
-  }
-  set pin [get_pins -quiet $driver]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $driver]
-  }
-  if {$pin eq ""} {
-    error "flat timing: unannotated driver $driver is neither a pin nor a port"
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-    incr unloaded
-  } else {
-    lappend unannotated $driver
-  }
-}
-if {$unloaded + [llength $unannotated] != $listed} {
-  error "flat timing: read [expr {$unloaded + [llength $unannotated]}] of $listed unannotated drivers"
+# Drivers without parasitics fail the check, unless the pin drives nothing.
+source [file join [file dirname [info script]] annotation.tcl]
+lassign [annotation_gaps "flat timing"] unannotated unloaded partial
+if {[llength $partial]} {
+  error "flat timing: [lindex $partial 0] is partially annotated"
 }
 
 # the top's constraints of the mode, with the tree built

@@ -11,31 +11,16 @@ proc read_netlist {netlist} {
   }
 }
 
-# Drivers without parasitics fail, unless the pin drives nothing.
+source [file join [file dirname [info script]] .. annotation.tcl]
+
+# every driver that has loads is fully annotated; returns the count of those without loads
 proc check_annotation {} {
-  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
-  if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially} $text -> listed partial]} {
-    error "read back: no count of unannotated drivers in\n$text"
-  }
-  set missing $partial
-  foreach line [lrange [split $text \n] 1 $listed] {
-    set name [string trim $line]
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
-      error "read back: unannotated driver $name is neither a pin nor a port"
-    }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-      incr missing
-    }
-  }
+  lassign [annotation_gaps "read back"] loaded unloaded partial
+  set missing [expr {[llength $loaded] + [llength $partial]}]
   if {$missing} {
     error "read back: $missing drivers with loads have no or partial parasitics"
   }
-  return $listed
+  return $unloaded
 }
 
 switch $view {
