@@ -27,5 +27,9 @@ compared every recorded figure at both levels.
 CI (``.ci/run``) passed on a fresh clone of ``dd5a85e`` with an empty home
 folder, 10 checks of 10 in 8 minutes and 44 seconds.
 
-The commits after ``dd5a85e`` change only documents and run records: the
-known limits, the R10 record's trials, this record and the release entry.
+The commits after ``dd5a85e`` change documents and run records (the known
+limits, the R10 record's trials, this record and the release entry), merge
+the two drawing scripts' view set-up (the pictures are the same byte for
+byte), and give flat timing, the clock report and the SPEF read-back one
+reading of the timer's annotation report (the same results on the R11
+layouts). The flow and the layouts are unchanged.
