@@ -6,75 +6,64 @@ module ctp_sort_merge
   output logic [CANDIDATES-1:0][CANDIDATE_W-1:0] merged
 );
 
-  localparam int WIRES = 1 << $clog2(CANDIDATES);
-  localparam int HALVINGS = $clog2(WIRES);
+  // Merge by rank, so that the top list loop holds one level of compares
+  // and one select instead of a chain of compare-exchange stages. Both lists
+  // come in descending order, so first_list[i] lands in lane i plus the
+  // number of second_list entries that rank above it, and second_list[j] in
+  // lane j plus the number of first_list entries that rank above it. Only
+  // pairs with i + j below CANDIDATES can decide a lane that is kept.
+  logic first_higher [CANDIDATES][CANDIDATES];
 
-  function automatic int round_up(int value, int step);
-    return (value + step - 1) / step * step;
-  endfunction
-
-  logic [CANDIDATE_W-1:0] folded [WIRES];
-
-  // fold into one bitonic sequence
-  // Both lists are padded to WIRES with the lowest rank. Since 2 x CANDIDATES
-  // is at least WIRES, every lane of the fold still gets a real candidate.
-  for (genvar lane = 0; lane < WIRES; lane++) begin : fold
-    if (lane < CANDIDATES && WIRES - 1 - lane < CANDIDATES) begin : pick
-      logic keep;
-
-      ctp_sort_rank u_rank (
-        .first(first_list[lane]),
-        .second(second_list[WIRES-1-lane]),
-        .higher(keep)
-      );
-
-      assign folded[lane] = keep ? first_list[lane] : second_list[WIRES-1-lane];
-    end else if (lane < CANDIDATES) begin : first_only
-      assign folded[lane] = first_list[lane];
-    end else begin : second_only
-      assign folded[lane] = second_list[WIRES-1-lane];
-    end
-  end
-
-  // half cleaners
-  // Only lanes that can still reach the top CANDIDATES are built.
-  for (genvar step = 0; step < HALVINGS; step++) begin : halvings
-    localparam int SPAN = WIRES >> (step + 1);
-    localparam int INPUTS = round_up(CANDIDATES, 2 * SPAN);
-    localparam int KEPT = round_up(CANDIDATES, SPAN);
-
-    logic [CANDIDATE_W-1:0] source [INPUTS];
-    logic [CANDIDATE_W-1:0] result [KEPT];
-
-    for (genvar lane = 0; lane < INPUTS; lane++) begin : sources
-      if (step == 0) begin : from_fold
-        assign source[lane] = folded[lane];
-      end else begin : from_step
-        assign source[lane] = halvings[step-1].result[lane];
-      end
-    end
-
-    for (genvar lane = 0; lane < KEPT; lane++) begin : lane_cells
-      if ((lane & SPAN) == 0) begin : exchange
-        logic keep;
-
+  for (genvar first = 0; first < CANDIDATES; first++) begin : compares
+    for (genvar second = 0; second < CANDIDATES; second++) begin : pairs
+      if (first + second < CANDIDATES) begin : used
         ctp_sort_rank u_rank (
-          .first(source[lane]),
-          .second(source[lane+SPAN]),
-          .higher(keep)
+          .first(first_list[first]),
+          .second(second_list[second]),
+          .higher(first_higher[first][second])
         );
-
-        assign result[lane] = keep ? source[lane] : source[lane+SPAN];
-
-        if (lane + SPAN < KEPT) begin : lower
-          assign result[lane+SPAN] = keep ? source[lane+SPAN] : source[lane];
-        end
+      end else begin : unused
+        assign first_higher[first][second] = 1'b1;
       end
     end
   end
 
-  for (genvar lane = 0; lane < CANDIDATES; lane++) begin : outputs
-    assign merged[lane] = halvings[HALVINGS-1].result[lane];
+  // lane selects
+  // first_list[i] sits below exactly m entries of second_list when it loses
+  // to entry m - 1 and beats entry m, and second_list[j] below exactly m
+  // entries of first_list when entry m - 1 beats it and entry m does not.
+  logic take_first [CANDIDATES][CANDIDATES];
+  logic take_second [CANDIDATES][CANDIDATES];
+
+  for (genvar lane = 0; lane < CANDIDATES; lane++) begin : selects
+    for (genvar index = 0; index <= lane; index++) begin : sources
+      localparam int ABOVE = lane - index;
+
+      if (ABOVE == 0) begin : top
+        assign take_first[lane][index] = first_higher[index][0];
+        assign take_second[lane][index] = !first_higher[0][index];
+      end else begin : below
+        assign take_first[lane][index] = !first_higher[index][ABOVE-1] && first_higher[index][ABOVE];
+        assign take_second[lane][index] = first_higher[ABOVE-1][index] && !first_higher[ABOVE][index];
+      end
+    end
+
+    for (genvar index = lane + 1; index < CANDIDATES; index++) begin : never
+      assign take_first[lane][index] = 1'b0;
+      assign take_second[lane][index] = 1'b0;
+    end
+  end
+
+  // lane multiplexers
+  always_comb begin
+    for (int lane = 0; lane < CANDIDATES; lane++) begin
+      merged[lane] = '0;
+      for (int index = 0; index < CANDIDATES; index++) begin
+        merged[lane] = merged[lane]
+            | (first_list[index] & {CANDIDATE_W{take_first[lane][index]}})
+            | (second_list[index] & {CANDIDATE_W{take_second[lane][index]}});
+      end
+    end
   end
 
 endmodule
