@@ -76,6 +76,13 @@ $(CORE)/%: export LIB_FILES := $(CELL_SLOW_LIB) $(SRAM_SLOW_LIBS) $(TILE)/views/
 $(CORE)/%: export TYP_LIB_FILES := $(CELL_TYP_LIB) $(SRAM_TYP_LIBS) $(TILE)/views/ctp_tile_typ.lib
 $(CORE)/%: export FAST_LIB_FILES := $(CELL_FAST_LIB) $(SRAM_FAST_LIBS) $(TILE)/views/ctp_tile_fast.lib
 $(CORE)/%: export GDS_FILES := $(CELL_GDS) $(SRAM_GDS) $(TILE)/final.gds
+
+# A layout study builds the top with some settings changed: CORE_VARIANT=NAME reads
+# flow/ctp_core/variant_NAME.tcl after the settings, in a build folder of its own.
+CORE_VARIANT ?=
+CORE_VARIANT_FILE := $(if $(CORE_VARIANT),flow/ctp_core/variant_$(CORE_VARIANT).tcl)
+$(CORE)/%: export FLOW_VARIANT := $(CORE_VARIANT_FILE)
+$(TILE)/%: export FLOW_VARIANT :=
 # the SRAMs' GDS leaves some cells of their bit kit empty
 SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 $(CORE)/%: export GDS_ALLOW_EMPTY := $(SRAM_EMPTY_CELLS)
@@ -108,9 +115,9 @@ $(CORE)/1_synth.v: $(call sums,$(CORE_RTL) $(CORE_SDC) tools/synth.tcl tools/too
 define layout_stages
 $(1)/2_floorplan.odb: $(call sums,flow/floorplan.tcl flow/$(2)/settings.tcl $(1)/1_synth.v $(3) $(FLOW_COMMON))
 	$$(call run_stage,floorplan)
-$(1)/3_scan.odb: $(call sums,flow/scan.tcl flow/$(2)/settings.tcl $(1)/2_floorplan.odb $(FLOW_COMMON))
+$(1)/3_scan.odb: $(call sums,flow/scan.tcl flow/$(2)/settings.tcl $(1)/2_floorplan.odb $(3) $(FLOW_COMMON))
 	$$(call run_stage,scan)
-$(1)/4_pdn.odb: $(call sums,flow/pdn.tcl flow/$(2)/settings.tcl $(1)/3_scan.odb $(FLOW_COMMON))
+$(1)/4_pdn.odb: $(call sums,flow/pdn.tcl flow/$(2)/settings.tcl $(1)/3_scan.odb $(3) $(FLOW_COMMON))
 	$$(call run_stage,pdn)
 $(1)/5_place.odb: $(call sums,flow/place.tcl flow/checks.tcl flow/$(2)/settings.tcl $(1)/4_pdn.odb $(3) $(FLOW_COMMON))
 	$$(call run_stage,place)
@@ -125,7 +132,7 @@ $(1)/8_route_antennas.rpt: $(call sums,flow/antennas.tcl $(1)/8_route.def $(3) M
 	@DEF_FILE=$(1)/8_route.def REPORT_FILE=$$@ $(OPENROAD_BATCH) flow/antennas.tcl > $(1)/logs/antennas.log 2>&1 \
 	  || { tail -20 $(1)/logs/antennas.log; exit 1; }
 $(1)/9_eco.odb: export ANTENNA_REPORT := $(1)/8_route_antennas.rpt
-$(1)/9_eco.odb: $(call sums,flow/eco.tcl flow/$(2)/settings.tcl $(1)/8_route.odb $(1)/8_route_antennas.rpt $(3) $(FLOW_COMMON))
+$(1)/9_eco.odb: $(call sums,flow/eco.tcl flow/lef_antenna.tcl flow/$(2)/settings.tcl $(1)/8_route.odb $(1)/8_route_antennas.rpt $(3) $(FLOW_COMMON))
 	$$(call run_stage,eco)
 $(1)/final.odb: $(call sums,flow/finish.tcl flow/$(2)/settings.tcl $(1)/9_eco.odb $(3) $(FLOW_COMMON))
 	$$(call run_stage,finish)
@@ -144,7 +151,7 @@ $(1)/$(2)_final.png: $(call sums,flow/picture.tcl $(1)/final.odb $(FLOW_COMMON))
 endef
 
 $(eval $(call layout_stages,$(TILE),ctp_tile,$(TILE_SDC),$(CELL_GDS)))
-$(eval $(call layout_stages,$(CORE),ctp_core,$(CORE_SDC) $(TILE_VIEWS),$(CELL_GDS) $(SRAM_GDS) $(TILE)/final.gds))
+$(eval $(call layout_stages,$(CORE),ctp_core,$(CORE_SDC) $(TILE_VIEWS) $(CORE_VARIANT_FILE),$(CELL_GDS) $(SRAM_GDS) $(TILE)/final.gds))
 
 # views of the routed tile for the top, one session a corner
 $(TILE)/views/ctp_tile.lef: $(call sums,flow/views.tcl $(TILE)/final.odb $(TILE_SPEFS) $(TILE_SDC) $(FLOW_COMMON))
@@ -166,6 +173,9 @@ include mk/pictures.mk
 
 # hand-off views of both levels, each read back by the rule that writes it
 include mk/handoff.mk
+
+# three layouts of the top, for the spread of its setup slack
+include mk/study.mk
 
 .PHONY: synth-tile floorplan-tile scan-tile pdn-tile place-tile cts-tile groute-tile route-tile eco-tile finish-tile
 .PHONY: gds-tile views-tile picture-tile tile

@@ -5,6 +5,11 @@ file mkdir $reports
 set platform $::env(PLATFORM_DIR)
 source $::env(FLOW_DIR)/$design/settings.tcl
 
+# a layout study changes some settings of one level
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  source $::env(FLOW_VARIANT)
+}
+
 # capacitance of the slow and the fast extraction against nominal, as sign-off takes it
 set rc_corners {slow 1.12 fast 0.88}
 

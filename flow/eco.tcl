@@ -23,6 +23,17 @@ proc cell_list {} {
 global_route
 set cells_before [cell_list]
 global_route -start_incremental
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+
+proc place_diode {net x y} {
+  set diode [odb::dbInst_create $::block $::diode_master "eco_diode_$::diodes"]
+  incr ::diodes
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
 
 # A diode beside each pin that OpenROAD's antenna check of the routed nets found over a ratio,
 # just outside the block where the pin is a block's.
@@ -36,9 +47,6 @@ while {[gets $report line] >= 0} {
   }
 }
 close $report
-set block [ord::get_db_block]
-set diode_master [[ord::get_db] findMaster $antenna_cell]
-set diodes 0
 foreach pin [dict keys $violations] {
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL"} {
@@ -58,20 +66,57 @@ foreach pin [dict keys $violations] {
       [expr {[$outline xMax] - $x}] [list [expr {[$outline xMax] + $offset}] $y]]
     lassign [lindex [lsort -stride 2 -integer -index 0 $sides] 1] x y
   }
-  set diode [odb::dbInst_create $block $diode_master "eco_diode_$diodes"]
-  incr diodes
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect [$iterm getNet]
+  place_diode [$iterm getNet] $x $y
 }
 puts "eco: $diodes diodes for the antenna report's pins"
+
+# A route from outside may reach an input pin on any layer, so a pin whose metal inside the
+# block already runs over the kit's cumulative ratio, as the block's abstract gives it, gets a
+# diode beside it, which the abstract then shows as diffusion area.
+source $::env(FLOW_DIR)/lef_antenna.tcl
+set abstract $level_dir/9_eco_abstract.lef
+write_abstract_lef -bloat_occupied_layers $abstract
+set pin_diodes 0
+foreach figures [antenna_exposed_pins $abstract $::env(TECH_LEF)] {
+  set bterm [$block findBTerm [dict get $figures pin]]
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$diode_master getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
+  place_diode [$bterm getNet] $x $y
+  incr pin_diodes
+  puts [format "eco: diode at input %s, metal %.1f times its gate area" [dict get $figures pin] [dict get $figures metal_ratio]]
+}
+puts "eco: $pin_diodes diodes at input pins"
 if {$diodes} {
   global_connect
 }
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# Buffers that the limits called for are sized for timing as well, where setup is short of the
+# margin on the extracted routes.
+if {[sta::worst_slack -max] < $eco_setup_margin} {
+  repair_timing -setup -setup_margin $eco_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells are placed: every other cell is locked meanwhile.
+foreach cell $cells_before {
+  set unchanged($cell) 1
+}
+set kept {}
+foreach inst [$block getInsts] {
+  if {[info exists unchanged([list [$inst getName] [[$inst getMaster] getName]])]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
 detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 
 # A layout that the repair left as it was is not routed again.

@@ -5,6 +5,64 @@ set_dont_use $::env(DONT_USE)
 
 set block [ord::get_db_block]
 
+# Diodes beside the input ports that the settings name, fixed on the nearest free site of the
+# nearest row before the logic is placed.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set pin_diodes 0
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst isPlaced]} {
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc site_taken {x0 y0 x1 y1} {
+  foreach box $::taken {
+    lassign $box bx0 by0 bx1 by1
+    if {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+  if {![llength [lmap pattern $pin_diode_ports { expr {[string match $pattern $name] ? 1 : [continue]} }]]} continue
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set site [[$row getSite] getWidth]
+    set x [expr {min(max($pin_x, [$row_box xMin]), [$row_box xMax] - [$diode_master getWidth])}]
+    set x [expr {[$row_box xMin] + ($x - [$row_box xMin]) / $site * $site}]
+    set y [$row_box yMin]
+    set distance [expr {abs($x - $pin_x) + abs($y + [$diode_master getHeight] / 2 - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $x $y $site [$row_box xMax] [$row getOrient]]
+    }
+  }
+  lassign $best distance x y site row_end orient
+  set diode [odb::dbInst_create $block $diode_master "pin_diode_$pin_diodes"]
+  incr pin_diodes
+  $diode setOrient $orient
+  set width [$diode_master getWidth]
+  set height [$diode_master getHeight]
+  while {[site_taken $x $y [expr {$x + $width}] [expr {$y + $height}]] && $x + $width + $site <= $row_end} {
+    set x [expr {$x + $site}]
+  }
+  lappend taken [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  $diode setLocation $x $y
+  $diode setPlacementStatus FIRM
+  [$diode findITerm A] connect [$bterm getNet]
+}
+if {$pin_diodes} {
+  global_connect
+  puts "place: $pin_diodes diodes at input ports"
+}
+
 # global placement
 global_placement -timing_driven -density $place_density
 

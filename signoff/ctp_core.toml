@@ -2,10 +2,14 @@ include = "signoff/ctp_core.limits.toml"
 design = "design.json"
 patience = 4
 
+# a layout study points build at its own folder (-D build=...)
+[vars]
+build = "build"
+
 [files]
-synth = "build/ctp_core/1_synth.v"
-def = "build/ctp_core/final.def"
-gds = "build/ctp_core/final.gds"
+synth = "$build/ctp_core/1_synth.v"
+def = "$build/ctp_core/final.def"
+gds = "$build/ctp_core/final.gds"
 
 [[mode]]
 name = "func"
@@ -99,9 +103,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "ctp_tile"
-lef = "build/ctp_tile/views/ctp_tile.lef"
-gds = "build/ctp_tile/final.gds"
-lib = { slow = "build/ctp_tile/views/ctp_tile_slow.lib", typical = "build/ctp_tile/views/ctp_tile_typ.lib", fast = "build/ctp_tile/views/ctp_tile_fast.lib" }
+lef = "$build/ctp_tile/views/ctp_tile.lef"
+gds = "$build/ctp_tile/final.gds"
+lib = { slow = "$build/ctp_tile/views/ctp_tile_slow.lib", typical = "$build/ctp_tile/views/ctp_tile_typ.lib", fast = "$build/ctp_tile/views/ctp_tile_fast.lib" }
 
 # coverage
 [[coverage.exclude]]

@@ -101,6 +101,10 @@ set scan_enable_buffer sg13g2_buf_4
 # keeps the spine and east block logic together instead of spreading it over the free rows.
 set place_density 0.60
 
+# diodes placed beside these input ports before global placement; the ECO stage places them
+# where the routed abstract calls for them instead
+set pin_diode_ports {}
+
 # port buffers
 # The top's input buffers stay where placement puts them. Moved to their pins, they drew the
 # placement apart and the sort network lost 0.45 ns of setup.
@@ -120,7 +124,10 @@ set held_clock_buffer sg13g2_buf_4
 # repair
 # Sign-off extracts the slow corner at 1.12 times the nominal capacitance that the flow
 # estimates, so slew and load limits are repaired with margin on the global routes.
-set setup_margin 0.05
+# Setup is repaired up to 0.8 ns, and to 0.7 ns again on the extracted routes, so that the
+# slack left does not hang on where placement happens to put the deep paths (the sort
+# network, the feeder's partial sums and the SRAMs' read registers).
+set setup_margin 0.8
 set hold_margin 0.05
 set slew_margin 20
 set cap_margin 20
@@ -148,3 +155,4 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO on the routed database
 set eco_slew_margin 10
 set eco_cap_margin 10
+set eco_setup_margin 0.7

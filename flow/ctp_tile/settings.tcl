@@ -115,6 +115,9 @@ set scan_enable_buffer sg13g2_buf_4
 # (the floorplan prints both) before timing repair. The target density leaves room above that.
 set place_density 0.70
 
+# diodes placed beside these input ports before global placement
+set pin_diode_ports {}
+
 # port buffers
 # Input buffers stand at their pins, in the spine strip. Kept out of the strip, a tile input ran up
 # to 220 um of Metal4 from its pin to the buffer's gate, which the top's antenna check counts
@@ -156,3 +159,4 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # ECO on the routed database
 set eco_slew_margin 10
 set eco_cap_margin 10
+set eco_setup_margin 0.05
