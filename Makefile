@@ -255,7 +255,8 @@ elaborate-columns:
 	done
 
 # Both levels to GDS and the sign-off command on each, the tile first, since the top takes its
-# run. Then each level again at the release bars, the project's own checks and the hand-off views.
+# run. Then each level again at the release bars, the project's own checks, the hand-off views,
+# and the what-if runs that show each read-back depending on every file it reads.
 signoff: tile core
 	$(SIGNOFF) run signoff/ctp_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/ctp_core.toml -j $(SIGNOFF_JOBS)
@@ -263,6 +264,7 @@ signoff: tile core
 	$(SIGNOFF) run signoff/ctp_core.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ctp_core.release
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory handoff
+	$(MAKE) --no-print-directory handoff-dependencies
 
 front-tile front-core: front-%:
 	$(SIGNOFF) run signoff/ctp_$*.toml --only $(FRONT_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ctp_$*.front

@@ -25,10 +25,26 @@ handoff_tree = $(if $(shell git status --porcelain),with local changes,clean)
 corner_key.slow := SLOW
 corner_key.typ := TYP
 corner_key.fast := FAST
-handoff_libs = $(CELL_$(corner_key.$(2))_LIB) \
-  $(if $(filter ctp_core,$(1)),$(SRAM_$(corner_key.$(2))_LIBS) $(HANDOFF)/ctp_tile/ctp_tile_$(2).lib)
-handoff_lib_env = $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(strip $(call handoff_libs,$(1),$(corner)))")
+handoff_kit_libs = $(CELL_$(corner_key.$(2))_LIB) $(if $(filter ctp_core,$(1)),$(SRAM_$(corner_key.$(2))_LIBS))
 handoff_tile_libs = $(if $(filter ctp_core,$(1)),$(foreach corner,$(2),$(HANDOFF)/ctp_tile/ctp_tile_$(corner).lib))
+handoff_libs = $(call handoff_kit_libs,$(1),$(2)) $(call handoff_tile_libs,$(1),$(2))
+
+# the corners that a session reads, and no others
+handoff_lib_env = $(foreach corner,$(2),LIBS_$(corner)="$(strip $(call handoff_libs,$(1),$(corner)))")
+
+# Inputs of each read-back, by content: the view's source, the scripts and all they load, and
+# this file, whose recipes say what is checked. Views of the hand-off itself are prerequisites by
+# date, since only their own read-back writes them.
+HANDOFF_RULES := $(lastword $(MAKEFILE_LIST))
+HANDOFF_READ_BACK := scripts/handoff/read_back.tcl scripts/annotation.tcl $(HANDOFF_RULES)
+handoff_gds_inputs = $(LAYOUTS)/$(1)/final.gds scripts/handoff/check_gds.py $(HANDOFF_RULES)
+handoff_lef_inputs = $(LAYOUTS)/$(1)/views/$(1).lef scripts/handoff/read_lef.tcl $(TECH_LEF) $(HANDOFF_RULES)
+handoff_lib_inputs = $(LAYOUTS)/$(1)/views/$(1)_%.lib $(HANDOFF_READ_BACK)
+handoff_netlist_inputs = $(LAYOUTS)/$(1)/final.v $(HANDOFF_READ_BACK) $(call handoff_kit_libs,$(1),slow)
+handoff_spef_inputs = $(LAYOUTS)/$(1)/final_$(2).spef $(HANDOFF_READ_BACK) $(call handoff_kit_libs,$(1),$(2))
+handoff_sdc_inputs = $(HANDOFF_SDC_DIR)/$(1)_%.sdc $(SIGNOFF_SDC_HELPER) $(LAYOUTS)/$(1)/final.odb \
+  scripts/handoff/resolve_sdc.tcl $(HANDOFF_READ_BACK) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_kit_libs,$(1),$(corner)))
 
 # A session logged beside the views. It fails on an error, and also on any warning or object
 # not found, since the timer reads on past both.
@@ -45,38 +61,31 @@ define handoff_run
 endef
 
 define handoff_level
-$(HANDOFF)/$(1)/$(1).gds: $(call sums,$(LAYOUTS)/$(1)/final.gds scripts/handoff/check_gds.py)
+$(HANDOFF)/$(1)/$(1).gds: $(call sums,$(call handoff_gds_inputs,$(1)))
 	@mkdir -p $$(@D)
 	cp $(LAYOUTS)/$(1)/final.gds $$@
 	$$(call handoff_run,,$$(HANDOFF_PYTHON) scripts/handoff/check_gds.py $$@ $(1) '$$(GDS_EMPTY_$(1))')
 
-$(HANDOFF)/$(1)/$(1).lef: $(call sums,$(LAYOUTS)/$(1)/views/$(1).lef scripts/handoff/read_lef.tcl)
+$(HANDOFF)/$(1)/$(1).lef: $(call sums,$(call handoff_lef_inputs,$(1)))
 	@mkdir -p $$(@D)
 	cp $(LAYOUTS)/$(1)/views/$(1).lef $$@
 	$$(call handoff_run,,DESIGN=$(1) VIEW_FILE=$$@ TECH_LEF=$$(TECH_LEF) $$(HANDOFF_OPENROAD) scripts/handoff/read_lef.tcl)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): $(HANDOFF)/$(1)/$(1)_%.lib: \
-  $(call sums,$(LAYOUTS)/$(1)/views/$(1)_%.lib scripts/handoff/read_back.tcl)
+  $(call sums,$(call handoff_lib_inputs,$(1)))
 	@mkdir -p $$(@D)
 	cp $(LAYOUTS)/$(1)/views/$(1)_$$*.lib $$@
 	$$(call handoff_run,,DESIGN=$(1) VIEW=liberty CORNER=$$* VIEW_FILE=$$@ $$(HANDOFF_STA) scripts/handoff/read_back.tcl)
 
-$(HANDOFF)/$(1)/$(1).v: $(call sums,$(LAYOUTS)/$(1)/final.v scripts/handoff/read_back.tcl) $(call handoff_tile_libs,$(1),slow)
+$(HANDOFF)/$(1)/$(1).v: $(call sums,$(call handoff_netlist_inputs,$(1))) $(call handoff_tile_libs,$(1),slow)
 	@mkdir -p $$(@D)
 	cp $(LAYOUTS)/$(1)/final.v $$@
-	$$(call handoff_run,,DESIGN=$(1) VIEW=netlist VIEW_FILE=$$@ $$(call handoff_lib_env,$(1)) \
+	$$(call handoff_run,,DESIGN=$(1) VIEW=netlist VIEW_FILE=$$@ $$(call handoff_lib_env,$(1),slow) \
 	  $$(HANDOFF_STA) scripts/handoff/read_back.tcl)
-
-$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef): $(HANDOFF)/$(1)/$(1)_%.spef: \
-  $(call sums,$(LAYOUTS)/$(1)/final_%.spef scripts/handoff/read_back.tcl scripts/annotation.tcl) $(HANDOFF)/$(1)/$(1).v $(call handoff_tile_libs,$(1),%)
-	@mkdir -p $$(@D)
-	cp $(LAYOUTS)/$(1)/final_$$*.spef $$@
-	$$(call handoff_run,,DESIGN=$(1) VIEW=spef CORNER=$$* VIEW_FILE=$$@ NETLIST=$(HANDOFF)/$(1)/$(1).v \
-	  $$(call handoff_lib_env,$(1)) $$(HANDOFF_STA) scripts/handoff/read_back.tcl)
 
 # the constraints of each mode, resolved on the routed layout and written out whole
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(1)/$(1)_%.sdc: \
-  $(call sums,$(HANDOFF_SDC_DIR)/$(1)_%.sdc $(LAYOUTS)/$(1)/final.odb scripts/handoff/resolve_sdc.tcl) $(HANDOFF)/$(1)/$(1).v \
+  $(call sums,$(call handoff_sdc_inputs,$(1))) $(HANDOFF)/$(1)/$(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
   $(call handoff_tile_libs,$(1),$(HANDOFF_CORNERS))
 	@mkdir -p $$(@D) $(HANDOFF)/logs $(HANDOFF)/work
@@ -84,17 +93,28 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(
 	$$(call handoff_run,.resolve,DESIGN=$(1) MODE=$$* SDC_FILE=$(HANDOFF_SDC_DIR)/$(1)_$$*.sdc DB_FILE=$(LAYOUTS)/$(1)/final.odb OUT_FILE=$$@ \
 	  SLACK_FILE=$(HANDOFF)/work/$(1)_$$*.slack BUILD_COMMIT=$$(handoff_commit) BUILD_TREE="$$(handoff_tree)" \
 	  $(foreach corner,$(HANDOFF_CORNERS),SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-	  $$(call handoff_lib_env,$(1)) $$(call run_timing,scripts/handoff/resolve_sdc.tcl))
+	  $$(call handoff_lib_env,$(1),$(HANDOFF_CORNERS)) $$(call run_timing,scripts/handoff/resolve_sdc.tcl))
 	$$(call handoff_run,,DESIGN=$(1) VIEW=sdc VIEW_FILE=$$@ NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	  SLACK_FILE=$(HANDOFF)/work/$(1)_$$*.slack \
 	  $(foreach corner,$(HANDOFF_CORNERS),SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-	  $$(call handoff_lib_env,$(1)) $$(HANDOFF_STA) scripts/handoff/read_back.tcl)
+	  $$(call handoff_lib_env,$(1),$(HANDOFF_CORNERS)) $$(HANDOFF_STA) scripts/handoff/read_back.tcl)
 
-$(HANDOFF)/$(1)_pins.rst: $(HANDOFF)/$(1)/$(1).lef $(call sums,scripts/lef_pins.py)
-	python3 scripts/lef_pins.py $$(patsubst $(CURDIR)/%,%,$$<) $$@
+$(HANDOFF)/$(1)_pins.rst: $(HANDOFF)/$(1)/$(1).lef $(call sums,scripts/lef_pins.py $(TECH_LEF))
+	python3 scripts/lef_pins.py $$(patsubst $(CURDIR)/%,%,$$<) $(TECH_LEF) $$@
+endef
+
+# one rule a corner, since the kit's Liberty files are not named by the corner alone
+define handoff_spef
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(call sums,$(call handoff_spef_inputs,$(1),$(2))) $(HANDOFF)/$(1)/$(1).v \
+  $(call handoff_tile_libs,$(1),$(2))
+	@mkdir -p $$(@D)
+	cp $(LAYOUTS)/$(1)/final_$(2).spef $$@
+	$$(call handoff_run,,DESIGN=$(1) VIEW=spef CORNER=$(2) VIEW_FILE=$$@ NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  $(call handoff_lib_env,$(1),$(2)) $$(HANDOFF_STA) scripts/handoff/read_back.tcl)
 endef
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
+$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
 
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level), \
   .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
@@ -110,3 +130,7 @@ pin-tables: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)_pins.rst)
 doc-pins: pin-tables
 	$(foreach level,$(HANDOFF_LEVELS),cp $(HANDOFF)/$(level)_pins.rst doc/pins_$(level).inc;)
 
+# what-if runs: each read-back must rerun on a change of any file it reads
+.PHONY: handoff-dependencies
+handoff-dependencies:
+	python3 scripts/handoff/dependency_probe.py --make "$(MAKE)" --sums $(SUMS) --handoff $(HANDOFF) $(HANDOFF_VIEWS)
