@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Pin table of a macro's LEF, as reStructuredText: python3 scripts/lef_pins.py LEF [OUT]"""
+"""Pin table of a macro's LEF, as reStructuredText: python3 scripts/lef_pins.py LEF TECH_LEF [OUT]
+
+For each input the table gives the metal that the chip may add to its net before the net
+reaches the technology LEF's smallest cumulative antenna ratio at the macro's gates, or
+"any" where the pin carries diffusion area.
+"""
 import re
 import sys
 from collections import defaultdict
@@ -25,7 +30,7 @@ def statement(words, index):
 
 
 def read_pin(words, name):
-    pin = {"name": name, "direction": "", "use": "SIGNAL", "shapes": []}
+    pin = {"name": name, "direction": "", "use": "SIGNAL", "shapes": [], "metal": 0.0, "gate": 0.0, "diffusion": 0.0}
     index = 0
     while index < len(words):
         word = words[index]
@@ -50,6 +55,12 @@ def read_pin(words, name):
                 pin["direction"] = parts[1].lower()
             elif parts[0] == "USE":
                 pin["use"] = parts[1].upper()
+            elif parts[0] == "ANTENNAPARTIALMETALAREA":
+                pin["metal"] += float(parts[1])
+            elif parts[0] == "ANTENNAGATEAREA":
+                pin["gate"] = max(pin["gate"], float(parts[1]))
+            elif parts[0] == "ANTENNADIFFAREA":
+                pin["diffusion"] = max(pin["diffusion"], float(parts[1]))
     if not pin["shapes"]:
         raise ValueError(f"pin {name} has no shapes")
     return pin
@@ -187,7 +198,39 @@ def groups(pins, size):
 
 
 def key(pin, size):
-    return pin["direction"], pin["use"], edges(pin, size)
+    return pin["direction"], pin["use"], edges(pin, size), pin["diffusion"] > 0
+
+
+def antenna_limit(text):
+    """Smallest cumulative area ratio of the routing layers in a technology LEF."""
+    limits = []
+    layer = kind = None
+    for line in text.splitlines():
+        words = line.split()
+        if len(words) == 2 and words[0] == "LAYER":
+            layer, kind = words[1], None
+        elif layer and words[:1] == ["TYPE"]:
+            kind = words[1]
+        elif layer and kind == "ROUTING" and words[:1] == ["ANTENNACUMAREARATIO"]:
+            limits.append(float(words[1]))
+        elif layer and words == ["END", layer]:
+            layer = None
+    if not limits:
+        raise ValueError("no ANTENNACUMAREARATIO on a routing layer")
+    return min(limits)
+
+
+def chip_metal(pins, limit):
+    """Metal the chip may add to an input's net, the least over the pins, or any with a diode."""
+    if pins[0]["direction"] != "input" or pins[0]["use"] != "SIGNAL":
+        return "-"
+    if all(pin["diffusion"] > 0 for pin in pins):
+        return "any"
+    if all(pin["gate"] <= 0 and pin["metal"] <= 0 for pin in pins):
+        return "any, no gate"
+    if any(pin["gate"] <= 0 for pin in pins):
+        raise ValueError(f"input {pins[0]['name']} has metal but no gate area and no diffusion area")
+    return f"{min(limit * pin['gate'] - pin['metal'] for pin in pins):.1f}"
 
 
 def bus_name(base, run):
@@ -202,15 +245,16 @@ def layers(pins):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        sys.exit("usage: scripts/lef_pins.py LEF [OUT]")
-    lef = sys.argv[1]
-    with open(lef) as source:
-        text = source.read()
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: scripts/lef_pins.py LEF TECH_LEF [OUT]")
+    lef, tech_lef = sys.argv[1:3]
     try:
-        design, size, pins = read_lef(text)
-    except (ValueError, IndexError) as fault:
-        sys.exit(f"lef pins: {lef}: {fault}")
+        with open(tech_lef) as source:
+            limit = antenna_limit(source.read())
+        with open(lef) as source:
+            design, size, pins = read_lef(source.read())
+    except (OSError, ValueError, IndexError) as fault:
+        sys.exit(f"lef pins: {fault}")
 
     # power first, then by edge and position, as an integrator walks the outline
     order = {"north": 0, "east": 1, "south": 2, "west": 3}
@@ -232,8 +276,13 @@ def main():
         "     - Edge",
         "     - Layer",
         "     - Position (um)",
+        "     - Chip metal (um2)",
     ]
     for _, name, members, edge in rows:
+        try:
+            allowance = chip_metal(members, limit)
+        except ValueError as fault:
+            sys.exit(f"lef pins: {lef}: {fault}")
         direction = members[0]["direction"]
         if members[0]["use"] in ("POWER", "GROUND"):
             direction = members[0]["use"].lower()
@@ -243,10 +292,11 @@ def main():
             f"     - {edge}",
             f"     - {layers(members)}",
             f"     - {span(members, edge, size)}",
+            f"     - {allowance}",
         ]
     output = "\n".join(lines) + "\n"
-    if len(sys.argv) == 3:
-        with open(sys.argv[2], "w") as out:
+    if len(sys.argv) == 4:
+        with open(sys.argv[3], "w") as out:
             out.write(output)
     else:
         sys.stdout.write(output)
