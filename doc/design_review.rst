@@ -187,3 +187,43 @@ the test or run that now covers the finding.
        still takes five words, and the readout rate is unchanged.
      - Every bench run with accepts matches each readout record to its
        accept by that number.
+   * - DR16
+     - Review of the merge by rank (release 1.1). The key compare is a tree
+       of bit groups whose padding group below the key reads as not
+       greater. Made to read as greater, the compare becomes "at least"
+       and differs only for two identical keys, which no event holds
+       (positions are unique within an event), so every bench passes with
+       it.
+     - low
+     - None needed, since the difference cannot be observed in operation.
+       It is listed as a blind spot of the benches.
+     - No project test. The review compared the compare exhaustively with
+       the specification's order over all 2^30 key pairs (0 mismatches, and
+       32,768 with the padding flipped) outside the project.
+
+Review of the merge by rank
+---------------------------
+
+Release 1.1 changed the architecture of the sort's top list, which is
+merged with each sorted beat by rank instead of by compare-exchange stages
+(``runs/r12-sort-margin.rst``). The change was reviewed against the
+specification and the change alone, in the same way as the plan. The
+cases worked through were ties at equal Et within a beat, between the
+running list and a new beat and at the boundary between ranks 6 and 7, a
+beat and an event of all zeros, saturated Et in many towers, the first
+event after each reset with the unreset list registers at random and at
+unknown values, and a configuration commit in mid-stream. No fault was
+shown, so DR16 is the only row.
+
+The select of each lane is one-hot whenever both lists are in descending
+order under the one order, which holds from the load of each event's first
+beat on. Before the first event after power-up the list register holds
+whatever it held, and a lane can then take the OR of several inputs. That
+state is replaced at the first beat and never reaches a record. The
+four-state runs found no unknown value in a record. The review's scratch
+comparisons (686,400 merges of two lists against a reference merge and the
+old merge, 108,900 with repeated keys, and about 905,000 events of a
+directed bench, with 0 mismatches) and its checks of the unit and full
+benches in both simulators were run outside the project. A sequential
+equivalence check of the old and new sort unit ended undecided after 641
+s, so it counts for nothing.
