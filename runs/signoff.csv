@@ -2,20 +2,20 @@ name,figure,value
 ctp_core,bench_cycles_per_event,4
 ctp_core,bench_latency_max_cycles,30
 ctp_core,bench_latency_min_cycles,30
-ctp_core,cell_area_um2,287851
+ctp_core,cell_area_um2,294092
 ctp_core,core_area_um2,4.93438e+06
 ctp_core,die_area_um2,4.97331e+06
-ctp_core,excepted_endpoints,1802
+ctp_core,excepted_endpoints,1806
 ctp_core,exceptions,16
-ctp_core,hold_slack_ns,0.093728
+ctp_core,hold_slack_ns,0.083188
 ctp_core,latency_spread_cycles,0
 ctp_core,max_delays_ns,7.5
 ctp_core,period_ns,7.5
-ctp_core,power_mw,83.4447
-ctp_core,setup_slack_ns,0.61222
-ctp_core,synth_cells,11464
-ctp_core,timed_endpoints,13569
-ctp_core,wire_length_um,1.90733e+06
+ctp_core,power_mw,83.2266
+ctp_core,setup_slack_ns,0.707647
+ctp_core,synth_cells,11982
+ctp_core,timed_endpoints,13571
+ctp_core,wire_length_um,1.97016e+06
 ctp_tile,bench_cycles,9615
 ctp_tile,cell_area_um2,427233
 ctp_tile,core_area_um2,732548
