@@ -196,3 +196,44 @@ over the tiles' registers too. The figures of each level are reported only,
 since sign-off judges them. The check was seen to fail on a build without
 the tile's routed database, and on the tile SPEF cut short that the flat
 timing failed on.
+
+Hand-off read-backs and the layout study
+----------------------------------------
+
+Each hand-off view is read back in the rule that writes it (see the
+integration notes). The LEF's read-back also judges the antenna figures of
+every input against the PDK's technology LEF, whose smallest cumulative
+ratio of the routing layers (200) and area ratio of the cut layers (20) it
+reads. An input without diffusion area whose metal or cut area inside the
+level, summed over the layers, exceeds the ratio to its gate area fails the
+view, and so does one with metal but neither gate nor diffusion area. The
+check was seen to fail on the released top LEF of 1.0 (18 inputs over 200,
+up to 695 for ``ring_update``), on a technology LEF without either ratio,
+on a pin whose gate area was taken out and on one whose cut area was
+scaled 150 times. The released tile LEF passed it (largest ratio 44.1).
+
+Every read-back rule depends on the content of the view and of every file
+that its session reads: the scripts and what they source, the PDK's and the
+SRAMs' Liberty of each corner that the session loads, the technology LEF,
+the constraints with the sign-off SDC helper that they source, the layout
+database, and the rules file itself. ``make handoff-dependencies`` takes
+each rule's inputs from its recipe, and for each input runs make in
+what-if mode with that file alone taken as changed and every other input
+held old, over stand-in views in a scratch folder. It fails unless the
+rule's own recipe is among the commands, and ``make signoff`` runs it after
+the views. On a copy of the rules with the technology LEF taken off the
+LEF rule it failed on both levels' LEF (168 of 170 inputs rerun). On the
+rules of 1.0 it found 124 inputs whose change did not rerun the read-back.
+
+``make layout-study`` builds the top three times from the same netlist and
+tile, each in a build folder of its own: the layout kept, the same with the
+top's input buffers at their pins, and the same with diodes at the
+``ring``, ``scan_in`` and ``accept_event`` inputs placed before global
+placement. Sign-off's slack check times each layout, and
+``scripts/study_table.py`` tabulates the worst setup slack in ``func`` at
+the slow corner with its path, the worst hold at the fast corner and the
+worst setup slack into the sort's, the feeder's and the SRAM read
+registers. The study fails if a layout's setup slack is under 0.60 ns or
+its hold negative, or if a run left no report or figure. It was seen to
+fail on the three layouts of release 1.0, its RTL and flow (setup +0.612, +0.158 and
++0.560 ns, R12) and on a missing run folder.

@@ -267,10 +267,25 @@ it (``ANTENNAGATEAREA``), the diffusion area of its driver or diode
 (``ANTENNADIFFAREA``), the metal area inside the level on each layer
 (``ANTENNAPARTIALMETALAREA`` and its side area) and the worst ratio inside
 (``ANTENNAMAXAREACAR``), under the ``OXIDE1`` model. The chip's antenna
-repair must read them. The macro's inputs carry 0.18 to 1.93 um2 of gate
-area and its outputs 0.63 to 0.71 um2 of diffusion. The macro's own
-repair reads the tile's figures in the same way, and places 71 diodes
-where its ratios call for them.
+check must read them.
+
+No input needs a diode from the chip for the macro's own metal. The
+macro's ECO stage places a diode beside every input whose metal inside the
+macro, as the routed abstract gives it, exceeds the PDK's cumulative ratio
+of 200 to its gate area, and 22 inputs carry diffusion area (2.0 um2). Every
+other input stays at or below 169 times its gate area inside the macro
+(``scan_en``), and the tile's inputs at or below 45. The hand-off LEF's
+read-back fails on any input over the ratio without diffusion area.
+
+The column "Chip metal" of the pin tables gives, for each input, the metal
+area that the chip's route may add to the net before its ratio at the
+macro's gates reaches 200. "any" marks an input with diffusion area, which
+takes at least 7,000 um2 of the chip's metal (``ring_in``) under the PDK's
+diffusion-area ratio. An input with only its gate area takes 6.5 um2
+(``accept_valid``) to 127 um2 (``scan_in[16]``), and most take 33 um2, so
+a longer route to those needs the chip's own antenna repair as for any
+gate. The macro's inputs carry 0.18 to 1.93 um2 of gate area and its
+outputs 0.63 to 0.71 um2 of diffusion.
 
 Known limits
 ------------
@@ -289,14 +304,6 @@ Known limits
      - R10
    * - The IR drop of each level is computed with its supply fed over all
        of its power pins, not from the chip's bumps.
-     - R10
-   * - Seventeen inputs (``ring_in``, ``ring_shift``, ``ring_update`` and
-       14 of ``scan_in[0:18]``) run over 200 times their gate area in metal
-       inside the macro before their first gate, read as OpenROAD's
-       antenna check reads the LEF. The chip's antenna repair must place a
-       diode on each of these nets outside the macro. A diode or a buffer
-       at each pin inside the macro cost the sort network up to 0.7 ns of
-       setup in trial layouts, so neither was kept.
      - R10
    * - The hand-off SDC names registers inside the macro as the reference
        of its port budgets, so it applies to the netlist with its SPEF.
