@@ -188,3 +188,48 @@ placement parasitics. A dash means the stage was not reached.
      - -
      - 0
      - 287,850
+   * - R12
+     - top, rank merge, repair margins, input diodes
+     - sign-off, PASS
+     - +0.708
+     - 0
+     - +0.083
+     - -
+     - 0
+     - 294,092
+   * - R12
+     - top, input buffers at the pins (study)
+     - slack check
+     - +0.811
+     - 0
+     - +0.073
+     - -
+     - -
+     - -
+   * - R12
+     - top, diodes at the inputs before placement (study)
+     - slack check
+     - +0.708
+     - 0
+     - +0.047
+     - -
+     - -
+     - -
+   * - R13
+     - tile
+     - release sign-off, PASS
+     - +0.836
+     - 0
+     - +0.080
+     - -
+     - 0
+     - 427,233
+   * - R13
+     - top
+     - release sign-off, PASS
+     - +0.708
+     - 0
+     - +0.083
+     - -
+     - 0
+     - 294,092
