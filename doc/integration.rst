@@ -5,7 +5,8 @@ Integration notes
 contains four placed copies of the hardened ``ctp_tile`` and six SRAMs, and
 it needs one supply, two clocks and two resets. The port list and the
 behaviour at the ports are in :doc:`interface`. Figures below come from run
-R10 (``runs/r10-release-closure.rst``) unless another run is named.
+R13 (``runs/r13-release.rst``), the release run of 1.1, unless another run
+is named.
 
 Views
 -----
@@ -96,9 +97,9 @@ west edges, since the macro's static drop was computed with each level fed
 over all of its TopMetal2 (top) or Metal5 (tile) straps.
 
 The IR-drop limit of 3% of the supply is shared between the levels, 1.5%
-each. The drops of the tile and of the macro add to 0.104% on ``VDD`` and
-0.098% on ``VSS`` (own check ``ir-sum``, R10), at the power of the
-benches' workloads (83.4 mW for the macro). The chip's grid must keep its own drop to the macro's
+each. The drops of the tile and of the macro add to 0.097% on ``VDD`` and
+0.093% on ``VSS`` (own check ``ir-sum``), at the power of the
+benches' workloads (83.2 mW for the macro). The chip's grid must keep its own drop to the macro's
 pins within the rest of the 3%.
 
 Clocks
@@ -121,24 +122,24 @@ midway between early and late arrival).
      - Greatest (ns)
    * - ``clk``
      - slow
-     - 2.067
-     - 2.407
-     - 2.927
+     - 1.819
+     - 2.157
+     - 2.575
    * - ``clk``
      - fast
-     - 0.819
-     - 0.948
-     - 1.168
+     - 0.727
+     - 0.860
+     - 1.027
    * - ``ring_clk``
      - slow
-     - 1.507
-     - 1.534
-     - 1.588
+     - 1.406
+     - 1.426
+     - 1.504
    * - ``ring_clk``
      - fast
-     - 0.612
-     - 0.620
-     - 0.652
+     - 0.594
+     - 0.600
+     - 0.622
 
 Port budgets
 ------------
@@ -285,7 +286,7 @@ diffusion-area ratio. An input with only its gate area takes 6.5 um2
 (``accept_valid``) to 127 um2 (``scan_in[16]``), and most take 33 um2, so
 a longer route to those needs the chip's own antenna repair as for any
 gate. The macro's inputs carry 0.18 to 1.93 um2 of gate area and its
-outputs 0.63 to 0.71 um2 of diffusion.
+outputs 0.71 um2 of diffusion.
 
 Known limits
 ------------
@@ -298,13 +299,13 @@ Known limits
    * - Four of the tile's 30 drawn mutants survive its bench (bar 26). None
        changes the tile's ports.
      - R10
-   * - The placed cells come to 105,045 against about 84,000 in the
-       statement. The logic is 81,847 cells, the rest fanout trees, clock
-       trees, tie cells and hold buffers.
-     - R10
+   * - The placed cells come to 105,837 against about 84,000 in the
+       statement. The logic is 82,097 cells, the rest fanout trees, clock
+       trees, tie cells, hold buffers and antenna diodes.
+     - R12
    * - The IR drop of each level is computed with its supply fed over all
        of its power pins, not from the chip's bumps.
-     - R10
+     - R13
    * - The hand-off SDC names registers inside the macro as the reference
        of its port budgets, so it applies to the netlist with its SPEF.
        At the chip level the Liberty view's arcs give the macro's port
