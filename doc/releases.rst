@@ -12,7 +12,9 @@ project's own checks passed, the hand-off views were built and read back,
 and the what-if runs showed every read-back depending on every file it
 reads (run R13, ``runs/r13-release.rst``). ``make layout-study`` at the same
 commit timed the three layouts of the top. CI passed on a fresh clone of
-the same commit. Release 1.0 stays buildable from ``dd5a85e``.
+the same commit. Release 1.0 stays buildable from ``dd5a85e``: built there
+from an empty build folder, both levels' GDS and DEF equal those of R11
+byte for byte.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~

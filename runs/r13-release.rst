@@ -44,6 +44,10 @@ CI (``.ci/run``) passed on a fresh clone of ``abf5ccf``, run with an empty
 environment apart from the search path and an empty home folder, 10 checks
 of 10 in 8 minutes and 9 seconds.
 
+Release 1.0 stays buildable from its own commit: ``make tile core`` in a
+checkout of ``dd5a85e`` with an empty build folder gave both levels' GDS
+and DEF byte for byte equal to those of R11, in under two minutes.
+
 The commits after ``abf5ccf`` change documents, run records and the
 pictures of the run records, which ``make record-pictures`` drew from this
 run's build.
