@@ -180,8 +180,18 @@ The top's LEF now has diffusion area (2.0 um2) on 22 inputs and no input
 over 169 (``scan_en``) without it. The tile's largest is 44, so its ECO
 placed none. The LEF read-back of the hand-off now fails on an input over
 the ratio without diffusion area, and failed on the 1.0 top LEF (18
-inputs). The pin tables now give each input's allowance of the chip's
-metal.
+inputs):
+
+::
+
+   read back: antennas of 262 inputs, 2 with diffusion area, largest metal ratio 695.0 (ring_update, limit 200), largest cut ratio 1.34 (ring_shift, limit 20)
+   read back: ring_in has a metal ratio of 502.4, over the limit of 200
+   ...
+   Error: read_lef.tcl, 150 read back: 18 antenna faults on the inputs of ctp_core in .../ctp_core.lef
+
+On the 1.1 LEF it reads 262 inputs, 22 with diffusion area and a largest
+ratio of 168.7 (``scan_en``). The pin tables now give each input's
+allowance of the chip's metal.
 
 The skipped read-back
 ---------------------
@@ -201,7 +211,10 @@ technology LEF and the SDC helper among them. Each rule now takes one list
 of inputs by content, and ``make handoff-dependencies`` shows all 170 of
 them rerunning their read-back. A real edit of ``annotation.tcl`` then
 reran all six SPEF, all four SDC, the six Liberty and both netlist
-read-backs.
+read-backs. Still not inputs by content: the list of the SRAMs' empty cells that
+the Makefile hands the GDS read-back, the timer's command in
+``tools/tools.mk`` that resolves the SDC, and the tools themselves. A change
+to one of those reruns no read-back.
 
 Sign-off
 --------
