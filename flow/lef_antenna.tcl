@@ -23,7 +23,7 @@ proc antenna_limits {tech_lef} {
       lappend routing $ratio
     } elseif {$type eq "CUT" && [regexp {^\s*ANTENNAAREARATIO\s+(\S+)\s*;} $line -> ratio]} {
       lappend cut $ratio
-    } elseif {$layer ne "" && [regexp "^\\s*END\\s+[string map {[ \\[ ] \\]} $layer]\\s*$" $line]} {
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $layer} {
       set layer ""
     }
   }

@@ -10,10 +10,12 @@ set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set pin_diodes 0
 set taken {}
-foreach inst [$block getInsts] {
-  if {[$inst isPlaced]} {
-    set box [$inst getBBox]
-    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+if {[llength $pin_diode_ports]} {
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      set box [$inst getBBox]
+      lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
   }
 }
 proc site_taken {x0 y0 x1 y1} {
