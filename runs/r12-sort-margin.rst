@@ -107,15 +107,23 @@ merge removes three of the four compares without either.
 Repair to a margin
 ------------------
 
-With the new sort the first layout reached only +0.38 ns at the flow's
-report, on paths outside the sort: the feeder's partial sums behind the
+The first layout with the rank merge alone, its compares still written as
+a plain ``>``, reached +0.203 ns at the flow's report. The loop was at
++0.68 ns there, but the network's second half (``part_list`` to
+``sorted_list``, three compares and 37 cells) had become the worst, each
+compare a chain of 13 cells, and the grown sort had moved other logic.
+That decided the tree compare. With it, the layout reached +0.381 ns at
+the flow's report, with the sort at +0.74 ns and better, on paths outside
+the sort: the feeder's partial sums behind the
 mask select (``u_config.top_switched`` to ``u_feeder.partial``, 29 cells)
 and an SRAM's read data behind a minimum-size buffer that the ECO stage's
 limit repair had inserted after every timing repair (0.47 ns slew into
 ``u_latency_buffer.read_data``). Setup repair stopped at its 0.05 ns margin,
 so whatever slack placement left above that was kept as it fell. The top
-now repairs setup to 0.8 ns after the tree and on the global routes, and
-the ECO stage sizes for setup again to 0.7 ns on the extracted routes,
+now repairs setup to 0.8 ns after the tree and on the global routes
+(+0.542 ns at the flow's report, on the SRAM read still behind that
+buffer), and the ECO stage sizes for setup again to 0.7 ns on the extracted
+routes,
 where it is short of that, after its limit repair. ECO placement now moves
 only new and resized cells. The tile keeps its 0.05 ns margins, its ECO
 places no diode at an input, and its layout is that of 1.0 byte for byte.

@@ -50,4 +50,7 @@ and DEF byte for byte equal to those of R11, in under two minutes.
 
 The commits after ``abf5ccf`` change documents, run records and the
 pictures of the run records, which ``make record-pictures`` drew from this
-run's build.
+run's build. One of them tidies two flow scripts (the technology LEF
+reader of the ECO stage and the pin diodes' set-up in placement). Both
+levels, their LEFs and study layout (c) were rebuilt after it and came out
+byte for byte as in this run.

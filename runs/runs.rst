@@ -189,6 +189,51 @@ placement parasitics. A dash means the stage was not reached.
      - 0
      - 287,850
    * - R12
+     - top, rank merge alone
+     - routed, flow's report
+     - +0.203
+     - 0
+     - +0.076
+     - -
+     - -
+     - 291,930
+   * - R12
+     - top, rank merge and tree compare
+     - routed, flow's report
+     - +0.381
+     - 0
+     - +0.106
+     - -
+     - -
+     - -
+   * - R12
+     - top, setup repaired to 0.8 ns
+     - routed, flow's report
+     - +0.542
+     - 0
+     - -
+     - -
+     - -
+     - 294,223
+   * - R12
+     - top of 1.0, input buffers at the pins (study, MISSED)
+     - slack check
+     - +0.158
+     - 0
+     - +0.096
+     - -
+     - -
+     - -
+   * - R12
+     - top of 1.0, diodes at the inputs before placement (study, MISSED)
+     - slack check
+     - +0.560
+     - 0
+     - +0.099
+     - -
+     - -
+     - -
+   * - R12
      - top, rank merge, repair margins, input diodes
      - sign-off, PASS
      - +0.708
