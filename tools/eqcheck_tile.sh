@@ -57,6 +57,31 @@ open(sys.argv[2], "w").write(text)
 EOF
 rm "$work/in/placed.v"
 
+# With PLANT_UNREAD=1, a register that nothing reads is added to the netlist, to show the rule
+# below failing on it.
+if [ "${PLANT_UNREAD:-0}" = 1 ]; then
+  python3 - "$work/in/net.v" <<'EOF'
+import re
+import sys
+
+text = open(sys.argv[1]).read()
+spare = re.search(r"sg13g2_sdfrbpq_1 spare_\d+_flop_\d+ \((.*?)\);", text, re.S)
+if not spare:
+    sys.exit("eqcheck_tile: no spare flip-flop to copy the clock and reset from")
+pins = dict(re.findall(r"\.(\w+)\(([^()]*)\)", spare.group(1)))
+planted = (f" sg13g2_sdfrbpq_1 planted_unread (.Q(), .CLK({pins['CLK']}), .RESET_B({pins['RESET_B']}),"
+           f" .SCD(1'b0), .D(feed_valid), .SCE(1'b0));\n")
+index = text.rindex("endmodule")
+open(sys.argv[1], "w").write(text[:index] + planted + text[index:])
+EOF
+fi
+
+# Spare flip-flops sit on the scan chains and drive nothing else, so the functional mode that the
+# proof compares never reads them. They are let off by name, and any other register that nothing
+# reads fails the job.
+python3 scripts/unread_registers.py "$work/in/net.v" ctp_tile "$platform/lef/sg13g2_stdcell.lef" \
+  '^spare_[0-9]+_(flop|ringflop)_[0-9]+$' || { echo "eqcheck_tile: an unread register that is no spare"; exit 1; }
+
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
