@@ -137,7 +137,7 @@ $(1)/9_eco.odb: $(call sums,flow/eco.tcl flow/lef_antenna.tcl flow/$(2)/settings
 $(1)/final.odb: $(call sums,flow/finish.tcl flow/$(2)/settings.tcl $(1)/9_eco.odb $(3) $(FLOW_COMMON))
 	$$(call run_stage,finish)
 $(1)/8_route.def: $(1)/8_route.odb
-$(1)/final.def $(1)/final.v $(foreach corner,$(CORNERS),$(1)/final_$(corner).spef): $(1)/final.odb
+$(1)/final.def $(1)/final.v $(1)/spares.csv $(foreach corner,$(CORNERS),$(1)/final_$(corner).spef): $(1)/final.odb
 $(1)/final.gds: $(call sums,flow/gds.py $(1)/final.def $(4) Makefile)
 	@echo "$(2): gds"
 	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(2) -rd def_file=$(1)/final.def -rd lefs="$$(LEF_FILES)" \
@@ -235,7 +235,7 @@ SRAM_MODELS := $(foreach sram,$(SRAMS),$(SRAM_DIR)/verilog/$(sram).v) \
 CORE_LINT_FILES := -DFUNCTIONAL $(RTL_DIR)/ctp_pkg.sv $(filter-out $(RTL_DIR)/ctp_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv))) \
   $(SRAM_MODELS) tb/models/sg13g2_slgcp_1.v
 
-.PHONY: ci model-check unit elaborate-columns front-tile front-core early-tile early-core equivalence-tile floorplan-tile
+.PHONY: ci model-check unit elaborate-columns front-tile front-core early-tile early-core equivalence-tile equivalence-tile-fault floorplan-tile
 ci:
 	scripts/ci.sh
 
@@ -278,6 +278,15 @@ early-core: synth-core
 equivalence-tile: place-tile
 	tools/eqcheck_tile.sh $(TILE)/5_place.odb
 
+# the same job must fail with a register that nothing reads planted in the netlist
+equivalence-tile-fault: place-tile
+	@status=0; PLANT_UNREAD=1 EQCHECK_DIR=$(TILE)/eqcheck_fault tools/eqcheck_tile.sh $(TILE)/5_place.odb \
+	  > $(TILE)/eqcheck_fault.log 2>&1 || status=$$?; \
+	grep 'unread registers: ' $(TILE)/eqcheck_fault.log || true; \
+	if [ $$status -eq 0 ] || ! grep -q 'FAIL planted_unread ' $(TILE)/eqcheck_fault.log; then \
+	  echo "the job did not fail on the planted register (exit $$status)"; exit 1; fi; \
+	echo "the job failed on the planted register, as it must"
+
 floorplan-tile: place-tile
 	STAGE=placed LEVEL=ctp_tile DEF=$(TILE)/5_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
@@ -297,7 +306,30 @@ CELL_MODELS := $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v
 FLAT_FILES = TILE_NETLIST=$(TILE)/final.v TOP_NETLIST=$(CORE)/final.v \
   TILE_SPEF=$(TILE)/final_$$corner.spef TOP_SPEF=$(CORE)/final_$$corner.spef
 
-.PHONY: flat-timing scan-shift xprop ir-sum clock-report own-checks cell-classes
+.PHONY: flat-timing scan-shift xprop ir-sum clock-report own-checks cell-classes spare-reach spare-reach-fault
+
+# every placed cell within reach of a group that holds every spare kind
+SPARE_REACH_UM := 150
+SPARE_KINDS := inv,nand2,nor2,a22oi,o21ai,mux2,xnor2,buf,diode,flop
+spare_reach = python3 scripts/spare_reach.py $(1) $(CELL_LEF) $(SPARE_REACH_UM) $(SPARE_KINDS) ringflop ring_clk $(2)
+
+spare-reach: $(TILE)/final.def $(CORE)/final.def
+	@mkdir -p $(OWN_OUT)/spares
+	@failed=0; for level in ctp_tile ctp_core; do \
+	  echo "$$level"; \
+	  $(call spare_reach,$(BUILD)/$$level/final.def,$(OWN_OUT)/spares/$$level.rpt) | sed 's/^/  /' || failed=1; \
+	done; exit $$failed
+
+# The same check on a copy of the tile with one group taken out of the grid must fail.
+SPARE_FAULT_GROUP := 8
+spare-reach-fault: $(TILE)/final.def
+	@mkdir -p $(OWN_OUT)/spares
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  !(inside && $$1 == "-" && $$2 ~ /^spare_$(SPARE_FAULT_GROUP)_/)' $< > $(OWN_OUT)/spares/without_group.def
+	@status=0; $(call spare_reach,$(OWN_OUT)/spares/without_group.def) > $(OWN_OUT)/spares/without_group.rpt || status=$$?; \
+	  grep -E '^(spare groups|beyond reach|spare reach)' $(OWN_OUT)/spares/without_group.rpt; \
+	  if [ $$status -ne 1 ]; then echo "spare reach passed the tile without group $(SPARE_FAULT_GROUP), exit $$status"; exit 1; fi; \
+	  echo "spare reach failed on the tile without group $(SPARE_FAULT_GROUP), as it must"
 
 # One session for each mode and corner. The constraints are the hand-off's, whose port budgets
 # count from a register of the top, as at sign-off, where the tiles' registers are not seen.
@@ -352,7 +384,7 @@ clock-report:
 
 own-checks:
 	@failed=""; \
-	for check in floorplan-routed flat-timing scan-shift xprop ir-sum clock-report; do \
+	for check in floorplan-routed flat-timing scan-shift xprop ir-sum clock-report spare-reach spare-reach-fault; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \

@@ -72,12 +72,26 @@ puts "eco: $diodes diodes for the antenna report's pins"
 
 # A route from outside may reach an input pin on any layer, so a pin whose metal inside the
 # block already runs over the kit's cumulative ratio, as the block's abstract gives it, gets a
-# diode beside it, which the abstract then shows as diffusion area.
+# diode beside it, which the abstract then shows as diffusion area. With diode_every_input,
+# every input gets one, so that the level above may route any length of metal to it.
 source $::env(FLOW_DIR)/lef_antenna.tcl
 set abstract $level_dir/9_eco_abstract.lef
 write_abstract_lef -bloat_occupied_layers $abstract
 set pin_diodes 0
-foreach figures [antenna_exposed_pins $abstract $::env(TECH_LEF)] {
+set exposed [antenna_exposed_pins $abstract $::env(TECH_LEF)]
+if {$diode_every_input} {
+  set exposed_ratio {}
+  foreach figures $exposed {
+    dict set exposed_ratio [dict get $figures pin] [dict get $figures metal_ratio]
+  }
+  set exposed {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    set ratio [expr {[dict exists $exposed_ratio [$bterm getName]] ? [dict get $exposed_ratio [$bterm getName]] : 0.0}]
+    lappend exposed [dict create pin [$bterm getName] metal_ratio $ratio]
+  }
+}
+foreach figures $exposed {
   set bterm [$block findBTerm [dict get $figures pin]]
   set core [$block getCoreArea]
   set box [$bterm getBBox]
@@ -85,7 +99,9 @@ foreach figures [antenna_exposed_pins $abstract $::env(TECH_LEF)] {
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$diode_master getHeight])}]
   place_diode [$bterm getNet] $x $y
   incr pin_diodes
-  puts [format "eco: diode at input %s, metal %.1f times its gate area" [dict get $figures pin] [dict get $figures metal_ratio]]
+  if {[dict get $figures metal_ratio] > 0} {
+    puts [format "eco: diode at input %s, metal %.1f times its gate area" [dict get $figures pin] [dict get $figures metal_ratio]]
+  }
 }
 puts "eco: $pin_diodes diodes at input pins"
 if {$diodes} {

@@ -24,6 +24,22 @@ puts "finish: $markers router markers, $antennas antenna violations"
 save_stage final
 write_verilog -remove_cells $fill_cells $level_dir/final.v
 
+# spare cells by group, for the hand-off
+set spare_rows {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> group kind index]} continue
+  lassign [$inst getLocation] x y
+  lappend spare_rows [list $group $kind $index [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient]]
+}
+set spares [open $level_dir/spares.csv w]
+puts $spares "name,kind,master,group,x_um,y_um,orient"
+foreach row [lsort -integer -index 0 [lsort -dictionary -index 3 $spare_rows]] {
+  lassign $row group kind index name master x y orient
+  puts $spares [format "%s,%s,%s,%d,%.3f,%.3f,%s" $name $kind $master $group $x $y $orient]
+}
+close $spares
+puts "finish: [llength $spare_rows] spare cells"
+
 # parasitics
 # One extraction at nominal, written again for the slow and the fast corner with the capacitance
 # unit scaled by rc_corners. Resistance stays nominal.

@@ -135,6 +135,10 @@ proc release_target {target} {
   return $term
 }
 
+# spare flip-flops join the chains like the rest
+source $::env(FLOW_DIR)/spares.tcl
+spare_flops
+
 set domains [dict create]
 foreach inst [$block getInsts] {
   # timing-driven placement may have resized some of them
@@ -343,6 +347,9 @@ foreach buffer $tree {
   [[$buffer findITerm X] getNet] setDoNotTouch 1
   $buffer setDoNotTouch 1
 }
+
+spare_gates
+global_connect
 
 # legal placement
 # The constraints hold scan_en at 0, and repair leaves a constant net as it is. It is released

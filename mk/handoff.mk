@@ -42,6 +42,7 @@ handoff_lef_inputs = $(LAYOUTS)/$(1)/views/$(1).lef scripts/handoff/read_lef.tcl
 handoff_lib_inputs = $(LAYOUTS)/$(1)/views/$(1)_%.lib $(HANDOFF_READ_BACK)
 handoff_netlist_inputs = $(LAYOUTS)/$(1)/final.v $(HANDOFF_READ_BACK) $(call handoff_kit_libs,$(1),slow)
 handoff_spef_inputs = $(LAYOUTS)/$(1)/final_$(2).spef $(HANDOFF_READ_BACK) $(call handoff_kit_libs,$(1),$(2))
+handoff_spares_inputs = $(LAYOUTS)/$(1)/spares.csv $(LAYOUTS)/$(1)/final.def scripts/handoff/read_spares.py $(HANDOFF_RULES)
 handoff_sdc_inputs = $(HANDOFF_SDC_DIR)/$(1)_%.sdc $(SIGNOFF_SDC_HELPER) $(LAYOUTS)/$(1)/final.odb \
   scripts/handoff/resolve_sdc.tcl $(HANDOFF_READ_BACK) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_kit_libs,$(1),$(corner)))
@@ -99,6 +100,12 @@ $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(
 	  $(foreach corner,$(HANDOFF_CORNERS),SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
 	  $$(call handoff_lib_env,$(1),$(HANDOFF_CORNERS)) $$(HANDOFF_STA) scripts/handoff/read_back.tcl)
 
+# every spare cell's name, kind and place, for changes in metal only
+$(HANDOFF)/$(1)/$(1)_spares.csv: $(call sums,$(call handoff_spares_inputs,$(1)))
+	@mkdir -p $$(@D)
+	cp $(LAYOUTS)/$(1)/spares.csv $$@
+	$$(call handoff_run,,$$(HANDOFF_PYTHON) scripts/handoff/read_spares.py $$@ $(LAYOUTS)/$(1)/final.def $$(SPARE_KINDS))
+
 $(HANDOFF)/$(1)_pins.rst: $(HANDOFF)/$(1)/$(1).lef $(call sums,scripts/lef_pins.py $(TECH_LEF))
 	python3 scripts/lef_pins.py $$(patsubst $(CURDIR)/%,%,$$<) $(TECH_LEF) $$@
 endef
@@ -117,7 +124,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
 
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level), \
-  .gds .lef .v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
+  .gds .lef .v _spares.csv $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(HANDOFF_MODES),_$(mode).sdc)))
 
 $(HANDOFF)/MANIFEST.txt: $(HANDOFF_VIEWS) $(call sums,scripts/handoff/manifest.py)
 	python3 scripts/handoff/manifest.py $@ $(handoff_commit) "$(handoff_tree)" $(HANDOFF_VIEWS)

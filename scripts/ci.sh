@@ -16,6 +16,7 @@ checks=(
   front-tile
   ci-flow
   equivalence-tile
+  equivalence-tile-fault
   floorplan-tile
   early-tile
   early-core

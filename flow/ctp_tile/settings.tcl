@@ -157,6 +157,32 @@ set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # ECO on the routed database
+# inputs get a diode only where their metal inside runs over the ratio
+set diode_every_input 0
 set eco_slew_margin 10
 set eco_cap_margin 10
 set eco_setup_margin 0.05
+
+# spare cells
+# Groups on a grid, each with every gate kind that a metal-only change is expected to need, an
+# antenna diode and scan flip-flops of each clock. Every placed cell is within spare_reach of a
+# group's centre, cells counted in bins of spare_bin.
+set spare_pitch 50.0
+set spare_bin 25.0
+set spare_reach 150.0
+set spare_reach_margin 10.0
+set spare_group_width 34.56
+set spare_kinds {
+  flop ringflop tie tie tie tie inv inv nand2 nand2 nor2 nor2 a22oi o21ai mux2 xnor2 buf diode flop
+}
+set spare_masters {
+  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_tielo sg13g2_tielo sg13g2_tielo sg13g2_tielo
+  sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
+  sg13g2_a22oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xnor2_1 sg13g2_buf_4 sg13g2_antennanp
+  sg13g2_sdfrbpq_1
+}
+set spare_flop_kinds {flop clk ringflop ring_clk}
+set spare_tie_master sg13g2_tielo
+set spare_tie_pin L_LO
+# a synchronizer's stages take the unsynchronized reset
+set spare_reset_exclude {*.stage[12]*}
