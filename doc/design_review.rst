@@ -201,6 +201,68 @@ the test or run that now covers the finding.
        the specification's order over all 2^30 key pairs (0 mismatches, and
        32,768 with the padding flipped) outside the project.
 
+   * - DR17
+     - Review of the release 1.2 plan. A spare flip-flop with a tied or
+       open clock has no clock port to trace, and the chain stitching
+       stops on it. Clocked but kept from repair, it blocks the stitching
+       and the tie rebuild, and the tree builder stops on it. Left off the
+       chains, a register that a change takes from it is unscanned.
+     - high
+     - Spare flip-flops take their domain's clock and released reset, sit
+       on a chain and are not kept from repair. Spare gates, diodes and
+       their tie cells come after the stitching and the tie rebuild, fixed
+       and kept from repair.
+     - The 1.2 layouts of both levels, the floorplan check's chain counts
+       and the scan flush, which count the spare flip-flops.
+   * - DR18
+     - Review of the release 1.2 plan. The tile's equivalence proof in CI
+       refuses unread registers, and every spare flip-flop is one, so CI
+       fails from the first commit with spares.
+     - high
+     - The job gives the spare flip-flops a rule of their own. As the
+       proof is configured (registers free, replace mode) it passed the
+       tile with spares, and it also passed a planted register that nothing
+       reads, so it does not judge unread registers at all. The job
+       therefore lists every register that nothing reads in the functional
+       mode before the proof, lets off the spare flip-flops by name and
+       fails on any other.
+     - CI's ``equivalence-tile`` on the tile with spares, and
+       ``equivalence-tile-fault``, which plants an unread register that is
+       no spare and must fail.
+   * - DR19
+     - Review of the release 1.2 plan. Port budgets count from the mean
+       clock arrival at the registers, 2.16 ns after the port edge at the
+       slow corner and 0.86 ns at the fast one. Driven from the port edge,
+       fast-corner inputs reach their registers before the clock and are
+       taken a cycle early, and slow-corner outputs are sampled 2.16 ns
+       before the time that the budget guarantees.
+     - high
+     - The gate-level harness drives and samples every port at each
+       corner's measured arrival plus the constraints' delays, and releases
+       reset away from the arrival band.
+     - The timing-annotated gate-level runs at both corners (``make gls``).
+   * - DR20
+     - Review of the release 1.2 plan. The top drill patches the locked
+       bench. A lock check inside the patched copy fails, and running every
+       other group with ``--only`` ends in SIGNOFF PARTIAL.
+     - medium
+     - Each drill's configuration runs from the project's root under its
+       level's name, with its files and bench in the patched copy, and must
+       give SIGNOFF PASS.
+     - The drills' sign-off runs.
+   * - DR21
+     - Review of the release 1.2 plan. The kit's flip-flop models drive an
+       unknown after any timing violation, so an excused first-stage
+       violation still passes an unknown on. A ring commit at an unrelated
+       clock makes such violations certain, and the reset synchronizers see
+       recovery and removal violations at a release near the clock.
+     - medium
+     - The timing checks of the synchronizers' first stages and of both
+       reset-synchronizer stages are switched off by instance, each listed
+       with its reason, and the ring run must complete its commit with the
+       loaded configuration.
+     - The gate-level ring run and ``core_reset`` at both corners.
+
 Review of the merge by rank
 ---------------------------
 
@@ -227,3 +289,16 @@ directed bench, with 0 mismatches) and its checks of the unit and full
 benches in both simulators were run outside the project. A sequential
 equivalence check of the old and new sort unit ended undecided after 641
 s, so it counts for nothing.
+
+Review of the release 1.2 plan
+------------------------------
+
+Release 1.2 adds spare cells, a stage for changes in metal only, a diode at
+every input of the top and timing-annotated gate-level simulation. The plan
+of that work was reviewed against the statement of work, the released
+project and the sign-off command's help, in the same way as the plan. Its
+five findings (DR17 to DR21) were fixed in the plan before any of the work
+was done. The lesser points taken in were a spare diode in every group, a
+hold floor of +0.05 ns at sign-off, flat timing across the tile boundary
+met and reported, about 2% spares in the tile against what the reach rule
+needs at the top, and spare ``ring_clk`` flip-flops near the ring's logic.

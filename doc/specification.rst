@@ -691,6 +691,100 @@ and the east block give a core of 3153.12 um, and two tile heights and the
 spine 1564.92 um, so the die is 3162.72 x 1572.48 um, an aspect of 2.01
 (run R03).
 
+Spare cells
+-----------
+
+Both levels carry spare cells for changes after tape-out that touch the
+metal layers only. They are inserted by the placement script, not the RTL,
+in groups that stand on a 50 um grid of candidate places. Places are taken
+one at a time, each time the one that brings the most of the rows and ports
+still out of reach within 140 um of its centre, until none is left. Every
+placed cell is then within 150 um of a complete group, which leaves 10 um
+for the size of a group (34.56 um wide, three or four rows high). Rows too
+narrow for a group, such as the top's channels between the tiles, are left
+out, and placement leaves them empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a tile group
+     - In a top group
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 2
+     - 1
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 2
+     - 1
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 1
+   * - ``a22oi``
+     - ``sg13g2_a22oi_1``
+     - 1
+     - 1
+   * - ``o21ai``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - 1
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 1
+     - 1
+   * - ``xnor2``
+     - ``sg13g2_xnor2_1``
+     - 1
+     - 1
+   * - ``buf``
+     - ``sg13g2_buf_4``
+     - 1
+     - 1
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 1
+     - 1
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1`` on ``clk``
+     - 2
+     - 1
+   * - ``ringflop``
+     - ``sg13g2_sdfrbpq_1`` on ``ring_clk``
+     - 1 where a ``ring_clk`` register is within 150 um
+     - the same
+   * - ``tie``
+     - ``sg13g2_tielo``
+     - 4
+     - 4
+
+The kinds are the level's own most used cells (``a22oi`` and ``o21ai`` are
+the AND-OR and OR-AND gates that synthesis picks most), a buffer of middle
+strength, and a diode, since a change in metal alone cannot add one where a
+longer net breaks the antenna rule. The tile has about 2% of its logic cells
+as spares and two of the most used kinds in every group. The top's logic is
+spread over the spine and the rows around the SRAMs, so the reach rule needs
+about twice as many groups as the tile, and each holds one cell of a kind.
+
+Spare flip-flops are registers like the others. They are created before the
+scan chains are stitched, take their domain's clock from its port and the
+released reset of the nearest register on that clock, hold ``D`` low through
+the group's own tie cell, and sit on the chains, so that a register taken
+from them is scanned. They are placed and fixed at their group's place but
+are not kept from repair, because the tree builder stops on a flip-flop that
+is, and the chain stitching and tie rebuild change their pins. Spare gates
+and diodes are created after the chains are stitched and the tie nets
+rebuilt, with every input tied low by the group's tie cells (eight inputs a
+tie cell) and every output open. They, their tie cells and their tie nets
+are fixed and kept from repair.
+
+A spare is named ``spare_<group>_<kind>_<index>``, so that a change finds
+the nearest free spare of a kind by name and place. The finish stage lists
+every spare's name, kind, cell, group and place in ``spares.csv``, which the
+hand-off carries as a view of its own.
+
 Power
 -----
 

@@ -26,8 +26,11 @@ write_verilog -remove_cells $fill_cells $level_dir/final.v
 
 # spare cells by group, for the hand-off
 set spare_rows {}
+set spare_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> group kind index]} continue
+  set master [$inst getMaster]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   lassign [$inst getLocation] x y
   lappend spare_rows [list $group $kind $index [$inst getName] [[$inst getMaster] getName] [um $x] [um $y] [$inst getOrient]]
 }
@@ -75,6 +78,8 @@ foreach line [list \
   [format "macro area %.0f um2" $macro_area] \
   [format "core %.2f x %.2f um" [um [$core dx]] [um [$core dy]]] \
   [format "utilization %.1f%% of the core beside the macros" [expr {100 * $cell_area / ($core_area - $macro_area)}]] \
+  [format "spare cells %d, %.0f um2 with their tie cells" [llength $spare_rows] $spare_area] \
+  [format "utilization without the spares %.1f%%" [expr {100 * ($cell_area - $spare_area) / ($core_area - $macro_area)}]] \
   [format "router markers %d" $markers] \
   [format "antenna violations %d" $antennas]] {
   puts "finish: $line"

@@ -14,6 +14,10 @@ HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 HANDOFF_FAULTS := warning|error|not found|black box
 
+# the top's inputs each carry a diode, so that the chip may route any length of metal to them
+DIODE_EVERY_INPUT_ctp_tile := 0
+DIODE_EVERY_INPUT_ctp_core := 1
+
 GDS_EMPTY_ctp_tile :=
 GDS_EMPTY_ctp_core := $(SRAM_EMPTY_CELLS)
 
@@ -70,7 +74,8 @@ $(HANDOFF)/$(1)/$(1).gds: $(call sums,$(call handoff_gds_inputs,$(1)))
 $(HANDOFF)/$(1)/$(1).lef: $(call sums,$(call handoff_lef_inputs,$(1)))
 	@mkdir -p $$(@D)
 	cp $(LAYOUTS)/$(1)/views/$(1).lef $$@
-	$$(call handoff_run,,DESIGN=$(1) VIEW_FILE=$$@ TECH_LEF=$$(TECH_LEF) $$(HANDOFF_OPENROAD) scripts/handoff/read_lef.tcl)
+	$$(call handoff_run,,DESIGN=$(1) VIEW_FILE=$$@ TECH_LEF=$$(TECH_LEF) DIODE_EVERY_INPUT=$$(DIODE_EVERY_INPUT_$(1)) \
+	  $$(HANDOFF_OPENROAD) scripts/handoff/read_lef.tcl)
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).lib): $(HANDOFF)/$(1)/$(1)_%.lib: \
   $(call sums,$(call handoff_lib_inputs,$(1)))

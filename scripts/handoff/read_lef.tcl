@@ -97,7 +97,8 @@ foreach line [split $text \n] {
 
 # An input without diffusion area must keep its metal and cuts within the kit's ratios to its
 # gate area, since the chip's antenna repair can't see inside the macro. Of several gate areas
-# the smallest is taken.
+# the smallest is taken. With DIODE_EVERY_INPUT=1, every input must carry diffusion area.
+set every_input [expr {[info exists ::env(DIODE_EVERY_INPUT)] && $::env(DIODE_EVERY_INPUT)}]
 set checked 0
 set with_diff 0
 set worst {metal {0.0 none} cut {0.0 none}}
@@ -108,6 +109,9 @@ foreach pin [lsort -dictionary [array names direction]] {
   if {[llength $areas($pin,diff)]} {
     incr with_diff
     continue
+  }
+  if {$every_input} {
+    lappend faults "$pin has no diffusion area"
   }
   if {![llength $areas($pin,metal)] && ![llength $areas($pin,cut)]} continue
   set gate [lindex [lsort -real [lmap pair $areas($pin,gate) {lindex $pair 0}]] 0]
