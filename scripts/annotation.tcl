@@ -27,7 +27,8 @@ proc annotation_gaps {check} {
     } else {
       error "$check: unannotated driver $driver is neither a pin nor a port"
     }
-    if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    # a spare gate's open output has no net at all
+    if {$net eq "" || $net eq "NULL" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
       incr unloaded
     } else {
       lappend loaded $driver
