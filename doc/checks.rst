@@ -95,7 +95,15 @@ them at every landing.
    * - Equivalence of the placed tile (``make equivalence-tile``)
      - The tile's netlist after placement and scan stitching against its
        RTL, with the scan inputs held and the scan outputs taken off.
-     - One ``nand2`` of the netlist replaced by a ``nor2``.
+       Before the proof, every register that nothing reads in the
+       functional mode is listed (its output reaches no input but a scan
+       data pin, through buffers and inverters, and no port but
+       ``scan_out``). The spare flip-flops, which only the chains read, are
+       let off by name, and any other such register fails the job, since
+       the proof itself does not judge them.
+     - One ``nand2`` of the netlist replaced by a ``nor2``. A register
+       that nothing reads planted in the netlist
+       (``make equivalence-tile-fault``, which must fail).
 
 The tile is signed off with its own bench rather than in place in the
 top's bench. It drives the tile's ports directly, which the top's bench
@@ -119,7 +127,7 @@ Each was missed by three tests aimed at it (R10).
 Checks of the routed layout
 ---------------------------
 
-``make own-checks`` runs five further checks on the routed layouts of both
+``make own-checks`` runs further checks on the routed layouts of both
 levels, which the sign-off command leaves to the project. Their reports are
 written under ``build/own``. Each check stops with an error on a miss, and
 also on any input that it cannot read.
@@ -197,6 +205,18 @@ since sign-off judges them. The check was seen to fail on a build without
 the tile's routed database, and on the tile SPEF cut short that the flat
 timing failed on.
 
+The spare reach (``make spare-reach``) reads each level's routed DEF and
+the PDK's cell LEF, groups the cells named ``spare_<group>_<kind>_<k>`` and
+takes a group as complete when it holds an inverter, NAND2, NOR2, a22oi,
+o21ai, mux2, xnor2, buffer, diode and ``clk`` flip-flop. Every placed cell
+that is neither fill nor spare must lie within 150 um of a complete group's
+centre, and every register that its clock pin traces to ``ring_clk``,
+through buffers and clock gates, within 150 um of a group with a
+``ring_clk`` flip-flop. The report gives the farthest cell of each level.
+``make spare-reach-fault`` runs the same check on a copy of the tile's DEF
+without group 8 and fails unless the check fails (267 cells then out of
+reach, up to 161.5 um).
+
 Hand-off read-backs and the layout study
 ----------------------------------------
 
@@ -210,7 +230,16 @@ view, and so does one with metal but neither gate nor diffusion area. The
 check was seen to fail on the released top LEF of 1.0 (18 inputs over 200,
 up to 695 for ``ring_update``), on a technology LEF without either ratio,
 on a pin whose gate area was taken out and on one whose cut area was
-scaled 150 times. The released tile LEF passed it (largest ratio 44.1).
+scaled 150 times. The released tile LEF passed it (largest ratio 44.1). At the top, since
+release 1.2 places a diode beside every input, the read-back also fails on
+any input without diffusion area. It was seen to fail on the top LEF of
+1.1 (240 of 262 inputs without diffusion area).
+
+The spare list of each level is read back against the routed DEF: every
+row must name a placed component of that cell, place and orientation, every
+spare component of the DEF must have a row, and every group must hold every
+kind. It was seen to fail on a copy of the tile's list with one flip-flop
+moved and on one with a row left out.
 
 Every read-back rule depends on the content of the view and of every file
 that its session reads: the scripts and what they source, the PDK's and the

@@ -14,6 +14,8 @@ from collections import defaultdict
 
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
 COLUMNS = ["name", "kind", "master", "group", "x_um", "y_um", "orient"]
+# DEF's orientations by the database's names, which the list uses
+ORIENTS = {"N": "R0", "S": "R180", "W": "R90", "E": "R270", "FN": "MY", "FS": "MX", "FW": "MXR90", "FE": "MYR90"}
 
 
 def main():
@@ -37,7 +39,7 @@ def main():
                 match = re.match(r"\s*-\s+(spare_\S+)\s+(\S+).*\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", line)
                 if match:
                     name, master, status, x, y, orient = match.groups()
-                    placed[name] = (master, int(x), int(y), orient, status)
+                    placed[name] = (master, int(x), int(y), ORIENTS.get(orient, orient), status)
                 elif re.match(r"\s*-\s+spare_", line):
                     faults.append(f"unparsed component: {line.strip()[:100]}")
     if units is None:
