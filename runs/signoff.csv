@@ -2,31 +2,31 @@ name,figure,value
 ctp_core,bench_cycles_per_event,4
 ctp_core,bench_latency_max_cycles,30
 ctp_core,bench_latency_min_cycles,30
-ctp_core,cell_area_um2,294092
+ctp_core,cell_area_um2,311151
 ctp_core,core_area_um2,4.93438e+06
 ctp_core,die_area_um2,4.97331e+06
-ctp_core,excepted_endpoints,1806
+ctp_core,excepted_endpoints,1854
 ctp_core,exceptions,16
-ctp_core,hold_slack_ns,0.083188
+ctp_core,hold_slack_ns,0.094119
 ctp_core,latency_spread_cycles,0
 ctp_core,max_delays_ns,7.5
 ctp_core,period_ns,7.5
-ctp_core,power_mw,83.2266
-ctp_core,setup_slack_ns,0.707647
+ctp_core,power_mw,88.9454
+ctp_core,setup_slack_ns,0.712569
 ctp_core,synth_cells,11982
-ctp_core,timed_endpoints,13571
-ctp_core,wire_length_um,1.97016e+06
+ctp_core,timed_endpoints,13813
+ctp_core,wire_length_um,2.01357e+06
 ctp_tile,bench_cycles,9615
-ctp_tile,cell_area_um2,427233
+ctp_tile,cell_area_um2,439137
 ctp_tile,core_area_um2,732548
 ctp_tile,die_area_um2,747422
 ctp_tile,excepted_endpoints,2032
 ctp_tile,exceptions,8
-ctp_tile,hold_slack_ns,0.079839
+ctp_tile,hold_slack_ns,0.068794
 ctp_tile,max_delays_ns,7.5
 ctp_tile,period_ns,7.5
-ctp_tile,power_mw,13.807
-ctp_tile,setup_slack_ns,0.835581
+ctp_tile,power_mw,14.9623
+ctp_tile,setup_slack_ns,1.16883
 ctp_tile,synth_cells,18583
-ctp_tile,timed_endpoints,17412
-ctp_tile,wire_length_um,1.74644e+06
+ctp_tile,timed_endpoints,17564
+ctp_tile,wire_length_um,1.8568e+06
