@@ -245,7 +245,12 @@ Every read-back rule depends on the content of the view and of every file
 that its session reads: the scripts and what they source, the PDK's and the
 SRAMs' Liberty of each corner that the session loads, the technology LEF,
 the constraints with the sign-off SDC helper that they source, the layout
-database, and the rules file itself. ``make handoff-dependencies`` takes
+database, and the rules file itself. Since release 1.2 it also depends on
+the executables that it runs (the timer, the layout tool and the Python
+interpreter, with the binary behind a wrapper script), the GDS rule on the
+Makefile that sets the SRAMs' empty cells, and the SDC rule on the tool
+settings that give its timer command. The Python modules and the shared
+libraries of those programs are not tracked. ``make handoff-dependencies`` takes
 each rule's inputs from its recipe, and for each input runs make in
 what-if mode with that file alone taken as changed and every other input
 held old, over stand-in views in a scratch folder. It fails unless the

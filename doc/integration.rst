@@ -45,6 +45,11 @@ committed.
      - the budgets that the macro was closed against
      - the timer on the netlist and SPEF, with no object left unmatched
        and the slack of each corner equal to the layout's
+   * - Spare list (``_spares.csv``)
+     - every spare cell's name, kind, cell, group, place and orientation,
+       for changes in metal alone
+     - a script, against the routed DEF, with every spare of the DEF
+       listed and every kind in every group
 
 The SDC of the sign-off runs computes the port budgets at run time from the
 mean clock arrival at the registers. The hand-off SDC has them written out
@@ -242,16 +247,19 @@ directly on its flip-flops.
      - Path
    * - 0 to 15
      - ``clk``
-     - 938 or 939 each
+     - 953 each
      - the four clock chains of each tile, tile 0 first
    * - 16 to 19
      - ``clk``
-     - 593 or 594 each
+     - 613 or 614 each
      - the macro's own flip-flops
    * - 20
      - ``ring_clk``
-     - 1,240
+     - 1,300
      - the macro's ring flip-flops, then the ring chains of the four tiles
+
+The chains include the spare flip-flops (98 at the top, 68 in each tile),
+which shift like the others.
 
 The lengths are those that the own check ``scan-shift`` traced and shifted
 through the routed netlists. The SRAMs' BIST inputs are tied inactive
@@ -270,23 +278,28 @@ it (``ANTENNAGATEAREA``), the diffusion area of its driver or diode
 (``ANTENNAMAXAREACAR``), under the ``OXIDE1`` model. The chip's antenna
 check must read them.
 
-No input needs a diode from the chip for the macro's own metal. The
-macro's ECO stage places a diode beside every input whose metal inside the
-macro, as the routed abstract gives it, exceeds the PDK's cumulative ratio
-of 200 to its gate area, and 22 inputs carry diffusion area (2.0 um2). Every
-other input stays at or below 169 times its gate area inside the macro
-(``scan_en``), and the tile's inputs at or below 45. The hand-off LEF's
-read-back fails on any input over the ratio without diffusion area.
+Every input of the macro carries diffusion area. The macro's ECO stage
+places an ``sg13g2_antennanp`` beside each of its 262 inputs (2.0 um2 of
+diffusion each), so the chip may route any length of metal to an input
+under the PDK's rules, and the pin tables give "any" in their column "Chip
+metal" for every input. The read-back of the hand-off LEF fails on any
+input of the macro without diffusion area. The macro's outputs carry
+0.71 um2 of diffusion and its inputs 0.18 to 1.93 um2 of gate area.
 
-The column "Chip metal" of the pin tables gives, for each input, the metal
-area that the chip's route may add to the net before its ratio at the
-macro's gates reaches 200. "any" marks an input with diffusion area, which
-takes at least 7,000 um2 of the chip's metal (``ring_in``) under the PDK's
-diffusion-area ratio. An input with only its gate area takes 6.5 um2
-(``accept_valid``) to 127 um2 (``scan_in[16]``), and most take 33 um2, so
-a longer route to those needs the chip's own antenna repair as for any
-gate. The macro's inputs carry 0.18 to 1.93 um2 of gate area and its
-outputs 0.71 um2 of diffusion.
+The tile's inputs are driven by the macro's own nets, whose antennas the
+macro's repair and sign-off cover. The tile places a diode only where its
+own metal inside runs over the ratio, and its inputs stay at or below 174
+times their gate area (``scan_en``).
+
+Spare cells and changes in metal
+--------------------------------
+
+Both levels carry spare cells in groups, as the specification describes:
+29 groups in each tile and 78 in the macro, every placed cell within
+150 um of a group that holds each kind. The spare list gives their names
+and places. A spare gate's inputs are tied low through the group's own tie
+cells and its output is open; a spare flip-flop is clocked, reset and on a
+scan chain, with ``D`` held low.
 
 Known limits
 ------------

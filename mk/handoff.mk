@@ -33,6 +33,16 @@ handoff_kit_libs = $(CELL_$(corner_key.$(2))_LIB) $(if $(filter ctp_core,$(1)),$
 handoff_tile_libs = $(if $(filter ctp_core,$(1)),$(foreach corner,$(2),$(HANDOFF)/ctp_tile/ctp_tile_$(corner).lib))
 handoff_libs = $(call handoff_kit_libs,$(1),$(2)) $(call handoff_tile_libs,$(1),$(2))
 
+# The programs that the read-backs run, by content: each command's executable, and the binary
+# behind a wrapper script of the same name with .bin. The GDS check's Python interpreter is
+# tracked, its klayout module and the shared libraries of all of them are not. The SRAMs' empty
+# cells, which the GDS check allows, are set in the Makefile, which its rule reads.
+tool_files = $(foreach tool,$(1),$(foreach path,$(realpath $(shell command -v $(tool))),$(path) $(wildcard $(path).bin)))
+HANDOFF_STA_FILES := $(call tool_files,$(firstword $(HANDOFF_STA)))
+HANDOFF_OPENROAD_FILES := $(call tool_files,$(firstword $(HANDOFF_OPENROAD)))
+HANDOFF_TIMING_FILES := $(call tool_files,$(firstword $(TIMING)))
+HANDOFF_PYTHON_FILES := $(call tool_files,$(HANDOFF_PYTHON))
+
 # the corners that a session reads, and no others
 handoff_lib_env = $(foreach corner,$(2),LIBS_$(corner)="$(strip $(call handoff_libs,$(1),$(corner)))")
 
@@ -41,15 +51,19 @@ handoff_lib_env = $(foreach corner,$(2),LIBS_$(corner)="$(strip $(call handoff_l
 # date, since only their own read-back writes them.
 HANDOFF_RULES := $(lastword $(MAKEFILE_LIST))
 HANDOFF_READ_BACK := scripts/handoff/read_back.tcl scripts/annotation.tcl $(HANDOFF_RULES)
-handoff_gds_inputs = $(LAYOUTS)/$(1)/final.gds scripts/handoff/check_gds.py $(HANDOFF_RULES)
-handoff_lef_inputs = $(LAYOUTS)/$(1)/views/$(1).lef scripts/handoff/read_lef.tcl $(TECH_LEF) $(HANDOFF_RULES)
-handoff_lib_inputs = $(LAYOUTS)/$(1)/views/$(1)_%.lib $(HANDOFF_READ_BACK)
-handoff_netlist_inputs = $(LAYOUTS)/$(1)/final.v $(HANDOFF_READ_BACK) $(call handoff_kit_libs,$(1),slow)
-handoff_spef_inputs = $(LAYOUTS)/$(1)/final_$(2).spef $(HANDOFF_READ_BACK) $(call handoff_kit_libs,$(1),$(2))
-handoff_spares_inputs = $(LAYOUTS)/$(1)/spares.csv $(LAYOUTS)/$(1)/final.def scripts/handoff/read_spares.py $(HANDOFF_RULES)
+handoff_gds_inputs = $(LAYOUTS)/$(1)/final.gds scripts/handoff/check_gds.py $(HANDOFF_RULES) Makefile $(HANDOFF_PYTHON_FILES)
+handoff_lef_inputs = $(LAYOUTS)/$(1)/views/$(1).lef scripts/handoff/read_lef.tcl $(TECH_LEF) $(HANDOFF_RULES) \
+  $(HANDOFF_OPENROAD_FILES)
+handoff_lib_inputs = $(LAYOUTS)/$(1)/views/$(1)_%.lib $(HANDOFF_READ_BACK) $(HANDOFF_STA_FILES)
+handoff_netlist_inputs = $(LAYOUTS)/$(1)/final.v $(HANDOFF_READ_BACK) $(call handoff_kit_libs,$(1),slow) $(HANDOFF_STA_FILES)
+handoff_spef_inputs = $(LAYOUTS)/$(1)/final_$(2).spef $(HANDOFF_READ_BACK) $(call handoff_kit_libs,$(1),$(2)) \
+  $(HANDOFF_STA_FILES)
+handoff_spares_inputs = $(LAYOUTS)/$(1)/spares.csv $(LAYOUTS)/$(1)/final.def scripts/handoff/read_spares.py $(HANDOFF_RULES) \
+  $(HANDOFF_PYTHON_FILES)
 handoff_sdc_inputs = $(HANDOFF_SDC_DIR)/$(1)_%.sdc $(SIGNOFF_SDC_HELPER) $(LAYOUTS)/$(1)/final.odb \
   scripts/handoff/resolve_sdc.tcl $(HANDOFF_READ_BACK) \
-  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_kit_libs,$(1),$(corner)))
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_kit_libs,$(1),$(corner))) \
+  tools/tools.mk $(HANDOFF_STA_FILES) $(HANDOFF_TIMING_FILES)
 
 # A session logged beside the views. It fails on an error, and also on any warning or object
 # not found, since the timer reads on past both.

@@ -7,7 +7,7 @@ views = sys.argv[4:]
 if not views:
     sys.exit("manifest: no views given")
 
-kinds = {".gds": "GDS", ".lef": "LEF", ".lib": "Liberty", ".v": "netlist", ".spef": "SPEF", ".sdc": "SDC"}
+kinds = {".gds": "GDS", ".lef": "LEF", ".lib": "Liberty", ".v": "netlist", ".spef": "SPEF", ".sdc": "SDC", ".csv": "spare list"}
 rows = []
 for path in views:
     level = os.path.basename(os.path.dirname(path))
