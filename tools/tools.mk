@@ -27,3 +27,12 @@ run_timing = $(TIMING) $(1)
 SIMULATOR = poppy sim --seed 1 --threads $(CHECK_THREADS)
 run_simulator = $(SIMULATOR) --top $(1)
 run_gate_simulator = $(SIMULATOR) -nospecify --top $(1)
+
+# The same with the timer's SDF on the netlist's instance, the wires into its output ports
+# included, the cells' timing checks acting with their negative limits, and every violation
+# written to a report: $(1) top, $(2) min or max, $(3) the instance that the SDF describes,
+# $(4) SDF file, $(5) report
+run_timed_gate_simulator = $(SIMULATOR) -neg_tchk -sdf_port_wires -sdf $(2):$(3)=$(4) -tchk_report $(5) --top $(1)
+
+# the annotation, violation and error counts of such a run, from its log and report
+run_simulation_summary = python3 tools/simulation_summary.py $(1) $(2)
