@@ -371,3 +371,6 @@ cell-classes:
 	  echo "$$level"; grep '^cell classes: ' $(OWN_OUT)/cells/$$level.log | tail -11 | sed 's/^cell classes: /  /'; \
 	done
 
+
+# gate-level runs of the routed netlists with the timer's delays and the cells' timing checks
+include mk/gls.mk

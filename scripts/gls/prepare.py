@@ -1,0 +1,217 @@
+#!/usr/bin/env python3
+"""usage: scripts/gls/prepare.py RTL_DIR TOP_NETLIST TILE_NETLIST OUT_DIR CORNER...
+
+Writes OUT_DIR/ctp_core_routed.v, the top netlist under the module name ctp_core_routed,
+OUT_DIR/excused.txt, the synchronizer registers whose timing checks are switched off,
+OUT_DIR/scan/ctp_core_chains.svh, the scan chains as the scan flush check traces them, and for
+each corner OUT_DIR/CORNER/simulation.sdf, the timer's OUT_DIR/CORNER/ctp_core.sdf without the
+timing checks of those registers.
+"""
+import importlib.machinery
+import importlib.util
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent.parent
+
+ROUTED_TOP = "ctp_core_routed"
+TILE_MODULE = "ctp_tile"
+FLOP = re.compile(r"sg13g2_s?df\w*_\d+$")
+
+# the registers excused in each kind of synchronizer, and why
+SYNCHRONIZERS = {
+    "ctp_sync": (["stage1"], "first stage of the synchronizer of {data} into {clock}, whose data "
+                 "changes at any time against {clock}"),
+    "ctp_reset_sync": (["stage1", "stage2"], "reset synchronizer of {reset} into {clock}: the "
+                       "reset is asserted at any time and released untimed (a bounded delay from "
+                       "the port), and the second stage's own release follows the first stage "
+                       "into the same register pair"),
+}
+
+
+class PrepareError(Exception):
+    pass
+
+
+def rtl_instances(rtl_dir):
+    """{module: [(child module, instance name, {port: net})]} of the RTL's plain instances."""
+    modules = {}
+    for path in sorted(Path(rtl_dir).glob("*.sv")):
+        text = re.sub(r"//[^\n]*", "", path.read_text())
+        for match in re.finditer(r"\bmodule\s+(\w+)(.*?)\bendmodule", text, flags=re.S):
+            children = []
+            for child in re.finditer(r"^\s*(ctp_\w+)\s+(?:#\s*\((?:[^()]|\([^()]*\))*\)\s*)?(u_\w+)\s*\(((?:[^()]|\([^()]*\))*)\);",
+                                     match.group(2), flags=re.M):
+                ports = dict(re.findall(r"\.(\w+)\s*\(\s*([^()\s]+)\s*\)", child.group(3)))
+                children.append((child.group(1), child.group(2), ports))
+            modules[match.group(1)] = children
+    if "ctp_core" not in modules:
+        raise PrepareError(f"{rtl_dir}: no module ctp_core")
+    return modules
+
+
+def synchronizer_registers(modules):
+    """[(RTL path of the register, reason)] below ctp_core, tiles included."""
+    found = []
+
+    def walk(module, path):
+        for child, name, ports in modules.get(module, []):
+            child_path = f"{path}.{name}" if path else name
+            if child in SYNCHRONIZERS:
+                stages, reason = SYNCHRONIZERS[child]
+                text = reason.format(data=ports.get("async_in", "?"), reset=ports.get("async_rst_n", "?"),
+                                     clock=ports.get("clk", "?"))
+                if "?" in text:
+                    raise PrepareError(f"{child_path}: ports of {child} not read from the RTL")
+                for stage in stages:
+                    found.append((f"{child_path}.{stage}", text))
+            else:
+                walk(child, child_path)
+
+    walk("ctp_core", "")
+    if not found:
+        raise PrepareError("no synchronizer found in the RTL below ctp_core")
+    return found
+
+
+def netlist_cells(path, module):
+    """{instance name: cell} of one module of a netlist, names without their escape."""
+    text = Path(path).read_text()
+    match = re.search(rf"\bmodule\s+{module}\b(.*?)\bendmodule", text, flags=re.S)
+    if not match:
+        raise PrepareError(f"{path}: no module {module}")
+    cells = {}
+    for cell, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", match.group(1), flags=re.M):
+        if cell not in ("module", "input", "output", "wire", "assign"):
+            cells[name.lstrip("\\")] = cell
+    return cells
+
+
+def sdf_name(name):
+    return re.sub(r"([^A-Za-z0-9_])", r"\\\1", name)
+
+
+def locate(registers, top_cells, tile_cells):
+    """[(simulation path below the routed top, SDF instance, cell, reason)] for every register."""
+    located = []
+    for rtl_path, reason in registers:
+        parts = rtl_path.split(".")
+        if re.fullmatch(r"u_tile\d+", parts[0]):
+            prefix, inner, cells = parts[0], ".".join(parts[1:]), tile_cells
+        else:
+            prefix, inner, cells = "", rtl_path, top_cells
+        pattern = re.compile(re.escape(inner) + r"(\[\d+\])?(\$\S*)?$")
+        matches = [name for name in cells if pattern.match(name)]
+        if len(matches) != 1:
+            raise PrepareError(f"{rtl_path}: {len(matches)} netlist instances match, expected one")
+        name = matches[0]
+        if not FLOP.match(cells[name]):
+            raise PrepareError(f"{rtl_path}: {name} is a {cells[name]}, not a flip-flop")
+        escaped = f"\\{name} "
+        simulation = f"{prefix}.{escaped}" if prefix else escaped
+        instance = f"{prefix}/{sdf_name(name)}" if prefix else sdf_name(name)
+        located.append((simulation, instance, cells[name], reason))
+    return located
+
+
+def routed_top(netlist, out_path):
+    text = Path(netlist).read_text()
+    renamed, count = re.subn(r"^module\s+ctp_core\b", f"module {ROUTED_TOP}", text, flags=re.M)
+    if count != 1:
+        raise PrepareError(f"{netlist}: {count} modules ctp_core, expected one")
+    out_path.write_text(f"// generated by scripts/gls/prepare.py from {netlist}, module renamed\n{renamed}")
+
+
+def simulation_sdf(source, target, instances):
+    """Copy the SDF without the TIMINGCHECK entries of the excused instances; returns their count."""
+    removed = set()
+    cell = None
+    skip_depth = 0
+    with open(source) as reader, open(target, "w") as writer:
+        for line in reader:
+            stripped = line.strip()
+            if skip_depth:
+                skip_depth += line.count("(") - line.count(")")
+                continue
+            if stripped.startswith("(INSTANCE"):
+                cell = stripped[len("(INSTANCE"):].rstrip(")").strip()
+            elif stripped == '(CELLTYPE "ctp_core")':
+                line = line.replace('"ctp_core"', f'"{ROUTED_TOP}"')
+            elif stripped.startswith("(TIMINGCHECK") and cell in instances:
+                removed.add(cell)
+                skip_depth = line.count("(") - line.count(")")
+                continue
+            writer.write(line)
+    missing = set(instances) - removed
+    if missing:
+        raise PrepareError(f"{source}: no timing checks for {sorted(missing)[0]}")
+    return len(removed)
+
+
+def scan_shift_module():
+    path = ROOT / "scripts" / "scan_shift"
+    loader = importlib.machinery.SourceFileLoader("scan_shift", str(path))
+    spec = importlib.util.spec_from_loader("scan_shift", loader)
+    module = importlib.util.module_from_spec(spec)
+    loader.exec_module(module)
+    return module
+
+
+def chain_table(top_netlist, tile_netlist, out_path):
+    """The chains of the routed top, traced by the scan flush check's own code."""
+    scan = scan_shift_module()
+    tile = scan.read_netlist(tile_netlist)
+    top = scan.read_netlist(top_netlist)
+    tile_level, tile_found = scan.trace_level(tile[TILE_MODULE], 5)
+    tile_chains = [(flops, inverted) for _, _, flops, inverted, _ in tile_found]
+    top_level, found = scan.trace_level(top["ctp_core"], 21, tile_chains)
+    flops = top_level.flops + 4 * tile_level.flops
+    chained = sum(length for _, _, length, _, _ in found)
+    if chained != flops or any(chain != port for chain, port, *_ in found):
+        raise PrepareError(f"scan chains: {chained} flops on chains, {flops} in the netlists, or a chain off its scan_in")
+    values = lambda column: ", ".join(str(row[column]) for row in found)
+    out_path.parent.mkdir(parents=True, exist_ok=True)
+    out_path.write_text(
+        "// generated by scripts/gls/prepare.py with the tracing of scripts/scan_shift\n"
+        f"localparam int CHAINS = {len(found)};\n"
+        f"localparam int LENGTH [CHAINS] = '{{{values(2)}}};\n"
+        f"localparam bit INVERTED [CHAINS] = '{{{values(3)}}};\n"
+        f"localparam int RING_CHAIN = {len(found) - 1};\n"
+        f"localparam int EXTRA = {scan.EXTRA_CYCLES};\n")
+    return len(found), chained
+
+
+def main():
+    if len(sys.argv) < 6:
+        sys.exit(__doc__)
+    rtl_dir, top_netlist, tile_netlist, out_dir = sys.argv[1:5]
+    corners = sys.argv[5:]
+    out = Path(out_dir)
+    out.mkdir(parents=True, exist_ok=True)
+
+    registers = synchronizer_registers(rtl_instances(rtl_dir))
+    located = locate(registers, netlist_cells(top_netlist, "ctp_core"), netlist_cells(tile_netlist, TILE_MODULE))
+    routed_top(top_netlist, out / f"{ROUTED_TOP}.v")
+    chains, chained = chain_table(top_netlist, tile_netlist, out / "scan" / "ctp_core_chains.svh")
+    print(f"gls prepare: {chains} scan chains, {chained} flip-flops")
+
+    lines = ["# generated by scripts/gls/prepare.py from the RTL and the routed netlists",
+             "# registers whose timing checks are switched off: simulation path, SDF instance, cell, reason"]
+    lines += [f"{simulation}\t{instance}\t{cell}\t{reason}" for simulation, instance, cell, reason in located]
+    (out / "excused.txt").write_text("\n".join(lines) + "\n")
+    print(f"gls prepare: {len(located)} excused registers")
+    for simulation, _, cell, reason in located:
+        print(f"  {simulation.replace(chr(92), '').strip()} ({cell}): {reason.split(':')[0].split(',')[0]}")
+
+    instances = {instance for _, instance, _, _ in located}
+    for corner in corners:
+        count = simulation_sdf(out / corner / "ctp_core.sdf", out / corner / "simulation.sdf", instances)
+        print(f"gls prepare: {corner}: timing checks of {count} instances left out of simulation.sdf")
+
+
+if __name__ == "__main__":
+    try:
+        main()
+    except (PrepareError, OSError, KeyError) as error:
+        sys.exit(f"gls prepare: {error}")
