@@ -23,10 +23,9 @@ FLOP = re.compile(r"sg13g2_s?df\w*_\d+$")
 SYNCHRONIZERS = {
     "ctp_sync": (["stage1"], "first stage of the synchronizer of {data} into {clock}, whose data "
                  "changes at any time against {clock}"),
-    "ctp_reset_sync": (["stage1", "stage2"], "reset synchronizer of {reset} into {clock}: the "
-                       "reset is asserted at any time and released untimed (a bounded delay from "
-                       "the port), and the second stage's own release follows the first stage "
-                       "into the same register pair"),
+    "ctp_reset_sync": (["stage1", "stage2"], "reset synchronizer of {reset} into {clock}: both "
+                       "registers take the port's reset, which is asserted at any time and whose "
+                       "release is only bounded in delay"),
 }
 
 
