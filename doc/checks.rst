@@ -197,6 +197,389 @@ since sign-off judges them. The check was seen to fail on a build without
 the tile's routed database, and on the tile SPEF cut short that the flat
 timing failed on.
 
+Gate-level runs with the timer's delays
+---------------------------------------
+
+``make gls`` runs the routed netlists of both levels in the simulator with
+the delays and timing checks that the timer writes for the slow and the fast
+corner, seven runs at each corner, two at a time. The layouts must be built
+first. Each run leaves its log, the simulator's report of timing-check
+violations and a verdict line under ``build/gls/CORNER/RUN``, and ``make
+gls`` ends with a count of passed and failed runs. A run is made again when
+a file that it reads changes, and a failed run is always made again.
+
+One timer session for each corner reads both netlists, links the tile's at
+``u_tile0`` to ``u_tile3``, and reads the top's extraction and the tile's
+below each instance, as the flat timing does, with the Liberty files of that
+corner. It stops on a driver that has a load but no parasitics. With the
+functional constraints and the clocks propagated, it writes the SDF of the
+whole hierarchy and a table of the figures that the runs need: the period and
+the mean arrival of each clock at its registers, the band from the earliest
+to the latest arrival, and the input and output delays of every port in both
+modes, as the timer resolved them. The mean arrival is the one from which the
+constraints count the port budgets when they are read flat. The slow corner's
+runs take the maximum delays of the SDF and the fast corner's the minimum.
+``scripts/gls/prepare.py`` then writes a copy of the top netlist whose module
+is named ``ctp_core_routed``, the table of scan chains, the list of excused
+registers and, for each corner, the SDF that the simulator reads, which is the
+timer's without the timing checks of those registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mean arrival (band), ns
+     - Slow corner
+     - Fast corner
+   * - ``clk``
+     - 2.157 (1.728 to 2.704)
+     - 0.860 (0.690 to 1.079)
+   * - ``ring_clk``
+     - 1.426 (1.336 to 1.579)
+     - 0.601 (0.564 to 0.654)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Run
+     - Bench
+     - What it holds
+   * - ``workload``, ``core_reset``, ``accept``, ``stall``, ``commit``
+     - the top-level bench, unchanged, on the harness below
+     - the bench's own comparison with the model, and the harness's port
+       timing and unknown-value checks
+   * - ``scan``
+     - ``tb/gls/scan_flush_tb.sv``
+     - the scan flush in the shift mode at 20 MHz: the chains as the scan
+       shift check traces them, the ``clk`` chains shifted with ``ring_clk``
+       stopped and then the ``ring_clk`` chain with ``clk`` stopped, each with
+       a random pattern 37 bits longer than itself. Every ``scan_in`` changes
+       at the mean arrival plus its input delay of the corner's side, every
+       ``scan_out`` is compared at the arrival plus the period minus its
+       output delay and must not move outside its window.
+   * - ``ring``
+     - ``tb/gls/ring_cross_tb.sv``
+     - eight events under the default configuration, a ring load of
+       configuration B of the commit case and 300 commits, eight events that
+       must give B's records, and the ring read back, whose configuration
+       must be B's and whose status must count the eight events. ``ring_clk``
+       runs 3 ps slower than seven ``clk`` periods, starting with its edges
+       at the registers together with those of ``clk``, so that over the
+       commits its edges move 8.07 ns against ``clk`` and the crossings
+       launch at every point of the ``clk`` period. Every port is timed as in
+       the scan run, the ring inputs at their minimum at the fast corner.
+
+A run passes only if the simulator exits with 0, the SDF annotation matched
+every cell and resolved every wire without a parse error, both the
+simulator's count of violations and its report show none, the bench's pass
+lines are present, and no error line is.
+
+Port timing of the top-level bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/gls/ctp_core_timed.sv`` is a module named ``ctp_core`` that holds the
+routed top and passes clocks, inputs and resets to it through transport
+delays, so that the bench instantiates it as ``dut`` as it stands. The bench
+drives its ``clk`` inputs 20% into the cycle (1.5 ns) and samples every output
+at the falling edge of ``clk``, and it drives and samples the ring port at the
+falling edge of ``ring_clk``.
+
+With L the mean arrival of ``clk``, D the input delay of a port (its maximum
+at the slow corner and its minimum at the fast one) and Dref the least D of
+the ``clk`` inputs, the netlist's ``clk`` edges lead the bench's by L + Dref −
+1.5 ns and each input is delayed by D − Dref. Every input therefore changes L
++ D after the netlist's edge, as the constraints say. An output launched by a
+netlist edge is sampled by the bench L + Dref + 2.25 ns after that edge. The
+harness fails the run if an output changes earlier than L + Omin after a
+netlist edge, or later than the bench's sample or P + L − Omax, whichever
+comes first, so that the value that the bench compares is the one that the
+constraints hold from P + L − Omax to P + L + Omin. At the slow corner the
+bench samples inside that window. At the fast corner it samples 1.40 ns
+(``result_*``) and 2.15 ns (``readout_*``, ``scan_out``) before the window
+opens, and the outputs are held there to a stricter window than the
+constraints give.
+
+The ring port follows the same rule, with the falling edge of ``ring_clk`` as
+drive and sample time. Its inputs take their maximum delay at both corners,
+because an input that changes at its minimum delay reaches ``ring_out`` one
+``ring_clk`` cycle later than the bench expects. The ring run drives them at
+their minimum at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Harness figure, ns
+     - Slow corner
+     - Fast corner
+   * - ``clk`` edges of the netlist lead the bench's by
+     - 3.657
+     - −0.540
+   * - Inputs change after the netlist's ``clk`` edge
+     - 5.157 (``accept_*`` 5.557)
+     - 0.960
+   * - ``result_*`` may change after the edge
+     - 2.157 to 5.907
+     - 0.860 to 3.210
+   * - ``readout_*`` and ``scan_out[19:0]`` may change after the edge
+     - 2.157 to 6.657
+     - 0.860 to 3.210
+   * - ``ring_clk`` edges of the netlist lead the bench's by
+     - −3.574
+     - −4.400
+   * - Ring inputs change after the netlist's ``ring_clk`` edge
+     - 21.426
+     - 20.601
+   * - ``ring_out`` and ``scan_out[20]`` may change after the edge
+     - 1.426 to 21.426
+     - 0.601 to 20.601
+   * - Delay of ``rst_n`` and of ``ring_rst_n``
+     - 0.810 and 5.032
+     - 3.675 and 5.008
+
+Each reset is delayed so that a release at the bench's drive time falls
+midway between two arrival bands of its clock, and the run fails if a release
+of ``rst_n`` falls inside the band of ``clk`` or one of ``ring_rst_n`` inside
+the band of ``ring_clk``. The release of ``rst_n`` at the ``ring_clk``
+registers that it also reaches is not placed. The netlist's ``clk`` starts
+four cycles after the core reset is asserted. The kit's flip-flop model checks
+D against CLK even while its reset holds the register, and with ``clk``
+running from time 0 the ripple of the first assertion gave 124 setup
+violations at the slow corner on tile registers that were held in reset.
+``ring_clk`` runs from time 0, since the bench expects the ring reset to clear
+``ring_out`` at its first falling edge.
+
+The harness also fails a run if the bench changes a ``clk`` input at any other
+time than its drive time or a ring input at any other time than the falling
+edge, if a clock's period differs from the constraints', on an unknown
+control output or ``ring_out`` once the resets have acted, and on an unknown
+data output while its valid is high. ``readout_data`` loads the FIFO's read
+data while the port is idle, which is unknown until the SRAM has been
+written, in the RTL as well.
+
+Excused registers
+~~~~~~~~~~~~~~~~~
+
+The kit's flip-flop model turns a violation into an unknown output. The timing
+checks of these registers are switched off, by leaving them out of the
+simulator's SDF, and no others. ``scripts/gls/prepare.py`` finds every
+instance of ``ctp_sync`` and ``ctp_reset_sync`` in the RTL below ``ctp_core``,
+matches each register by its RTL name in the netlists, fails unless exactly
+one flip-flop matches, and lists them with their reasons in
+``build/gls/excused.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Register
+     - Reason
+   * - ``u_config.u_commit_sync.stage1``
+     - first stage of the synchronizer of ``ring_commit`` into ``clk``, whose
+       data changes at any time against ``clk``
+   * - ``u_tileN.u_ring.u_commit_sync.stage1``, N = 0 to 3
+     - the same in each tile
+   * - ``u_ring.u_ack_sync.stage1``
+     - first stage of the synchronizer of ``commit_ack`` into ``ring_clk``
+   * - ``u_core_reset.stage1`` and ``stage2``
+     - reset synchronizer of ``rst_n`` into ``clk``: both registers take the
+       port's reset, which is asserted at any time and whose release is only
+       bounded in delay
+   * - ``u_ring_reset.stage1`` and ``stage2``
+     - the same for ``ring_rst_n`` into ``ring_clk``
+   * - ``u_core_ring_reset.stage1`` and ``stage2``
+     - the same for ``rst_n`` into ``ring_clk``
+
+Exceptions of the constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints hold no multicycle path. Every false path and bound below is
+between the two clocks or from a reset port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Exception
+     - Level, mode
+     - Run that exercises it
+   * - ``set_max_delay 7.5`` and ``set_false_path -hold`` from ``rst_n`` and
+       ``ring_rst_n``
+     - top, ``func``
+     - every run of the bench (reset at the start), ``core_reset`` (core
+       resets in traffic), ``ring`` (releases placed between bands)
+   * - the same
+     - top, ``shift``
+     - none: the scan run holds both resets released, as a tester does, so
+       the ports' paths to every reset pin are timed by sign-off alone
+   * - ``set_max_delay 7.5`` and ``set_false_path -hold`` from ``ring_clk`` to
+       ``clk`` (``ring_commit`` into its synchronizers, the configuration
+       segment into the shadow registers)
+     - top and tile, ``func``
+     - ``ring`` (300 commits at every point of the ``clk`` period), and
+       ``commit``, ``workload``, ``accept``, ``stall``, ``core_reset`` at the
+       bench's phases
+   * - ``set_max_delay 7.5`` and ``set_false_path -hold`` from ``clk`` to
+       ``ring_clk`` (``commit_ack`` into its synchronizer, the status words
+       into the ring)
+     - top, ``func``
+     - the same runs. In ``ring`` the acknowledgment reaches its first stage
+       3 to 11 ns and 26 to 34 ns before the ``ring_clk`` edge, never inside
+       its window, since it follows the edge that started the commit by a
+       fixed count of ``clk`` cycles
+   * - all of the above
+     - top and tile, ``shift``
+     - none: the scan run stops one clock while the other shifts, so no path
+       between them launches and captures
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Slow corner
+     - Fast corner
+   * - ``workload``
+     - pass, 59 s
+     - pass, 57 s
+   * - ``core_reset``
+     - fail, 245 s
+     - fail, 246 s
+   * - ``accept``
+     - pass, 1,164 s
+     - pass, 1,125 s
+   * - ``stall``
+     - pass, 618 s
+     - pass, 594 s
+   * - ``commit``
+     - pass, 346 s
+     - pass, 334 s
+   * - ``scan``
+     - pass, 88 s
+     - pass, 90 s
+   * - ``ring``
+     - pass, 85 s
+     - pass, 72 s
+
+From an empty ``build/gls``, with the layouts built, ``make gls`` took 2,613
+s (44 minutes) on a machine that other jobs loaded to a load average of up to
+20, and 2,000 s (33 minutes) on an earlier run of the same simulations at a lower
+load. The two timer sessions and the preparation take about a minute, and
+``accept`` and ``stall`` most of the rest. Made again with nothing changed,
+it redid the two failed runs in 170 s. It is not part of ``make ci``, whose
+runs would also have to build both layouts first.
+
+Known misses and what is not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``core_reset`` fails at both corners and stays in as a listed miss, on
+three counts.
+
+* The bench requires ``result_valid`` and ``readout_valid`` low at the first
+  falling edge of ``clk`` after it asserts ``rst_n``, 1.35 ns later. The
+  routed top clears them about 4 ns after its ``rst_n`` port at the slow
+  corner, behind the harness's 0.81 ns. No constraint bounds that path,
+  since the reset's bound ends at the synchronizers and the timer does not
+  time through a register's reset-to-Q arc.
+* In the cycle in which it asserts ``rst_n`` the bench changes ``tower_*`` and
+  ``accept_event`` 2.4 ns into the cycle, 0.9 ns after its drive time, which
+  the harness fails. The core ignores those transfers in the reset.
+* The assertion ripples from the cleared registers to D pins of others close
+  to a ``clk`` edge. Over the whole run there were 7 setup violations at the
+  slow corner and 19 at the fast one. Six and fifteen of them were on
+  registers that the reset held at that edge (RESET_B low). One at the slow
+  corner (``u_sort.top_list[43]``) and four at the fast one
+  (``u_tile2.u_output.slot[0][77]``, ``u_feeder.partial[34]``, ``[35]``,
+  ``[39]``) were on registers without a reset, which a reset asserted while
+  ``clk`` runs can leave metastable. No record of the run showed them.
+
+With a scratch copy of the bench without the first check and the harness's
+drive check only noted, the bench passed ``core_reset`` at both corners, with
+the violations of the third count still reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Pending
+     - Reason
+   * - Setup violations on registers held in reset
+     - tool: the kit's flip-flop model checks D against CLK while RESET_B
+       holds the register (its ``$setuphold`` has no condition on
+       RESET_B), so a core reset asserted while ``clk`` runs reports
+       violations on registers that ignore D. This is also why the harness
+       starts ``clk`` after the first assertion. Until the model is mended, a
+       probe generated from the violation report reads RESET_B of each
+       reported register at its reference edge, and only a row with RESET_B
+       high may be taken as a miss. A scratch probe of that kind gave the
+       counts of ``core_reset`` above.
+
+Not run, or run only in part:
+
+* The other seven runs of the bench (``ring_reset``, ``ring_reset_commit``,
+  ``idle_commit``, ``framing``, ``switch``, ``core_pulse``,
+  ``commit_reset``). ``core_pulse`` and ``commit_reset`` assert ``rst_n`` at
+  other offsets and would meet the first count of ``core_reset`` again.
+* The typical corner, and the tile alone with its own bench.
+* The bench's ring inputs at their minimum delay, and its outputs at the fast
+  corner in the constraints' own window. The ring run covers the first, and
+  the stricter window of the harness covers the second.
+* The release of ``rst_n`` against ``ring_clk``, which the harness does not
+  place, and the first stage of the ``commit_ack`` synchronizer inside its
+  window (see the exceptions above).
+* The SRAMs' negative setup limits, which the simulator can't meet together
+  with their positive holds and checks at 0 ns, a stricter check. The paths
+  from the SRAMs' BIST clocks keep the model's own delay. Their enables are
+  tied low.
+* The shift mode's own SDF. The scan run uses the SDF written with the
+  functional constraints, with the arcs that case analysis turns off written
+  too.
+
+Seen to fail
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - Seen to fail on
+   * - The flow (``make gls-fault``)
+     - a copy of the slow SDF with the wire from ``tower_valid`` 11.25 ns
+       long (1.5 periods): event 0 latency 34 cycles and four records
+       shifted by one event in ``workload``
+   * - No timing-check violation
+     - ``ring`` with the timer's SDF as written, nothing excused: 39 setup
+       violations, all on the first stages of the five ``ring_commit``
+       synchronizers (``RING PASS`` all the same)
+   * - Output windows
+     - a copy with the wire into ``result_data[0]`` 3.75 ns long:
+       ``result_*`` changed 7.124 ns after the netlist's edge, outside 2.157
+       to 5.907 ns, while the bench passed
+   * - Unknown outputs
+     - a copy with the wire into ``result_valid`` 11.25 ns long: unknown at
+       the first falling edge, for the harness and the bench
+   * - Drive times
+     - ``core_reset`` as it stands (2.4 ns)
+   * - Reset releases
+     - a copy of the table with the ``clk`` band from 0 to 7.4 ns:
+       ``rst_n`` released 0.850 ns after the netlist's edge, inside the band
+   * - SDF annotation
+     - a copy with one instance renamed: 102,905 of 102,906 cells matched
+   * - Scan run
+     - a chain table with chain 0 one flip-flop short: 498 mismatches
+   * - Ring run
+     - a copy that loads configuration A for B: the records of events 8 to
+       11 differ, and the configuration read back. With 250 commits it failed
+       on a walk of 6.72 ns, short of a whole period.
+   * - Excused registers
+     - a copy of the top netlist with ``u_ring.u_ack_sync.stage1`` renamed:
+       no netlist instance matches
+   * - Timer session
+     - a tile SPEF cut after 15,000 of its nets: 29,532 drivers without
+       parasitics
+
 Hand-off read-backs and the layout study
 ----------------------------------------
 
