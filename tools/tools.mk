@@ -12,6 +12,10 @@ TOOL_VERSIONS = gatesyn --version; laypnr --version; openroad -version; poppy --
 
 run_synthesis = $(SYNTHESIS) $(SYNTHESIS_SCRIPT)
 run_layout = $(LAYOUT) $(1)
+
+# A metal-only change may add no cell: the router's own antenna cure, which places diodes, is
+# left out, and the ECO stage takes spare diodes instead.
+ROUTE_METAL_ONLY = -skip_antennas
 run_viewer = $(VIEWER) $(1)
 
 # lint and elaboration of the RTL, with the kit's SRAM models where they lie
