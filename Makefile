@@ -177,6 +177,9 @@ include mk/handoff.mk
 # three layouts of the top, for the spread of its setup slack
 include mk/study.mk
 
+# metal-only ECOs on the spare cells of a routed level
+include mk/eco.mk
+
 .PHONY: synth-tile floorplan-tile scan-tile pdn-tile place-tile cts-tile groute-tile route-tile eco-tile finish-tile
 .PHONY: gds-tile views-tile picture-tile tile
 .PHONY: synth-core floorplan-core scan-core pdn-core place-core cts-core groute-core route-core eco-core finish-core

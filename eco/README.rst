@@ -1,0 +1,158 @@
+Metal-only ECOs
+===============
+
+A change asked for after tape-out is made on the spare cells of a routed
+level, so that only the metal above the cells changes. The frozen design's RTL
+and scripts stay as they are and make still rebuilds the level's database.
+The change itself is a patch of the RTL, and of the bench where its behaviour
+shows, which make applies to a copy, and the layout is changed by a script on
+the level's routed database (``build/LEVEL/final.odb``). Each ECO has its own
+sign-off configuration with the level's locked limits.
+
+The two drills below prove the stage. They are not part of a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO
+     - Level
+     - Change
+   * - ``frame_flag``
+     - ``ctp_core``
+     - A status bit that shows framing errors since the previous commit
+   * - ``halo_pass``
+     - ``ctp_tile``
+     - Halo positions answer a pass of R2 or R3 with zero
+
+Description of an ECO
+---------------------
+
+``eco/NAME/`` holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``*.patch``
+     - Unified diffs from the project's root (``patch -p1``) of files in
+       ``rtl/`` and ``tb/``, applied in name order
+   * - ``LEVEL.toml``
+     - The sign-off configuration, named after the level that the ECO
+       changes (``ctp_core.toml`` or ``ctp_tile.toml``)
+   * - ``README.rst``
+     - What the change is, why it was asked for, and its figures
+
+The configuration includes the level's locked limits and is named
+``LEVEL-NAME``, so that the lock applies to it and its record stands apart
+from the level's. Its files and design description point into
+``build/eco/NAME``. Its ``[frozen]`` table compares the layout with the
+level's routed DEF and keeps ``base_layers``, ``pins`` and ``outline``, and
+its goals allow no cell of the base to be added, removed, resized or moved.
+
+Flow
+----
+
+``make eco-metal ECO=NAME`` builds the level if it is not built and then runs
+these steps, with all results in ``build/eco/NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Script
+     - Result
+   * - Patched copy of ``rtl/`` and ``tb/``, and a design description that
+       names it
+     - ``mk/eco.mk``
+     - ``src/``, ``design.json``
+   * - The copy synthesized as the level is
+     - the project's synthesis script
+     - ``1_synth.v``
+   * - The copy synthesized again with the spare cells' kinds alone
+     - the project's synthesis script, every other logic cell excluded
+     - ``spare_synth.v``
+   * - The patch: changed pins, gates on spare cells, reused nets
+     - ``flow/eco_patch.py``
+     - ``patch.tcl``, ``patch_summary.txt``
+   * - The patch applied to the routed database and the touched nets routed
+       again
+     - ``flow/eco_metal.tcl``
+     - ``9_eco.odb``, ``.def``
+   * - Antenna check that reads the tile's gate areas
+     - ``flow/antennas.tcl``
+     - ``9_eco_antennas.rpt``
+   * - Final checks, netlist, parasitics at three corners
+     - ``flow/finish.tcl``
+     - ``final.odb``, ``.def``, ``.v``, ``final_slow.spef``, ``_typ.spef``,
+       ``_fast.spef``
+   * - GDS, abstract and timing views, picture
+     - ``flow/gds.py``, ``flow/views.tcl``, ``flow/picture.tcl``
+     - ``final.gds``, ``views/``, ``LEVEL_final.png``
+   * - Slack of the level and of the changed register pins, before and after
+     - ``flow/eco_paths.tcl``
+     - ``reports/eco_paths.rpt``
+
+``make eco-signoff ECO=NAME`` then runs the sign-off command on the ECO's
+configuration, with its results in ``build/signoff/eco_NAME``. A change at the
+top needs the tile's whole sign-off run in ``build/signoff/ctp_tile``, which
+the check of the levels reads.
+
+Finding the change
+------------------
+
+The patch is derived from the netlists, with no hand-written gates. The pins
+that the change touches are found by simulating the base and the patched
+netlist together, 4,096 random states at once, cut at registers, macros and
+ports, which keep their names through synthesis. A register input or an
+output port whose value differs, and every pin of a new register, is a
+changed pin. An output port, a clock pin or a removed register refuses the
+ECO.
+
+The logic of each changed pin is copied from the netlist of spare kinds,
+from the pin back to registers, ports and macro pins. A net of that copy
+whose function a net of the layout already has is taken from the layout
+instead, complemented by an inverter where that is the cheaper match. A match
+is used only once it is proved: over every input combination where the two
+cones have at most 20 inputs, and by the SMT solver z3 where they have more.
+The copied logic is then covered again by single spare gates, over cuts of up
+to four nets, a mux serving as an OR gate for example. A gate's cost is one
+plus the distance of the next free spare of its kind in units of 150 um, so
+that a kind that the nearby groups run out of gives way to others.
+
+Where buffers or inverters of the base fed only changed pins, the new logic
+drives their input, so that the repair's buffer trees stay in place. A cell
+whose output net loses every load is taken off that net and left in place.
+
+Every new gate takes the free spare of its kind nearest to the point that its
+connections pull it to, and every new register the nearest free spare
+flip-flop whose clock and reset are those that the patched netlist gives the
+register.
+
+Routing
+-------
+
+The patch connects the spare cells' pins, which sit on the group's tie
+cells, and the changed pins. Every net that gains or loses a pin loses its
+wires, and the router routes those nets again within an incremental global
+route. Its own antenna cure is left out, since it places diodes. A routed net
+over the antenna ratio gets the free spare diode nearest to the pin that the
+check names, in up to three rounds. OpenROAD's check then reads the routed
+DEF with the tile's gate areas and fails the stage on any violation. The
+finish stage of the level writes the netlist and the parasitics.
+
+Limits
+------
+
+- A constant reaches a patch only through a spare gate's input, from the
+  group's tie cell, and a 1 takes an inverter on it. A changed register pin
+  that becomes a constant refuses the ECO.
+- A new register must be a flip-flop with an asynchronous reset on a clock
+  that the spare flip-flops have: ``clk`` everywhere, ``ring_clk`` in the
+  groups near the ring.
+- Changed pins are found by random simulation. A change that shows in fewer
+  than about one state in 4,000 can be missed, and sign-off's equivalence
+  check then fails.
+- The stage routes only what the patch touches and adds no buffer. A new net
+  that reaches far has only the drive of a spare gate, so its slack is read in
+  ``reports/eco_paths.rpt`` and at sign-off.
