@@ -141,6 +141,25 @@ check names, in up to three rounds. OpenROAD's check then reads the routed
 DEF with the tile's gate areas and fails the stage on any violation. The
 finish stage of the level writes the netlist and the parasitics.
 
+Checks of the stage
+-------------------
+
+Each check that the stage makes was seen to fail on a bad input:
+
+- The proof of a reused net refuses the counter's carry net ``_01193_`` of
+  the top as the inverse of ``u_feeder.frame_errors[11]``. The two differ
+  only when the eleven bits below are all ones, and an earlier version of the
+  stage took the match, which sign-off's equivalence check then failed (see
+  the ``frame_flag`` record).
+- The antenna check fails on the top's ``8_route.def``, before the level's
+  own ECO stage placed its diodes, with three violations on the tile inputs
+  ``u_tile3/feed_data[53]``, ``u_tile3/feed_data[79]`` and
+  ``u_tile1/feed_data[201]``.
+- With the reset of ``frame_flag``'s new register taken from ``ring_rst_n``
+  in place of the core's released reset, no spare flip-flop fits and the
+  patch stops (``no free spare flip-flop has the clock and reset of
+  u_config.frame_seen``).
+
 Limits
 ------
 

@@ -30,3 +30,17 @@ ctp_tile,setup_slack_ns,1.16883
 ctp_tile,synth_cells,18583
 ctp_tile,timed_endpoints,17564
 ctp_tile,wire_length_um,1.8568e+06
+ctp_tile-halo_pass,bench_cycles,9615
+ctp_tile-halo_pass,cell_area_um2,439137
+ctp_tile-halo_pass,core_area_um2,732548
+ctp_tile-halo_pass,die_area_um2,747422
+ctp_tile-halo_pass,excepted_endpoints,2032
+ctp_tile-halo_pass,exceptions,8
+ctp_tile-halo_pass,hold_slack_ns,0.068794
+ctp_tile-halo_pass,max_delays_ns,7.5
+ctp_tile-halo_pass,period_ns,7.5
+ctp_tile-halo_pass,power_mw,14.9651
+ctp_tile-halo_pass,setup_slack_ns,1.16916
+ctp_tile-halo_pass,synth_cells,18575
+ctp_tile-halo_pass,timed_endpoints,17564
+ctp_tile-halo_pass,wire_length_um,1.85744e+06
