@@ -129,6 +129,11 @@ connections pull it to, and every new register the nearest free spare
 flip-flop whose clock and reset are those that the patched netlist gives the
 register.
 
+A net that the patch loads beyond the library's fanout limit (8) gets spare
+buffers. Its new loads are taken in order along the die, in runs of at most
+8 loads and 300 um, and each run is driven by the free spare buffer nearest
+to it.
+
 Routing
 -------
 
@@ -172,6 +177,8 @@ Limits
 - Changed pins are found by random simulation. A change that shows in fewer
   than about one state in 4,000 can be missed, and sign-off's equivalence
   check then fails.
-- The stage routes only what the patch touches and adds no buffer. A new net
-  that reaches far has only the drive of a spare gate, so its slack is read in
-  ``reports/eco_paths.rpt`` and at sign-off.
+- Buffers are added for fanout alone. A new net that reaches far has only the
+  drive of a spare gate, and the stage neither sizes nor buffers for slack or
+  capacitance, so its slack is read in ``reports/eco_paths.rpt`` and both at
+  sign-off.
+- The changed pins' logic is placed by its connections, not by timing.

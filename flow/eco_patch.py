@@ -13,6 +13,7 @@ WIDTH = 4096
 MASK = (1 << WIDTH) - 1
 EXHAUSTIVE_LEAVES = 20
 SPARE_SCALE_UM = 150.0
+BUFFER_SPAN_UM = 300.0
 
 
 def fail(text):
@@ -138,6 +139,15 @@ def smt_function(tree):
         return f"({node[0]} {write(node[1], pins)} {write(node[2], pins)})"
 
     return lambda pins: write(tree, pins)
+
+
+def read_fanout_limit(path):
+    with open(path) as lib:
+        for line in lib:
+            found = re.match(r"\s*default_max_fanout\s*:\s*([0-9.]+)", line)
+            if found:
+                return int(float(found.group(1)))
+    fail(f"{path} gives no default_max_fanout")
 
 
 def read_liberty(path):
@@ -579,6 +589,7 @@ class Patch:
         self.logic = {}
         for path in arguments.liberty:
             self.logic.update(read_liberty(path))
+        self.fanout_limit = read_fanout_limit(arguments.liberty[0])
         print("eco_patch: reading netlists")
         self.base = Circuit(Netlist(arguments.base, self.macros), self.macros, self.logic)
         self.patched = Circuit(Netlist(arguments.patched, self.macros), self.macros, self.logic)
@@ -808,6 +819,9 @@ class Patch:
             self.log(f"{lifted} buffers and inverters of the old logic drive the new, "
                      f"{len(self.connections)} pins moved for {len(self.sink_nets)} changed pins")
 
+    def busy(self, ref):
+        return len(self.layout.loads.get(ref[1], [])) if ref[0] == "layout" else 0
+
     def unary(self, master):
         """0 for a buffer, 1 for an inverter, None for any other cell."""
         cell = self.logic.get(master)
@@ -899,7 +913,7 @@ class Patch:
                     values = {pin: 0 if choice == "tie" else sources[choice] for pin, choice in zip(pins, assignment)}
                     result = self.logic[master]["outputs"][self.output_pin(master)](values) & ones
                     matches = library.setdefault((count, result), {})
-                    matches.setdefault(master, dict(zip(pins, assignment)))
+                    matches.setdefault(master, []).append(dict(zip(pins, assignment)))
 
         tables = {}
         for ref in order:
@@ -917,7 +931,10 @@ class Patch:
                         continue
                     leaves, matches = tables[(ref, cut)]
                     inputs = sum(best[leaf][0] / fanout[leaf] for leaf in leaves if leaf in driver)
-                    for master, assignment in matches.items():
+                    for master, assignments in matches.items():
+                        # a leaf on two pins (a mux as an OR gate) is best the one with fewer loads
+                        assignment = min(assignments, key=lambda pins: sum(
+                            self.busy(leaves[choice]) for choice in pins.values() if choice != "tie"))
                         cost = weights[self.kinds[master]] + inputs
                         options.append((cost, len(leaves), master, [str(leaf) for leaf in leaves], leaves, assignment))
                 if not options:
@@ -1093,6 +1110,77 @@ class Patch:
             self.assigned[node] = best
             best["distance"] = abs(best["x"] - x) + abs(best["y"] - y)
 
+    def buffer_loads(self):
+        """A net that the patch loads over the library's fanout limit gets spare buffers, each
+        taking a run of its new loads in order along the die, no longer than BUFFER_SPAN_UM."""
+        taken = set(self.taken) | {row["name"] for row in self.assigned.values()}
+        buffers = [row for row in self.spares if row["kind"] == "buf"]
+        if not buffers:
+            return
+        buffer_master = buffers[0]["master"]
+        buffer_input = self.logic[buffer_master]["inputs"][0]
+        loads = defaultdict(list)
+        for index, gate in enumerate(self.gates):
+            row = self.assigned[("gate", index)]
+            for pin, ref in gate["pins"].items():
+                if pin in self.logic[gate["master"]]["inputs"]:
+                    loads[ref].append((("gate", index, pin), (row["x"], row["y"])))
+        for name, register in self.registers.items():
+            row = self.assigned[("register", name)]
+            loads[register["D"]].append((("register", name, "D"), (row["x"], row["y"])))
+        for (instance, pin), ref in self.connections.items():
+            place = self.places.get(instance, (0.0, 0.0, None))
+            loads[ref].append((("connection", instance, pin), place[:2]))
+        moved_off = defaultdict(int)
+        for (instance, pin) in self.connections:
+            old = self.layout.netlist.instances[instance][1].get(pin)
+            if old is not None:
+                moved_off[old] += 1
+        self.buffered = 0
+        for ref, new_loads in list(loads.items()):
+            if ref[0] == "const":
+                continue
+            kept = 0
+            if ref[0] == "layout":
+                kept = len(self.layout.loads.get(ref[1], [])) - moved_off[ref[1]]
+            elif ref[0] == "register":
+                connections = self.layout.netlist.instances[self.assigned[ref[:2]]["name"]][1]
+                kept = len(self.layout.loads.get(connections.get("Q"), []))
+            if kept + len(new_loads) <= self.fanout_limit:
+                continue
+            new_loads.sort(key=lambda load: (load[1][0], load[1][1]))
+            runs = [[]]
+            for load in new_loads:
+                run = runs[-1]
+                if run and (len(run) == self.fanout_limit or abs(load[1][0] - run[0][1][0]) > BUFFER_SPAN_UM):
+                    runs.append([])
+                runs[-1].append(load)
+            if kept + len(runs) > self.fanout_limit:
+                fail(f"{ref} would keep {kept + len(runs)} loads with a buffer for each run of its new ones")
+            for run in runs:
+                x = sum(place[0] for _, place in run) / len(run)
+                y = sum(place[1] for _, place in run) / len(run)
+                free = [row for row in buffers if row["name"] not in taken]
+                if not free:
+                    fail("no free spare buffer left")
+                row = min(free, key=lambda row: (abs(row["x"] - x) + abs(row["y"] - y), row["name"]))
+                taken.add(row["name"])
+                row["distance"] = abs(row["x"] - x) + abs(row["y"] - y)
+                output = self.new_net()
+                self.gates.append({"kind": "buf", "master": buffer_master, "pins": {buffer_input: ref,
+                                   self.output_pin(buffer_master): output}})
+                self.assigned[("gate", len(self.gates) - 1)] = row
+                for where, _ in run:
+                    if where[0] == "gate":
+                        self.gates[where[1]]["pins"][where[2]] = output
+                    elif where[0] == "register":
+                        self.registers[where[1]]["D"] = output
+                    else:
+                        self.connections[where[1:]] = output
+                self.buffered += 1
+        if self.buffered:
+            self.log(f"{self.buffered} spare buffers keep new loads within the fanout limit of {self.fanout_limit}")
+
     def link(self, node, ref, anchors, links, driver_of):
         if ref[0] == "layout":
             source = self.layout.driver.get(ref[1])
@@ -1218,6 +1306,7 @@ def derive(arguments):
     patch.derive()
     patch.remap()
     patch.place_and_assign()
+    patch.buffer_loads()
     patch.write()
 
 
