@@ -16,6 +16,23 @@ ctp_core,setup_slack_ns,0.712569
 ctp_core,synth_cells,11982
 ctp_core,timed_endpoints,13813
 ctp_core,wire_length_um,2.01357e+06
+ctp_core-frame_flag,bench_cycles_per_event,4
+ctp_core-frame_flag,bench_latency_max_cycles,30
+ctp_core-frame_flag,bench_latency_min_cycles,30
+ctp_core-frame_flag,cell_area_um2,311151
+ctp_core-frame_flag,core_area_um2,4.93438e+06
+ctp_core-frame_flag,die_area_um2,4.97331e+06
+ctp_core-frame_flag,excepted_endpoints,1854
+ctp_core-frame_flag,exceptions,16
+ctp_core-frame_flag,hold_slack_ns,0.094213
+ctp_core-frame_flag,latency_spread_cycles,0
+ctp_core-frame_flag,max_delays_ns,7.5
+ctp_core-frame_flag,period_ns,7.5
+ctp_core-frame_flag,power_mw,88.9531
+ctp_core-frame_flag,setup_slack_ns,0.71257
+ctp_core-frame_flag,synth_cells,12024
+ctp_core-frame_flag,timed_endpoints,13815
+ctp_core-frame_flag,wire_length_um,2.02844e+06
 ctp_tile,bench_cycles,9615
 ctp_tile,cell_area_um2,439137
 ctp_tile,core_area_um2,732548

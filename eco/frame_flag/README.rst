@@ -1,0 +1,170 @@
+frame_flag: framing errors since the previous commit
+=====================================================
+
+A drill of the metal-only ECO on the top (``ctp_core``). It adds one
+register, 19 gates and 4 buffers on the spare cells of release 1.2, and it
+is not part of a release.
+
+Change
+------
+
+The status segment gains a flag that shows whether framing errors were
+counted between the previous status capture and this one. It takes the top
+bit of the ``frame_errors`` field, which keeps 15 bits of the count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Function
+   * - 39:25
+     - ``frame_errors``
+     - framing errors since the core reset, saturating at 32,767
+   * - 40
+     - ``frame_seen``
+     - 1: a framing error was counted since the previous capture or the core
+       reset
+
+The other fields and the ring's length stay as *Interface*, section "Status
+segment", gives them. An error in the cycle of a capture is counted
+after the capture, as by the counter, so it sets the flag of the next status.
+Bit 0 (``done``) stays 0 when loaded, because ``ring_out`` shows it as the end
+of a commit.
+
+Why a user asks for it
+----------------------
+
+The count is cleared only by the core reset and stops at its largest value.
+To learn whether framing errors went on since the last commit, software must
+keep the previous count, and once the count has saturated it cannot tell at
+all. The flag answers that question in one bit of every status.
+
+Patches
+-------
+
+``rtl.patch`` takes ``frame_error`` out of ``ctp_feeder`` as a port and adds
+the register ``frame_seen`` to ``ctp_config``, set by a framing error and
+cleared by the status capture. The capture register of bit 40 takes the flag,
+and those of bits 39:25 take the count's low 15 bits ORed with its top bit.
+
+``tb.patch`` changes the top-level bench. Every commit that ends keeps
+whether framing errors were counted since the commit before, and every status
+read checks bit 40 against it and reads bits 39:25 as the count. The framing
+run adds a second commit, whose status must show the flag cleared. The
+patched bench failed on the unpatched RTL (``+test=framing``: ``framing:
+frame_seen 0, expected 1``), and passed all twelve runs on the patched RTL.
+
+Mapping
+-------
+
+Of the 2,512 registers, 16 status capture registers change their input and
+one register is new. The netlist of spare kinds gave 35 gates, which came to
+19 once reused nets and single gates covered them. Fifteen of them read
+``frame_errors[15]``, so four spare buffers take those loads in runs along
+the spine, and the register's output keeps 7 loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Spare gates used
+     - 23: mux2 15, nand2 3, nor2 1, buf 4
+   * - Spare flip-flops used
+     - 1 (``spare_52_flop_0`` for ``u_config.frame_seen``)
+   * - Nets of the base reused, each proved equal
+     - 17
+   * - Cells taken off their nets
+     - 0
+   * - Pins moved, nets routed again (stage)
+     - 97, 67
+   * - Nets rerouted (sign-off's frozen check)
+     - 69
+   * - Spare distance from the ideal place
+     - mean 252 um, largest 648 um
+   * - Cells added, removed, resized, moved
+     - 0, 0, 0, 0
+
+The top's groups hold one mux2 each, so the fifteen OR gates of the count
+take fifteen groups along the spine, from x = 571 to 1,780 um. The changed
+paths keep 3.6 ns of setup slack, so the spread costs nothing here.
+
+Timing, from the stage's report on the extracted routes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slack
+     - Base
+     - ECO
+   * - Level, slow setup
+     - +0.704 ns
+     - +0.704 ns
+   * - Level, fast hold
+     - +0.107 ns
+     - +0.107 ns
+   * - Changed register pins, slow setup
+     - +6.295 ns
+     - +3.609 ns
+   * - Changed register pins, fast hold
+     - +0.155 ns
+     - +0.253 ns
+
+Sign-off
+--------
+
+``signoff run eco/frame_flag/ctp_core.toml --record --out
+build/signoff/eco_frame_flag`` gave ``SIGNOFF PASS ctp_core-frame_flag: 31
+passed; not applicable: rebuilt, faults, record``, in 38 minutes. The levels
+check read the tile's own whole run of release 1.2 (``SIGNOFF PASS ctp_tile:
+29 passed``, ``build/signoff/ctp_tile``). It was the drill's first passing
+run, so ``--record`` wrote its figures to ``runs/signoff.csv`` under
+``ctp_core-frame_flag`` and did not compare them. The frozen check counted 69
+nets rerouted and no cell added, removed, resized or moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - ``ctp_core``, release 1.2
+     - ``ctp_core-frame_flag``
+   * - Setup slack
+     - +0.7126 ns
+     - +0.7126 ns
+   * - Hold slack
+     - +0.0941 ns
+     - +0.0942 ns
+   * - Power
+     - 88.945 mW
+     - 88.953 mW
+   * - Wire length
+     - 2,013,570 um
+     - 2,028,440 um
+   * - Cell area
+     - 311,151 um2
+     - 311,151 um2
+   * - Timed endpoints
+     - 13,813
+     - 13,815
+
+The wire grew by 14,870 um (0.7%) over the 69 rerouted nets.
+
+The first layout of this drill failed sign-off's equivalence check, in a
+run of the logic group, at
+``u_config.status_capture[35]``. The stage had taken a carry net of the
+counter (``!(frame_errors[11] | frame_errors[10] & ...)``) for the inverse
+of ``frame_errors[11]``. The two differ only when the eleven bits below are
+all ones, which none of the 4,096 random states held, and the exhaustive
+comparison that should have refused the match was cut to 4,096 rows by the
+width of the cell functions. The functions now take words of any width, a
+match with more than 20 inputs goes to the SMT solver, and the stage refuses
+the same net (``same_function`` gives false for that pair).
+
+The first whole run of the next layout failed the electrical check alone, at
+every corner of both modes: ``u_feeder.frame_errors[15]$_DFFE_PP0P_/Q``
+drove 24 pins (at most 8) and 379.8 fF (at most 300 fF) at the slow corner,
+because each of the fifteen OR gates read it. The stage now keeps every net
+within the library's fanout limit with spare buffers, four here, and a
+check run of ``electrical``, ``slack``, ``frozen`` and ``equiv`` then passed
+(``build/signoff/eco_frame_flag_check``).
