@@ -258,16 +258,28 @@ elaborate-columns:
 	done
 
 # Both levels to GDS and the sign-off command on each, the tile first, since the top takes its
-# run. Then each level again at the release bars, the project's own checks, the hand-off views,
+# run. Then, side by side, each level again at the release bars, the gate-level runs and the
+# metal-only drills with their own sign-off; last the project's own checks, the hand-off views,
 # and the what-if runs that show each read-back depending on every file it reads.
 signoff: tile core
 	$(SIGNOFF) run signoff/ctp_tile.toml -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/ctp_core.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/ctp_tile.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ctp_tile.release
-	$(SIGNOFF) run signoff/ctp_core.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ctp_core.release
+	$(MAKE) --no-print-directory -j 3 -O signoff-release gls eco-drills
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-dependencies
+
+# the metal-only drills, each on its level's routed database and then signed off under its own
+# configuration; the top's reads the tile's sign-off run
+ECO_DRILLS := halo_pass frame_flag
+.PHONY: eco-drills
+eco-drills:
+	@for drill in $(ECO_DRILLS); do $(MAKE) --no-print-directory eco-signoff ECO=$$drill || exit 1; done
+
+.PHONY: signoff-release
+signoff-release:
+	$(SIGNOFF) run signoff/ctp_tile.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ctp_tile.release
+	$(SIGNOFF) run signoff/ctp_core.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ctp_core.release
 
 front-tile front-core: front-%:
 	$(SIGNOFF) run signoff/ctp_$*.toml --only $(FRONT_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ctp_$*.front
