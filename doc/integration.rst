@@ -5,7 +5,7 @@ Integration notes
 contains four placed copies of the hardened ``ctp_tile`` and six SRAMs, and
 it needs one supply, two clocks and two resets. The port list and the
 behaviour at the ports are in :doc:`interface`. Figures below come from run
-R13 (``runs/r13-release.rst``), the release run of 1.1, unless another run
+R16 (``runs/r16-release.rst``), the release run of 1.2, unless another run
 is named.
 
 Views
@@ -127,24 +127,24 @@ midway between early and late arrival).
      - Greatest (ns)
    * - ``clk``
      - slow
-     - 1.819
-     - 2.157
-     - 2.575
+     - 1.742
+     - 2.018
+     - 2.316
    * - ``clk``
      - fast
-     - 0.727
-     - 0.860
-     - 1.027
+     - 0.720
+     - 0.813
+     - 0.925
    * - ``ring_clk``
      - slow
-     - 1.406
-     - 1.426
-     - 1.504
+     - 1.613
+     - 1.819
+     - 1.914
    * - ``ring_clk``
      - fast
-     - 0.594
-     - 0.600
-     - 0.622
+     - 0.652
+     - 0.725
+     - 0.776
 
 Port budgets
 ------------
@@ -301,6 +301,32 @@ and places. A spare gate's inputs are tied low through the group's own tie
 cells and its output is open; a spare flip-flop is clocked, reset and on a
 scan chain, with ``D`` held low.
 
+A change after tape-out is made as follows, and ``eco/README.rst``
+describes the stage in full.
+
+#. The change is written as a patch of the RTL, and of the bench where its
+   behaviour shows, under ``eco/NAME/``, with a sign-off configuration named
+   after the level. The released RTL and scripts stay as they are.
+#. ``make eco-metal ECO=NAME`` applies the patch to a copy, synthesizes the
+   copy as the level is and again with the spare kinds alone, and derives
+   the change from the two netlists and the routed database. Each new gate
+   and register takes the nearest free spare of its kind, a net of the
+   layout is reused only where it is proved equal, a removed cell is taken
+   off its net and left in place, and only the nets that gain or lose a pin
+   are routed again. Spare diodes mend a net over the antenna ratio. The
+   stage writes the DEF, GDS, netlist, SPEF at three corners and views under
+   ``build/eco/NAME``.
+#. ``make eco-signoff ECO=NAME`` runs the sign-off command on the change.
+   Its ``[frozen]`` table holds the cells, their places and the fill
+   (``base_layers``), the pins and the outline to the released layout, and
+   its goals allow no cell of the base to be added, removed, resized or
+   moved. Its bench, equivalence with the patched RTL, timing, DRC, LVS and
+   antennas are judged as for the level.
+
+The two drills of release 1.2 (``eco/halo_pass`` in the tile,
+``eco/frame_flag`` at the top) were made this way and signed off (R16).
+They do not ship.
+
 Known limits
 ------------
 
@@ -312,13 +338,19 @@ Known limits
    * - Four of the tile's 30 drawn mutants survive its bench (bar 26). None
        changes the tile's ports.
      - R10
-   * - The placed cells come to 105,837 against about 84,000 in the
+   * - The placed cells come to 109,671 against about 84,000 in the
        statement. The logic is 82,097 cells, the rest fanout trees, clock
-       trees, tie cells, hold buffers and antenna diodes.
-     - R12
+       trees, tie cells, hold buffers, antenna diodes and spare cells.
+     - R14
    * - The IR drop of each level is computed with its supply fed over all
        of its power pins, not from the chip's bumps.
-     - R13
+     - R16
+   * - The gate-level run of the bench's ``core_reset`` fails at both
+       corners: the bench wants the outputs low 1.35 ns after ``rst_n``
+       falls, and the macro takes about 4 ns. No constraint bounds the
+       delay from ``rst_n`` to the outputs, and the chip should not rely on
+       any.
+     - R15, R16
    * - The hand-off SDC names registers inside the macro as the reference
        of its port budgets, so it applies to the netlist with its SPEF.
        At the chip level the Liberty view's arcs give the macro's port

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run that decided something. Slack figures are at the slow
-corner in ``func``; at placement they use ideal clocks and the platform's
-placement parasitics. A dash means the stage was not reached.
+corner in ``func``, hold at the fast corner; at placement they use ideal
+clocks and the platform's placement parasitics. A dash means the stage was
+not reached.
 
 .. list-table::
    :header-rows: 1
@@ -278,3 +279,66 @@ placement parasitics. A dash means the stage was not reached.
      - -
      - 0
      - 294,092
+   * - R14
+     - tile and top, spare groups on a 200 um grid
+     - routing
+     - +1.026, +0.788
+     - 0
+     - +0.069, +0.085
+     - -
+     - 0
+     - -
+   * - R14
+     - tile and top, spare groups chosen for the cells at placement
+     - routing, reach check FAILED
+     - +0.878, +0.738
+     - 0
+     - +0.092, +0.093
+     - -
+     - 0
+     - -
+   * - R14
+     - tile and top, spare groups chosen for the rows
+     - routing
+     - +1.165, +0.910
+     - 0
+     - +0.080, +0.107
+     - -
+     - 0
+     - -
+   * - R14
+     - tile, spare cells
+     - sign-off, PASS but record
+     - +1.169
+     - 0
+     - +0.069
+     - -
+     - 0
+     - 439,137
+   * - R14
+     - top, spare cells and a diode at every input
+     - sign-off, PASS but levels and record
+     - +0.713
+     - 0
+     - +0.094
+     - -
+     - 0
+     - 311,151
+   * - R14
+     - top, three study layouts with spares
+     - slack check
+     - +0.713, +0.628, +0.847
+     - 0
+     - +0.094, +0.068, +0.081
+     - -
+     - -
+     - -
+   * - R15
+     - both levels, gate-level runs at the slow and fast corners
+     - 12 of 14 runs pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

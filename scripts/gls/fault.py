@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """usage: scripts/gls/fault.py SDF TIMING PORT PERIODS OUT_SDF
 
-Copies SDF to OUT_SDF with the one wire at the top's PORT made PERIODS clk periods long (the
+Copies SDF to OUT_SDF with every wire from the top's PORT made PERIODS clk periods long (the
 period from the timer's figures in TIMING), to show a gate-level run failing on a slow path.
+Since release 1.2 an input's net reaches its diode as well as its buffer.
 """
 import re
 import sys
@@ -34,9 +35,9 @@ def main():
                 print(f"gls fault: {line.strip()}\n  becomes {raised.strip()}")
                 line = raised
             writer.write(line)
-    if found != 1:
+    if not found:
         Path(out).unlink()
-        sys.exit(f"gls fault: {found} wires at {port} in {sdf}, expected one")
+        sys.exit(f"gls fault: no wire at {port} in {sdf}")
 
 
 if __name__ == "__main__":
