@@ -1,6 +1,158 @@
 Releases
 ========
 
+1.2
+---
+
+Release 1.2 is commit ``112b7dd``. ``make signoff`` at that commit, from
+an empty ``build/`` and an empty home folder, gave ``SIGNOFF PASS`` on
+``ctp_tile`` and then on ``ctp_core`` at the ordinary bars and again at the
+release bars, and on each metal-only drill under its own configuration. The
+project's own checks passed, the hand-off views were built and read back,
+and the what-if runs showed every read-back depending on every file it
+reads (run R16, ``runs/r16-release.rst``). Of the fourteen gate-level runs
+twelve passed, and the bench's ``core_reset`` failed at both corners, a
+listed miss. CI passed on a fresh clone of the same commit. Release 1.1
+stays buildable from ``abf5ccf``.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL and the bench are those of 1.1. The changes answer what chip
+integration needs after tape-out and for its own routing.
+
+- Spare cells in both levels, so that a fix after the masks are made needs
+  new metal masks only. Placement puts groups on a 50 um grid of candidate
+  places until every row and port lies within 150 um of a group's centre:
+  29 groups in the tile, each with two inverters, NAND2, NOR2 and ``clk``
+  flip-flops and one a22oi, o21ai, mux2, xnor2, buf_4 and antenna diode,
+  and 78 at the top with one cell of each kind. Groups near ``ring_clk``
+  registers add a ``ring_clk`` flip-flop. Spare flip-flops are clocked,
+  reset and on the scan chains; spare gates have their inputs tied low by
+  their own tie cells and their outputs open, fixed and kept from repair
+  (the specification's section on spare cells, DR17).
+- A stage that maps a change onto the spare cells in metal alone
+  (``make eco-metal``, ``make eco-signoff``, ``eco/``), with two drills that
+  were signed off and do not ship (DR20).
+- A diode beside every input of the top, placed in the ECO stage, so that
+  the chip may route any length of metal to an input. The LEF read-back
+  fails on an input of the top without diffusion area.
+- Gate-level simulation of the routed netlists with the timer's delays at
+  the slow and the fast corner (``make gls``), with ports timed from the
+  clocks' mean arrival at the registers as the constraints count them
+  (DR19, DR21).
+- The tile's equivalence job in CI lets off the spare flip-flops by name and
+  fails on any other register that nothing reads (DR18).
+- The hand-off carries a spare list for each level, and every read-back
+  depends on the executables that it runs, the SRAMs' empty-cell list and
+  the timer command by content.
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - At sign-off unless named
+     - 1.1
+     - 1.2
+   * - Tile setup, ``func``, slow corner; hold, fast corner
+     - +0.836 ns, +0.080 ns
+     - +1.169 ns, +0.069 ns
+   * - Top setup, ``func``, slow corner; hold, fast corner
+     - +0.708 ns, +0.083 ns
+     - +0.713 ns, +0.094 ns
+   * - The top's sort loop (study table, layout kept)
+     - +1.561 ns
+     - +1.274 ns
+   * - Worst setup of the three study layouts
+     - +0.708, +0.811, +0.708 ns
+     - +0.713, +0.628, +0.847 ns
+   * - Flat timing, ``func``, setup (slow) and hold (fast)
+     - +0.585 ns, +0.085 ns
+     - +0.704 ns, +0.080 ns
+   * - Placed cells, tile and top
+     - 22,170 and 17,157
+     - 22,811 and 18,427
+   * - The same without the spare cells and their tie cells
+     - 22,170 and 17,157
+     - 22,279 and 17,315
+   * - Utilization, tile and top, with the spares
+     - 58.3%, 18.4%
+     - 59.9%, 19.4%
+   * - Utilization without the spares
+     - 58.3%, 18.4%
+     - 58.8%, 18.5%
+   * - Power on the workload, tile and top
+     - 13.81 mW, 83.23 mW
+     - 14.96 mW, 88.95 mW
+   * - Top inputs with diffusion area
+     - 22 of 262
+     - 262 of 262
+   * - Chip metal an input takes before the PDK's ratio (pin tables)
+     - 6.5 to 127 um2 without a diode, 33 for most; "any" for 22
+     - "any" for every input
+   * - IR drop of both levels, ``VDD`` and ``VSS``
+     - 0.097%, 0.093%
+     - 0.115%, 0.125%
+   * - Gate-level runs with the layout's delays
+     - not run
+     - 12 of 14 pass at the slow and the fast corner; ``core_reset`` fails
+       at both
+
+The tile's setup rose because its cells were placed anew around the spare
+groups. The top's worst path moved from the feeder's partial sums to an SRAM
+read, which the ECO stage repairs up to its margin of 0.7 ns after the input
+diodes.
+
+What is open, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` holds three rows of the project's own, and no row of
+the sign-off command:
+
+- ``gls-core_reset-slow`` and ``gls-core_reset-fast``: the locked bench
+  wants ``result_valid`` and ``readout_valid`` low 1.35 ns after it asserts
+  ``rst_n``, where the routed top takes about 4 ns, a path that no
+  constraint bounds; in that cycle it drives the tower and accept inputs off
+  its drive time, which the harness fails; and the reset's assertion gives
+  setup violations on registers close to a ``clk`` edge, four of them
+  without a reset. The bench is locked, so the run stays in as a miss.
+- ``gls-reset-checks``, a 'tool:' row: the PDK's flip-flop model checks D
+  against CLK while RESET_B holds the register, so some violations of the
+  run above fall on registers that ignore D. A probe of RESET_B at each
+  reported edge, run by hand, stands in.
+
+These limits stand, besides those of 1.1:
+
+- The top's 78 groups hold one cell of a kind, since its reach rule needs
+  4.7% of its cells as spares; a change with many gates of one kind spreads
+  over several groups (the top drill's 15 mux2 cells took 15 groups).
+- The ECO stage finds a change's pins by random simulation of 4,096 states,
+  does not size or buffer the new logic for slack, and refuses a change of
+  an output port, a clock, a removed register or a pin that becomes
+  constant.
+- Other gate-level runs not made: the bench's other seven runs, the typical
+  corner, and the tile alone with its own bench.
+
+What was run, and what was not
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run: every check of the sign-off command on both levels at the ordinary and
+the release bars, and on both drills; the project's own checks, with the
+spare reach; the gate-level runs at two corners; the read-back of every
+hand-off view and the what-if runs of the read-back rules; the layout
+study's three layouts through sign-off's slack check (R14); and checks seen
+failing on a bad input: the spare reach without one group, the
+equivalence job with an unread register, the LEF read-back on the top LEF
+of 1.1, the spare list read-back on a moved and a missing cell, and a
+gate-level run with one wire raised past the period.
+
+Not run: the project's own checks on the drills' layouts (their scan flush,
+flat timing and reach), the typical corner at gate level, and, as in 1.1,
+timing with the chip's clock tree and drivers, IR drop and electromigration
+from the chip's bumps, crosstalk, and metal fill and density.
+
 1.1
 ---
 

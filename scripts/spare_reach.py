@@ -15,6 +15,8 @@ import re
 import sys
 from collections import defaultdict
 
+from lef_cells import read_cells
+
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
 CLOCK_INPUTS = {"A", "CLK"}
@@ -26,24 +28,10 @@ def fail(message):
 
 
 def read_lef(path):
-    sizes = {}
-    outputs = defaultdict(set)
-    macro = pin = None
-    with open(path) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-            elif words[0] == "SIZE" and macro:
-                sizes[macro] = (float(words[1]), float(words[3]))
-            elif words[0] == "PIN" and macro:
-                pin = words[1]
-            elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
-                outputs[macro].add(pin)
-            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-                pin = None
+    cells = read_cells(path)
+    sizes = {name: cell["size"] for name, cell in cells.items() if cell["size"]}
+    outputs = {name: {pin for pin, direction in cell["pins"].items() if direction == "OUTPUT"}
+               for name, cell in cells.items()}
     if not sizes:
         fail(f"no cell sizes in {path}")
     return sizes, outputs

@@ -13,6 +13,8 @@ import re
 import sys
 from collections import defaultdict
 
+from lef_cells import read_cells
+
 REGISTER = re.compile(r"^sg13g2_(sdf|df)")
 PASS_THROUGH = re.compile(r"^sg13g2_(buf|inv|dlygate)")
 SCAN_DATA = {"SCD"}
@@ -24,22 +26,7 @@ def fail(message):
 
 
 def directions(lef_path):
-    pins = defaultdict(dict)
-    macro = pin = None
-    with open(lef_path) as lef:
-        for line in lef:
-            words = line.split()
-            if not words:
-                continue
-            if words[0] == "MACRO":
-                macro = words[1]
-            elif words[0] == "PIN" and macro:
-                pin = words[1]
-            elif words[0] == "DIRECTION" and pin:
-                pins[macro][pin] = words[1]
-            elif words[0] == "END" and len(words) > 1 and words[1] == pin:
-                pin = None
-    return pins
+    return {name: cell["pins"] for name, cell in read_cells(lef_path).items()}
 
 
 def main():
