@@ -34,6 +34,7 @@ OWN_LABEL = {
 # path nor the register suffix ($_DFF...) that synthesis gives.
 CLOCK = ("clock tree", "#404040", r"(clkbuf|clkload|held_clock_buffer)_")
 ADDED = ("repair, buffers, ties, diodes", "#9a9a9a")
+SPARE = ("spare cells", "#8c564b", r"spare_\d+_")
 SYNTHESIS_NAME = re.compile(r"[.$]")
 UNTRACED = ("logic linked to no unit", "#d0d0d0")
 FILL = re.compile(r"FILLER_")
@@ -128,12 +129,16 @@ def classify(design, components, classes):
     own = len(units)
     clock, added, untraced = own + 1, own + 2, own + 3
     clock_pattern = re.compile(CLOCK[2])
+    spare_pattern = re.compile(SPARE[2])
+    spare = own + 4
     kind = {}
     for name, master, *_ in components:
         if FILL.match(name):
             continue
         if classes.get(master) == "BLOCK":
             kind[name] = -1
+        elif spare_pattern.match(name):
+            kind[name] = spare
         elif clock_pattern.match(name):
             kind[name] = clock
         elif UNNAMED.match(name):
@@ -142,7 +147,7 @@ def classify(design, components, classes):
             kind[name] = next((index for index, (_, _, pattern) in enumerate(units) if pattern.match(name)),
                               own if SYNTHESIS_NAME.search(name) else added)
     legend = [(name, colour) for name, colour, _ in units]
-    legend += [OWN_LABEL[design], CLOCK[:2], ADDED, UNTRACED]
+    legend += [OWN_LABEL[design], CLOCK[:2], ADDED, UNTRACED, SPARE[:2]]
     return kind, legend, (own, clock, added, untraced)
 
 
