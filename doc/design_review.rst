@@ -213,7 +213,7 @@ the test or run that now covers the finding.
        their tie cells come after the stitching and the tie rebuild, fixed
        and kept from repair.
      - The 1.2 layouts of both levels, the floorplan check's chain counts
-       and the scan flush, which count the spare flip-flops.
+       and the scan flush, which count the spare flip-flops (R14).
    * - DR18
      - Review of the release 1.2 plan. The tile's equivalence proof in CI
        refuses unread registers, and every spare flip-flop is one, so CI
@@ -240,7 +240,8 @@ the test or run that now covers the finding.
      - The gate-level harness drives and samples every port at each
        corner's measured arrival plus the constraints' delays, and releases
        reset away from the arrival band.
-     - The timing-annotated gate-level runs at both corners (``make gls``).
+     - The timing-annotated gate-level runs at both corners (``make gls``,
+       R15).
    * - DR20
      - Review of the release 1.2 plan. The top drill patches the locked
        bench. A lock check inside the patched copy fails, and running every
@@ -249,7 +250,7 @@ the test or run that now covers the finding.
      - Each drill's configuration runs from the project's root under its
        level's name, with its files and bench in the patched copy, and must
        give SIGNOFF PASS.
-     - The drills' sign-off runs.
+     - The drills' sign-off runs (``eco/``, R16).
    * - DR21
      - Review of the release 1.2 plan. The kit's flip-flop models drive an
        unknown after any timing violation, so an excused first-stage
@@ -261,7 +262,10 @@ the test or run that now covers the finding.
        reset-synchronizer stages are switched off by instance, each listed
        with its reason, and the ring run must complete its commit with the
        loaded configuration.
-     - The gate-level ring run and ``core_reset`` at both corners.
+     - The gate-level ring run at both corners, whose 300 commits end with
+       the loaded configuration, and ``core_reset``, in which no excused
+       register fails; that run stays a listed miss for other causes
+       (R15).
 
 Review of the merge by rank
 ---------------------------
