@@ -342,3 +342,48 @@ not reached.
      - -
      - -
      - -
+   * - R16
+     - tile
+     - release sign-off, PASS
+     - +1.169
+     - 0
+     - +0.069
+     - -
+     - 0
+     - 439,137
+   * - R16
+     - top
+     - release sign-off, PASS
+     - +0.713
+     - 0
+     - +0.094
+     - -
+     - 0
+     - 311,151
+   * - R16
+     - tile drill ``halo_pass`` (metal only, 18 nets rerouted)
+     - sign-off, PASS
+     - +1.169
+     - 0
+     - +0.069
+     - -
+     - 0
+     - 439,137
+   * - R16
+     - top drill ``frame_flag`` (metal only, 69 nets rerouted)
+     - sign-off, PASS
+     - +0.713
+     - 0
+     - +0.094
+     - -
+     - 0
+     - 311,151
+   * - R16
+     - both levels, gate-level runs at the slow and fast corners
+     - 12 of 14 runs pass, open
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
