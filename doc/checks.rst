@@ -454,6 +454,8 @@ between the two clocks or from a reset port.
 Results
 ~~~~~~~
 
+On the layouts of release 1.2, in the release run R16:
+
 .. list-table::
    :header-rows: 1
 
@@ -461,34 +463,36 @@ Results
      - Slow corner
      - Fast corner
    * - ``workload``
-     - pass, 59 s
-     - pass, 57 s
+     - pass, 45 s
+     - pass, 54 s
    * - ``core_reset``
-     - fail, 245 s
-     - fail, 246 s
+     - fail, 290 s
+     - fail, 286 s
    * - ``accept``
-     - pass, 1,164 s
-     - pass, 1,125 s
+     - pass, 1,283 s
+     - pass, 1,193 s
    * - ``stall``
-     - pass, 618 s
-     - pass, 594 s
+     - pass, 527 s
+     - pass, 486 s
    * - ``commit``
-     - pass, 346 s
-     - pass, 334 s
+     - pass, 241 s
+     - pass, 227 s
    * - ``scan``
-     - pass, 88 s
-     - pass, 90 s
+     - pass, 62 s
+     - pass, 64 s
    * - ``ring``
-     - pass, 85 s
-     - pass, 72 s
+     - pass, 67 s
+     - pass, 41 s
 
-From an empty ``build/gls``, with the layouts built, ``make gls`` took 2,613
-s (44 minutes) on a machine that other jobs loaded to a load average of up to
-20, and 2,000 s (33 minutes) on an earlier run of the same simulations at a lower
-load. The two timer sessions and the preparation take about a minute, and
-``accept`` and ``stall`` most of the rest. Made again with nothing changed,
-it redid the two failed runs in 170 s. It is not part of ``make ci``, whose
-runs would also have to build both layouts first.
+From an empty ``build/gls``, with the layouts built, ``make gls`` took 2,479
+s (41 minutes) in R16, beside the release-bar sign-off and the drills, and
+2,533 s in R15. The two timer sessions and the preparation take about a
+minute, and ``accept`` and ``stall`` most of the rest. Made again with
+nothing changed, it redoes only the failed runs. It is not part of ``make
+ci``, whose runs would also have to build both layouts first. A failed run
+with a row ``gls-RUN-CORNER`` in ``signoff/pending`` is a listed miss:
+``make gls`` then ends as open instead of failed, and ``make signoff`` goes
+on.
 
 Known misses and what is not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -506,13 +510,17 @@ three counts.
   ``accept_event`` 2.4 ns into the cycle, 0.9 ns after its drive time, which
   the harness fails. The core ignores those transfers in the reset.
 * The assertion ripples from the cleared registers to D pins of others close
-  to a ``clk`` edge. Over the whole run there were 7 setup violations at the
-  slow corner and 19 at the fast one. Six and fifteen of them were on
-  registers that the reset held at that edge (RESET_B low). One at the slow
-  corner (``u_sort.top_list[43]``) and four at the fast one
+  to a ``clk`` edge. On the layouts of 1.1, in a scratch copy of the bench
+  that ran on to its end, there were 7 setup violations at the slow corner
+  and 19 at the fast one. Six and fifteen of them were on registers that the
+  reset held at that edge (RESET_B low). One at the slow corner
+  (``u_sort.top_list[43]``) and four at the fast one
   (``u_tile2.u_output.slot[0][77]``, ``u_feeder.partial[34]``, ``[35]``,
   ``[39]``) were on registers without a reset, which a reset asserted while
-  ``clk`` runs can leave metastable. No record of the run showed them.
+  ``clk`` runs can leave metastable. On the layouts of 1.2 the run, which
+  stops at the bench's first failure, reported one at the slow corner and
+  five at the fast one, two of them on registers held in reset (R15). No
+  record of either run showed them.
 
 With a scratch copy of the bench without the first check and the harness's
 drive check only noted, the bench passed ``core_reset`` at both corners, with
