@@ -39,3 +39,20 @@ proc annotation_gaps {check} {
   }
   return [list $loaded $unloaded $partial]
 }
+
+# Both routed netlists linked as ctp_core, the tile placed at each of the tile instances, with
+# the top's extraction and the tile's below each instance. Liberty must be read before.
+proc read_flat {check tiles} {
+  read_verilog $::env(TILE_NETLIST)
+  read_verilog $::env(TOP_NETLIST)
+  link_design ctp_core
+  foreach tile $tiles {
+    if {[get_cells -quiet $tile] eq ""} {
+      error "$check: ctp_core has no instance $tile"
+    }
+  }
+  read_spef $::env(TOP_SPEF)
+  foreach tile $tiles {
+    read_spef -path $tile $::env(TILE_SPEF)
+  }
+}

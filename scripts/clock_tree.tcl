@@ -12,21 +12,15 @@ foreach lib $::env(LIB_FILES) {
 }
 
 # the routed database of one level, or both netlists read flat
+source [file join [file dirname [info script]] annotation.tcl]
 if {$level eq "flat"} {
-  read_verilog $::env(TILE_NETLIST)
-  read_verilog $::env(TOP_NETLIST)
-  link_design ctp_core
-  read_spef $::env(TOP_SPEF)
-  foreach tile $tiles {
-    read_spef -path $tile $::env(TILE_SPEF)
-  }
+  read_flat "clock tree" $tiles
 } else {
   read_db $::env(DB_FILE)
   read_spef $::env(SPEF_FILE)
 }
 
 # every driver that has a load must have parasitics
-source [file join [file dirname [info script]] annotation.tcl]
 lassign [annotation_gaps "clock tree"] loaded unloaded partial
 if {[llength $loaded] + [llength $partial]} {
   error "clock tree: [expr {[llength $loaded] + [llength $partial]}] drivers without parasitics"

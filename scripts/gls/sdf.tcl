@@ -8,22 +8,9 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 
-# both netlists, the tile placed four times
-read_verilog $::env(TILE_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-link_design ctp_core
-foreach tile $tiles {
-  if {[get_cells -quiet $tile] eq ""} {
-    error "gls sdf: ctp_core has no instance $tile"
-  }
-}
-
-# parasitics of the top, then of each tile below its instance
-read_spef $::env(TOP_SPEF)
-foreach tile $tiles {
-  read_spef -path $tile $::env(TILE_SPEF)
-}
+# both netlists, the tile placed four times, with their parasitics
 source [file join [file dirname [info script]] .. annotation.tcl]
+read_flat "gls sdf" $tiles
 lassign [annotation_gaps "gls sdf"] unannotated unloaded partial
 if {[llength $unannotated] + [llength $partial]} {
   error "gls sdf: [expr {[llength $unannotated] + [llength $partial]}] drivers without parasitics,\
