@@ -78,5 +78,6 @@ its top LEF is the one on which the new LEF read-back was seen failing
 The commits after ``112b7dd`` change documents, run records, the record
 pictures, the picture script (spare cells in a colour of their own), the
 gate-level fault script (every wire from its port, R15) and the cell LEF
-reader that the spare reach and the unread-register rule now share, whose
-reports came out the same.
+reader that the spare reach and the unread-register rule now share, and one
+procedure that reads the hierarchy flat for the flat timing, the clock report
+and the gate-level SDF. The reports and both SDF files came out the same.
