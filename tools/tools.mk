@@ -38,5 +38,6 @@ run_gate_simulator = $(SIMULATOR) -nospecify --top $(1)
 # $(4) SDF file, $(5) report
 run_timed_gate_simulator = $(SIMULATOR) -neg_tchk -sdf_port_wires -sdf $(2):$(3)=$(4) -tchk_report $(5) --top $(1)
 
-# the annotation, violation and error counts of such a run, from its log and report
-run_simulation_summary = python3 tools/simulation_summary.py $(1) $(2)
+# the annotation, violation and error counts of such a run, from its log and report, and with a
+# third file the report's rows as the project's violation table
+run_simulation_summary = python3 tools/simulation_summary.py $(1) $(2) $(3)
