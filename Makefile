@@ -399,7 +399,8 @@ clock-report:
 
 own-checks:
 	@failed=""; \
-	for check in floorplan-routed flat-timing scan-shift xprop ir-sum clock-report spare-reach spare-reach-fault; do \
+	for check in floorplan-routed flat-timing scan-shift xprop ir-sum clock-report spare-reach spare-reach-fault \
+	  reset-path reset-path-fault; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -420,4 +421,5 @@ cell-classes:
 
 
 # gate-level runs of the routed netlists with the timer's delays and the cells' timing checks
+include mk/reset.mk
 include mk/gls.mk
