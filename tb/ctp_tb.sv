@@ -830,6 +830,26 @@ module ctp_tb;
     reset_config = default_ring;
   endfunction
 
+  // The outputs are low from the first edge after the fall of rst_n. At gate level the clear
+  // reaches them within the specification's bound after the fall at the netlist's port.
+`ifdef CTP_GATE_LEVEL
+  function automatic bit reset_outputs_due();
+    return dut.reset_outputs_due();
+  endfunction
+
+  always @(negedge dut.routed_rst_n) begin
+    #(dut.reset_bound);
+    if (core_checks_on && {result_valid, result_start, result_data, readout_valid, readout_last, readout_data} !== '0)
+      fail($sformatf("result %b %b %h, readout %b %b %h, %0.3f ns after the fall of rst_n at the netlist's port",
+                     result_valid, result_start, result_data, readout_valid, readout_last, readout_data,
+                     dut.reset_bound));
+  end
+`else
+  function automatic bit reset_outputs_due();
+    return core_reset_edges >= 1;
+  endfunction
+`endif
+
   // A pulse shorter than half a period can fall between two samples, so it is noted as it starts.
   bit core_reset_seen = 0;
 
@@ -843,7 +863,7 @@ module ctp_tb;
       core_reset_seen = 0;
       if (in_reset) begin
         core_model_reset();
-        if (core_reset_edges >= 1 && (result_valid !== 1'b0 || readout_valid !== 1'b0))
+        if (reset_outputs_due() && (result_valid !== 1'b0 || readout_valid !== 1'b0))
           fail($sformatf("result_valid %b, readout_valid %b during the core reset", result_valid, readout_valid));
       end else begin
         if ($isunknown({result_valid, result_start, readout_valid, readout_last}))
@@ -1221,7 +1241,7 @@ module ctp_tb;
           begin
             @(posedge ring_clk);
             #(RING_RESET_DELAY_NS);
-            ring_rst_n = 1'b1;
+            release_ring_reset();
           end
         join_none
         release_pending = 0;
@@ -1240,7 +1260,10 @@ module ctp_tb;
   task automatic ring_reset_set(logic value);
     @(posedge ring_clk);
     #(RING_RESET_DELAY_NS);
-    ring_rst_n = value;
+    if (value)
+      release_ring_reset();
+    else
+      ring_rst_n = 1'b0;
     @(negedge ring_clk);
   endtask
 
@@ -1320,6 +1343,22 @@ module ctp_tb;
       fail($sformatf("%s: ring configuration read back differs from the one shifted in", where));
   endfunction
 
+  // At gate level a release waits until the netlist samples it at the edge that the model expects,
+  // clear of the synchronizers' clock edges.
+  task automatic release_core_reset();
+`ifdef CTP_GATE_LEVEL
+    #(dut.release_delay("rst_n"));
+`endif
+    rst_n = 1'b1;
+  endtask
+
+  task automatic release_ring_reset();
+`ifdef CTP_GATE_LEVEL
+    #(dut.release_delay("ring_rst_n"));
+`endif
+    ring_rst_n = 1'b1;
+  endtask
+
   // resets at the start of every run
   task automatic reset_all();
     #1;
@@ -1331,10 +1370,10 @@ module ctp_tb;
     core_checks_on = 1;
     repeat (4) @(posedge ring_clk);
     #(RING_RESET_DELAY_NS);
-    ring_rst_n = 1'b1;
+    release_ring_reset();
     tick();
     #(CORE_RESET_DELAY_NS);
-    rst_n = 1'b1;
+    release_core_reset();
     ticks(3);
   endtask
 
@@ -1411,8 +1450,6 @@ module ctp_tb;
     traffic_abort = 1;
     wait (!traffic_active);
     accept_requests.delete();
-    #(CORE_RESET_DELAY_NS);
-    rst_n = 1'b0;
     for (int i = 0; i < 10; i++) begin
       drive_beat(COMMIT, 9, i % BEATS, i % BEATS == 0);
       accept_valid = 1'b1;
@@ -1420,6 +1457,10 @@ module ctp_tb;
       drive_accept_target = i;
       drive_accept_flags = MUST_DROP;
       readout_ready = 1'b1;
+      if (i == 0) begin
+        #(CORE_RESET_DELAY_NS);
+        rst_n = 1'b0;
+      end
       tick();
     end
 
@@ -1428,7 +1469,7 @@ module ctp_tb;
     accept_event = 12'd5;
     drive_accept_target = 5;
     #(CORE_RESET_DELAY_NS);
-    rst_n = 1'b1;
+    release_core_reset();
     tick();
     drive_beat(COMMIT, 7, 1, 0);
     tick();
@@ -1482,7 +1523,7 @@ module ctp_tb;
     #(CORE_RESET_DELAY_NS);
     rst_n = 1'b0;
     ticks(20);
-    rst_n = 1'b1;
+    release_core_reset();
     ring_align();
     ring_wait_end(3, cycles);
     if (last_end_kind != END_ABANDONED)
@@ -1893,7 +1934,7 @@ module ctp_tb;
       rst_n = 1'b0;
       tick();
       #(CORE_RESET_DELAY_NS);
-      rst_n = 1'b1;
+      release_core_reset();
       ticks(40);
       stop_traffic();
       wait_records();
@@ -1949,6 +1990,7 @@ module ctp_tb;
     // other tiles are idle and switch at once, and this one must wait for its event.
     for (int tile = 0; tile < 4; tile++) begin
       switch_load(order[FREE_COMMITS + tile], previous, $sformatf("commit %0d", FREE_COMMITS - 1 + tile));
+      tick();
       while (event_next % 4 != tile) begin
         send_event(SWITCH, traffic_position, 0);
         next_switch_event();
@@ -2097,7 +2139,7 @@ module ctp_tb;
         busy = ring_busy;
         rst_n = 1'b0;
         #(width_ns);
-        rst_n = 1'b1;
+        release_core_reset();
         if (busy) begin
           @(posedge ring_clk);
           @(negedge ring_clk);
@@ -2119,7 +2161,7 @@ module ctp_tb;
     rst_n = 1'b0;
     ticks(2);
     #(CORE_RESET_DELAY_NS);
-    rst_n = 1'b1;
+    release_core_reset();
     ticks(30);
   endtask
 
