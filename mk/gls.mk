@@ -3,9 +3,10 @@
 # file that it reads changes, and a failed run is always made again.
 GLS := $(BUILD)/gls
 GLS_CORNERS := slow fast
-GLS_BENCH_TESTS := workload core_reset accept stall commit
+GLS_BENCH_TESTS := workload core_reset ring_reset ring_reset_commit commit idle_commit accept framing switch \
+  core_pulse stall commit_reset
 GLS_RUNS := $(GLS_BENCH_TESTS) scan ring
-GLS_JOBS ?= 2
+GLS_JOBS ?= 7
 GLS_TIMEOUT ?= 3600
 
 # A run that fails and has a row gls-RUN-CORNER in the pending list is a listed miss: it is run
@@ -34,8 +35,9 @@ $(GLS)/$(1)/timing.txt: $(GLS)/$(1)/ctp_core.sdf
 endef
 $(foreach corner,$(GLS_CORNERS),$(eval $(call gls_timer,$(corner))))
 
-# the renamed top, the excused registers, the scan chains and the SDF of each corner for the simulator
-GLS_PREPARED := $(GLS)/excused.txt $(GLS)/scan/ctp_core_chains.svh \
+# the renamed top, the excused registers, the scan chains, the register table with the reset
+# probe, and the SDF of each corner for the simulator
+GLS_PREPARED := $(GLS)/excused.txt $(GLS)/scan/ctp_core_chains.svh $(GLS)/registers.tsv $(GLS)/reset_probe.svh \
   $(foreach corner,$(GLS_CORNERS),$(GLS)/$(corner)/simulation.sdf)
 $(GLS)/ctp_core_routed.v: $(call sums,scripts/gls/prepare.py scripts/scan_shift $(sort $(CORE_RTL) $(TILE_RTL)) \
   $(TILE)/final.v $(CORE)/final.v $(foreach corner,$(GLS_CORNERS),$(GLS)/$(corner)/ctp_core.sdf))
@@ -47,7 +49,7 @@ $(GLS_PREPARED): $(GLS)/ctp_core_routed.v
 # sources and settings of each kind of run
 GLS_COMMON := rtl/ctp_pkg.sv tb/gls/gls_timing.sv $(CELL_MODELS) $(SRAM_MODELS) $(TILE)/final.v $(GLS)/ctp_core_routed.v
 gls_kind = $(if $(filter scan ring,$(1)),$(1),bench)
-gls_files.bench := tb/gls/ctp_core_timed.sv tb/ctp_tb.sv
+gls_files.bench := tb/gls/ctp_core_timed.sv tb/ctp_tb.sv $(GLS)/reset_probe.svh
 gls_files.scan := tb/gls/scan_flush_tb.sv
 gls_files.ring := tb/gls/ring_cross_tb.sv
 gls_top.bench := ctp_tb
@@ -56,25 +58,41 @@ gls_top.ring := gls_ring_tb
 gls_scope.bench := ctp_tb.dut.u_routed
 gls_scope.scan := gls_scan_tb.u_routed
 gls_scope.ring := gls_ring_tb.u_routed
-gls_options.bench = +test=$(1)
+gls_options.bench = +test=$(1) +define+CTP_GATE_LEVEL +incdir+$(GLS) +gls_reset_bound=$(CORE_RESET_BOUND_NS) \
+  +gls_reset_width=$(RESET_LEAST_PULSE_NS)
 gls_options.scan = +incdir+$(GLS)/scan
 gls_options.ring :=
-gls_data.bench := $(sort $(wildcard tests/cases/*/*))
+gls_data.bench = $(sort $(wildcard tests/cases/*/*)) $(GLS)/registers.tsv tb/gls/reset_groups.tsv scripts/gls/excuse.py \
+  $(RESET_PATH)/$(1)_arrivals.tsv
 gls_data.scan := $(GLS)/scan/ctp_core_chains.svh
 gls_data.ring := $(sort $(wildcard tests/cases/commit/*))
 
+# The bench's runs are judged on their timing-check violations by the reset rules of
+# scripts/gls/excuse.py, which read the run's reset probe; the other runs take none.
+gls_excuse.bench = python3 scripts/gls/excuse.py $(GLS)/registers.tsv tb/gls/reset_groups.tsv \
+  $(RESET_PATH)/$(1)_arrivals.tsv $(GLS)/$(1)/timing.txt $(2)/probe.txt $(2)/violations.tsv $(gls_scope.bench)
+gls_excuse.scan = true
+gls_excuse.ring = true
+
+# a bench run: $(1) corner, $(2) SDF, $(3) folder, $(4) test, $(5) more options
+gls_bench_run = timeout $(GLS_TIMEOUT) $(call run_timed_gate_simulator,$(gls_top.bench),$(gls_side.$(1)),$(gls_scope.bench),$(2),$(3)/violations.txt) \
+  $(GLS_COMMON) $(filter %.sv,$(gls_files.bench)) $(call gls_options.bench,$(4)) +gls_timing=$(GLS)/$(1)/timing.txt \
+  +gls_corner=$(1) +gls_probe=$(3)/probe.txt $(5) > $(3)/log 2>&1
+
 # one run: $(1) corner, $(2) run, $(3) its kind
 define gls_run
-$(GLS)/$(1)/$(2)/verdict: $(call sums,$(GLS_COMMON) $(gls_files.$(3)) $(gls_data.$(3)) $(GLS)/$(1)/simulation.sdf \
-  $(GLS)/$(1)/timing.txt scripts/gls/verdict.py tools/simulation_summary.py mk/gls.mk tools/tools.mk)
+$(GLS)/$(1)/$(2)/verdict: $(call sums,$(GLS_COMMON) $(gls_files.$(3)) $(call gls_data.$(3),$(1)) $(GLS)/$(1)/simulation.sdf \
+  $(GLS)/$(1)/timing.txt scripts/gls/verdict.py tools/simulation_summary.py mk/gls.mk mk/reset.mk tools/tools.mk)
 	@mkdir -p $$(@D)
+	@rm -f $$(@D)/probe.txt $$(@D)/violations.tsv $$(@D)/excused.txt
 	@start=$$$$(date +%s); status=0; \
 	  timeout $(GLS_TIMEOUT) $$(call run_timed_gate_simulator,$(gls_top.$(3)),$(gls_side.$(1)),$(gls_scope.$(3)),$(GLS)/$(1)/simulation.sdf,$$(@D)/violations.txt) \
-	    $(GLS_COMMON) $(gls_files.$(3)) $(call gls_options.$(3),$(2)) +gls_timing=$(GLS)/$(1)/timing.txt +gls_corner=$(1) \
-	    > $$(@D)/log 2>&1 || status=$$$$?; \
-	  $$(call run_simulation_summary,$$(@D)/log,$$(@D)/violations.txt) > $$(@D)/summary || true; \
-	  python3 scripts/gls/verdict.py $(3) $$(@D)/log $$(@D)/summary $$$$status $$$$(( $$$$(date +%s) - start )) \
-	    > $$@ || true; \
+	    $(GLS_COMMON) $(filter %.sv,$(gls_files.$(3))) $(call gls_options.$(3),$(2)) +gls_timing=$(GLS)/$(1)/timing.txt +gls_corner=$(1) \
+	    +gls_probe=$$(@D)/probe.txt > $$(@D)/log 2>&1 || status=$$$$?; \
+	  $$(call run_simulation_summary,$$(@D)/log,$$(@D)/violations.txt,$$(@D)/violations.tsv) > $$(@D)/summary || true; \
+	  $$(call gls_excuse.$(3),$(1),$$(@D)) > $$(@D)/excused.txt 2>&1 || true; \
+	  python3 scripts/gls/verdict.py $(3) $$(@D)/log $$(@D)/summary $$(@D)/excused.txt $$$$status \
+	    $$$$(( $$$$(date +%s) - start )) > $$@ || true; \
 	  cat $$@
 endef
 $(foreach corner,$(GLS_CORNERS),$(foreach run,$(GLS_RUNS),\
@@ -82,10 +100,10 @@ $(foreach corner,$(GLS_CORNERS),$(foreach run,$(GLS_RUNS),\
 
 GLS_VERDICTS := $(foreach run,$(GLS_RUNS),$(foreach corner,$(GLS_CORNERS),$(GLS)/$(corner)/$(run)/verdict))
 
-.PHONY: gls gls-runs gls-fault
+.PHONY: gls gls-runs gls-fault gls-excuse-fault gls-guard-fault
 gls-runs: $(GLS_VERDICTS)
 
-# every run at both corners, two simulations at a time, and a count
+# every run at both corners, GLS_JOBS simulations at a time, a count, and the rules seen to fail
 gls:
 	@mkdir -p $(GLS)
 	@start=$$(date +%s); \
@@ -106,22 +124,63 @@ gls:
 	    echo "gls: $$run at the $$corner corner failed, a miss listed in $(GLS_PENDING)"; \
 	  else unlisted=$$(( unlisted + 1 )); fi; \
 	done < $(GLS)/verdicts.txt; \
-	[ $$unlisted -eq 0 ] || { echo "gls: $$unlisted failed runs are not listed"; exit 1; }; \
+	$(MAKE) --no-print-directory gls-excuse-fault gls-guard-fault || unlisted=$$(( unlisted + 1 )); \
+	[ $$unlisted -eq 0 ] || { echo "gls: $$unlisted failed runs or faults that passed are not listed"; exit 1; }; \
 	[ $$failed -eq 0 ] || echo "gls: OPEN, every failed run is a listed miss"
 
 # The flow seen to fail: the workload at the slow corner with the wire from tower_valid made one
 # and a half periods long in a copy of the SDF.
 GLS_FAULT := $(GLS)/fault
-gls-fault: $(GLS)/slow/simulation.sdf $(GLS)/slow/timing.txt $(GLS)/ctp_core_routed.v
+gls-fault: $(GLS)/slow/simulation.sdf $(GLS)/slow/timing.txt $(GLS)/ctp_core_routed.v $(GLS)/reset_probe.svh \
+  $(RESET_PATH)/slow_arrivals.tsv
 	@mkdir -p $(GLS_FAULT)/slow/workload
 	python3 scripts/gls/fault.py $(GLS)/slow/simulation.sdf $(GLS)/slow/timing.txt tower_valid 1.5 \
 	  $(GLS_FAULT)/simulation.sdf
 	@status=0; \
-	  timeout $(GLS_TIMEOUT) $(call run_timed_gate_simulator,$(gls_top.bench),max,$(gls_scope.bench),$(GLS_FAULT)/simulation.sdf,$(GLS_FAULT)/slow/workload/violations.txt) \
-	    $(GLS_COMMON) $(gls_files.bench) +test=workload +gls_timing=$(GLS)/slow/timing.txt +gls_corner=slow \
-	    > $(GLS_FAULT)/slow/workload/log 2>&1 || status=$$?; \
-	  $(call run_simulation_summary,$(GLS_FAULT)/slow/workload/log,$(GLS_FAULT)/slow/workload/violations.txt) \
+	  $(call gls_bench_run,slow,$(GLS_FAULT)/simulation.sdf,$(GLS_FAULT)/slow/workload,workload) || status=$$?; \
+	  $(call run_simulation_summary,$(GLS_FAULT)/slow/workload/log,$(GLS_FAULT)/slow/workload/violations.txt,$(GLS_FAULT)/slow/workload/violations.tsv) \
 	    > $(GLS_FAULT)/slow/workload/summary || true; \
+	  $(call gls_excuse.bench,slow,$(GLS_FAULT)/slow/workload) > $(GLS_FAULT)/slow/workload/excused.txt 2>&1 || true; \
 	  if python3 scripts/gls/verdict.py bench $(GLS_FAULT)/slow/workload/log $(GLS_FAULT)/slow/workload/summary \
-	    $$status 0; then echo "gls-fault: the run with the raised delay passed"; exit 1; fi; \
+	    $(GLS_FAULT)/slow/workload/excused.txt $$status 0; then echo "gls-fault: the run with the raised delay passed"; exit 1; fi; \
 	  grep -m8 '^GLS ERROR\|^ERROR cycle\|^BENCH FAIL\|^GLS HARNESS FAIL' $(GLS_FAULT)/slow/workload/log
+
+# The reset rules seen to refuse a removal violation, planted into the slow corner's core_reset
+# run on an output register while the probe shows its RESET_B low.
+GLS_PLANT_REGISTER := u_result_out.result_valid$$_DFF_PP0_
+gls-excuse-fault: $(GLS)/slow/core_reset/verdict
+	@mkdir -p $(GLS_FAULT)/excuse
+	@python3 scripts/gls/plant.py $(GLS)/slow/core_reset/violations.tsv $(GLS)/slow/core_reset/probe.txt \
+	  $(GLS)/registers.tsv $(gls_scope.bench) '$(GLS_PLANT_REGISTER)' $(GLS_FAULT)/excuse/violations.tsv
+	@cp $(GLS)/slow/core_reset/probe.txt $(GLS_FAULT)/excuse/probe.txt
+	@status=0; $(call gls_excuse.bench,slow,$(GLS_FAULT)/excuse) > $(GLS_FAULT)/excuse/excused.txt 2>&1 || status=$$?; \
+	  grep '^not excused\|^excuse:' $(GLS_FAULT)/excuse/excused.txt; \
+	  if [ $$status -ne 1 ] || ! grep -q 'a removal violation' $(GLS_FAULT)/excuse/excused.txt; then \
+	    echo "gls-excuse-fault: the planted removal violation was excused, exit $$status"; exit 1; fi; \
+	  echo "gls-excuse-fault: the planted removal violation was refused, as it must be"
+
+# A scratch run in which the guard of a don't-care group is forced high from the first core reset
+# after power-up until eight cycles after its release. It must fail.
+GLS_GUARD := u_feeder.part_valid
+GLS_GUARD_RUN := core_pulse
+GLS_GUARD_CORNER := fast
+gls-guard-fault: $(GLS)/$(GLS_GUARD_CORNER)/$(GLS_GUARD_RUN)/verdict
+	@mkdir -p $(GLS_FAULT)/guard
+	@register=$$(awk -F'\t' '$$2 ~ /^$(subst .,\.,$(GLS_GUARD))\$$/ { print $$2 }' $(GLS)/registers.tsv); \
+	  [ $$(echo "$$register" | grep -c .) -eq 1 ] || { echo "gls-guard-fault: no single register $(GLS_GUARD)"; exit 1; }; \
+	  printf '%s\n' "// generated by mk/gls.mk: $(GLS_GUARD) held high across the first core reset after power-up" \
+	    "initial begin" "  wait (ready);" "  @(posedge routed_rst_n);" "  @(negedge routed_rst_n);" \
+	    "  force u_routed.\\$$register .Q = 1'b1;" "  \$$display(\"GLS FORCE $(GLS_GUARD) high at %0.3f ns\", \$$realtime);" \
+	    "  @(posedge routed_rst_n);" "  #(8 * core_period);" "  release u_routed.\\$$register .Q;" "end" \
+	    > $(GLS_FAULT)/guard/force_guard.svh
+	@status=0; \
+	  $(call gls_bench_run,$(GLS_GUARD_CORNER),$(GLS)/$(GLS_GUARD_CORNER)/simulation.sdf,$(GLS_FAULT)/guard,$(GLS_GUARD_RUN),+define+GLS_FORCE_GUARD +incdir+$(GLS_FAULT)/guard) \
+	    || status=$$?; \
+	  $(call run_simulation_summary,$(GLS_FAULT)/guard/log,$(GLS_FAULT)/guard/violations.txt,$(GLS_FAULT)/guard/violations.tsv) \
+	    > $(GLS_FAULT)/guard/summary || true; \
+	  $(call gls_excuse.bench,$(GLS_GUARD_CORNER),$(GLS_FAULT)/guard) > $(GLS_FAULT)/guard/excused.txt 2>&1 || true; \
+	  grep -m1 '^GLS FORCE' $(GLS_FAULT)/guard/log || { echo "gls-guard-fault: the guard was never forced"; exit 1; }; \
+	  if python3 scripts/gls/verdict.py bench $(GLS_FAULT)/guard/log $(GLS_FAULT)/guard/summary \
+	    $(GLS_FAULT)/guard/excused.txt $$status 0; then echo "gls-guard-fault: the run with the forced guard passed"; exit 1; fi; \
+	  grep -m4 '^GLS ERROR\|^ERROR cycle\|^BENCH FAIL' $(GLS_FAULT)/guard/log; \
+	  echo "gls-guard-fault: the run with $(GLS_GUARD) forced high failed, as it must"

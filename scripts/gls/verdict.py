@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""usage: scripts/gls/verdict.py KIND LOG SUMMARY STATUS SECONDS, KIND bench, scan or ring
+"""usage: scripts/gls/verdict.py KIND LOG SUMMARY EXCUSED STATUS SECONDS, KIND bench, scan or ring
 
 Judges one gate-level run from its log, the summary of the simulator's own lines (annotation,
-timing-check violations, errors) and its exit status, and prints one line, PASS or FAIL with the
-reasons. Exits 1 unless PASS.
+timing-check violations, errors), the report of the reset rules on its violations (bench runs)
+and its exit status, and prints one line, PASS or FAIL with the reasons. Exits 1 unless PASS.
 """
 import re
 import sys
@@ -18,9 +18,11 @@ FAIL_LINE = re.compile(r"^(ERROR cycle|GLS ERROR|BENCH FAIL|SCAN FAIL|RING FAIL|
 ANNOTATION = re.compile(r"^annotation: (\d+) of (\d+) cells, (\d+) wires unresolved, (\d+) parse errors$", re.M)
 VIOLATIONS = re.compile(r"^violations: (\d+) counted, (\d+) reported$", re.M)
 ERRORS = re.compile(r"^errors: (\d+)$", re.M)
+EXCUSE = re.compile(r"^excuse: (\d+) violations, (\d+) excused, (\d+) not excused$", re.M)
+RULE = re.compile(r"^rule ([a-z ]+): (\d+) violations on (\d+) instances$", re.M)
 
 
-def judge(kind, log, summary, status):
+def judge(kind, log, summary, excused, status):
     reasons = []
     if status != 0:
         reasons.append(f"exit status {status}")
@@ -37,8 +39,16 @@ def judge(kind, log, summary, status):
     violations = VIOLATIONS.search(summary)
     if not violations:
         reasons.append("no violation summary")
-    elif violations.group(1) != "0" or violations.group(2) != "0":
+    elif violations.group(1) != violations.group(2):
         reasons.append(f"{violations.group(1)} timing-check violations, {violations.group(2)} reported")
+    elif kind != "bench" and violations.group(1) != "0":
+        reasons.append(f"{violations.group(1)} timing-check violations")
+    elif kind == "bench":
+        excuse = EXCUSE.search(excused)
+        if not excuse:
+            reasons.append("no report of the reset rules")
+        elif excuse.group(1) != violations.group(1) or excuse.group(3) != "0":
+            reasons.append(f"{violations.group(1)} timing-check violations, {excuse.group(2)} excused by the reset rules")
     errors = ERRORS.search(summary)
     if not errors:
         reasons.append("no error count")
@@ -55,17 +65,21 @@ def judge(kind, log, summary, status):
 
 
 def main():
-    if len(sys.argv) != 6 or sys.argv[1] not in PASS_LINES:
+    if len(sys.argv) != 7 or sys.argv[1] not in PASS_LINES:
         sys.exit(__doc__)
-    kind, log_path, summary_path, status, seconds = sys.argv[1:]
+    kind, log_path, summary_path, excused_path, status, seconds = sys.argv[1:]
     log = Path(log_path).read_text(errors="replace") if Path(log_path).is_file() else ""
     summary = Path(summary_path).read_text() if Path(summary_path).is_file() else ""
-    reasons = judge(kind, log, summary, int(status))
+    excused = Path(excused_path).read_text() if Path(excused_path).is_file() else ""
+    reasons = judge(kind, log, summary, excused, int(status))
     if not log:
         reasons.insert(0, "no log")
     verdict = "PASS" if not reasons else "FAIL"
     run = Path(log_path).parent
     line = f"{verdict}  {run.parent.name:<5} {run.name:<12} {int(seconds):>5} s"
+    rules = RULE.findall(excused)
+    if rules:
+        line += "  excused: " + ", ".join(f"{count} {rule}" for rule, count, _ in rules)
     if reasons:
         line += "  " + "; ".join(reasons)
     print(line)

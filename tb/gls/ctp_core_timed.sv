@@ -77,6 +77,9 @@ module ctp_core
     .scan_out(scan_out)
   );
 
+  // the reset pins of the netlist's registers and the reset synchronizers' first stages
+  `include "reset_probe.svh"
+
   // figures of the corner
   bit slow;
   real core_period;
@@ -95,8 +98,12 @@ module ctp_core
   real ring_scan_delay;
   real reset_delay;
   real ring_reset_delay;
+  real reset_bound;
+  real reset_least_width;
   bit ready = 0;
   int errors = 0;
+  realtime core_reset_fall = -1.0;
+  realtime port_fall_time[string];
 
   function automatic void harness_error(string text);
     errors++;
@@ -189,6 +196,14 @@ module ctp_core
     if (ring_reset_delay < 0.0)
       ring_reset_delay = 0.0;
 
+    // the specification's bound from the core reset's fall at the port to the outputs that its
+    // clear reaches, and the least pulse at a synchronizer
+    if (!$value$plusargs("gls_reset_bound=%f", reset_bound) || reset_bound <= 0.0)
+      fatal("no +gls_reset_bound=NS");
+    if (!$value$plusargs("gls_reset_width=%f", reset_least_width) || reset_least_width <= 0.0)
+      fatal("no +gls_reset_width=NS");
+    open_probe();
+
     set_window(OUT_RESULT, output_delay("result_valid"), core_period, core_arrival, core_lead);
     set_window(OUT_READOUT, output_delay("readout_valid"), core_period, core_arrival, core_lead);
     set_window(OUT_SCAN, output_delay("scan_out", 0), core_period, core_arrival, core_lead);
@@ -204,12 +219,14 @@ module ctp_core
              tower_delay, accept_delay, ready_delay, reset_delay);
     $display("GLS ring_clk arrival %0.4f ns, netlist edges lead the bench by %0.4f ns (clock delayed %0.4f ns), ring_rst_n %0.4f ns",
              ring_arrival, ring_lead, ring_clock_delay, ring_reset_delay);
+    $display("GLS outputs cleared within %0.3f ns of the fall of rst_n at the port, reset pulses of %0.3f ns or more",
+             reset_bound, reset_least_width);
     foreach (output_names[i])
       $display("GLS %s changes only from %0.4f to %0.4f ns after the netlist's edge", output_names[i], change_from[i],
                change_until[i]);
 
     routed_clk = clk;
-    routed_rst_n = rst_n;
+    routed_rst_n = 1'b0;
     routed_tower_valid = tower_valid;
     routed_tower_start = tower_start;
     routed_tower_data = tower_data;
@@ -217,12 +234,17 @@ module ctp_core
     routed_accept_event = accept_event;
     routed_readout_ready = readout_ready;
     routed_ring_clk = ring_clk;
-    routed_ring_rst_n = ring_rst_n;
+    routed_ring_rst_n = 1'b0;
     routed_ring_shift = ring_shift;
     routed_ring_update = ring_update;
     routed_ring_in = ring_in;
     routed_scan_in = scan_in;
     ready = 1;
+    core_reset_fall = 0.0;
+    port_fall_time["rst_n"] = 0.0;
+    port_fall_time["ring_rst_n"] = 0.0;
+    probe_port("rst_n", 1'b0);
+    probe_port("ring_rst_n", 1'b0);
   end
 
   // bench edges, and the period they keep
@@ -264,21 +286,8 @@ module ctp_core
       harness_error($sformatf("%s changed %0.3f ns after the bench's ring_clk edge, not at its falling edge", port, offset));
   endfunction
 
-  // Power-up: clk starts four cycles after the core reset is asserted, once the assertion has
-  // reached every register. The kit's flip-flops check D even while their reset holds them, so
-  // edges during that ripple report violations that no register acts on. ring_clk runs from the
-  // start, since the bench expects the ring reset to clear ring_out at the first falling edge.
-  bit core_clock_on = 0;
-
-  initial begin
-    wait (ready && routed_rst_n === 1'b0);
-    #(4 * core_period);
-    @(negedge clk);
-    core_clock_on = 1;
-  end
-
   // clocks and inputs into the netlist
-  always @(clk) if (ready) routed_clk <= #(core_clock_delay) clk & core_clock_on;
+  always @(clk) if (ready) routed_clk <= #(core_clock_delay) clk;
   always @(ring_clk) if (ready) routed_ring_clk <= #(ring_clock_delay) ring_clk;
 
   always @(tower_valid) if (ready) begin
@@ -335,29 +344,204 @@ module ctp_core
   always @(posedge routed_clk) routed_edge = $realtime;
   always @(posedge routed_ring_clk) routed_ring_edge = $realtime;
 
-  // A reset is released outside the band of arrivals at the registers of its own clock.
-  function automatic void check_release(string port, realtime last_edge, string clock);
-    real offset;
-    if (last_edge < 0.0)
-      return;
-    offset = $realtime - last_edge;
-    if (offset >= early(clock) && offset <= late(clock) ||
-        offset >= period(clock) + early(clock) && offset <= period(clock) + late(clock))
-      harness_error($sformatf("%s released %0.3f ns after the netlist's %s edge, inside the arrival band %0.3f to %0.3f ns",
-                              port, offset, clock, early(clock), late(clock)));
+  // reset probe: every change of a register's RESET_B and of the netlist's reset ports, for the
+  // verdict's rules on timing-check violations during a reset
+  int probe_file = 0;
+
+  function automatic longint picoseconds();
+    return longint'($realtime * 1000.0 + 0.5);
   endfunction
 
-  always @(posedge routed_rst_n) if (ready) check_release("rst_n", routed_edge, "clk");
-  always @(posedge routed_ring_rst_n) if (ready) check_release("ring_rst_n", routed_ring_edge, "ring_clk");
+  function automatic void open_probe();
+    string path;
+    if (!$value$plusargs("gls_probe=%s", path))
+      fatal("no +gls_probe=FILE");
+    probe_file = $fopen(path, "w");
+    if (probe_file == 0)
+      fatal($sformatf("%s can't be written", path));
+    $fdisplay(probe_file, "# reset probe: R time_ps register value, F time_ps port value");
+  endfunction
 
-  // Outputs move only inside their window. The core reset is asserted at any time and moves
-  // them asynchronously, so nothing is held while it is low.
+  function automatic void probe_reset(int number, logic value);
+    if (probe_file != 0)
+      $fdisplay(probe_file, "R %0d %0d %b", picoseconds(), number, value);
+  endfunction
+
+  function automatic void probe_port(string port, logic value);
+    if (probe_file != 0)
+      $fdisplay(probe_file, "F %0d %s %b", picoseconds(), port, value);
+  endfunction
+
+  always @(routed_rst_n) if (ready) begin
+    probe_port("rst_n", routed_rst_n);
+    if (routed_rst_n === 1'b0)
+      core_reset_fall = $realtime;
+  end
+  always @(routed_ring_rst_n) if (ready) probe_port("ring_rst_n", routed_ring_rst_n);
+
+  // The netlist's fall of rst_n that stands for the bench's latest one: the next one after it, or
+  // the present one if the netlist's reset is still low, as at power-up. The bench holds the
+  // outputs at 0 from that fall plus the bound.
+  realtime matched_fall = -1.0;
+
+  always @(negedge rst_n) if (ready) matched_fall = routed_rst_n === 1'b0 ? core_reset_fall : -1.0;
+  always @(negedge routed_rst_n) if (ready && matched_fall < 0.0) matched_fall = $realtime;
+
+  function automatic bit reset_outputs_due();
+    return matched_fall >= 0.0 && $realtime >= matched_fall + reset_bound;
+  endfunction
+
+  // Releases at the synchronizers' first stage. Their timing checks are off, so a release must
+  // stay this far from the stage's clock edges, and the edge that samples it must stand for the
+  // bench's first edge after its own release.
+  localparam real RELEASE_MARGIN = 0.5;
+  localparam real RELEASE_SEARCH_MARGIN = 0.8;
+  localparam int SYNCHRONIZER_SLOTS = 4;
+  string synchronizer_instance[SYNCHRONIZER_SLOTS];
+  string synchronizer_port[SYNCHRONIZER_SLOTS];
+  string synchronizer_clock[SYNCHRONIZER_SLOTS];
+  real synchronizer_offset[SYNCHRONIZER_SLOTS];
+  real synchronizer_delay[SYNCHRONIZER_SLOTS];
+  bit synchronizer_timed[SYNCHRONIZER_SLOTS];
+  bit synchronizer_known_delay[SYNCHRONIZER_SLOTS];
+  realtime synchronizer_last_edge[SYNCHRONIZER_SLOTS] = '{default: -1.0};
+  realtime synchronizer_last_fall[SYNCHRONIZER_SLOTS] = '{default: -1.0};
+  realtime synchronizer_release_time[SYNCHRONIZER_SLOTS];
+  realtime synchronizer_expected[SYNCHRONIZER_SLOTS];
+  bit synchronizer_pending[SYNCHRONIZER_SLOTS];
+  int synchronizer_releases[SYNCHRONIZER_SLOTS] = '{default: 0};
+  realtime bench_release_time[string];
+  int moved_releases = 0;
+  real moved_most = 0.0;
+
+  function automatic void synchronizer_name(int index, string register_name, string port, string clock);
+    synchronizer_instance[index] = register_name;
+    synchronizer_port[index] = port;
+    synchronizer_clock[index] = clock;
+  endfunction
+
+  function automatic real clock_lead(string clock);
+    return clock == "clk" ? core_lead : ring_lead;
+  endfunction
+
+  function automatic realtime routed_clock_edge(string clock);
+    return clock == "clk" ? routed_edge : routed_ring_edge;
+  endfunction
+
+  function automatic realtime bench_clock_edge(string clock);
+    return clock == "clk" ? bench_edge : bench_ring_edge;
+  endfunction
+
+  // the bench's first edge of a clock after a time
+  function automatic realtime bench_edge_after(string clock, realtime time_ns);
+    realtime last = bench_clock_edge(clock);
+    real clock_period = period(clock);
+    return last + clock_period * ($floor((time_ns - last) / clock_period) + 1.0);
+  endfunction
+
+  function automatic void synchronizer_fall(int index);
+    synchronizer_last_fall[index] = $realtime;
+    if (port_fall_time.exists(synchronizer_port[index])) begin
+      synchronizer_delay[index] = $realtime - port_fall_time[synchronizer_port[index]];
+      synchronizer_known_delay[index] = 1;
+    end
+  endfunction
+
+  function automatic void synchronizer_release(int index);
+    string name = synchronizer_instance[index];
+    string port = synchronizer_port[index];
+    string clock = synchronizer_clock[index];
+    if (!ready)
+      return;
+    synchronizer_releases[index]++;
+    if (synchronizer_last_edge[index] >= 0.0 && $realtime - synchronizer_last_edge[index] < RELEASE_MARGIN)
+      harness_error($sformatf("%s released %0.3f ns after its clock edge", name, $realtime - synchronizer_last_edge[index]));
+    if (synchronizer_last_fall[index] >= 0.0 && $realtime - synchronizer_last_fall[index] < reset_least_width)
+      harness_error($sformatf("%s held in reset for %0.3f ns only", name, $realtime - synchronizer_last_fall[index]));
+    if (!synchronizer_timed[index] || !bench_release_time.exists(port)) begin
+      harness_error($sformatf("%s released before its clock ran or before the bench released %s", name, port));
+      return;
+    end
+    synchronizer_release_time[index] = $realtime;
+    synchronizer_expected[index] = bench_edge_after(clock, bench_release_time[port]) + synchronizer_offset[index];
+    synchronizer_pending[index] = 1;
+  endfunction
+
+  function automatic void synchronizer_edge(int index);
+    string clock = synchronizer_clock[index];
+    if (!ready)
+      return;
+    if (routed_clock_edge(clock) >= 0.0) begin
+      synchronizer_offset[index] = $realtime - routed_clock_edge(clock) - clock_lead(clock);
+      synchronizer_timed[index] = 1;
+    end
+    if (synchronizer_pending[index]) begin
+      synchronizer_pending[index] = 0;
+      if ($realtime - synchronizer_release_time[index] < RELEASE_MARGIN)
+        harness_error($sformatf("%s released %0.3f ns before its clock edge", synchronizer_instance[index],
+                                $realtime - synchronizer_release_time[index]));
+      if ($realtime - synchronizer_expected[index] > period(clock) / 4.0 ||
+          synchronizer_expected[index] - $realtime > period(clock) / 4.0)
+        harness_error($sformatf("%s samples the release of %s at %0.3f ns, the bench's model at the edge standing for %0.3f ns",
+                                synchronizer_instance[index], synchronizer_port[index], $realtime,
+                                synchronizer_expected[index]));
+    end
+    synchronizer_last_edge[index] = $realtime;
+  endfunction
+
+  always @(negedge routed_rst_n) if (ready) port_fall_time["rst_n"] = $realtime;
+  always @(negedge routed_ring_rst_n) if (ready) port_fall_time["ring_rst_n"] = $realtime;
+  always @(posedge rst_n) bench_release_time["rst_n"] = $realtime;
+  always @(posedge ring_rst_n) bench_release_time["ring_rst_n"] = $realtime;
+
+  // True if a release by the bench at this time reaches every synchronizer of the port clear of
+  // its clock edges, and at the edge that stands for the bench's first edge after it.
+  function automatic bit release_fits(string port, realtime time_ns);
+    real delay = port == "rst_n" ? reset_delay : ring_reset_delay;
+    for (int index = 0; index < SYNCHRONIZERS; index++) begin
+      string clock = synchronizer_clock[index];
+      realtime first;
+      realtime edge_time;
+      realtime reaches;
+      if (synchronizer_port[index] != port)
+        continue;
+      if (!synchronizer_timed[index] || !synchronizer_known_delay[index])
+        fatal($sformatf("%s: release of %s before its clock and reset delay are known", synchronizer_instance[index],
+                        port));
+      first = bench_edge_after(clock, time_ns);
+      if (first - time_ns < 0.05 || time_ns - (first - period(clock)) < 0.05)
+        return 0;
+      edge_time = first + synchronizer_offset[index];
+      reaches = time_ns + delay + synchronizer_delay[index];
+      if (edge_time - reaches < RELEASE_SEARCH_MARGIN || reaches - (edge_time - period(clock)) < RELEASE_SEARCH_MARGIN)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  // how long the bench waits before it releases a reset at gate level
+  function automatic real release_delay(string port);
+    for (real wait_ns = 0.0; wait_ns < 2.0 * ring_period; wait_ns += 0.05)
+      if (release_fits(port, $realtime + wait_ns)) begin
+        if (wait_ns > 0.0) begin
+          moved_releases++;
+          if (wait_ns > moved_most)
+            moved_most = wait_ns;
+        end
+        return wait_ns;
+      end
+    fatal($sformatf("no time found to release %s", port));
+    return 0.0;
+  endfunction
+
+  // Outputs move only inside their window. From the core reset's fall at the port until the
+  // bound, its clear moves them at any time.
   int window_misses[OUTPUTS] = '{default: 0};
 
   function automatic void output_moved(output_t index);
     real offset;
     realtime last_edge = output_on_ring[index] ? routed_ring_edge : routed_edge;
-    if (!ready || last_edge < 0.0 || routed_rst_n !== 1'b1)
+    if (!ready || last_edge < 0.0 || core_reset_fall >= 0.0 && $realtime - core_reset_fall <= reset_bound)
       return;
     offset = $realtime - last_edge;
     if (offset > change_from[index] && offset < change_until[index])
@@ -406,10 +590,20 @@ module ctp_core
              window_misses[OUT_RESULT], window_misses[OUT_READOUT], window_misses[OUT_SCAN], window_misses[OUT_RING_SCAN],
              window_misses[OUT_RING]);
     $display("GLS unknown samples %0d, checks %s", unknown_samples, core_known && ring_known ? "on" : "never on");
+    for (int index = 0; index < SYNCHRONIZERS; index++)
+      $display("GLS %s: %0d releases of %s checked", synchronizer_instance[index], synchronizer_releases[index],
+               synchronizer_port[index]);
+    $display("GLS releases moved by the bench: %0d, by %0.2f ns at most", moved_releases, moved_most);
+    if (probe_file != 0)
+      $fclose(probe_file);
     if (errors == 0 && core_known && ring_known)
       $display("GLS HARNESS PASS");
     else
       $display("GLS HARNESS FAIL %0d errors", errors);
   end
+
+`ifdef GLS_FORCE_GUARD
+  `include "force_guard.svh"
+`endif
 
 endmodule
