@@ -447,6 +447,14 @@ module ctp_core
     end
   endfunction
 
+  // true if a time, taken after the netlist's edge of a clock, lies outside the arrival bands of
+  // that clock widened by a margin
+  function automatic bit outside_bands(string clock, real offset, real margin);
+    real phase = wrap(offset, period(clock));
+    return !(phase >= early(clock) - margin && phase <= late(clock) + margin) &&
+           !(phase + period(clock) >= early(clock) - margin && phase + period(clock) <= late(clock) + margin);
+  endfunction
+
   function automatic void synchronizer_release(int index);
     string name = synchronizer_instance[index];
     string port = synchronizer_port[index];
@@ -454,6 +462,9 @@ module ctp_core
     if (!ready)
       return;
     synchronizer_releases[index]++;
+    if (routed_clock_edge(clock) >= 0.0 && !outside_bands(clock, $realtime - routed_clock_edge(clock), 0.0))
+      harness_error($sformatf("%s released %0.3f ns after the netlist's %s edge, inside the arrival band %0.3f to %0.3f ns",
+                              name, $realtime - routed_clock_edge(clock), clock, early(clock), late(clock)));
     if (synchronizer_last_edge[index] >= 0.0 && $realtime - synchronizer_last_edge[index] < RELEASE_MARGIN)
       harness_error($sformatf("%s released %0.3f ns after its clock edge", name, $realtime - synchronizer_last_edge[index]));
     if (synchronizer_last_fall[index] >= 0.0 && $realtime - synchronizer_last_fall[index] < reset_least_width)
@@ -514,6 +525,8 @@ module ctp_core
       edge_time = first + synchronizer_offset[index];
       reaches = time_ns + delay + synchronizer_delay[index];
       if (edge_time - reaches < RELEASE_SEARCH_MARGIN || reaches - (edge_time - period(clock)) < RELEASE_SEARCH_MARGIN)
+        return 0;
+      if (!outside_bands(clock, reaches - (first - clock_lead(clock)), RELEASE_SEARCH_MARGIN - RELEASE_MARGIN))
         return 0;
     end
     return 1;
