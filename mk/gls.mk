@@ -38,6 +38,7 @@ $(foreach corner,$(GLS_CORNERS),$(eval $(call gls_timer,$(corner))))
 # the renamed top, the excused registers, the scan chains, the register table with the reset
 # probe, and the SDF of each corner for the simulator
 GLS_PREPARED := $(GLS)/excused.txt $(GLS)/scan/ctp_core_chains.svh $(GLS)/registers.tsv $(GLS)/reset_probe.svh \
+  $(GLS)/clock_gates.tsv \
   $(foreach corner,$(GLS_CORNERS),$(GLS)/$(corner)/simulation.sdf)
 $(GLS)/ctp_core_routed.v: $(call sums,scripts/gls/prepare.py scripts/scan_shift $(sort $(CORE_RTL) $(TILE_RTL)) \
   $(TILE)/final.v $(CORE)/final.v $(foreach corner,$(GLS_CORNERS),$(GLS)/$(corner)/ctp_core.sdf))
@@ -62,14 +63,15 @@ gls_options.bench = +test=$(1) +define+CTP_GATE_LEVEL +incdir+$(GLS) +gls_reset_
   +gls_reset_width=$(RESET_LEAST_PULSE_NS)
 gls_options.scan = +incdir+$(GLS)/scan
 gls_options.ring :=
-gls_data.bench = $(sort $(wildcard tests/cases/*/*)) $(GLS)/registers.tsv tb/gls/reset_groups.tsv scripts/gls/excuse.py \
+gls_data.bench = $(sort $(wildcard tests/cases/*/*)) $(GLS)/registers.tsv $(GLS)/clock_gates.tsv tb/gls/reset_groups.tsv \
+  scripts/gls/excuse.py \
   $(RESET_PATH)/$(1)_arrivals.tsv
 gls_data.scan := $(GLS)/scan/ctp_core_chains.svh
 gls_data.ring := $(sort $(wildcard tests/cases/commit/*))
 
 # The bench's runs are judged on their timing-check violations by the reset rules of
 # scripts/gls/excuse.py, which read the run's reset probe; the other runs take none.
-gls_excuse.bench = python3 scripts/gls/excuse.py $(GLS)/registers.tsv tb/gls/reset_groups.tsv \
+gls_excuse.bench = python3 scripts/gls/excuse.py $(GLS)/registers.tsv $(GLS)/clock_gates.tsv tb/gls/reset_groups.tsv \
   $(RESET_PATH)/$(1)_arrivals.tsv $(GLS)/$(1)/timing.txt $(2)/probe.txt $(2)/violations.tsv $(gls_scope.bench)
 gls_excuse.scan = true
 gls_excuse.ring = true
@@ -100,7 +102,7 @@ $(foreach corner,$(GLS_CORNERS),$(foreach run,$(GLS_RUNS),\
 
 GLS_VERDICTS := $(foreach run,$(GLS_RUNS),$(foreach corner,$(GLS_CORNERS),$(GLS)/$(corner)/$(run)/verdict))
 
-.PHONY: gls gls-runs gls-fault gls-excuse-fault gls-guard-fault
+.PHONY: gls gls-runs gls-fault gls-excuse-fault gls-guard-fault gls-release-fault
 gls-runs: $(GLS_VERDICTS)
 
 # every run at both corners, GLS_JOBS simulations at a time, a count, and the rules seen to fail
@@ -124,7 +126,7 @@ gls:
 	    echo "gls: $$run at the $$corner corner failed, a miss listed in $(GLS_PENDING)"; \
 	  else unlisted=$$(( unlisted + 1 )); fi; \
 	done < $(GLS)/verdicts.txt; \
-	$(MAKE) --no-print-directory gls-excuse-fault gls-guard-fault || unlisted=$$(( unlisted + 1 )); \
+	$(MAKE) --no-print-directory gls-excuse-fault gls-guard-fault gls-release-fault || unlisted=$$(( unlisted + 1 )); \
 	[ $$unlisted -eq 0 ] || { echo "gls: $$unlisted failed runs or faults that passed are not listed"; exit 1; }; \
 	[ $$failed -eq 0 ] || echo "gls: OPEN, every failed run is a listed miss"
 
@@ -188,3 +190,16 @@ gls-guard-fault: $(GLS)/$(GLS_GUARD_CORNER)/$(GLS_GUARD_RUN)/verdict
 	    $(GLS_FAULT)/guard/excused.txt $$status 0; then echo "gls-guard-fault: the run with the forced guard passed"; exit 1; fi; \
 	  grep -m4 '^GLS ERROR\|^ERROR cycle\|^BENCH FAIL' $(GLS_FAULT)/guard/log; \
 	  echo "gls-guard-fault: the run with $(GLS_GUARD) forced high failed, as it must"
+
+# A scratch run of core_pulse at the slow corner in which the bench releases rst_n where it
+# stands, without waiting for a phase that the netlist samples as its model does. The release
+# checks at the synchronizers must fail it.
+gls-release-fault: $(GLS)/slow/core_pulse/verdict
+	@mkdir -p $(GLS_FAULT)/release
+	@status=0; \
+	  $(call gls_bench_run,slow,$(GLS)/slow/simulation.sdf,$(GLS_FAULT)/release,core_pulse,+define+GLS_RELEASE_UNPLACED) \
+	    || status=$$?; \
+	  if [ $$status -eq 0 ] || ! grep -q '^GLS ERROR.*\(released\|samples the release\)' $(GLS_FAULT)/release/log; then \
+	    echo "gls-release-fault: the run with unplaced releases passed the release checks, exit $$status"; exit 1; fi; \
+	  grep -m3 '^GLS ERROR.*released\|^GLS ERROR.*samples the release' $(GLS_FAULT)/release/log; \
+	  echo "gls-release-fault: the run with unplaced releases failed the release checks, as it must"

@@ -57,6 +57,7 @@ proc port_fall {port} {
 
 # from each reset port's fall to every output port that a clear reaches
 set failed 0
+set longest [dict create]
 set expected {rst_n {u_core_reset.* u_core_ring_reset.*} ring_rst_n {u_ring_reset.*}}
 foreach port {rst_n ring_rst_n} {
   set fall [port_fall $port]
@@ -103,6 +104,7 @@ foreach port {rst_n ring_rst_n} {
   puts $report "$port reaches $reached output ports through a clear"
   if {$reached} {
     puts $report [format "%s: latest at an output %.3f ns (%s), bound %.3f ns" $port $worst $worst_output $bound]
+    dict set longest $port $worst_output
   }
   if {$port eq "rst_n" && !$reached} {
     puts $report "rst_n reaches no output port through a clear"
@@ -110,15 +112,18 @@ foreach port {rst_n ring_rst_n} {
   }
 }
 
-# the worst path of each reset port to the outputs, in full
-foreach port {rst_n ring_rst_n} {
-  puts $paths "== $port to the output ports"
-  puts $paths [report_checks -fall_from [get_ports $port] -to [all_outputs] -path_delay max -unconstrained \
-    -format full -fields {slew cap fanout}]
-}
+# the longest path of each reset port to an output, in full
 close $paths
+dict for {port output} $longest {
+  set paths [open $out_dir/$corner.paths.rpt a]
+  puts $paths "== $port to $output, the longest path to an output"
+  close $paths
+  report_checks -fall_from [get_ports $port] -to [get_ports $output] -path_delay max -unconstrained \
+    -format full -fields {slew cap fanout} >> $out_dir/$corner.paths.rpt
+}
 
-# registers without a reset: the latest arrival at D or SCD of a change launched by each port's fall
+# registers without a reset and clock gates: the latest arrival at their data and enable pins of a
+# change launched by each port's fall
 set tied {}
 foreach cell [all_registers -cells] {
   set reset [get_pins -quiet -of_objects $cell -filter "lib_pin_name == RESET_B"]
@@ -138,10 +143,23 @@ if {![llength $tied]} {
 }
 set arrivals [open $out_dir/${corner}_arrivals.tsv w]
 puts $arrivals "# written by scripts/reset_path.tcl at the $corner corner with the clear arcs open"
-puts $arrivals "# register\treset port\tlatest arrival at D or SCD after the port's fall (ns)\tpin"
+puts $arrivals "# register or clock gate\treset port\tlatest arrival at D, SCD, GATE or SCE after the port's fall (ns)\tpin"
 set data_pins {}
 foreach cell $tied {
   foreach pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == D || lib_pin_name == SCD"] {
+    lappend data_pins $pin
+  }
+}
+
+# clock gates, whose enables a clear can change at any phase as well
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ sg13g2_slgcp*" *]
+puts $report "clock gates: [llength $gates]"
+if {![llength $gates]} {
+  puts $report "no clock gate found"
+  set failed 1
+}
+foreach cell $gates {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == GATE || lib_pin_name == SCE"] {
     lappend data_pins $pin
   }
 }
@@ -164,7 +182,8 @@ foreach port {rst_n ring_rst_n} {
       set worst [lindex $best 0]
     }
   }
-  puts $report [format "%s reaches %d registers without a reset, latest %.3f ns" $port [dict size $latest] $worst]
+  puts $report [format "%s reaches %d registers without a reset and clock gates, latest %.3f ns" $port \
+    [dict size $latest] $worst]
 }
 close $arrivals
 

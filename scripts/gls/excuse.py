@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""usage: scripts/gls/excuse.py REGISTERS GROUPS ARRIVALS TIMING PROBE VIOLATIONS SCOPE
+"""usage: scripts/gls/excuse.py REGISTERS CLOCK_GATES GROUPS ARRIVALS TIMING PROBE VIOLATIONS SCOPE
 
 Sorts the timing-check violations of one gate-level run by the rules on resets, from the run's own
 reset probe, and prints each rule's instances with their counts, every violation that no rule
@@ -13,7 +13,9 @@ Rules, in order:
                  after it, before one clk period has passed from the edge
   unreset window a setup or hold violation on a register without a reset, in a don't-care group,
                  at an edge no later than its first edge after a reset port's fall plus the timer's
-                 latest arrival at its D or SCD from that port, of a change made after the fall
+                 latest arrival at its D or SCD from that port, of a change made after the fall;
+                 a clock gate all of whose flip-flops are registers without a reset, in groups of one
+                 guard and clock, counts as such a register, with the arrival at its GATE or SCE
 Every other violation, and every recovery, removal, width or period violation, is not excused.
 """
 import re
@@ -49,6 +51,16 @@ def read_registers(path):
     if not registers:
         raise ExcuseError(f"{path}: no registers")
     return registers
+
+
+def read_clock_gates(path):
+    """{clock gate below the routed top: [flip-flops that it clocks]}"""
+    gates = {}
+    for gate, _, clocked in rows(path, 3):
+        gates[gate] = clocked.split()
+    if not gates:
+        raise ExcuseError(f"{path}: no clock gates")
+    return gates
 
 
 def read_groups(path):
@@ -152,10 +164,12 @@ def group_of(name, groups):
 
 
 def main():
-    if len(sys.argv) != 8:
+    if len(sys.argv) != 9:
         sys.exit(__doc__)
-    registers_path, groups_path, arrivals_path, timing_path, probe_path, violations_path, scope = sys.argv[1:]
+    (registers_path, gates_path, groups_path, arrivals_path, timing_path, probe_path, violations_path,
+     scope) = sys.argv[1:]
     registers = read_registers(registers_path)
+    gates = read_clock_gates(gates_path)
     groups = read_groups(groups_path)
     arrivals = read_arrivals(arrivals_path)
     periods = read_periods(timing_path)
@@ -170,21 +184,30 @@ def main():
             refused.append(f"{row}\toutside {scope}")
             continue
         name = instance[len(scope) + 1:]
-        if name not in registers:
-            refused.append(f"{row}\tnot a flip-flop")
+        if name not in registers and name not in gates:
+            refused.append(f"{row}\tnot a flip-flop or a clock gate")
             continue
         if check not in DATA_CHECKS:
             refused.append(f"{row}\ta {check} violation")
             continue
-        number, _, has_reset = registers[name]
-        if has_reset:
-            rule = reset_rule(resets.get(number, []), reference, event, limit, periods["clk"])
-            if rule:
-                excused[rule][name] += 1
-            else:
-                refused.append(f"{row}\tRESET_B neither low across the window nor falling before the next edge")
-            continue
-        group = group_of(name, groups)
+        if name in gates:
+            clocked = [group_of(flop, groups) if not registers[flop][2] else None for flop in gates[name]]
+            guards = {group[2] for group in clocked if group}
+            clocks = {group[1] for group in clocked if group}
+            if None in clocked or len(guards) != 1 or len(clocks) != 1 or "none" in guards:
+                refused.append(f"{row}\ta clock gate of registers with a reset, outside the groups or of several guards")
+                continue
+            group = (f"clock gate of groups guarded by {guards.pop()}", clocks.pop(), None)
+        else:
+            number, _, has_reset = registers[name]
+            if has_reset:
+                rule = reset_rule(resets.get(number, []), reference, event, limit, periods["clk"])
+                if rule:
+                    excused[rule][name] += 1
+                else:
+                    refused.append(f"{row}\tRESET_B neither low across the window nor falling before the next edge")
+                continue
+            group = group_of(name, groups)
         if not group:
             refused.append(f"{row}\tno reset and in no don't-care group")
             continue

@@ -5,7 +5,8 @@ Writes OUT_DIR/ctp_core_routed.v, the top netlist under the module name ctp_core
 OUT_DIR/excused.txt, the synchronizer registers whose timing checks are switched off,
 OUT_DIR/scan/ctp_core_chains.svh, the scan chains as the scan flush check traces them,
 OUT_DIR/registers.tsv and OUT_DIR/reset_probe.svh, every flip-flop with its reset and the probe
-that writes the reset pins' changes and the synchronizers' clock edges during a run, and for each
+that writes the reset pins' changes and the synchronizers' clock edges during a run,
+OUT_DIR/clock_gates.tsv, the flip-flops that each clock gate clocks, and for each
 corner OUT_DIR/CORNER/simulation.sdf, the timer's OUT_DIR/CORNER/ctp_core.sdf without the timing
 checks of the excused registers.
 """
@@ -20,6 +21,7 @@ ROOT = Path(__file__).resolve().parent.parent.parent
 ROUTED_TOP = "ctp_core_routed"
 TILE_MODULE = "ctp_tile"
 FLOP = re.compile(r"sg13g2_s?df\w*_\d+$")
+CLOCK_GATE = re.compile(r"sg13g2_s?lgcp_\d+$")
 
 # the registers excused in each kind of synchronizer, and why
 SYNCHRONIZERS = {
@@ -90,31 +92,64 @@ def netlist_cells(path, module):
 
 
 def netlist_flops(path, module):
-    """{instance name: (cell, {pin: net})} of the flip-flops of one module, and its tie-high nets."""
+    """({flip-flop: (cell, {pin: net})}, tie-high nets, {clock gate: [flip-flops it clocks]}) of one
+    module. A gate's clock is followed through buffers and inverters to the flip-flops' CLK pins."""
     text = Path(path).read_text()
     match = re.search(rf"\bmodule\s+{module}\b(.*?)\bendmodule", text, flags=re.S)
     if not match:
         raise PrepareError(f"{path}: no module {module}")
     flops = {}
+    gates = {}
     tied_high = set()
+    loads = {}
     for cell, name, pins in re.findall(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", match.group(1),
                                        flags=re.M | re.S):
         connections = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins)}
+        name = name.lstrip("\\")
         if cell.startswith("sg13g2_tiehi"):
             tied_high.add(connections.get("L_HI", ""))
         elif FLOP.match(cell):
-            flops[name.lstrip("\\")] = (cell, connections)
+            flops[name] = (cell, connections)
+        elif CLOCK_GATE.match(cell):
+            gates[name] = (cell, connections)
+        for pin in ("A", "CLK"):
+            if pin in connections:
+                loads.setdefault(connections[pin], []).append((cell, name, pin, connections))
     if not flops:
         raise PrepareError(f"{path}: no flip-flops in {module}")
-    return flops, tied_high
+    clocked = {}
+    for gate, (cell, connections) in gates.items():
+        pending, seen, found = [connections.get("GCLK")], set(), []
+        while pending:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for load_cell, load_name, pin, load_pins in loads.get(net, []):
+                if pin == "A" and re.match(r"sg13g2_(buf|inv)_", load_cell):
+                    pending.append(load_pins.get("X", load_pins.get("Y")))
+                elif pin == "CLK" and load_name in flops:
+                    found.append(load_name)
+                else:
+                    raise PrepareError(f"{path}: clock gate {gate} drives {load_cell} {load_name}.{pin}")
+        if not found:
+            raise PrepareError(f"{path}: clock gate {gate} clocks no flip-flop")
+        clocked[gate] = (cell, sorted(found))
+    return flops, tied_high, clocked
 
 
 def register_table(top_netlist, tile_netlist):
-    """[(path below the routed top, simulation path, cell, has a reset)] of every flip-flop."""
+    """[(path below the routed top, simulation path, cell, has a reset)] of every flip-flop, and
+    [(path of a clock gate, cell, paths of the flip-flops it clocks)]."""
     table = []
+    gate_table = []
     for prefixes, netlist, module in (([""], top_netlist, "ctp_core"),
                                       ([f"u_tile{tile}" for tile in range(4)], tile_netlist, TILE_MODULE)):
-        flops, tied_high = netlist_flops(netlist, module)
+        flops, tied_high, clocked = netlist_flops(netlist, module)
+        for prefix in prefixes:
+            join = (lambda name: f"{prefix}.{name}") if prefix else (lambda name: name)
+            for gate, (cell, found) in sorted(clocked.items()):
+                gate_table.append((join(gate), cell, [join(name) for name in found]))
         for prefix in prefixes:
             if prefix and prefix not in netlist_cells(top_netlist, "ctp_core"):
                 raise PrepareError(f"{top_netlist}: no tile instance {prefix}")
@@ -125,7 +160,15 @@ def register_table(top_netlist, tile_netlist):
                 path = f"{prefix}.{name}" if prefix else name
                 simulation = f"{prefix}.\\{name} " if prefix else f"\\{name} "
                 table.append((path, simulation, cell, reset not in tied_high))
-    return table
+    return table, gate_table
+
+
+def clock_gate_table(gate_table, out):
+    lines = ["# generated by scripts/gls/prepare.py from the routed netlists",
+             "# clock gate below the routed top, cell, the flip-flops that it clocks"]
+    lines += [f"{gate}\t{cell}\t{' '.join(found)}" for gate, cell, found in gate_table]
+    (out / "clock_gates.tsv").write_text("\n".join(lines) + "\n")
+    return len(gate_table)
 
 
 def reset_probe(table, located, out):
@@ -274,8 +317,10 @@ def main():
     for simulation, _, cell, reason in located:
         print(f"  {simulation.replace(chr(92), '').strip()} ({cell}): {reason.split(':')[0].split(',')[0]}")
 
-    with_reset, flops = reset_probe(register_table(top_netlist, tile_netlist), located, out)
+    table, gate_table = register_table(top_netlist, tile_netlist)
+    with_reset, flops = reset_probe(table, located, out)
     print(f"gls prepare: {flops} flip-flops, {with_reset} with a reset, probed")
+    print(f"gls prepare: {clock_gate_table(gate_table, out)} clock gates")
 
     instances = {instance for _, instance, _, _ in located}
     for corner in corners:

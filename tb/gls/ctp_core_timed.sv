@@ -534,6 +534,9 @@ module ctp_core
 
   // how long the bench waits before it releases a reset at gate level
   function automatic real release_delay(string port);
+`ifdef GLS_RELEASE_UNPLACED
+    return 0.0;
+`endif
     for (real wait_ns = 0.0; wait_ns < 2.0 * ring_period; wait_ns += 0.05)
       if (release_fits(port, $realtime + wait_ns)) begin
         if (wait_ns > 0.0) begin
