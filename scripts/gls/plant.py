@@ -2,7 +2,7 @@
 """usage: scripts/gls/plant.py VIOLATIONS PROBE REGISTERS SCOPE REGISTER OUT
 
 Copies a run's violation table to OUT with one removal violation planted on REGISTER, a register
-with a reset, at a time inside the second fall of rst_n at which the probe shows its RESET_B low.
+with a reset, 1 ns after the probe shows its RESET_B low in the first core reset after power-up.
 The reset rules must refuse it, since no rule excuses a removal violation.
 """
 import sys
@@ -21,19 +21,21 @@ def main():
     if number is None:
         sys.exit(f"plant: {register} is not a register with a reset")
 
-    falls = []
+    port = []
     changes = []
     for line in Path(probe).read_text().splitlines()[1:]:
         kind, time, name, value = line.split()
-        if kind == "F" and name == "rst_n" and value == "0":
-            falls.append(int(time))
+        if kind == "F" and name == "rst_n":
+            port.append((int(time), value))
         elif kind == "R" and name == number:
             changes.append((int(time), value))
-    if len(falls) < 2:
+    releases = [time for time, value in port if value == "1"]
+    falls = [time for time, value in port if value == "0" and releases and time > releases[0]]
+    if not falls:
         sys.exit("plant: the run has no fall of rst_n after power-up")
-    lows = [time for time, value in changes if value == "0" and time > falls[1]]
+    lows = [time for time, value in changes if value == "0" and time > falls[0]]
     if not lows:
-        sys.exit(f"plant: RESET_B of {register} is never low after the second fall of rst_n")
+        sys.exit(f"plant: RESET_B of {register} is never low after the first fall of rst_n after power-up")
     time = lows[0] + 1000
     if any(lows[0] < change <= time for change, _ in changes):
         sys.exit(f"plant: RESET_B of {register} does not stay low for 1 ns")
