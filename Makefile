@@ -257,17 +257,22 @@ elaborate-columns:
 	  $(call run_lint,ctp_core,-DCTP_COLUMNS=$$columns $(CORE_LINT_FILES)) || exit 1; \
 	done
 
-# Both levels to GDS and the sign-off command on each, the tile first, since the top takes its
-# run. Then, side by side, each level again at the release bars, the gate-level runs and the
-# metal-only drills with their own sign-off; last the project's own checks, the hand-off views,
-# and the what-if runs that show each read-back depending on every file it reads.
+# Both levels to GDS, then the gate-level runs beside the sign-off command on each level, the
+# tile first, since the top takes its run, and then, side by side, each level again at the
+# release bars and the metal-only drills with their own sign-off; last the project's own checks,
+# the hand-off views, and the what-if runs that show each read-back depending on every file it
+# reads.
 signoff: tile core
-	$(SIGNOFF) run signoff/ctp_tile.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/ctp_core.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) --no-print-directory -j 3 -O signoff-release gls eco-drills
+	$(MAKE) --no-print-directory -j 2 -O signoff-runs gls
 	$(MAKE) --no-print-directory own-checks
 	$(MAKE) --no-print-directory handoff
 	$(MAKE) --no-print-directory handoff-dependencies
+
+.PHONY: signoff-runs
+signoff-runs:
+	$(SIGNOFF) run signoff/ctp_tile.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/ctp_core.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory -j 2 -O signoff-release eco-drills
 
 # the metal-only drills, each on its level's routed database and then signed off under its own
 # configuration; the top's reads the tile's sign-off run

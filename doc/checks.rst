@@ -222,11 +222,15 @@ Gate-level runs with the timer's delays
 
 ``make gls`` runs the routed netlists of both levels in the simulator with
 the delays and timing checks that the timer writes for the slow and the fast
-corner, seven runs at each corner, two at a time. The layouts must be built
-first. Each run leaves its log, the simulator's report of timing-check
-violations and a verdict line under ``build/gls/CORNER/RUN``, and ``make
-gls`` ends with a count of passed and failed runs. A run is made again when
-a file that it reads changes, and a failed run is always made again.
+corner: the twelve runs of the top-level bench, the scan flush and the ring
+crossing run at each corner, six at a time (``GLS_JOBS``), the longest
+first. The layouts and the own check ``reset-path`` must be built first.
+Each run leaves its log,
+the simulator's report of timing-check violations, the reset probe, the
+report of the reset rules and a verdict line under ``build/gls/CORNER/RUN``,
+and ``make gls`` ends with a count of passed and failed runs and the three
+runs that must fail (below). A run is made again when a file that it reads
+changes, and a failed run is always made again.
 
 One timer session for each corner reads both netlists, links the tile's at
 ``u_tile0`` to ``u_tile3``, and reads the top's extraction and the tile's
@@ -241,8 +245,9 @@ constraints count the port budgets when they are read flat. The slow corner's
 runs take the maximum delays of the SDF and the fast corner's the minimum.
 ``scripts/gls/prepare.py`` then writes a copy of the top netlist whose module
 is named ``ctp_core_routed``, the table of scan chains, the list of excused
-registers and, for each corner, the SDF that the simulator reads, which is the
-timer's without the timing checks of those registers.
+registers, the table of every flip-flop with or without a reset and the
+reset probe (below), and, for each corner, the SDF that the simulator reads,
+which is the timer's without the timing checks of the excused registers.
 
 .. list-table::
    :header-rows: 1
@@ -251,11 +256,11 @@ timer's without the timing checks of those registers.
      - Slow corner
      - Fast corner
    * - ``clk``
-     - 2.157 (1.728 to 2.704)
-     - 0.860 (0.690 to 1.079)
+     - 2.018 (1.655 to 2.432)
+     - 0.813 (0.684 to 0.971)
    * - ``ring_clk``
-     - 1.426 (1.336 to 1.579)
-     - 0.601 (0.564 to 0.654)
+     - 1.819 (1.532 to 2.010)
+     - 0.725 (0.619 to 0.815)
 
 .. list-table::
    :header-rows: 1
@@ -264,10 +269,12 @@ timer's without the timing checks of those registers.
    * - Run
      - Bench
      - What it holds
-   * - ``workload``, ``core_reset``, ``accept``, ``stall``, ``commit``
-     - the top-level bench, unchanged, on the harness below
-     - the bench's own comparison with the model, and the harness's port
-       timing and unknown-value checks
+   * - the twelve runs of the bench, from ``workload`` to ``commit_reset``
+     - the top-level bench, compiled with ``CTP_GATE_LEVEL``, on the harness
+       below
+     - the bench's own comparison with the model, its reset checks held to
+       the bound, and the harness's port timing, release and unknown-value
+       checks
    * - ``scan``
      - ``tb/gls/scan_flush_tb.sv``
      - the scan flush in the shift mode at 20 MHz: the chains as the scan
@@ -290,9 +297,11 @@ timer's without the timing checks of those registers.
        the scan run, the ring inputs at their minimum at the fast corner.
 
 A run passes only if the simulator exits with 0, the SDF annotation matched
-every cell and resolved every wire without a parse error, both the
-simulator's count of violations and its report show none, the bench's pass
-lines are present, and no error line is.
+every cell and resolved every wire without a parse error, the simulator's
+count of violations equals the rows of its report, the bench's pass lines
+are present, and no error line is. The scan and ring runs must report no
+violation. In a bench run every violation must be excused by one of the
+reset rules below.
 
 Port timing of the top-level bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -314,9 +323,8 @@ harness fails the run if an output changes earlier than L + Omin after a
 netlist edge, or later than the bench's sample or P + L − Omax, whichever
 comes first, so that the value that the bench compares is the one that the
 constraints hold from P + L − Omax to P + L + Omin. At the slow corner the
-bench samples inside that window. At the fast corner it samples 1.40 ns
-(``result_*``) and 2.15 ns (``readout_*``, ``scan_out``) before the window
-opens, and the outputs are held there to a stricter window than the
+bench samples inside that window. At the fast corner it samples before the
+window opens, and the outputs are held there to a stricter window than the
 constraints give.
 
 The ring port follows the same rule, with the falling edge of ``ring_clk`` as
@@ -328,53 +336,125 @@ their minimum at the fast corner.
 .. list-table::
    :header-rows: 1
 
-   * - Harness figure, ns
+   * - Harness figure, ns (run R17)
      - Slow corner
      - Fast corner
    * - ``clk`` edges of the netlist lead the bench's by
-     - 3.657
-     - −0.540
+     - 3.518
+     - −0.587
    * - Inputs change after the netlist's ``clk`` edge
-     - 5.157 (``accept_*`` 5.557)
-     - 0.960
+     - 5.018 (``accept_*`` 5.418)
+     - 0.913
    * - ``result_*`` may change after the edge
-     - 2.157 to 5.907
-     - 0.860 to 3.210
+     - 2.018 to 5.768
+     - 0.813 to 3.163
    * - ``readout_*`` and ``scan_out[19:0]`` may change after the edge
-     - 2.157 to 6.657
-     - 0.860 to 3.210
+     - 2.018 to 6.518
+     - 0.813 to 3.163
    * - ``ring_clk`` edges of the netlist lead the bench's by
-     - −3.574
-     - −4.400
+     - −3.181
+     - −4.275
    * - Ring inputs change after the netlist's ``ring_clk`` edge
-     - 21.426
-     - 20.601
+     - 21.819
+     - 20.725
    * - ``ring_out`` and ``scan_out[20]`` may change after the edge
-     - 1.426 to 21.426
-     - 0.601 to 20.601
+     - 1.819 to 21.819
+     - 0.725 to 20.725
    * - Delay of ``rst_n`` and of ``ring_rst_n``
-     - 0.810 and 5.032
-     - 3.675 and 5.008
+     - 0.776 and 4.952
+     - 3.664 and 4.992
 
-Each reset is delayed so that a release at the bench's drive time falls
-midway between two arrival bands of its clock, and the run fails if a release
-of ``rst_n`` falls inside the band of ``clk`` or one of ``ring_rst_n`` inside
-the band of ``ring_clk``. The release of ``rst_n`` at the ``ring_clk``
-registers that it also reaches is not placed. The netlist's ``clk`` starts
-four cycles after the core reset is asserted. The kit's flip-flop model checks
-D against CLK even while its reset holds the register, and with ``clk``
-running from time 0 the ripple of the first assertion gave 124 setup
-violations at the slow corner on tile registers that were held in reset.
-``ring_clk`` runs from time 0, since the bench expects the ring reset to clear
-``ring_out`` at its first falling edge.
+The netlist starts at time 0 with both resets asserted and both clocks
+running, as at power-up, and follows the bench's resets from its first
+assertion, 1 ns later. Each reset keeps one delay for both edges, so a
+pulse keeps its width. The run fails if the bench changes a ``clk`` input at
+any other time than its drive time or a ring input at any other time than
+the falling edge, if a clock's period differs from the constraints', on an
+unknown control output or ``ring_out`` once the resets have acted, and on an
+unknown data output while its valid is high. ``readout_data`` loads the
+FIFO's read data while the port is idle, which is unknown until the SRAM has
+been written, in the RTL as well.
 
-The harness also fails a run if the bench changes a ``clk`` input at any other
-time than its drive time or a ring input at any other time than the falling
-edge, if a clock's period differs from the constraints', on an unknown
-control output or ``ring_out`` once the resets have acted, and on an unknown
-data output while its valid is high. ``readout_data`` loads the FIFO's read
-data while the port is idle, which is unknown until the SRAM has been
-written, in the RTL as well.
+Resets at gate level
+~~~~~~~~~~~~~~~~~~~~
+
+From the fall of ``rst_n`` at the netlist's port until the specification's
+bound of 6.8 ns has passed, the outputs may change at any time, since the
+clear moves them at no edge. After the bound the window check applies
+again, while the reset is held and after it. At gate level the bench's check
+that ``result_valid`` and ``readout_valid`` are low in the reset counts from
+that fall plus the bound, and every ``result_*`` and ``readout_*`` output
+must be 0 at the bound itself. The zero-delay runs keep their check at the
+first falling edge of ``clk``. The fall that counts for the bench is the
+netlist's next fall after its own, or the present one if the netlist's
+reset is still low, as at power-up. The fall of ``ring_rst_n`` reaches no
+output through a clear, and ``ring_out`` stays in its ``ring_clk`` window.
+
+Releases are placed so that the netlist samples each one at the edge that
+the bench's model expects. At gate level the bench asks the harness, before
+each release of either reset, how long to wait. The harness predicts when
+the release would reach the first stage of every synchronizer of that port
+(``u_core_reset`` and ``u_core_ring_reset`` for ``rst_n``, ``u_ring_reset``
+for ``ring_rst_n``), from the delay from the port to the stage that the run
+measured at power-up and from the stage's clock edges as seen so far. It
+returns the first time, in steps of 0.05 ns, at which the release reaches
+each stage at least 0.8 ns from its clock edges and 0.3 ns outside its
+clock's arrival band, and at the edge that stands for the bench's first edge after
+the release. A release that already fits is not moved. The test's intent
+stays, because the reset's assertion, which is what ``core_pulse`` and
+``commit_reset`` walk over the commit and the ``clk`` period, is not moved,
+and a release is moved later by less than a period of its clock, so the
+pulse still ends within a cycle of where the bench put it, and the bench's
+model follows the moved release. The harness then checks every release at
+the stage itself: it must come at least 0.5 ns after the stage's last clock
+edge and before its next one, outside the band, at least 1.0 ns after the
+stage's reset fell, and at the edge that stands for the bench's first edge
+after its release.
+
+Each bench run writes a probe file with every change of every register's
+RESET_B (the 2,654 flip-flops with a reset) and every change of the
+netlist's reset ports. The simulator's violation report gives the register,
+the check, its reference edge, the data event and the limit, in ps.
+``scripts/gls/excuse.py`` sorts every violation by three rules, from the
+probe of the same run, and lists the instances that each rule excused with
+their counts in ``excused.txt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Rule
+     - Excuses
+   * - reset low
+     - a setup or hold violation on a register whose RESET_B is low across
+       the whole window from the reference edge less the larger of the limit
+       and the event's distance, to the edge plus the same
+   * - reset falls
+     - a setup or hold violation on a register whose RESET_B falls inside
+       that window or after it, before one ``clk`` period has passed from
+       the edge, so that the clear replaces whatever the edge stored
+   * - unreset window
+     - a setup or hold violation on a register without a reset that is in
+       one of the don't-care groups of the interface document, on a data
+       change after a fall of ``rst_n`` or ``ring_rst_n`` at the port, at an
+       edge no later than the register's first edge after that fall plus the
+       timer's latest arrival at its D or SCD from the port (``reset-path``);
+       its first edge is taken as less than one period of its group's clock
+       after that time
+
+Any other violation fails the run, and so does every recovery, removal or
+width violation, whatever RESET_B shows. The kit's cells check setup and
+hold only on D, SCD and SCE against CLK, so a setup or hold violation is on
+a data or scan pin. ``u_sort.total_table`` and the other groups are matched
+by the patterns in ``tb/gls/reset_groups.tsv``, with a tile's prefix
+``u_tileN`` taken off. The next edge of a register with a reset is taken as
+one ``clk`` period after the edge, the shortest period, which is stricter
+than needed for ``ring_clk`` registers.
+
+An excused violation leaves the register unknown. The harness's and the
+bench's checks of unknown outputs and of every record fail if it reaches an
+output or a result, and a register with a reset that took it after its
+release would pass it on to one.
 
 Excused registers
 ~~~~~~~~~~~~~~~~~
@@ -425,8 +505,14 @@ between the two clocks or from a reset port.
    * - ``set_max_delay 7.5`` and ``set_false_path -hold`` from ``rst_n`` and
        ``ring_rst_n``
      - top, ``func``
-     - every run of the bench (reset at the start), ``core_reset`` (core
-       resets in traffic), ``ring`` (releases placed between bands)
+     - every run of the bench (both resets at power-up and released at
+       their synchronizers, which the harness checks), ``core_reset``,
+       ``core_pulse`` and ``commit_reset`` (core resets in traffic, the last
+       two at every phase of ``clk`` and of a commit), ``ring_reset`` and
+       ``ring_reset_commit`` (ring resets, also during a commit), and
+       ``ring`` (releases placed between bands). The assertion's paths
+       through the registers' clear, which the bound does not cover, are
+       the own check ``reset-path``
    * - the same
      - top, ``shift``
      - none: the scan run holds both resets released, as a tester does, so
@@ -436,8 +522,8 @@ between the two clocks or from a reset port.
        segment into the shadow registers)
      - top and tile, ``func``
      - ``ring`` (300 commits at every point of the ``clk`` period), and
-       ``commit``, ``workload``, ``accept``, ``stall``, ``core_reset`` at the
-       bench's phases
+       ``commit``, ``idle_commit``, ``switch``, ``ring_reset_commit``,
+       ``commit_reset`` and the other bench runs at the bench's phases
    * - ``set_max_delay 7.5`` and ``set_false_path -hold`` from ``clk`` to
        ``ring_clk`` (``commit_ack`` into its synchronizer, the status words
        into the ring)

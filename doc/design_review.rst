@@ -266,6 +266,78 @@ the test or run that now covers the finding.
        the loaded configuration, and ``core_reset``, in which no excused
        register fails; that run stays a listed miss for other causes
        (R15).
+   * - DR22
+     - Review of the release 1.3 plan. ``commit_reset`` pulses ``rst_n`` at
+       offsets that walk over the whole ``clk`` period, 2.2 to 30.9 ns wide.
+       With one fixed delay on ``rst_n`` about one release in eight lands in
+       the ``clk`` arrival band, a later one reaches the first synchronizer
+       stage an edge after the bench's model expects, and a pulse shorter
+       than the clear path ends before the outputs have fallen while the
+       output check resumes at the release.
+     - high
+     - At gate level the bench asks the harness how long to wait before
+       each release, so that it reaches every synchronizer's first stage at
+       least 0.5 ns from its clock edges and at the edge that stands for the
+       bench's own. The harness checks both at the stage. The outputs are
+       exempt from their windows from the fall of ``rst_n`` until the bound
+       of 6.8 ns, not until the release. The specification gives the least
+       pulse, 1.0 ns.
+     - ``core_pulse`` and ``commit_reset`` at gate level at both corners
+       (R17).
+   * - DR23
+     - Review of the release 1.3 plan. In a removal violation RESET_B rises
+       just after the CLK edge and so reads low at it. A rule that excused
+       every violation on a register with RESET_B low at its edge would
+       also excuse a reset-release race, and every width violation on
+       RESET_B.
+     - high
+     - The reset rules excuse only setup and hold violations, with RESET_B
+       low across the whole window or falling before the next edge. Every
+       recovery, removal and width violation fails.
+     - The gate-level runs, and ``make gls-excuse-fault``, which plants a
+       removal violation on ``u_result_out.result_valid`` while the probe
+       shows its RESET_B low and must be refused (R17).
+   * - DR24
+     - Review of the release 1.3 plan. A window for registers without a
+       reset that ends with the bound of the output ports (about 4 ns then)
+       is too short. The change reaches them through a cleared register's Q
+       and the logic after it, and ``u_sort.top_list`` or
+       ``u_feeder.partial`` can take it after the bound. A tile register
+       whose own clear comes after a top register has already changed its
+       D also takes a harmless violation with RESET_B high.
+     - medium
+     - The window of each register without a reset ends at its first edge
+       after the timer's latest arrival at its D or SCD from the port's
+       fall (up to 11.5 ns at the slow corner). A register with a reset is
+       also excused where its RESET_B falls before its next edge.
+     - The gate-level runs of every bench run that asserts ``rst_n`` (R17).
+   * - DR25
+     - Review of the release 1.3 plan. ``ring_out`` is the busy flag or the
+       first status bit. The busy flag takes only the core reset and the
+       status bits have no reset, so no path through a clear runs from
+       ``ring_rst_n`` to ``ring_out``, and a check against a bound in ns
+       fails in ``ring_reset_commit``, where the busy flag holds
+       ``ring_out`` high until the commit ends.
+     - medium
+     - ``ring_out`` after ``ring_rst_n`` is stated in ``ring_clk`` edges or
+       at the end of the commit, and the bound in ns is stated only for
+       outputs that a clear reaches.
+     - ``ring_reset`` and ``ring_reset_commit`` at gate level at both
+       corners, and ``reset-path``, which finds no such path (R17).
+   * - DR26
+     - Review of the release 1.3 plan. The timer times through clear arcs
+       only with ``sta_preset_clear_arcs_enabled`` set. Set in the
+       functional constraints, which synthesis and the layout read, it
+       opens every register's clear arc, so the bound on the reset ports
+       would cover paths through the reset tree into all fan-out logic,
+       longer than 7.5 ns in places, repair would change cells and
+       sign-off would fail on paths that never occur in operation.
+     - medium
+     - The constraints stay as they are. The figure is the own check
+       ``reset-path``, in a timer session of its own with the variable set,
+       which fails above the bound.
+     - ``make reset-path`` and ``reset-path-fault`` (a bound of 5.0 ns
+       fails), and the layouts' hashes, equal to those of 1.2 (R17, R18).
 
 Review of the merge by rank
 ---------------------------
@@ -306,3 +378,13 @@ was done. The lesser points taken in were a spare diode in every group, a
 hold floor of +0.05 ns at sign-off, flat timing across the tile boundary
 met and reported, about 2% spares in the tile against what the reach rule
 needs at the top, and spare ``ring_clk`` flip-flops near the ring's logic.
+
+Review of the release 1.3 plan
+------------------------------
+
+Release 1.3 states the core reset's assertion at the ports, times it, and
+runs every bench run at gate level with the layout's delays. The plan of
+that work was reviewed against the statement of work, the released
+project, its bench, harness, constraints and the kit's flip-flop model.
+Its five findings (DR22 to DR26) were fixed in the plan before the work
+was done.

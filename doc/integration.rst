@@ -209,6 +209,35 @@ holds. At power-up both resets must be asserted together, for at least
 four ``ring_clk`` cycles with both clocks running, since only the core
 reset clears a commit that the ring may appear to hold.
 
+The fall of ``rst_n`` clears the outputs without a clock edge.
+``result_*`` and ``readout_*`` are 0 within 6.8 ns of the fall at the pin,
+at every corner (6.128 ns at the slow corner and 2.404 ns at the fast one,
+from the own check ``reset-path``, run R17). A receiving ``clk`` edge
+inside that time can see a last beat, 0, or a changing value, so the
+receivers of the result and readout ports must either be reset by the same
+assertion or discard what they sample at the first edge after it. A
+record that the reset cuts short is incomplete and must be dropped.
+``ring_out`` takes the ring reset only at ``ring_clk`` edges.
+
+The chip's reset controller must provide:
+
+- pulses of at least 1.0 ns at each reset pin, with no runt pulse, since
+  a shorter pulse can leave a synchronizer metastable and reset only part
+  of the macro;
+- both resets asserted together at power-up, as above;
+- no assertion of ``ring_rst_n`` in the ``ring_clk`` cycle in which
+  ``ring_update`` is high, and ``ring_shift`` low while a commit runs
+  (see "Limits").
+
+A release may come at any time. Within about 0.5 ns of a ``clk`` edge at
+the synchronizer the first accepting edge is the third or the fourth after
+the release, so a source should not offer a transfer it needs taken until
+the fourth edge.
+
+Most datapath registers have no reset and are don't-care after a reset
+until written again, each group behind a guard bit that has one. The
+interface document lists them (section "Registers without a reset").
+
 Readout
 -------
 
@@ -345,12 +374,29 @@ Known limits
    * - The IR drop of each level is computed with its supply fed over all
        of its power pins, not from the chip's bumps.
      - R16
-   * - The gate-level run of the bench's ``core_reset`` fails at both
-       corners: the bench wants the outputs low 1.35 ns after ``rst_n``
-       falls, and the macro takes about 4 ns. No constraint bounds the
-       delay from ``rst_n`` to the outputs, and the chip should not rely on
-       any.
-     - R15, R16
+   * - The bound of 6.8 ns from the fall of ``rst_n`` to the outputs is
+       timed by the own check ``reset-path``, not by the constraints, which
+       leave the registers' clear arcs shut. A chip-level timing run with
+       the macro's Liberty view does not see it.
+     - R17
+   * - A ring reset asserted at the ``ring_clk`` edge that samples
+       ``ring_update`` can start a commit of a partly cleared ring, since
+       the synchronized ring reset reaches the busy flag's input and the
+       ring's clear at the phase of the assertion. Found by reading the
+       RTL, not by a run.
+     - R17
+   * - A core reset during a commit while ``ring_shift`` is high changes
+       the ring's clock-gate enables at the phase of the assertion, so the
+       ring can lose its contents. A core reset during a commit while a ring
+       reset is applied and released within about two ``ring_clk`` cycles
+       can leave the ring partly cleared. Found by reading the RTL, not by
+       a run.
+     - R17
+   * - The element registers R2, R3, O, F and G are guarded only by the
+       rule that a program writes each register before it reads it. A
+       loaded program that breaks the rule reads values from before a
+       reset.
+     - R17
    * - The hand-off SDC names registers inside the macro as the reference
        of its port budgets, so it applies to the netlist with its SPEF.
        At the chip level the Liberty view's arcs give the macro's port

@@ -296,6 +296,141 @@ Transfers and resets
 The ring is not affected by the core reset, apart from a commit in progress,
 which is abandoned. The core is not affected by the ring reset.
 
+A reset's fall acts at no clock edge. ``result_*`` and ``readout_*`` are 0
+within 6.8 ns of the fall of ``rst_n`` at the port, and the busy flag in
+``ring_out`` is cleared within the same time, at every corner. A receiving
+``clk`` edge inside that time can see the old value, 0, or a changing
+value. ``ring_rst_n`` reaches ``ring_out`` only at ``ring_clk`` edges. A
+reset pulse must be at least 1.0 ns wide at the port. The specification
+derives these figures (section "Reset assertion at the ports").
+
+Registers without a reset
+-------------------------
+
+The registers below take no reset. Each group is read only behind its
+guard, a register with the core reset that is low from the assertion and
+rises again only at an edge that writes the group, or after one. A change
+that a reset's clear starts can reach these registers at any phase of
+their clock, so their content is don't-care from the fall of either reset
+until they are written again. ``ctp_tile`` names are inside each tile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Clock
+     - Guard
+     - Written again
+   * - ``u_feeder.in_data``
+     - ``clk``
+     - ``u_feeder.in_valid``
+     - at every edge, with the next beat
+   * - ``u_feeder.partial``
+     - ``clk``
+     - ``u_feeder.part_valid``
+     - at every edge, from the beat taken at the edge before
+   * - ``u_config.pending_config``
+     - ``clk``
+     - ``u_config.state`` (``ARMED``)
+     - at the edge that enters ``ARMED`` in the next commit
+   * - ``u_sort.beat_codes``, ``beat_row``, ``part_list``,
+       ``sorted_list``, ``top_list``
+     - ``clk``
+     - ``u_sort.start_line``
+     - from the first code of an event loaded after the release
+   * - ``u_sort.total_table``
+     - ``clk``
+     - ``u_sort.total_count``, ``next_event``
+     - each slot before it is read, since both counts restart at 0
+   * - ``u_sort.record_data``, ``record_event``
+     - ``clk``
+     - ``u_sort.record_valid``
+     - at the edge that raises the guard
+   * - ``u_result_out.hold_data``
+     - ``clk``
+     - ``u_result_out.hold_valid``, ``sending``
+     - at the edge that raises ``hold_valid``
+   * - ``u_latency_buffer.write_data``, ``write_address``
+     - ``clk``
+     - ``u_latency_buffer.record_write``
+     - at the edge that raises the guard
+   * - ``u_latency_buffer.read_data``
+     - ``clk``
+     - ``u_latency_buffer.read_valid``
+     - at the edge that raises the guard
+   * - ``u_readout.drain_words``
+     - ``clk``
+     - ``u_readout.writing``
+     - at the edge that raises the guard
+   * - ``u_readout.fetch_data``
+     - ``clk``
+     - ``u_readout.fetch_valid``
+     - at the edge that raises the guard
+   * - ``u_readout.skid0_*``, ``skid1_*``
+     - ``clk``
+     - ``u_readout.skid0_valid``, ``skid1_valid``
+     - at the edge that raises the guard
+   * - ``u_accept.in_event``
+     - ``clk``
+     - ``u_accept.in_valid``
+     - at every edge, with the next accept
+   * - ``u_accept.queue``
+     - ``clk``
+     - ``u_accept.queue_count``
+     - each entry at its push, before it is read
+   * - ``u_ring.top_config``
+     - ``ring_clk``
+     - ``u_ring.ring_commit``
+     - by the ring reset outside a commit, or by shifting
+   * - ``u_ring.status``
+     - ``ring_clk``
+     - ``u_ring.busy``
+     - at the end of the next commit, or by the ring reset
+   * - ``ctp_tile``: ``beat_data``
+     - ``clk``
+     - ``beat_valid``
+     - at the edge that raises the guard
+   * - ``ctp_tile``: ``u_input.g_stage[].stage``
+     - ``clk``
+     - ``u_input.receiving``
+     - by the beats of the next event
+   * - ``ctp_tile``: element registers R0 to R3, O, F, G and the halo
+       registers
+     - ``clk``
+     - ``u_sequencer.running``
+     - by the next load and the program steps after it
+   * - ``ctp_tile``: ``u_output.slot``
+     - ``clk``
+     - ``u_output.code_valid``
+     - at the capture edge that raises the guard
+   * - ``ctp_tile``: ``u_sequencer.seed_threshold``,
+       ``isolation_threshold``
+     - ``clk``
+     - ``u_sequencer.code_capture``
+     - one edge after the next load
+   * - ``ctp_tile``: ``u_ring.segment``
+     - ``ring_clk``
+     - ``u_sequencer.armed``
+     - by the ring reset outside a commit, or by shifting
+   * - spare flip-flops with a tied reset
+     - both
+     - none
+     - never read but by the scan chain
+
+Each group is clocked through its own clock gates, whose enables come from
+registers with a reset. A reset's clear can change such an enable at any
+phase, so the gated clock can be cut short at that edge. Only the group's
+own registers see it. The gates of the configuration shadow registers and
+of the status capture clock registers with a reset instead, and open while
+the core reset is applied.
+
+The status segment has no valid bit. After a core reset that abandons a
+commit, ``ring_out`` shows the first status bit of the last completed
+commit at once, so a controller that sees it at 0 must not take it as the
+end of the abandoned commit. The register groups, with the patterns that
+name them in the netlists, are also listed for the gate-level runs in
+``tb/gls/reset_groups.tsv``.
+
 Where requests meet
 -------------------
 

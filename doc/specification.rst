@@ -569,6 +569,84 @@ Power-up
    every ring bit on the following ``ring_clk`` edges, and the core starts
    with the default configuration, whatever state the ring powered up in.
 
+Reset assertion at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reset falls at any time, with or without its clock. The fall clears both
+stages of the synchronizer at once, and the released reset then falls on
+every register behind it through the reset tree, without a clock edge.
+The outputs that such a clear reaches change at no edge of their own, so
+their timing is given from the fall at the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - After ``rst_n`` falls
+     - After ``ring_rst_n`` falls
+   * - ``result_*``
+     - 0 within 6.8 ns, until the third ``clk`` edge that samples ``rst_n``
+       high
+     - unchanged
+   * - ``readout_*``
+     - 0 within 6.8 ns, as ``result_*``
+     - unchanged
+   * - ``ring_out``
+     - the busy flag is cleared within 6.8 ns, so ``ring_out`` shows the
+       first status bit from then on
+     - 0 after the second rising ``ring_clk`` edge after the fall at the
+       latest, or, during a commit, after the second edge after the commit
+       ends
+   * - ``scan_out``
+     - no meaning in ``func``; the chains whose last register has a reset
+       show 0 within 6.8 ns
+     - unchanged
+
+The bound of 6.8 ns is the slow corner's latest path from the fall of
+``rst_n`` through the synchronizer's clear, the reset tree and an output
+register's clear to its port, 6.128 ns (``result_data``, run R17), with a
+margin of 0.6 ns, rounded up to a tenth. At the fast corner the same path
+takes 2.404 ns. It includes the 5% on-chip variation but not the wire from
+the macro's pin to the receiver. No path from ``ring_rst_n`` to an output
+passes through a clear: the ring bits take that reset at a ``ring_clk``
+edge, and the busy flag takes only the core reset.
+
+Since 6.8 ns is shorter than a period of ``clk``, at most one receiving edge
+falls between the fall of ``rst_n`` and the bound. At that edge the
+receiver can see the port as it was before the fall, at 0, or changing. A
+receiver on ``clk`` can therefore see one more beat of a record that the
+reset cuts short, and must treat the values sampled at that edge as
+undefined. From the second edge after the fall, or the first edge 6.8 ns
+or more after it, the outputs are 0.
+
+A reset pulse must be at least 1.0 ns wide at the port. The synchronizer's
+flip-flop (``sg13g2_sdfrbpq``) needs its reset low for 0.18 ns at the slow
+corner with the sharp edge that the reset buffers give it, and for 0.85 ns
+at a 0.5 ns slew. A pulse of 1.0 ns or more clears both stages, and the
+released reset then stays low until the second ``clk`` edge that samples
+the port high, so a short pulse gives a full reset. A shorter pulse can
+clear neither stage, one of them, or leave one metastable. The released
+reset can then miss some registers, so the macro is left in an undefined
+state, and it must be reset again.
+
+An edge of a port's clock that comes after the fall but before the clear
+has reached the port's registers can still take a transfer. The clear
+then empties it, with every count that it touched, so either way no
+transfer counts as accepted while the logic behind the port is in reset.
+No record, accept, drop or framing error is counted for it, and no
+status field holds it. The status segment in the ring keeps the values
+captured by the last completed commit, since the core reset does not
+reach it.
+
+Most datapath registers have no reset. Their contents are don't-care from
+the fall of a reset until they are written again, since each group is read
+only behind a valid or state bit that has a reset and that rises again
+only at an edge that writes the group, or after one. A change that a clear
+starts can reach a register without a reset at any phase of its clock,
+and the register can then go metastable. That is harmless, because its
+guard is low by then. The groups and their guards are listed in the
+interface document (section "Registers without a reset").
+
 Modes, scan and clock gating
 ----------------------------
 

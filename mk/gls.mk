@@ -3,10 +3,11 @@
 # file that it reads changes, and a failed run is always made again.
 GLS := $(BUILD)/gls
 GLS_CORNERS := slow fast
-GLS_BENCH_TESTS := workload core_reset ring_reset ring_reset_commit commit idle_commit accept framing switch \
-  core_pulse stall commit_reset
+# the longest runs first
+GLS_BENCH_TESTS := commit_reset switch accept stall ring_reset_commit ring_reset commit core_reset idle_commit \
+  workload framing core_pulse
 GLS_RUNS := $(GLS_BENCH_TESTS) scan ring
-GLS_JOBS ?= 7
+GLS_JOBS ?= 6
 GLS_TIMEOUT ?= 3600
 
 # A run that fails and has a row gls-RUN-CORNER in the pending list is a listed miss: it is run
