@@ -442,6 +442,21 @@ their counts in ``excused.txt``:
        its first edge is taken as less than one period of its group's clock
        after that time
 
+The same rules apply to the other cells that hold state or time a clock.
+A clock gate whose flip-flops all lack a reset and fall in groups of one
+guard counts as a register of those groups, with the timer's latest
+arrival at its GATE or SCE pin. A clock gate whose flip-flops all have a
+reset (the configuration shadow registers and the status capture) is
+excused only if every one of its flip-flops meets the first or the second
+rule at the gate's edge, since the clear then replaces whatever a cut
+clock stored. An SRAM is matched by its group like a register without a
+reset, with the latest arrival at any of its inputs but the clocks: the
+record memory and the readout FIFO are don't-care after a core reset, since
+every address read after it was written after it. The fast corner's
+``commit_reset`` run first failed on exactly these cells (a tile's column
+clock gate, the shadow gate, the status gate and the SRAMs' enables), which
+led to the rule.
+
 Any other violation fails the run, and so does every recovery, removal or
 width violation, whatever RESET_B shows. The kit's cells check setup and
 hold only on D, SCD and SCE against CLK, so a setup or hold violation is on

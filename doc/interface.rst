@@ -307,7 +307,7 @@ derives these figures (section "Reset assertion at the ports").
 Registers without a reset
 -------------------------
 
-The registers below take no reset. Each group is read only behind its
+The registers and memories below take no reset. Each group is read only behind its
 guard, a register with the core reset that is low from the assertion and
 rises again only at an edge that writes the group, or after one. A change
 that a reset's clear starts can reach these registers at any phase of
@@ -378,6 +378,15 @@ until they are written again. ``ctp_tile`` names are inside each tile.
      - ``clk``
      - ``u_accept.queue_count``
      - each entry at its push, before it is read
+   * - the record memory (``u_latency_buffer.g_sram[]``)
+     - ``clk``
+     - ``u_accept.written``
+     - each address before it is read, since only records written since
+       the reset are read
+   * - the readout FIFO (``u_readout.u_fifo``)
+     - ``clk``
+     - ``u_readout.stored``
+     - each word before it is read, since both pointers restart at 0
    * - ``u_ring.top_config``
      - ``ring_clk``
      - ``u_ring.ring_commit``

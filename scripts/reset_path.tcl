@@ -122,8 +122,8 @@ dict for {port output} $longest {
     -format full -fields {slew cap fanout} >> $out_dir/$corner.paths.rpt
 }
 
-# registers without a reset and clock gates: the latest arrival at their data and enable pins of a
-# change launched by each port's fall
+# registers without a reset, clock gates and SRAMs: the latest arrival at their data and enable
+# pins of a change launched by each port's fall
 set tied {}
 foreach cell [all_registers -cells] {
   set reset [get_pins -quiet -of_objects $cell -filter "lib_pin_name == RESET_B"]
@@ -143,7 +143,7 @@ if {![llength $tied]} {
 }
 set arrivals [open $out_dir/${corner}_arrivals.tsv w]
 puts $arrivals "# written by scripts/reset_path.tcl at the $corner corner with the clear arcs open"
-puts $arrivals "# register or clock gate\treset port\tlatest arrival at D, SCD, GATE or SCE after the port's fall (ns)\tpin"
+puts $arrivals "# register, clock gate or SRAM\treset port\tlatest arrival at a data or enable pin after the port's fall (ns)\tpin"
 set data_pins {}
 foreach cell $tied {
   foreach pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == D || lib_pin_name == SCD"] {
@@ -161,6 +161,21 @@ if {![llength $gates]} {
 foreach cell $gates {
   foreach pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == GATE || lib_pin_name == SCE"] {
     lappend data_pins $pin
+  }
+}
+
+# SRAMs, whose address, data and enables a clear can change at any phase too
+set memories [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13*" *]
+puts $report "SRAMs: [llength $memories]"
+if {[llength $memories] != 6} {
+  puts $report "[llength $memories] SRAMs found, expected 6"
+  set failed 1
+}
+foreach cell $memories {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {![string match "*_CLK" [get_property $pin lib_pin_name]]} {
+      lappend data_pins $pin
+    }
   }
 }
 foreach port {rst_n ring_rst_n} {
@@ -182,7 +197,7 @@ foreach port {rst_n ring_rst_n} {
       set worst [lindex $best 0]
     }
   }
-  puts $report [format "%s reaches %d registers without a reset and clock gates, latest %.3f ns" $port \
+  puts $report [format "%s reaches %d registers without a reset, clock gates and SRAMs, latest %.3f ns" $port \
     [dict size $latest] $worst]
 }
 close $arrivals

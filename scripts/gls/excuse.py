@@ -15,7 +15,10 @@ Rules, in order:
                  at an edge no later than its first edge after a reset port's fall plus the timer's
                  latest arrival at its D or SCD from that port, of a change made after the fall;
                  a clock gate all of whose flip-flops are registers without a reset, in groups of one
-                 guard and clock, counts as such a register, with the arrival at its GATE or SCE
+                 guard and clock, counts as such a register, with the arrival at its GATE or SCE,
+                 and an SRAM is matched by its group like a register without a reset
+A clock gate all of whose flip-flops have a reset is excused by the first two rules if every one
+of them meets one.
 Every other violation, and every recovery, removal, width or period violation, is not excused.
 """
 import re
@@ -185,17 +188,26 @@ def main():
             continue
         name = instance[len(scope) + 1:]
         if name not in registers and name not in gates:
-            refused.append(f"{row}\tnot a flip-flop or a clock gate")
+            refused.append(f"{row}\tnot a flip-flop, a clock gate or an SRAM")
             continue
         if check not in DATA_CHECKS:
             refused.append(f"{row}\ta {check} violation")
+            continue
+        if name in gates and all(registers[flop][2] for flop in gates[name]):
+            rules = {reset_rule(resets.get(registers[flop][0], []), reference, event, limit, periods["clk"])
+                     for flop in gates[name]}
+            if None in rules:
+                refused.append(f"{row}\ta clock gate of registers with a reset, not all low or falling")
+            else:
+                excused["reset falls" if "reset falls" in rules else "reset low"][name] += 1
             continue
         if name in gates:
             clocked = [group_of(flop, groups) if not registers[flop][2] else None for flop in gates[name]]
             guards = {group[2] for group in clocked if group}
             clocks = {group[1] for group in clocked if group}
             if None in clocked or len(guards) != 1 or len(clocks) != 1 or "none" in guards:
-                refused.append(f"{row}\ta clock gate of registers with a reset, outside the groups or of several guards")
+                refused.append(f"{row}\ta clock gate of registers with and without a reset, outside the groups or of "
+                               "several guards")
                 continue
             group = (f"clock gate of groups guarded by {guards.pop()}", clocks.pop(), None)
         else:
