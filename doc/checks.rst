@@ -598,34 +598,7 @@ on.
 Known misses and what is not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``core_reset`` fails at both corners and stays in as a listed miss, on
-three counts.
-
-* The bench requires ``result_valid`` and ``readout_valid`` low at the first
-  falling edge of ``clk`` after it asserts ``rst_n``, 1.35 ns later. The
-  routed top clears them about 4 ns after its ``rst_n`` port at the slow
-  corner, behind the harness's 0.81 ns. No constraint bounds that path,
-  since the reset's bound ends at the synchronizers and the timer does not
-  time through a register's reset-to-Q arc.
-* In the cycle in which it asserts ``rst_n`` the bench changes ``tower_*`` and
-  ``accept_event`` 2.4 ns into the cycle, 0.9 ns after its drive time, which
-  the harness fails. The core ignores those transfers in the reset.
-* The assertion ripples from the cleared registers to D pins of others close
-  to a ``clk`` edge. On the layouts of 1.1, in a scratch copy of the bench
-  that ran on to its end, there were 7 setup violations at the slow corner
-  and 19 at the fast one. Six and fifteen of them were on registers that the
-  reset held at that edge (RESET_B low). One at the slow corner
-  (``u_sort.top_list[43]``) and four at the fast one
-  (``u_tile2.u_output.slot[0][77]``, ``u_feeder.partial[34]``, ``[35]``,
-  ``[39]``) were on registers without a reset, which a reset asserted while
-  ``clk`` runs can leave metastable. On the layouts of 1.2 the run, which
-  stops at the bench's first failure, reported one at the slow corner and
-  five at the fast one, two of them on registers held in reset (R15). No
-  record of either run showed them.
-
-With a scratch copy of the bench without the first check and the harness's
-drive check only noted, the bench passed ``core_reset`` at both corners, with
-the violations of the third count still reported.
+No run fails. One row stays in ``signoff/pending``:
 
 .. list-table::
    :header-rows: 1
@@ -633,30 +606,24 @@ the violations of the third count still reported.
 
    * - Pending
      - Reason
-   * - Setup violations on registers held in reset
-     - tool: the kit's flip-flop model checks D against CLK while RESET_B
-       holds the register (its ``$setuphold`` has no condition on
-       RESET_B), so a core reset asserted while ``clk`` runs reports
-       violations on registers that ignore D. This is also why the harness
-       starts ``clk`` after the first assertion. Until the model is mended, a
-       probe generated from the violation report reads RESET_B of each
-       reported register at its reference edge, and only a row with RESET_B
-       high may be taken as a miss. A scratch probe of that kind gave the
-       counts of ``core_reset`` above.
+   * - Setup and hold violations on registers held in reset
+     - tool: the kit's flip-flop model (``sg13g2_sdfrbpq``, kit 0.3.0, read
+       again for release 1.3) checks D, SCD and SCE against CLK while
+       RESET_B holds the register, since its ``$setuphold`` has no
+       condition on RESET_B. A reset asserted while ``clk`` runs therefore
+       gives violations on registers that ignore their data. The rules
+       "reset low" and "reset falls", which read each run's own probe of
+       every RESET_B, stand in, and every recovery, removal and width
+       violation still fails.
 
 Not run, or run only in part:
 
-* The other seven runs of the bench (``ring_reset``, ``ring_reset_commit``,
-  ``idle_commit``, ``framing``, ``switch``, ``core_pulse``,
-  ``commit_reset``). ``core_pulse`` and ``commit_reset`` assert ``rst_n`` at
-  other offsets and would meet the first count of ``core_reset`` again.
 * The typical corner, and the tile alone with its own bench.
 * The bench's ring inputs at their minimum delay, and its outputs at the fast
   corner in the constraints' own window. The ring run covers the first, and
   the stricter window of the harness covers the second.
-* The release of ``rst_n`` against ``ring_clk``, which the harness does not
-  place, and the first stage of the ``commit_ack`` synchronizer inside its
-  window (see the exceptions above).
+* The first stage of the ``commit_ack`` synchronizer inside its window (see
+  the exceptions above).
 * The SRAMs' negative setup limits, which the simulator can't meet together
   with their positive holds and checks at 0 ns, a stricter check. The paths
   from the SRAMs' BIST clocks keep the model's own delay. Their enables are
@@ -664,6 +631,11 @@ Not run, or run only in part:
 * The shift mode's own SDF. The scan run uses the SDF written with the
   functional constraints, with the arcs that case analysis turns off written
   too.
+* The three races in the ring that the integration notes list (a ring reset
+  at the edge that samples ``ring_update``, a core reset during a commit with
+  ``ring_shift`` high or while a ring reset is being released). No bench run
+  drives them, and the bench's model does not describe their outcome.
+* The metal-only drills at gate level.
 
 Seen to fail
 ~~~~~~~~~~~~
@@ -690,10 +662,28 @@ Seen to fail
      - a copy with the wire into ``result_valid`` 11.25 ns long: unknown at
        the first falling edge, for the harness and the bench
    * - Drive times
-     - ``core_reset`` as it stands (2.4 ns)
-   * - Reset releases
-     - a copy of the table with the ``clk`` band from 0 to 7.4 ns:
-       ``rst_n`` released 0.850 ns after the netlist's edge, inside the band
+     - ``core_reset`` of 1.2 (2.4 ns), and ``switch`` before its drive was
+       aligned (3.55 ns)
+   * - Reset releases (``make gls-release-fault``)
+     - ``core_pulse`` at the slow corner with every release left where the
+       bench puts it: ``u_core_ring_reset.stage1`` samples the release of
+       ``rst_n`` at 3422.386 ns, where the bench's model expects the edge at
+       3472.386 ns
+   * - The bench's reset check at gate level
+     - ``core_pulse`` at the slow corner with a bound of 3.0 ns: every output
+       still unknown 3.0 ns after the power-up fall
+   * - Reset rules (``make gls-excuse-fault``)
+     - a removal violation planted on ``u_result_out.result_valid`` 1 ns
+       after its RESET_B fell in the first core reset of ``core_reset`` at
+       the slow corner: not excused. The same row as a setup violation is
+       excused by "reset low".
+   * - Guards (``make gls-guard-fault``)
+     - ``core_pulse`` at the slow corner, whose sort registers take excused
+       violations, with every bit of ``u_sort.start_line`` forced high from
+       the first core reset after power-up until eight cycles after its
+       release: a record launched with no complete event
+   * - Reset path (``make reset-path-fault``)
+     - a bound of 5.0 ns: ``readout_data[26]`` 5.048 ns, above it
    * - SDF annotation
      - a copy with one instance renamed: 102,905 of 102,906 cells matched
    * - Scan run

@@ -387,3 +387,21 @@ not reached.
      - -
      - -
      - -
+   * - R17
+     - both levels, the core reset's path with the clear arcs open
+     - own check ``reset-path``, pass (6.128 ns against 6.8 ns)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R17
+     - both levels, all twelve bench runs at gate level at both corners
+     - 24 of 24 bench runs pass under the final reset rules
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
