@@ -7,8 +7,9 @@ excuses, and a last line 'excuse: N violations, E excused, U not excused'. Exits
 violation is not excused or an input can't be read.
 
 Rules, in order:
-  reset low      a setup or hold violation on a register whose RESET_B is low across the whole
-                 window from its reference edge less the limit to the edge plus the limit
+  reset low      a setup or hold violation on a register whose RESET_B is low and still across
+                 the whole window around its reference edge, as wide on each side as the larger
+                 of the limit and the data event's distance from the edge
   reset falls    a setup or hold violation on a register whose RESET_B falls within that window or
                  after it, before one clk period has passed from the edge
   unreset window a setup or hold violation on a register without a reset, in a don't-care group,
