@@ -223,11 +223,12 @@ Gate-level runs with the timer's delays
 ``make gls`` runs the routed netlists of both levels in the simulator with
 the delays and timing checks that the timer writes for the slow and the fast
 corner: the twelve runs of the top-level bench, the scan flush and the ring
-crossing run at each corner, six at a time (``GLS_JOBS``), the longest
-first. The layouts and the own check ``reset-path`` must be built first.
-Each run leaves its log,
-the simulator's report of timing-check violations, the reset probe, the
-report of the reset rules and a verdict line under ``build/gls/CORNER/RUN``,
+crossing run at each corner, six at a time (``GLS_JOBS``), the long runs
+first as their inputs are ready. The layouts must be built first, and the
+own check ``reset-path``, whose arrivals the reset rules read, is made as
+needed. Each run leaves its log, the simulator's report of timing-check
+violations, the reset probe, the report of the reset rules and a verdict
+line under ``build/gls/CORNER/RUN``,
 and ``make gls`` ends with a count of passed and failed runs and the three
 runs that must fail (below). A run is made again when a file that it reads
 changes, and a failed run is always made again.

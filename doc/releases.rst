@@ -1,6 +1,113 @@
 Releases
 ========
 
+1.3
+---
+
+Release 1.3 is commit ``7cf87ec``. ``make signoff`` at that commit, from an
+empty ``build/`` and an empty home folder, RESULT_R18 (run R18,
+``runs/r18-release.rst``). Both levels were rebuilt byte for byte as in
+1.2: the GDS, the netlists and the SPEF of the three corners of both
+levels hash as in R16. CI passed on a fresh clone of the same commit.
+Release 1.2 stays buildable from ``112b7dd``.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, the constraints and the layouts are those of 1.2. The release
+answers the one thing that 1.2 left open: the bench's ``core_reset`` failed
+at gate level at both corners, because no document stated how soon the
+outputs follow the fall of ``rst_n``, nothing timed that path, the bench
+drove two ports off their drive time in the reset's cycle, and the kit's
+flip-flop model reports violations on registers that the reset holds.
+
+- The specification states each output from the fall of either reset at
+  the port (section "Reset assertion at the ports"): ``result_*`` and
+  ``readout_*`` are 0 within 6.8 ns at every corner, the slow corner's
+  figure of 6.128 ns with a margin of 0.6 ns; ``ring_out`` takes the ring
+  reset only at ``ring_clk`` edges; a pulse must be 1.0 ns wide; a transfer
+  offered before the clear reaches its port is emptied with every count it
+  touched. The interface document lists the registers and memories without
+  a reset with their guards, and the integration notes what the chip's
+  reset controller must provide (DR22, DR25).
+- The own check ``reset-path`` times the path through the registers' clear
+  with the timer's clear arcs open in a session of its own, fails above the
+  bound, and gives the latest arrival at every register without a reset,
+  clock gate and SRAM. The constraints are unchanged (DR26).
+- ``make gls`` runs all twelve runs of the bench at both corners. The
+  netlist starts at time 0 with both resets asserted. Each run probes every
+  reset pin, and ``scripts/gls/excuse.py`` excuses a violation only by the
+  rules of the checks document; every recovery, removal and width violation
+  fails (DR23, DR24). Releases are placed at the synchronizers, where the
+  harness checks them (DR22). Three runs must fail: a planted removal
+  violation, a guard forced high and releases left unplaced.
+- ``make signoff`` runs the gate-level runs beside the sign-off command
+  instead of after it.
+
+Bench changes
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Change
+     - Reason
+   * - ``core_reset`` offers the first transfer of the reset's cycle at the
+       drive time and lowers ``rst_n`` 0.9 ns later
+     - the gate-level run failed the drive check (2.4 ns into the cycle),
+       R16; the cycle still offers the transfer, which is still ignored
+   * - ``switch`` waits one tick after each ring load before it drives the
+       tower port
+     - the gate-level run at both corners failed the drive check (3.55 ns
+       into the cycle, at a ``ring_clk`` edge), R17
+   * - At gate level (``CTP_GATE_LEVEL``) a release of either reset waits
+       for the time that the harness gives
+     - ``core_pulse`` and ``commit_reset`` release at every phase of
+       ``clk``; without the wait the netlist samples some releases an edge
+       later than the model (``make gls-release-fault``), DR22
+   * - At gate level the check that ``result_valid`` and ``readout_valid``
+       are low in the reset counts from the netlist's fall plus the bound,
+       and every ``result_*`` and ``readout_*`` output must be 0 at the bound
+     - the check at the first falling edge of ``clk`` failed ``core_reset``
+       at both corners in R16, where the clear takes up to 6.128 ns; the
+       zero-delay runs keep that check
+
+Figures before and after
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.2
+     - 1.3
+   * - Bound from the fall of ``rst_n`` to the cleared outputs
+     - none stated
+     - 6.8 ns at every corner
+   * - The timed path, slow and fast corner
+     - not timed (about 4 ns seen in simulation)
+     - 6.128 ns and 2.404 ns (``result_data[38]``)
+   * - Gate-level runs passed
+     - 12 of 14 (5 of the bench's 12 runs run)
+     - RESULT_GLS
+   * - Violations excused, by rule (reset low, reset falls, unreset window)
+     - none; 12 synchronizer registers left unchecked
+     - RESULT_EXCUSED; the same 12 registers left unchecked
+   * - Mutants of the top-level bench, all and control
+     - 29 of 30, 18 of 20
+     - 29 of 30, 18 of 20
+   * - Mutants of the tile's bench
+     - 26 of 30, 18 of 20
+     - 26 of 30, 18 of 20
+   * - ``make gls``
+     - 2,479 s, after the sign-off runs
+     - RESULT_GLS_TIME
+
+Not run: the typical corner at gate level, the tile alone and the drills at
+gate level, and the three races in the ring that the integration notes
+list, which no bench run drives.
+
 1.2
 ---
 

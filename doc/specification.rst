@@ -619,10 +619,11 @@ reset cuts short, and must treat the values sampled at that edge as
 undefined. From the second edge after the fall, or the first edge 6.8 ns
 or more after it, the outputs are 0.
 
-A reset pulse must be at least 1.0 ns wide at the port. The synchronizer's
-flip-flop (``sg13g2_sdfrbpq``) needs its reset low for 0.18 ns at the slow
-corner with the sharp edge that the reset buffers give it, and for 0.85 ns
-at a 0.5 ns slew. A pulse of 1.0 ns or more clears both stages, and the
+A reset pulse must be at least 1.0 ns wide at the port. At the slow
+corner the synchronizer's flip-flop (``sg13g2_sdfrbpq``) needs its reset
+low for 0.18 ns with a sharp edge and for 0.85 ns with a 0.52 ns slew, and
+the buffers between the port and the synchronizer give it a slew of about
+0.06 ns (run R17). A pulse of 1.0 ns or more clears both stages, and the
 released reset then stays low until the second ``clk`` edge that samples
 the port high, so a short pulse gives a full reset. A shorter pulse can
 clear neither stage, one of them, or leave one metastable. The released
