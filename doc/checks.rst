@@ -556,7 +556,9 @@ between the two clocks or from a reset port.
 Results
 ~~~~~~~
 
-On the layouts of release 1.2, in the release run R16:
+On the layouts of release 1.3, byte for byte those of 1.2, in the release
+run R18. The counts are the violations that each rule excused (reset low,
+reset falls, unreset window):
 
 .. list-table::
    :header-rows: 1
@@ -565,36 +567,64 @@ On the layouts of release 1.2, in the release run R16:
      - Slow corner
      - Fast corner
    * - ``workload``
-     - pass, 45 s
-     - pass, 54 s
+     - pass, 105 s (42, 0, 3)
+     - pass, 102 s (0, 0, 0)
    * - ``core_reset``
-     - fail, 290 s
-     - fail, 286 s
-   * - ``accept``
-     - pass, 1,283 s
-     - pass, 1,193 s
-   * - ``stall``
-     - pass, 527 s
-     - pass, 486 s
+     - pass, 684 s (42, 0, 5)
+     - pass, 843 s (7, 0, 12)
+   * - ``ring_reset``
+     - pass, 745 s (42, 0, 3)
+     - pass, 675 s (0, 0, 0)
+   * - ``ring_reset_commit``
+     - pass, 1,314 s (42, 0, 3)
+     - pass, 1,181 s (0, 0, 0)
    * - ``commit``
-     - pass, 241 s
-     - pass, 227 s
+     - pass, 594 s (42, 0, 3)
+     - pass, 824 s (0, 0, 0)
+   * - ``idle_commit``
+     - pass, 228 s (42, 0, 3)
+     - pass, 357 s (0, 0, 0)
+   * - ``accept``
+     - pass, 2,389 s (42, 0, 3)
+     - pass, 2,437 s (0, 0, 0)
+   * - ``framing``
+     - pass, 52 s (42, 0, 3)
+     - pass, 78 s (0, 0, 0)
+   * - ``switch``
+     - pass, 2,329 s (42, 0, 3)
+     - pass, 2,350 s (0, 0, 0)
+   * - ``core_pulse``
+     - pass, 39 s (42, 0, 7)
+     - pass, 41 s (22, 0, 11)
+   * - ``stall``
+     - pass, 1,274 s (42, 0, 3)
+     - pass, 1,107 s (0, 0, 0)
+   * - ``commit_reset``
+     - pass, 2,916 s (1,092, 41, 512)
+     - pass, 2,908 s (857, 12, 534)
    * - ``scan``
-     - pass, 62 s
-     - pass, 64 s
+     - pass, 122 s
+     - pass, 112 s
    * - ``ring``
-     - pass, 67 s
-     - pass, 41 s
+     - pass, 70 s
+     - pass, 66 s
 
-From an empty ``build/gls``, with the layouts built, ``make gls`` took 2,479
-s (41 minutes) in R16, beside the release-bar sign-off and the drills, and
-2,533 s in R15. The two timer sessions and the preparation take about a
-minute, and ``accept`` and ``stall`` most of the rest. Made again with
-nothing changed, it redoes only the failed runs. It is not part of ``make
-ci``, whose runs would also have to build both layouts first. A failed run
-with a row ``gls-RUN-CORNER`` in ``signoff/pending`` is a listed miss:
-``make gls`` then ends as open instead of failed, and ``make signoff`` goes
-on.
+Every run passed. Of the 3,601 violations, 2,440 were excused by "reset
+low", 53 by "reset falls" and 1,108 by "unreset window", and none was
+refused.
+Each slow run's 45 come from power-up: 42 on tile registers that the reset
+holds and 3 on ``u_sort.beat_codes``. ``commit_reset``, which asserts
+``rst_n`` 286 times at every phase of ``clk``, gave most of the rest. Each
+run's ``excused.txt`` lists the instances with their counts.
+
+From an empty build, with the layouts built, ``make gls`` took 4,591 s (77
+minutes) in R18, beside the sign-off runs and the drills, with the two
+``commit_reset`` runs (2,916 and 2,908 s) the longest. The runs of R17,
+twelve at a time beside other work, took as long. Made again with nothing
+changed, it redoes only the failed runs. It is not part of ``make ci``,
+whose runs would also have to build both layouts first. A failed run with a
+row ``gls-RUN-CORNER`` in ``signoff/pending`` is a listed miss: ``make
+gls`` then ends as open instead of failed, and ``make signoff`` goes on.
 
 Known misses and what is not run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -264,8 +264,8 @@ the test or run that now covers the finding.
        loaded configuration.
      - The gate-level ring run at both corners, whose 300 commits end with
        the loaded configuration, and ``core_reset``, in which no excused
-       register fails; that run stays a listed miss for other causes
-       (R15).
+       register fails (R15); every bench run passes at gate level since
+       release 1.3 (R18).
    * - DR22
      - Review of the release 1.3 plan. ``commit_reset`` pulses ``rst_n`` at
        offsets that walk over the whole ``clk`` period, 2.2 to 30.9 ns wide.

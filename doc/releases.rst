@@ -5,11 +5,20 @@ Releases
 ---
 
 Release 1.3 is commit ``7cf87ec``. ``make signoff`` at that commit, from an
-empty ``build/`` and an empty home folder, RESULT_R18 (run R18,
-``runs/r18-release.rst``). Both levels were rebuilt byte for byte as in
-1.2: the GDS, the netlists and the SPEF of the three corners of both
-levels hash as in R16. CI passed on a fresh clone of the same commit.
-Release 1.2 stays buildable from ``112b7dd``.
+empty ``build/`` and an empty home folder, gave ``SIGNOFF PASS`` on
+``ctp_tile`` and on ``ctp_core`` at the ordinary bars and again at the
+release bars, and on each metal-only drill under its own configuration. All
+28 gate-level runs passed, the three runs that must fail failed, the
+project's own checks passed, the hand-off views were built and read back,
+and the what-if runs showed every read-back depending on every file it
+reads. It ended without error in 120 minutes (run R18,
+``runs/r18-release.rst``). The design is signed off in full, with one
+'tool:' row for the PDK's flip-flop model. Both levels were rebuilt byte
+for byte as in 1.2: the GDS, the netlists and the SPEF of the three corners
+of both levels hash as in R16. CI passed on a fresh clone of the same
+commit. Release 1.2 stays buildable from ``112b7dd``, rebuilt to the same
+hashes. The commits after ``7cf87ec`` change documents, run records and the
+usage text of the reset rules' script.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -90,10 +99,11 @@ Figures before and after
      - 6.128 ns and 2.404 ns (``result_data[38]``)
    * - Gate-level runs passed
      - 12 of 14 (5 of the bench's 12 runs run)
-     - RESULT_GLS
+     - 28 of 28 (all 12 of the bench's runs)
    * - Violations excused, by rule (reset low, reset falls, unreset window)
      - none; 12 synchronizer registers left unchecked
-     - RESULT_EXCUSED; the same 12 registers left unchecked
+     - 2,440, 53 and 1,108 over the 24 bench runs; the same 12 registers
+       left unchecked
    * - Mutants of the top-level bench, all and control
      - 29 of 30, 18 of 20
      - 29 of 30, 18 of 20
@@ -102,11 +112,12 @@ Figures before and after
      - 26 of 30, 18 of 20
    * - ``make gls``
      - 2,479 s, after the sign-off runs
-     - RESULT_GLS_TIME
+     - 4,591 s, beside the sign-off runs
 
-Not run: the typical corner at gate level, the tile alone and the drills at
-gate level, and the three races in the ring that the integration notes
-list, which no bench run drives.
+Run: ``make signoff`` (R18), CI on a fresh clone, and the top-level bench's
+front checks after its changes (R17). Not run: the typical corner at gate
+level, the tile alone and the drills at gate level, and the three races in
+the ring that the integration notes list, which no bench run drives.
 
 1.2
 ---

@@ -405,3 +405,30 @@ not reached.
      - -
      - -
      - -
+   * - R18
+     - tile
+     - release sign-off, PASS (layout of 1.2, byte for byte)
+     - +1.169
+     - 0
+     - +0.069
+     - -
+     - 0
+     - 439,137
+   * - R18
+     - top
+     - release sign-off, PASS (layout of 1.2, byte for byte)
+     - +0.713
+     - 0
+     - +0.094
+     - -
+     - 0
+     - 311,151
+   * - R18
+     - both levels, gate-level runs at the slow and fast corners
+     - 28 of 28 runs pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
