@@ -235,8 +235,20 @@ the release, so a source should not offer a transfer it needs taken until
 the fourth edge.
 
 Most datapath registers have no reset and are don't-care after a reset
-until written again, each group behind a guard bit that has one. The
-interface document lists them (section "Registers without a reset").
+until written again, each group behind a guard that has one: the feeder's
+input and partial sums (``in_valid``, ``part_valid``), the sort pipeline
+and its total table (``start_line``, ``total_count``), the record and
+result hold registers (``record_valid``, ``hold_valid``), the record memory
+and its write and read registers (``u_accept.written``, ``record_write``,
+``read_valid``), the readout FIFO and its registers (``stored``,
+``writing``, ``fetch_valid``, the skid valids), the accept input and queue
+(``in_valid``, ``queue_count``), the pending configuration (the commit
+state), the ring segments (``ring_commit``, ``busy``, ``armed``), and in
+each tile the feed and staging registers (``beat_valid``, ``receiving``),
+the element and halo registers (``running``), the code slots
+(``code_valid``) and the thresholds (``code_capture``). A chip-level
+simulation that starts from unknown values sees them unknown until then.
+The interface document lists them (section "Registers without a reset").
 
 Readout
 -------
