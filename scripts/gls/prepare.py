@@ -78,35 +78,38 @@ def synchronizer_registers(modules):
     return found
 
 
-def netlist_cells(path, module):
-    """{instance name: cell} of one module of a netlist, names without their escape."""
-    text = Path(path).read_text()
-    match = re.search(rf"\bmodule\s+{module}\b(.*?)\bendmodule", text, flags=re.S)
+def module_text(path, module):
+    match = re.search(rf"\bmodule\s+{module}\b(.*?)\bendmodule", Path(path).read_text(), flags=re.S)
     if not match:
         raise PrepareError(f"{path}: no module {module}")
+    return match.group(1)
+
+
+def netlist_cells(path, module):
+    """{instance name: cell} of one module of a netlist, names without their escape."""
     cells = {}
-    for cell, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", match.group(1), flags=re.M):
+    for cell, name in re.findall(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(", module_text(path, module), flags=re.M):
         if cell not in ("module", "input", "output", "wire", "assign"):
             cells[name.lstrip("\\")] = cell
     return cells
 
 
 def netlist_flops(path, module):
-    """({flip-flop: (cell, {pin: net})}, tie-high nets, {clock gate: [flip-flops it clocks]}) of one
-    module. A gate's clock is followed through buffers and inverters to the flip-flops' CLK pins."""
-    text = Path(path).read_text()
-    match = re.search(rf"\bmodule\s+{module}\b(.*?)\bendmodule", text, flags=re.S)
-    if not match:
-        raise PrepareError(f"{path}: no module {module}")
+    """({flip-flop: (cell, {pin: net})}, tie-high nets, {clock gate: [flip-flops it clocks]},
+    {SRAM: cell}) of one module. A gate's clock is followed through buffers and inverters to the
+    flip-flops' CLK pins. The SRAMs hold state and take no reset."""
     flops = {}
     gates = {}
+    memories = {}
     tied_high = set()
     loads = {}
-    for cell, name, pins in re.findall(r"^\s*(sg13g2_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", match.group(1),
-                                       flags=re.M | re.S):
+    for cell, name, pins in re.findall(r"^\s*((?:sg13g2|RM_IHPSG13)_\w+)\s+(\\\S+|\w+)\s*\((.*?)\);",
+                                       module_text(path, module), flags=re.M | re.S):
         connections = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", pins)}
         name = name.lstrip("\\")
-        if cell.startswith("sg13g2_tiehi"):
+        if cell.startswith("RM_IHPSG13_"):
+            memories[name] = cell
+        elif cell.startswith("sg13g2_tiehi"):
             tied_high.add(connections.get("L_HI", ""))
         elif FLOP.match(cell):
             flops[name] = (cell, connections)
@@ -135,17 +138,7 @@ def netlist_flops(path, module):
         if not found:
             raise PrepareError(f"{path}: clock gate {gate} clocks no flip-flop")
         clocked[gate] = (cell, sorted(found))
-    return flops, tied_high, clocked
-
-
-def netlist_memories(path, module):
-    """{instance name: cell} of the SRAMs of one module; they hold state and take no reset."""
-    text = Path(path).read_text()
-    match = re.search(rf"\bmodule\s+{module}\b(.*?)\bendmodule", text, flags=re.S)
-    if not match:
-        raise PrepareError(f"{path}: no module {module}")
-    return {name.lstrip("\\"): cell
-            for cell, name in re.findall(r"^\s*(RM_IHPSG13_\w+)\s+(\\\S+|\w+)\s*\(", match.group(1), flags=re.M)}
+    return flops, tied_high, clocked, memories
 
 
 def register_table(top_netlist, tile_netlist):
@@ -153,27 +146,24 @@ def register_table(top_netlist, tile_netlist):
     SRAM, and [(path of a clock gate, cell, paths of the flip-flops it clocks)]."""
     table = []
     gate_table = []
+    top_cells = netlist_cells(top_netlist, "ctp_core")
     for prefixes, netlist, module in (([""], top_netlist, "ctp_core"),
                                       ([f"u_tile{tile}" for tile in range(4)], tile_netlist, TILE_MODULE)):
-        flops, tied_high, clocked = netlist_flops(netlist, module)
-        memories = netlist_memories(netlist, module)
+        flops, tied_high, clocked, memories = netlist_flops(netlist, module)
         for prefix in prefixes:
-            join = (lambda name: f"{prefix}.{name}") if prefix else (lambda name: name)
-            for gate, (cell, found) in sorted(clocked.items()):
-                gate_table.append((join(gate), cell, [join(name) for name in found]))
-        for prefix in prefixes:
-            if prefix and prefix not in netlist_cells(top_netlist, "ctp_core"):
+            if prefix and prefix not in top_cells:
                 raise PrepareError(f"{top_netlist}: no tile instance {prefix}")
+            path = (lambda name: f"{prefix}.{name}") if prefix else (lambda name: name)
+            simulation = (lambda name: f"{prefix}.\\{name} ") if prefix else (lambda name: f"\\{name} ")
+            for gate, (cell, found) in sorted(clocked.items()):
+                gate_table.append((path(gate), cell, [path(name) for name in found]))
             for name, (cell, connections) in sorted(flops.items()):
                 reset = connections.get("RESET_B")
                 if reset is None:
                     raise PrepareError(f"{name}: {cell} has no RESET_B connection")
-                path = f"{prefix}.{name}" if prefix else name
-                simulation = f"{prefix}.\\{name} " if prefix else f"\\{name} "
-                table.append((path, simulation, cell, reset not in tied_high))
+                table.append((path(name), simulation(name), cell, reset not in tied_high))
             for name, cell in sorted(memories.items()):
-                path = f"{prefix}.{name}" if prefix else name
-                table.append((path, f"{prefix}.\\{name} " if prefix else f"\\{name} ", cell, False))
+                table.append((path(name), simulation(name), cell, False))
     return table, gate_table
 
 
