@@ -77,10 +77,13 @@ gls_excuse.bench = python3 scripts/gls/excuse.py $(GLS)/registers.tsv $(GLS)/clo
 gls_excuse.scan = true
 gls_excuse.ring = true
 
+# a simulation: $(1) kind, $(2) corner, $(3) SDF, $(4) folder, $(5) run, $(6) more options
+gls_simulate = timeout $(GLS_TIMEOUT) $(call run_timed_gate_simulator,$(gls_top.$(1)),$(gls_side.$(2)),$(gls_scope.$(1)),$(3),$(4)/violations.txt) \
+  $(GLS_COMMON) $(filter %.sv,$(gls_files.$(1))) $(call gls_options.$(1),$(5)) +gls_timing=$(GLS)/$(2)/timing.txt \
+  +gls_corner=$(2) +gls_probe=$(4)/probe.txt $(6) > $(4)/log 2>&1
+
 # a bench run: $(1) corner, $(2) SDF, $(3) folder, $(4) test, $(5) more options
-gls_bench_run = timeout $(GLS_TIMEOUT) $(call run_timed_gate_simulator,$(gls_top.bench),$(gls_side.$(1)),$(gls_scope.bench),$(2),$(3)/violations.txt) \
-  $(GLS_COMMON) $(filter %.sv,$(gls_files.bench)) $(call gls_options.bench,$(4)) +gls_timing=$(GLS)/$(1)/timing.txt \
-  +gls_corner=$(1) +gls_probe=$(3)/probe.txt $(5) > $(3)/log 2>&1
+gls_bench_run = $(call gls_simulate,bench,$(1),$(2),$(3),$(4),$(5))
 
 # one run: $(1) corner, $(2) run, $(3) its kind
 define gls_run
@@ -89,9 +92,7 @@ $(GLS)/$(1)/$(2)/verdict: $(call sums,$(GLS_COMMON) $(gls_files.$(3)) $(call gls
 	@mkdir -p $$(@D)
 	@rm -f $$(@D)/probe.txt $$(@D)/violations.tsv $$(@D)/excused.txt
 	@start=$$$$(date +%s); status=0; \
-	  timeout $(GLS_TIMEOUT) $$(call run_timed_gate_simulator,$(gls_top.$(3)),$(gls_side.$(1)),$(gls_scope.$(3)),$(GLS)/$(1)/simulation.sdf,$$(@D)/violations.txt) \
-	    $(GLS_COMMON) $(filter %.sv,$(gls_files.$(3))) $(call gls_options.$(3),$(2)) +gls_timing=$(GLS)/$(1)/timing.txt +gls_corner=$(1) \
-	    +gls_probe=$$(@D)/probe.txt > $$(@D)/log 2>&1 || status=$$$$?; \
+	  $$(call gls_simulate,$(3),$(1),$(GLS)/$(1)/simulation.sdf,$$(@D),$(2)) || status=$$$$?; \
 	  $$(call run_simulation_summary,$$(@D)/log,$$(@D)/violations.txt,$$(@D)/violations.tsv) > $$(@D)/summary || true; \
 	  $$(call gls_excuse.$(3),$(1),$$(@D)) > $$(@D)/excused.txt 2>&1 || true; \
 	  python3 scripts/gls/verdict.py $(3) $$(@D)/log $$(@D)/summary $$(@D)/excused.txt $$$$status \
