@@ -19,7 +19,6 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 set report [open $out_dir/$corner.rpt w]
-set paths [open $out_dir/$corner.paths.rpt w]
 puts $report "reset path, corner $corner, clear arcs open, bound $bound ns at the output ports"
 
 # registers of a path whose clear arc it passes through
@@ -71,11 +70,11 @@ foreach port {rst_n ring_rst_n} {
     }
     set path [lindex $found 0]
     set delay [expr {[get_property $path arrival] - $fall}]
-    set figure($port,[get_full_name $output],max) [list $delay [cleared_registers $path]]
+    set figure($port,[get_full_name $output]) [list $delay [cleared_registers $path]]
   }
-  foreach key [lsort -dictionary [array names figure $port,*,max]] {
-    lassign [split $key ,] - output -
-    lassign $figure($port,$output,max) latest cleared
+  foreach key [lsort -dictionary [array names figure $port,*]] {
+    set output [lindex [split $key ,] 1]
+    lassign $figure($key) latest cleared
     if {$latest > $worst} {
       set worst $latest
       set worst_output $output
@@ -113,7 +112,7 @@ foreach port {rst_n ring_rst_n} {
 }
 
 # the longest path of each reset port to an output, in full
-close $paths
+close [open $out_dir/$corner.paths.rpt w]
 dict for {port output} $longest {
   set paths [open $out_dir/$corner.paths.rpt a]
   puts $paths "== $port to $output, the longest path to an output"
