@@ -18,7 +18,9 @@ for byte as in 1.2: the GDS, the netlists and the SPEF of the three corners
 of both levels hash as in R16. CI passed on a fresh clone of the same
 commit. Release 1.2 stays buildable from ``112b7dd``, rebuilt to the same
 hashes. The commits after ``7cf87ec`` change documents, run records and the
-usage text of the reset rules' script.
+usage text of the reset rules' script, and tidy three gate-level files
+(``scripts/gls/prepare.py``, ``mk/gls.mk``, ``scripts/reset_path.tcl``) whose
+outputs, recipes and reports came out the same as in R18.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~

@@ -74,4 +74,9 @@ benches, from CI's front checks, are those of 1.2: top 29 of 30 and 18 of
 20, tile 26 of 30 and 18 of 20.
 
 The commits after ``7cf87ec`` change documents, run records and the usage
-text of ``scripts/gls/excuse.py``.
+text of ``scripts/gls/excuse.py``. Three more remove repeated work without
+changing a result: ``scripts/gls/prepare.py`` reads each netlist module
+once (its seven outputs compared equal to R18's), ``mk/gls.mk`` gives the
+simulator's command from one macro (the expanded recipes of every run and
+fault target compared equal), and ``scripts/reset_path.tcl`` (both corners'
+reports and arrivals compared equal, and ``reset-path-fault`` still fails).
