@@ -428,3 +428,6 @@ cell-classes:
 # gate-level runs of the routed netlists with the timer's delays and the cells' timing checks
 include mk/reset.mk
 include mk/gls.mk
+
+# power and cells by class and unit, from the sign-off power tables
+include mk/power.mk
