@@ -217,6 +217,25 @@ through buffers and clock gates, within 150 um of a group with a
 without group 8 and fails unless the check fails (267 cells then out of
 reach, up to 161.5 um).
 
+Power by class and unit
+-----------------------
+
+``make power-classes`` reads the instance power table of each level's
+sign-off run and the routed DEF, and sums power and cells by the class of
+each cell, by unit, by clock and clock-tree level, and by flip-flop bank,
+into a text table and a TSV per level and one for the macro under
+``build/own/power`` (``POWER_BUILD`` names another build folder). A
+flip-flop is taken as gated when its clock pin traces back through buffers
+and inverters to a clock gate, and a cell whose name carries no unit takes
+the unit of most of its loads. It is a report and judges no figure, but it
+stops on a missing table, column or layout, on a row that it cannot read,
+on an instance that the table and the DEF do not share (fill aside), and
+when four tiles and the top do not add up to the top's sign-off power
+within 0.005 mW. ``make power-classes-fault`` passes only if it fails on a
+copy of the tile's table without the ``switching_w`` column and on one with
+an instance renamed. On the tables of R18 it failed on both, the second
+with one instance only in the table and one only in the layout.
+
 Gate-level runs with the timer's delays
 ---------------------------------------
 
