@@ -80,3 +80,248 @@ once (its seven outputs compared equal to R18's), ``mk/gls.mk`` gives the
 simulator's command from one macro (the expanded recipes of every run and
 fault target compared equal), and ``scripts/reset_path.tcl`` (both corners'
 reports and arrivals compared equal, and ``reset-path-fault`` still fails).
+
+Power by class and unit
+-----------------------
+
+``make power-classes``, added after the release, read this run's sign-off
+power tables (the ``workload`` run at the typical corner) with the routed
+layouts of 1.3. Four tiles of 14.962 mW and the top's 29.096 mW add up to
+88.945 mW, the top's sign-off figure. Nothing was left unclassified. The
+figures below are the starting point for any power work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Tile, cells
+     - Tile, mW
+     - Top, cells
+     - Top, mW
+     - Macro, mW
+     - Share
+   * - Flip-flops, free-running clock
+     - 330
+     - 2.252
+     - 1,541
+     - 9.909
+     - 18.916
+     - 21.3%
+   * - Flip-flops, gated clock
+     - 3,700
+     - 5.594
+     - 970
+     - 1.031
+     - 23.406
+     - 26.3%
+   * - Clock gates
+     - 43
+     - 0.154
+     - 10
+     - 0.028
+     - 0.645
+     - 0.7%
+   * - Clock tree
+     - 760
+     - 3.328
+     - 538
+     - 4.727
+     - 18.040
+     - 20.3%
+   * - SRAMs
+     - 0
+     - 0
+     - 6
+     - 8.278
+     - 8.278
+     - 9.3%
+   * - Logic
+     - 13,494
+     - 2.012
+     - 8,510
+     - 1.734
+     - 9.783
+     - 11.0%
+   * - Repair buffers
+     - 2,328
+     - 1.164
+     - 2,815
+     - 2.485
+     - 7.141
+     - 8.0%
+   * - Repair, remapped gates
+     - 88
+     - 0.019
+     - 316
+     - 0.067
+     - 0.141
+     - 0.2%
+   * - Hold buffers
+     - 165
+     - 0.015
+     - 507
+     - 0.114
+     - 0.173
+     - 0.2%
+   * - Scan enable tree
+     - 594
+     - 0.000
+     - 376
+     - 0.000
+     - 0.001
+     - 0.0%
+   * - Port buffers
+     - 328
+     - 0.077
+     - 326
+     - 0.248
+     - 0.555
+     - 0.6%
+   * - Tie cells at SRAM pins
+     - 0
+     - 0
+     - 804
+     - 0.000
+     - 0.000
+     - 0.0%
+   * - Other tie cells
+     - 449
+     - 0.000
+     - 269
+     - 0.000
+     - 0.000
+     - 0.0%
+   * - Spare flip-flops
+     - 68
+     - 0.347
+     - 98
+     - 0.476
+     - 1.865
+     - 2.1%
+   * - Other spare cells
+     - 464
+     - 0.000
+     - 1,014
+     - 0.000
+     - 0.000
+     - 0.0%
+   * - Antenna diodes
+     - 0
+     - 0
+     - 333
+     - 0.000
+     - 0.000
+     - 0.0%
+   * - Fill
+     - 29,006
+     - 0
+     - 91,826
+     - 0
+     - 0
+     - 0
+   * - Total (the top also holds the four tiles)
+     - 51,817
+     - 14.962
+     - 110,263
+     - 29.096
+     - 88.945
+     - 100%
+
+Flip-flops, clock gates and the clock trees take 61.0 mW of the 88.9 mW. The largest units
+are below. A cell whose name carries no unit, such as the logic that
+synthesis flattened, is counted with the unit of most of its loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Cells
+     - mW
+     - Macro, mW
+     - Share
+   * - ``g_y`` (the element and halo array)
+     - tile
+     - 15,245
+     - 8.403
+     - 33.614
+     - 37.8%
+   * - ``u_sequencer``
+     - tile
+     - 1,549
+     - 2.981
+     - 11.925
+     - 13.4%
+   * - ``u_sort``
+     - top
+     - 7,199
+     - 8.035
+     - 8.035
+     - 9.0%
+   * - ``u_latency_buffer``
+     - top
+     - 1,929
+     - 6.680
+     - 6.680
+     - 7.5%
+   * - ``u_feeder``
+     - top
+     - 3,369
+     - 5.505
+     - 5.505
+     - 6.2%
+   * - ``u_readout``
+     - top
+     - 1,642
+     - 4.984
+     - 4.984
+     - 5.6%
+   * - ``u_output``
+     - tile
+     - 3,020
+     - 1.135
+     - 4.539
+     - 5.1%
+   * - the tile's own registers and glue
+     - tile
+     - 657
+     - 0.851
+     - 3.402
+     - 3.8%
+   * - ``u_input``
+     - tile
+     - 967
+     - 0.789
+     - 3.157
+     - 3.5%
+
+The largest items:
+
+* The top's 1,541 flip-flops on the free-running ``clk`` take 9.91 mW,
+  6.4 uW each, against 1.1 uW for the top's 970 gated ones and
+  1.5 uW for the tile's 3,700. The largest banks are
+  ``u_feeder.in_data`` (216 flip-flops, 1.59 mW, 0.22 toggles of Q per
+  cycle), ``u_sort.part_list`` and ``u_sort.sorted_list`` (126 each, 0.96
+  and 0.95 mW), ``u_sort.record_data`` (160, 0.92 mW, 0.045 toggles),
+  ``u_sort.top_list`` (126, 0.77 mW), ``u_sort.beat_codes`` (91, 0.57 mW),
+  ``u_sort.total_table`` (112, 0.53 mW, 0.011 toggles) and
+  ``u_accept.queue`` (96, 0.47 mW, 0.004 toggles).
+* The 231 flip-flops of ``u_sequencer.control`` in each tile run on the
+  free-running ``clk`` and take 1.67 mW a tile, 6.68 mW in the macro and
+  7.2 uW each.
+* The ``clk`` tree takes 4.62 mW in 469 cells at the top and 3.30 mW in
+  711 cells in each tile, and the ``ring_clk`` tree 0.11 and 0.02 mW. Most
+  of it is in one level, 2.56 mW in 212 buffers at the top (level 14 from
+  the port) and 2.18 mW in 473 in the tile (level 7).
+* The SRAMs take 8.28 mW, the readout FIFO 2.96 mW and each
+  latency-buffer SRAM about 1.06 mW.
+* Repair buffers take 7.14 mW in the macro.
+* The 370 spare flip-flops run on their clocks like the others and take
+  1.87 mW, and the leaf buffers that drive spares alone add 0.07 mW a tile
+  and 0.15 mW at the top.
+
+The sign-off run's activity comes from a simulation without cell delays,
+so glitch power is not in these figures. The units of flattened logic rest
+on the vote of its loads and were not checked cell by cell. At the top,
+430 cells reach no unit (antenna diodes and the buffers between the ports
+and the tiles, such as those of ``scan_in``), together 0.03 uW.
