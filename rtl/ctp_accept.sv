@@ -1,8 +1,12 @@
 module ctp_accept
   import ctp_pkg::*;
+#(
+  parameter bit CLOCK_GATES = 1'b0
+)
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en = 1'b0,
   input  logic accept_valid,
   input  logic [EVENT_NUMBER_W-1:0] accept_event,
   input  logic accept_enable,
@@ -85,7 +89,7 @@ module ctp_accept
   assign arrival_queue_drop = arrival & arrival_in_window & queue_full;
 
   // accept queue
-  logic [ACCEPT_QUEUE_DEPTH-1:0][EVENT_NUMBER_W-1:0] queue;
+  logic [EVENT_NUMBER_W-1:0] queue [ACCEPT_QUEUE_DEPTH];
   logic [QUEUE_W-1:0] write_pointer;
   logic [QUEUE_W-1:0] read_pointer;
   logic [QUEUE_W:0] queue_count;
@@ -106,9 +110,28 @@ module ctp_accept
   assign pop = read_request | read_window_drop;
   assign read_address = head[BUFFER_ADDRESS_W-1:0];
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue[write_pointer] <= in_event;
+  // The core gates each entry. Without CLOCK_GATES the entries load through their
+  // enables, and need no cell of the kit, so that the unit compiles alone.
+  if (CLOCK_GATES) begin : g_gated
+    for (genvar entry = 0; entry < ACCEPT_QUEUE_DEPTH; entry++) begin : g_queue_entry
+      logic entry_clk;
+
+      ctp_clock_gate u_entry_gate (
+        .clk(clk),
+        .enable(push && write_pointer == QUEUE_W'(entry)),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        queue[entry] <= in_event;
+      end
+    end
+  end else begin : g_enabled
+    always_ff @(posedge clk) begin
+      if (push) begin
+        queue[write_pointer] <= in_event;
+      end
     end
   end
 

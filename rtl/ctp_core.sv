@@ -273,9 +273,12 @@ module ctp_core
   logic [RECORD_W-1:0] record_data;
   logic [EVENT_NUMBER_W-1:0] record_event;
 
-  ctp_sort u_sort (
+  ctp_sort #(
+    .CLOCK_GATES(1'b1)
+  ) u_sort (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .code_valid(code_valid),
     .code_start(code_start),
     .code_data(code_data),
@@ -320,9 +323,12 @@ module ctp_core
     .read_data(read_data)
   );
 
-  ctp_accept u_accept (
+  ctp_accept #(
+    .CLOCK_GATES(1'b1)
+  ) u_accept (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .accept_valid(accept_valid),
     .accept_event(accept_event),
     .accept_enable(accept_enable),

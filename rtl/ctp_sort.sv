@@ -1,8 +1,12 @@
 module ctp_sort
   import ctp_pkg::*;
+#(
+  parameter bit CLOCK_GATES = 1'b0
+)
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en = 1'b0,
   input  logic [3:0] code_valid,
   input  logic [3:0] code_start,
   input  logic [3:0][CODE_BEAT_W-1:0] code_data,
@@ -111,17 +115,50 @@ module ctp_sort
     record_next[TAG_LSB +: TAG_W] = next_event[TAG_W-1:0];
   end
 
-  always_ff @(posedge clk) begin
-    if (start_line[6]) begin
+  // The core gates the record register and each slot of the total table. Without
+  // CLOCK_GATES the same registers load through their enables, and need no cell
+  // of the kit, so that the unit compiles alone.
+  if (CLOCK_GATES) begin : g_gated
+    logic record_clk;
+
+    ctp_clock_gate u_record_gate (
+      .clk(clk),
+      .enable(start_line[6]),
+      .test_enable(scan_en),
+      .gated_clk(record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
       record_data <= record_next;
       record_event <= next_event;
     end
-  end
 
-  // total Et table, slot n mod 8
-  always_ff @(posedge clk) begin
-    if (total_valid) begin
-      total_table[total_count[2:0]] <= total_et;
+    for (genvar slot = 0; slot < 8; slot++) begin : g_total_slot
+      logic slot_clk;
+
+      ctp_clock_gate u_slot_gate (
+        .clk(clk),
+        .enable(total_valid && total_count[2:0] == 3'(slot)),
+        .test_enable(scan_en),
+        .gated_clk(slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        total_table[slot] <= total_et;
+      end
+    end
+  end else begin : g_enabled
+    always_ff @(posedge clk) begin
+      if (start_line[6]) begin
+        record_data <= record_next;
+        record_event <= next_event;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (total_valid) begin
+        total_table[total_count[2:0]] <= total_et;
+      end
     end
   end
 
