@@ -4,6 +4,7 @@ module ctp_pe
   input  logic clk,
   input  logic [3:0] register_clk,
   input  logic output_clk,
+  input  logic flag_g_clk,
   input  logic load,
   input  logic [7:0] em,
   input  logic [7:0] had,
@@ -17,7 +18,6 @@ module ctp_pe
   input  logic compare_greater,
   input  logic flag_f_load,
   input  logic flag_f_and,
-  input  logic flag_g_load,
   input  logic out_sum,
   input  logic out_register,
   input  logic out_pass,
@@ -97,9 +97,10 @@ module ctp_pe
     end else if (flag_f_and) begin
       flag_f <= flag_f && compare;
     end
-    if (flag_g_load) begin
-      flag_g <= compare;
-    end
+  end
+
+  always_ff @(posedge flag_g_clk) begin
+    flag_g <= compare;
   end
 
 endmodule

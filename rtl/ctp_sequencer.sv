@@ -128,11 +128,18 @@ module ctp_sequencer
   // thresholds of the event in the array
   // Copied one edge after the load, because the codes of the previous event are
   // formed at that edge with its own thresholds.
-  always_ff @(posedge clk) begin
-    if (load_seen) begin
-      seed_threshold <= seed_shadow;
-      isolation_threshold <= isolation_shadow;
-    end
+  logic threshold_clk;
+
+  ctp_clock_gate u_threshold_gate (
+    .clk(clk),
+    .enable(load_seen),
+    .test_enable(scan_en),
+    .gated_clk(threshold_clk)
+  );
+
+  always_ff @(posedge threshold_clk) begin
+    seed_threshold <= seed_shadow;
+    isolation_threshold <= isolation_shadow;
   end
 
   // step counter

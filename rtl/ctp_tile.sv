@@ -56,6 +56,7 @@ module ctp_tile
   logic [COLUMNS-1:0] halo_take_et;
   logic [COLUMNS-1:0][3:0] register_clk;
   logic [COLUMNS-1:0] output_clk;
+  logic [COLUMNS-1:0] flag_g_clk;
   logic halo_et_clk;
   logic code_capture;
   logic [ET_W-1:0] seed_threshold;
@@ -163,6 +164,13 @@ module ctp_tile
       .test_enable(scan_en),
       .gated_clk(output_clk[c])
     );
+
+    ctp_clock_gate u_flag_g_gate (
+      .clk(clk),
+      .enable(flag_g_load[c]),
+      .test_enable(scan_en),
+      .gated_clk(flag_g_clk[c])
+    );
   end
 
   ctp_clock_gate u_halo_et_gate (
@@ -195,6 +203,7 @@ module ctp_tile
           .clk(clk),
           .register_clk(register_clk[COLUMN]),
           .output_clk(output_clk[COLUMN]),
+          .flag_g_clk(flag_g_clk[COLUMN]),
           .load(load),
           .em(event_data[TOWER*TOWER_W +: 8]),
           .had(event_data[TOWER*TOWER_W+8 +: 8]),
@@ -208,7 +217,6 @@ module ctp_tile
           .compare_greater(compare_greater[COLUMN]),
           .flag_f_load(flag_f_load[COLUMN]),
           .flag_f_and(flag_f_and[COLUMN]),
-          .flag_g_load(flag_g_load[COLUMN]),
           .out_sum(out_sum[COLUMN]),
           .out_register(out_register[COLUMN]),
           .out_pass(out_pass[COLUMN]),
