@@ -203,7 +203,8 @@ foreach clock $chain_clocks {
 # scan enable. Placement buffered both by its own rules, which left about a third more cells than
 # the fanout limit needs (tile: 615 on the tie net and 800 on scan_en, for 438 and 582). Each such
 # net is taken back to its loads and rebuilt: a tie cell for each group of loads, and a tree of
-# buffers for scan_en, the groups taken in bands by location.
+# buffers for scan_en, the groups taken in bands by location. Tied inputs of macros are grouped
+# apart, by macro and along its pin edge.
 proc is_repair_buffer {inst} {
   regexp {^(rebuffer|fanout|load_slew|split)\d} [$inst getName]
 }
@@ -300,7 +301,82 @@ proc drive_group {group master_name output_pin name} {
   return $cell
 }
 
+# A macro's pins all share the middle of the macro as their location in location_groups, so
+# these are taken by their own shapes, each macro's pins in order along its edge. The runs are
+# cut where they keep the widest run least, since the pins are not evenly spaced: the two-port
+# SRAM's 34 tied-high pins are two runs of 16 byte masks, 166 um apart, and its two delay pins
+# in the gap.
+proc macro_pin_groups {iterms group_size} {
+  set pins_of [dict create]
+  foreach iterm $iterms {
+    dict lappend pins_of [[$iterm getInst] getName] $iterm
+  }
+  set groups {}
+  dict for {macro pins} $pins_of {
+    set keyed [lmap iterm $pins {
+      set box [$iterm getBBox]
+      list [expr {[$box xMin] + [$box xMax]}] [expr {[$box yMin] + [$box yMax]}] $iterm
+    }]
+    set xs [lmap row $keyed { lindex $row 0 }]
+    set ys [lmap row $keyed { lindex $row 1 }]
+    set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set keyed [lsort -integer -index $along $keyed]
+    set places [lmap row $keyed { lindex $row $along }]
+    set total [llength $keyed]
+    set count [expr {($total + $group_size - 1) / $group_size}]
+
+    # widest[runs,end]: the least widest run over the first end pins in that many runs
+    array unset widest
+    array unset first
+    set widest(0,0) 0
+    for {set runs 1} {$runs <= $count} {incr runs} {
+      for {set end $runs} {$end <= $total} {incr end} {
+        for {set start [expr {max($runs - 1, $end - $group_size)}]} {$start < $end} {incr start} {
+          set before [expr {$runs - 1}],$start
+          if {![info exists widest($before)]} continue
+          set width [expr {max($widest($before), [lindex $places $end-1] - [lindex $places $start])}]
+          if {![info exists widest($runs,$end)] || $width < $widest($runs,$end)} {
+            set widest($runs,$end) $width
+            set first($runs,$end) $start
+          }
+        }
+      }
+    }
+    set macro_groups {}
+    for {set runs $count; set end $total} {$runs > 0} {incr runs -1} {
+      set start $first($runs,$end)
+      set macro_groups [linsert $macro_groups 0 [lmap row [lrange $keyed $start $end-1] { lindex $row 2 }]]
+      set end $start
+    }
+    lappend groups {*}$macro_groups
+  }
+  return $groups
+}
+
+# the tie cell just outside the macro's halo, across the nearest edge from the middle of its pins
+proc place_at_macro_edge {cell group} {
+  set macro [[[lindex $group 0] getInst] getBBox]
+  set boxes [lmap iterm $group { $iterm getBBox }]
+  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+  set y0 [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+  set y1 [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+  set width [[$cell getMaster] getWidth]
+  set height [[$cell getMaster] getHeight]
+  set x [expr {($x0 + $x1 - $width) / 2}]
+  set y [expr {($y0 + $y1 - $height) / 2}]
+  set gap [dbu $::macro_halo]
+  set edges [list \
+    [list [expr {$y0 - [$macro yMin]}] $x [expr {[$macro yMin] - $gap - $height}]] \
+    [list [expr {[$macro yMax] - $y1}] $x [expr {[$macro yMax] + $gap}]] \
+    [list [expr {$x0 - [$macro xMin]}] [expr {[$macro xMin] - $gap - $width}] $y] \
+    [list [expr {[$macro xMax] - $x1}] [expr {[$macro xMax] + $gap}] $y]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  $cell setLocation $x $y
+}
+
 set tie_count 0
+set macro_ties {}
 set ties [lmap inst [$block getInsts] { expr {[dict exists $tie_cells [[$inst getMaster] getName]] ? $inst : [continue]} }]
 foreach inst $ties {
   set master [[$inst getMaster] getName]
@@ -309,9 +385,28 @@ foreach inst $ties {
   if {$net eq "NULL"} continue
   lassign [collapse_buffers $net] loads removed
   if {[llength $loads] <= $fanout_limit} continue
-  foreach group [location_groups $loads [dbu $tie_band] $fanout_limit] {
+  set cell_loads {}
+  set macro_loads {}
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macro_loads $iterm
+    } else {
+      lappend cell_loads $iterm
+    }
+  }
+  foreach group [location_groups $cell_loads [dbu $tie_band] $fanout_limit] {
     drive_group $group $master $pin "tie_group_$tie_count"
     incr tie_count
+  }
+
+  # Repair parts every shared tie cell that reaches a macro into one tie cell a pin, which no
+  # limit asks for, so these groups are held from repair.
+  foreach group [macro_pin_groups $macro_loads $fanout_limit] {
+    set tie [drive_group $group $master $pin "macro_tie_[llength $macro_ties]"]
+    place_at_macro_edge $tie $group
+    $tie setDoNotTouch 1
+    [[$tie findITerm $pin] getNet] setDoNotTouch 1
+    lappend macro_ties $tie
   }
 
   # a port on the net keeps the first tie cell
@@ -319,7 +414,8 @@ foreach inst $ties {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
   }
-  puts "place: [llength $loads] loads of $master, $removed buffers removed, $tie_count tie cells so far"
+  puts "place: [llength $loads] loads of $master ([llength $macro_loads] at macros), $removed buffers removed,\
+    [expr {$tie_count + [llength $macro_ties]}] tie cells so far"
 }
 
 set enable_net [[$block findBTerm scan_en] getNet]
@@ -360,6 +456,31 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
+
+# every tied macro input within reach of its tie cell
+set farthest 0
+foreach tie $macro_ties {
+  set box [$tie getBBox]
+  set tie_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set tie_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [input_iterms [[$tie findITerm [dict get $tie_cells [[$tie getMaster] getName]]] getNet]] {
+    set pin [$iterm getBBox]
+    set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - $tie_x) + abs(([$pin yMin] + [$pin yMax]) / 2 - $tie_y)}]
+    if {$distance > [dbu $macro_tie_reach]} {
+      error "[$tie getName] is [format %.1f [um $distance]] um from [[$iterm getInst] getName]/[[$iterm getMTerm] getName],\
+        beyond $macro_tie_reach um"
+    }
+    set farthest [expr {max($farthest, $distance)}]
+  }
+}
+if {[llength $macro_ties]} {
+  puts "place: [llength $macro_ties] tie cells at macro inputs, the farthest input [format %.1f [um $farthest]] um away"
+}
+
+# later legal placements would move them from their pins
+foreach tie $macro_ties {
+  $tie setPlacementStatus FIRM
+}
 
 source $::env(FLOW_DIR)/checks.tcl
 
