@@ -94,9 +94,10 @@ set scan_band 100.0
 set fanout_limit 8
 set tie_cells {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 set tie_band 20.0
-# Tied SRAM inputs share a tie cell across from their middle, outside the macro halo. Eight
-# byte-mask pins of the single-port SRAM span 78.7 um (11.24 um apart), and no input may lie
-# farther from its tie cell.
+# Tied SRAM inputs share a tie cell across from the middle of their run, in the first row
+# outside the halo. Eight byte-mask pins span 78.7 um at the single-port SRAM and 123.8 um at
+# the two-port one, so the farthest pin of a run is up to 62 um along the edge and 6 um across
+# from its tie cell. No tied input may lie farther than this from its tie cell.
 set macro_tie_reach 80.0
 set scan_enable_leaf sg13g2_buf_2
 set scan_enable_buffer sg13g2_buf_4
