@@ -123,9 +123,13 @@ module ctp_accept
         .gated_clk(entry_clk)
       );
 
+      logic [EVENT_NUMBER_W-1:0] entry_event;
+
       always_ff @(posedge entry_clk) begin
-        queue[entry] <= in_event;
+        entry_event <= in_event;
       end
+
+      assign queue[entry] = entry_event;
     end
   end else begin : g_enabled
     always_ff @(posedge clk) begin
@@ -158,14 +162,50 @@ module ctp_accept
   assign window_increment = 2'(arrival_window_drop) + 2'(read_window_drop);
   assign window_sum = {1'b0, window_drops} + (COUNTER_W + 1)'(window_increment);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_drops <= '0;
-      queue_drops <= '0;
-    end else begin
-      window_drops <= window_sum[COUNTER_W] ? '1 : window_sum[COUNTER_W-1:0];
-      if (arrival_queue_drop && (queue_drops != '1)) begin
+  // In the core each count is clocked only to count.
+  if (CLOCK_GATES) begin : g_gated_drops
+    logic window_clk;
+    logic queue_clk;
+
+    ctp_clock_gate u_window_gate (
+      .clk(clk),
+      .enable(window_increment != 2'd0),
+      .test_enable(scan_en),
+      .gated_clk(window_clk)
+    );
+
+    ctp_clock_gate u_queue_gate (
+      .clk(clk),
+      .enable(arrival_queue_drop && (queue_drops != '1)),
+      .test_enable(scan_en),
+      .gated_clk(queue_clk)
+    );
+
+    always_ff @(posedge window_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_drops <= '0;
+      end else begin
+        window_drops <= window_sum[COUNTER_W] ? '1 : window_sum[COUNTER_W-1:0];
+      end
+    end
+
+    always_ff @(posedge queue_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queue_drops <= '0;
+      end else begin
         queue_drops <= queue_drops + 1'b1;
+      end
+    end
+  end else begin : g_enabled_drops
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_drops <= '0;
+        queue_drops <= '0;
+      end else begin
+        window_drops <= window_sum[COUNTER_W] ? '1 : window_sum[COUNTER_W-1:0];
+        if (arrival_queue_drop && (queue_drops != '1)) begin
+          queue_drops <= queue_drops + 1'b1;
+        end
       end
     end
   end

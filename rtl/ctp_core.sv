@@ -94,6 +94,7 @@ module ctp_core
   ctp_feeder u_feeder (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .tower_valid(tower_valid),
     .tower_start(tower_start),
     .tower_data(tower_data),

@@ -3,6 +3,7 @@ module ctp_feeder
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic tower_valid,
   input  logic tower_start,
   input  logic [BEAT_W-1:0] tower_data,
@@ -92,10 +93,20 @@ module ctp_feeder
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // framing error count, clocked only to count
+  logic error_clk;
+
+  ctp_clock_gate u_error_gate (
+    .clk(clk),
+    .enable(frame_error && (frame_errors != '1)),
+    .test_enable(scan_en),
+    .gated_clk(error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_errors <= '0;
-    end else if (frame_error && (frame_errors != '1)) begin
+    end else begin
       frame_errors <= frame_errors + 1'b1;
     end
   end

@@ -143,9 +143,13 @@ module ctp_sort
         .gated_clk(slot_clk)
       );
 
+      logic [TOTAL_W-1:0] slot_total;
+
       always_ff @(posedge slot_clk) begin
-        total_table[slot] <= total_et;
+        slot_total <= total_et;
       end
+
+      assign total_table[slot] = slot_total;
     end
   end else begin : g_enabled
     always_ff @(posedge clk) begin
