@@ -40,6 +40,12 @@ proc insertion {pin} {
   expr {($early + $late) / 2}
 }
 
+# The timer marks the tile as a macro but not the SRAMs, which its Liberty calls memories.
+proc is_register {cell} {
+  set ref [get_property $cell ref_name]
+  expr {![get_property $cell is_macro] && ![string match RM_IHPSG13_* $ref] && $ref ni $::clock_gate_cells}
+}
+
 proc statistics {values} {
   set count [llength $values]
   if {!$count} {
@@ -95,7 +101,7 @@ foreach clock {clk ring_clk} {
   set ports {}
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [get_property $cell ref_name] in $clock_gate_cells} continue
+    if {![is_register $cell]} continue
     set cell_name [get_full_name $cell]
     set delay [insertion $pin]
     dict lappend groups all $delay
@@ -140,6 +146,56 @@ foreach clock {clk ring_clk} {
   }
   lappend rows [format "%-8s %-5s %-8s %-8s %6d  off the mean %.3f, limit %.3f, %s" \
     $level $corner $clock ports [llength $ports] $deviation $limit $verdict]
+}
+
+# SRAM clock pins against the mean of their clock's registers
+if {$level eq "ctp_core"} {
+  foreach clock {clk ring_clk} {
+    set delays {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {![is_register $cell]} continue
+      lappend delays [insertion $pin]
+    }
+    lassign [statistics $delays] count minimum mean maximum
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} continue
+      set delay [insertion $pin]
+      lappend rows [format "%-8s %-5s %-8s sram %7.3f, %+.3f from the mean  %s" \
+        $level $corner $clock $delay [expr {$delay - $mean}] [get_full_name $pin]]
+    }
+  }
+}
+
+# tree cells by depth from the clock port
+if {$level ne "flat"} {
+  set block [ord::get_db_block]
+  foreach clock {clk ring_clk} {
+    set nets [list [[$block findBTerm $clock] getNet]]
+    for {set depth 1} {[llength $nets] && $depth < 40} {incr depth} {
+      set next {}
+      set cells [dict create]
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)} $master] || [string match spare_* [$inst getName]]} continue
+          dict incr cells $master
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      if {![dict size $cells]} break
+      set summary [join [lmap {master count} $cells { format "%d %s" $count [string map {sg13g2_ {}} $master] }] ", "]
+      lappend rows [format "%-8s %-5s %-8s depth %2d: %s" $level $corner $clock $depth $summary]
+      set nets $next
+    }
+  }
 }
 
 # path skew as the timer gives it, with uncertainty and CRPR
