@@ -1,7 +1,7 @@
-# Spare cells for metal-only changes, in groups named spare_<group>_<kind>_<k>. Flip-flops come
-# first, so that the scan chains and the scan_en tree take them in as registers. Gates, diodes
-# and their tie cells come after the chains and the tie nets are rebuilt, fixed and kept from
-# repair.
+# Spare cells for metal-only changes, in groups named spare_<group>_<kind>_<k>. Flip-flops and
+# their clock gates come first, so that the scan chains and the scan_en tree take them in as
+# registers. Gates, diodes and their tie cells come after the chains and the tie nets are rebuilt,
+# fixed and kept from repair.
 
 set spare_groups {}
 
@@ -251,12 +251,14 @@ proc spare_flops {} {
   set reach [dbu $::spare_reach]
   set scan_enable [[$::block findBTerm scan_en] getNet]
   set flops 0
+  set gates 0
   for {set group 0} {$group < [llength $::spare_groups]} {incr group} {
     set record [lindex $::spare_groups $group]
     set gx [dict get $record x]
     set gy [dict get $record y]
     set tie ""
     set count 0
+    array unset gate
     foreach kind $::spare_kinds master_name $::spare_masters slot [dict get $record slots] {
       if {![dict exists $::spare_flop_kinds $kind]} continue
       set clock [dict get $::spare_flop_kinds $kind]
@@ -279,15 +281,49 @@ proc spare_flops {} {
         set tie_net [odb::dbNet_create $::block "[$tie getName]_net"]
         [$tie findITerm $::spare_tie_pin] connect $tie_net
       }
+      set clock_net [[$::block findBTerm $clock] getNet]
+
+      # Flip-flops of a gated clock take it through the group's own clock gate, which SCE opens
+      # for the chains to shift. GATE reads the first flip-flop's Q, which the reset and the tied D
+      # hold low, so the gate shuts itself one cycle after a shift at the latest. A constant on GATE
+      # would stop the clock at the gate for the timer in every mode, and the shift paths through
+      # the spares would go untimed. A change opens the gate by tying GATE high in metal.
+      set gate_kind ""
+      dict for {candidate gated_clock} $::spare_clock_gates {
+        if {$gated_clock eq $clock} {
+          set gate_kind $candidate
+        }
+      }
+      if {$gate_kind ne "" && ![info exists gate($clock)]} {
+        set index [lsearch -exact $::spare_kinds $gate_kind]
+        set gate($clock) [spare_cell $group $gate_kind [lindex $::spare_masters $index] [lindex [dict get $record slots] $index] FIRM]
+        [$gate($clock) findITerm CLK] connect $clock_net
+        [$gate($clock) findITerm SCE] connect $scan_enable
+        set gated_net [odb::dbNet_create $::block "[$gate($clock) getName]_clock"]
+        $gated_net setSigType CLOCK
+        [$gate($clock) findITerm GCLK] connect $gated_net
+        incr gates
+      }
+
       set flop [spare_cell $group $kind $master_name $slot FIRM]
-      [$flop findITerm CLK] connect [[$::block findBTerm $clock] getNet]
       [$flop findITerm RESET_B] connect [spare_reset_net $clock $gx $gy]
       [$flop findITerm D] connect $tie_net
       [$flop findITerm SCE] connect $scan_enable
+      if {$gate_kind eq ""} {
+        [$flop findITerm CLK] connect $clock_net
+      } else {
+        [$flop findITerm CLK] connect [[$gate($clock) findITerm GCLK] getNet]
+        if {[[$gate($clock) findITerm GATE] getNet] eq "NULL"} {
+          [$gate($clock) findITerm GATE] connect [output_net $flop]
+        }
+      }
       incr flops
     }
+    if {$tie ne ""} {
+      set ::spare_flop_tie($group) $tie_net
+    }
   }
-  puts "spares: $flops flip-flops"
+  puts "spares: $flops flip-flops, $gates clock gates"
 }
 
 proc spare_cell {group kind master_name slot status} {
@@ -303,8 +339,9 @@ proc spare_cell {group kind master_name slot status} {
   return $inst
 }
 
-# Gates and diodes, after the chains and the tie nets, with inputs tied low by their own tie
-# cells and outputs open. They and their tie nets are fixed and kept from repair.
+# Gates and diodes, after the chains and the tie nets, with inputs tied low and outputs open. The
+# inputs fill the tie net of the group's flip-flops up to the fanout limit first, then tie cells
+# of their own. They and their tie nets are fixed and kept from repair.
 proc spare_gates {} {
   set gates 0
   for {set group 0} {$group < [llength $::spare_groups]} {incr group} {
@@ -312,7 +349,7 @@ proc spare_gates {} {
     set inputs {}
     set kept {}
     foreach kind $::spare_kinds master_name $::spare_masters slot $slots {
-      if {[dict exists $::spare_flop_kinds $kind] || $kind eq "tie"} continue
+      if {[dict exists $::spare_flop_kinds $kind] || [dict exists $::spare_clock_gates $kind] || $kind eq "tie"} continue
       set gate [spare_cell $group $kind $master_name $slot FIRM]
       lappend kept $gate
       foreach iterm [$gate getITerms] {
@@ -322,24 +359,35 @@ proc spare_gates {} {
       }
       incr gates
     }
+
+    # tie nets with room, the flip-flops' first
     set tie_slots [lmap kind $::spare_kinds slot $slots { expr {$kind eq "tie" ? $slot : [continue]} }]
-    for {set first 0} {$first < [llength $inputs]} {incr first $::fanout_limit} {
-      set slot [lindex $tie_slots [expr {$first / $::fanout_limit + 1}]]
-      if {$slot eq ""} {
-        error "spares: group $group has too few tie slots"
+    set nets {}
+    if {[info exists ::spare_flop_tie($group)]} {
+      lappend nets $::spare_flop_tie($group)
+      set tie_slots [lrange $tie_slots 1 end]
+    }
+    foreach iterm $inputs {
+      set net [lindex $nets end]
+      if {$net eq "" || [llength [$net getITerms]] > $::fanout_limit} {
+        set tie_slots [lassign $tie_slots slot]
+        if {$slot eq ""} {
+          error "spares: group $group has too few tie slots"
+        }
+        set tie [spare_cell $group tie $::spare_tie_master $slot FIRM]
+        lappend kept $tie
+        set net [odb::dbNet_create $::block "[$tie getName]_net"]
+        [$tie findITerm $::spare_tie_pin] connect $net
+        lappend nets $net
       }
-      set tie [spare_cell $group tie $::spare_tie_master $slot FIRM]
-      lappend kept $tie
-      set net [odb::dbNet_create $::block "[$tie getName]_net"]
-      [$tie findITerm $::spare_tie_pin] connect $net
-      foreach iterm [lrange $inputs $first [expr {$first + $::fanout_limit - 1}]] {
-        $iterm connect $net
-      }
+      $iterm connect $net
+    }
+    foreach net $nets {
       $net setDoNotTouch 1
     }
     foreach inst $kept {
       $inst setDoNotTouch 1
     }
   }
-  puts "spares: $gates gates and diodes"
+  puts "spares: $gates gates, diodes and tie-high cells"
 }

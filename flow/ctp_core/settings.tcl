@@ -162,7 +162,9 @@ set eco_setup_margin 0.7
 # spare cells
 # Groups on a grid, each with every gate kind that a metal-only change is expected to need, an
 # antenna diode and scan flip-flops of each clock. Every placed cell is within spare_reach of a
-# group's centre, cells counted in bins of spare_bin.
+# group's centre, cells counted in bins of spare_bin. The clk flip-flop takes its clock through a
+# clock gate, as in the tile. The gates' inputs fill the flip-flops' tie cell first, so three
+# tie-low cells serve a group and the tie-high cell takes the place of the fourth.
 set spare_pitch 50.0
 set spare_bin 25.0
 set spare_reach 150.0
@@ -170,14 +172,15 @@ set spare_reach_margin 10.0
 set spare_group_width 34.56
 # The reach needs about twice as many groups as the tile, so each holds one cell of a kind.
 set spare_kinds {
-  flop ringflop tie tie tie tie inv nand2 nor2 a22oi o21ai mux2 xnor2 buf diode
+  flop clockgate ringflop tie tie tie tiehi inv nand2 nor2 a22oi o21ai mux2 xnor2 buf diode
 }
 set spare_masters {
-  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_tielo sg13g2_tielo sg13g2_tielo sg13g2_tielo
-  sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a22oi_1 sg13g2_o21ai_1 sg13g2_mux2_1
-  sg13g2_xnor2_1 sg13g2_buf_4 sg13g2_antennanp
+  sg13g2_sdfrbpq_1 sg13g2_slgcp_1 sg13g2_sdfrbpq_1 sg13g2_tielo sg13g2_tielo sg13g2_tielo
+  sg13g2_tiehi sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_a22oi_1 sg13g2_o21ai_1
+  sg13g2_mux2_1 sg13g2_xnor2_1 sg13g2_buf_4 sg13g2_antennanp
 }
 set spare_flop_kinds {flop clk ringflop ring_clk}
+set spare_clock_gates {clockgate clk}
 set spare_tie_master sg13g2_tielo
 set spare_tie_pin L_LO
 # a synchronizer's stages take the unsynchronized reset

@@ -166,22 +166,27 @@ set eco_setup_margin 0.05
 # spare cells
 # Groups on a grid, each with every gate kind that a metal-only change is expected to need, an
 # antenna diode and scan flip-flops of each clock. Every placed cell is within spare_reach of a
-# group's centre, cells counted in bins of spare_bin.
+# group's centre, cells counted in bins of spare_bin. The clk flip-flops of a group share a clock
+# gate, shut until a change ties its GATE to the group's tie-high cell: a free-running spare
+# flip-flop draws 5.8 uW on the workload and a shut gate 2.0 uW. The ring_clk ones stay on their
+# clock, since at 20 MHz a gate would save about 0.5 uW each.
 set spare_pitch 50.0
 set spare_bin 25.0
 set spare_reach 150.0
 set spare_reach_margin 10.0
 set spare_group_width 34.56
 set spare_kinds {
-  flop ringflop tie tie tie tie inv inv nand2 nand2 nor2 nor2 a22oi o21ai mux2 xnor2 buf diode flop
+  flop flop clockgate ringflop tie tie tie tie tiehi inv inv nand2 nand2 nor2 nor2 a22oi o21ai mux2
+  xnor2 buf diode
 }
 set spare_masters {
-  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_tielo sg13g2_tielo sg13g2_tielo sg13g2_tielo
+  sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_slgcp_1 sg13g2_sdfrbpq_1
+  sg13g2_tielo sg13g2_tielo sg13g2_tielo sg13g2_tielo sg13g2_tiehi
   sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1
   sg13g2_a22oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xnor2_1 sg13g2_buf_4 sg13g2_antennanp
-  sg13g2_sdfrbpq_1
 }
 set spare_flop_kinds {flop clk ringflop ring_clk}
+set spare_clock_gates {clockgate clk}
 set spare_tie_master sg13g2_tielo
 set spare_tie_pin L_LO
 # a synchronizer's stages take the unsynchronized reset
