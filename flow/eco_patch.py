@@ -14,6 +14,10 @@ MASK = (1 << WIDTH) - 1
 EXHAUSTIVE_LEAVES = 20
 SPARE_SCALE_UM = 150.0
 BUFFER_SPAN_UM = 300.0
+# pins of the kit's clock gate (sg13g2_slgcp_1)
+GATE_CLOCK = "CLK"
+GATE_ENABLE = "GATE"
+GATE_OUTPUT = "GCLK"
 
 
 def fail(text):
@@ -901,7 +905,7 @@ class Patch:
                          key=lambda master: (len(self.logic[master]["inputs"]), master))
         for master in masters:
             kind = self.kinds[master]
-            if kind == "buf":
+            if kind == "buf" or self.is_tie(master):
                 continue
             pins = self.logic[master]["inputs"]
             for count in range(1, 5):
@@ -993,9 +997,31 @@ class Patch:
         self.log(f"gates {len(self.gates)} as synthesized, {len(gates)} once covered again")
         self.gates = gates
 
+    def is_tie(self, master):
+        cell = self.logic.get(master)
+        return cell is not None and not cell["inputs"]
+
+    def tie_value(self, net):
+        """0 or 1 for a net that a tie cell drives, else None."""
+        source = self.layout.driver.get(net)
+        if not source or source[0] == "port":
+            return None
+        master = self.layout.netlist.instances[source[0]][0]
+        if not self.is_tie(master):
+            return None
+        return int(self.logic[master]["functions"][source[1]])
+
+    def is_clock_gate(self, master):
+        pins = self.macros[master]["pins"]
+        return all(pin in pins for pin in (GATE_CLOCK, GATE_ENABLE, GATE_OUTPUT)) and master not in self.logic
+
     def check_spares(self):
-        """A spare gate is free while its output is open, a spare flip-flop while its D is tied."""
+        """A spare gate is free while its output is open, a spare flip-flop while its D is tied. A
+        spare clock gate is shut while its GATE reads a flip-flop behind it or a tie-low cell, open
+        once tied high, and in use on any other net, which takes its flip-flops out of the spares."""
         self.taken = set()
+        self.gate_of = {}
+        self.gate_state = {}
         layout_instances = self.layout.netlist.instances
         for row in self.spares:
             if row["name"] not in layout_instances:
@@ -1004,16 +1030,41 @@ class Patch:
             if master != row["master"]:
                 fail(f"spare {row['name']} is a {master}, the list says {row['master']}")
             if row["kind"] in ("flop", "ringflop"):
-                source = self.layout.driver.get(connections.get("D"))
-                tied = source and source[0] != "port" and layout_instances[source[0]][0].startswith("sg13g2_tie")
-                if not tied:
+                if self.tie_value(connections.get("D")) is None:
                     self.taken.add(row["name"])
-            elif row["kind"] != "tie":
+            elif self.is_clock_gate(master):
+                loads = [instance for instance, _ in self.layout.loads.get(connections.get(GATE_OUTPUT), [])
+                         if instance != "port"]
+                for instance in loads:
+                    self.gate_of[instance] = row
+                enable = connections.get(GATE_ENABLE)
+                value = self.tie_value(enable)
+                source = self.layout.driver.get(enable)
+                if value == 1:
+                    self.gate_state[row["name"]] = "open"
+                elif value == 0 or source and source[0] in loads:
+                    self.gate_state[row["name"]] = "shut"
+                else:
+                    self.gate_state[row["name"]] = "in use"
+            elif not self.is_tie(master):
                 outputs = [pin for pin, view in self.macros[master]["pins"].items() if view["direction"] == "OUTPUT"]
                 if any(connections.get(pin) for pin in outputs):
                     self.taken.add(row["name"])
         if self.taken:
             self.log(f"{len(self.taken)} spares already in use")
+        states = defaultdict(int)
+        for state in self.gate_state.values():
+            states[state] += 1
+        if self.gate_state:
+            self.log(f"spare clock gates: {', '.join(f'{count} {state}' for state, count in sorted(states.items()))}")
+
+    def spare_clock(self, row):
+        """The clock of a spare flip-flop, taken through its clock gate unless the gate is in use."""
+        connections = self.layout.netlist.instances[row["name"]][1]
+        gate = self.gate_of.get(row["name"])
+        if gate and self.gate_state[gate["name"]] != "in use":
+            return self.layout.signature(self.layout.netlist.instances[gate["name"]][1].get(GATE_CLOCK))
+        return self.layout.signature(connections.get("CLK"))
 
     def location(self, ref):
         if ref[0] != "layout":
@@ -1036,18 +1087,23 @@ class Patch:
         taken = set(self.taken)
         layout_instances = self.layout.netlist.instances
 
-        # flops: the spare's own clock and reset must be those of the new register
+        # flops: the spare's clock, read through its clock gate, and its reset are the new register's
         self.flop_of = {}
         for name, register in self.registers.items():
-            wanted = {pin: self.mapped.signature(register["pins"][pin]) for pin in ("CLK", "RESET_B")}
+            clock = self.mapped.signature(register["pins"]["CLK"])
+            reset = self.mapped.signature(register["pins"]["RESET_B"])
             fitting = []
+            clocked = 0
             for row in self.spares:
                 if row["kind"] not in ("flop", "ringflop") or row["name"] in taken:
                     continue
-                connections = layout_instances[row["name"]][1]
-                if all(self.layout.signature(connections.get(pin)) == value for pin, value in wanted.items()):
-                    fitting.append(row)
+                same_reset = self.layout.signature(layout_instances[row["name"]][1].get("RESET_B")) == reset
+                if self.spare_clock(row) == clock:
+                    clocked += 1
+                    if same_reset:
+                        fitting.append(row)
             if not fitting:
+                self.log(f"{name}: {clocked} free spare flip-flops have its clock, none of them its reset")
                 fail(f"no free spare flip-flop has the clock and reset of {name}")
             self.flop_of[name] = fitting
 
@@ -1109,6 +1165,29 @@ class Patch:
             taken.add(best["name"])
             self.assigned[node] = best
             best["distance"] = abs(best["x"] - x) + abs(best["y"] - y)
+        self.open_gates()
+
+    def open_gates(self):
+        """The clock gate of each spare flip-flop taken is opened by tying its GATE to the tie-high
+        cell of its group."""
+        self.opened = []
+        for name in self.registers:
+            row = self.assigned[("register", name)]
+            gate = self.gate_of.get(row["name"])
+            if gate is None:
+                continue
+            state = self.gate_state[gate["name"]]
+            if state == "open" or gate["name"] in (opened["name"] for opened, _, _ in self.opened):
+                self.log(f"clock gate {gate['name']} of {row['name']} for {name} is open already")
+                continue
+            if state != "shut":
+                fail(f"clock gate {gate['name']} of {row['name']} is {state}")
+            ones = [spare for spare in self.spares if spare["group"] == gate["group"] and self.is_tie(spare["master"])
+                    and self.logic[spare["master"]]["functions"][self.output_pin(spare["master"])] == "1"]
+            if not ones:
+                fail(f"spare group {gate['group']} has no tie-high cell to open {gate['name']}")
+            self.opened.append((gate, ones[0], name))
+            self.log(f"clock gate {gate['name']} opened for {name} on {row['name']}, GATE tied high by {ones[0]['name']}")
 
     def buffer_loads(self):
         """A net that the patch loads over the library's fanout limit gets spare buffers, each
@@ -1146,6 +1225,8 @@ class Patch:
             elif ref[0] == "register":
                 connections = self.layout.netlist.instances[self.assigned[ref[:2]]["name"]][1]
                 kept = len(self.layout.loads.get(connections.get("Q"), []))
+                kept -= sum(1 for gate, _, _ in self.opened
+                            if self.layout.netlist.instances[gate["name"]][1].get(GATE_ENABLE) == connections.get("Q"))
             if kept + len(new_loads) <= self.fanout_limit:
                 continue
             new_loads.sort(key=lambda load: (load[1][0], load[1][1]))
@@ -1193,7 +1274,7 @@ class Patch:
             links[node].add(driver_of[ref])
             links[driver_of[ref]].add(node)
 
-    def net_name(self, ref, spare):
+    def net_name(self, ref, spare, pin=None):
         if ref[0] == "layout":
             return ref[1]
         if ref[0] == "new":
@@ -1207,15 +1288,18 @@ class Patch:
         if ref[0] == "const":
             if ref[1] != 0 or spare is None:
                 fail("a constant on a pin that no spare gate holds")
+
+            # a pin tied low stays on its tie cell, else it takes the group's least loaded one
+            current = self.layout.netlist.instances[spare["name"]][1].get(pin)
+            if self.tie_value(current) == 0:
+                return current
             group = spare["group"]
-            ties = [row["name"] for row in self.spares if row["kind"] == "tie" and row["group"] == group]
-            if not ties:
-                fail(f"spare group {group} has no tie cell")
-            connections = self.layout.netlist.instances[ties[0]][1]
-            net = next(iter(connections.values()), None)
-            if net is None:
-                fail(f"tie cell {ties[0]} has no net")
-            return net
+            nets = [self.layout.netlist.instances[row["name"]][1].get(self.output_pin(row["master"]))
+                    for row in self.spares if row["group"] == group and self.is_tie(row["master"])]
+            nets = [net for net in nets if net is not None and self.tie_value(net) == 0]
+            if not nets:
+                fail(f"spare group {group} has no tie-low cell")
+            return min(nets, key=lambda net: (len(self.layout.loads.get(net, [])), net))
         fail(f"unknown reference {ref}")
 
     def write(self):
@@ -1229,10 +1313,20 @@ class Patch:
         for index, gate in enumerate(self.gates):
             row = self.assigned[("gate", index)]
             for pin, ref in sorted(gate["pins"].items()):
-                lines.append(f"eco_connect {{{row['name']}}} {pin} {{{self.net_name(ref, row)}}}")
+                lines.append(f"eco_connect {{{row['name']}}} {pin} {{{self.net_name(ref, row, pin)}}}")
         for name, register in self.registers.items():
             row = self.assigned[("register", name)]
-            lines.append(f"eco_connect {{{row['name']}}} D {{{self.net_name(register['D'], row)}}}")
+            lines.append(f"eco_connect {{{row['name']}}} D {{{self.net_name(register['D'], row, 'D')}}}")
+        ones = {}
+        for gate, one, _ in self.opened:
+            pin = self.output_pin(one["master"])
+            net = ones.get(one["name"]) or self.layout.netlist.instances[one["name"]][1].get(pin)
+            if net is None:
+                net = f"{one['name']}_net"
+                lines.append(f"eco_net {net}")
+                lines.append(f"eco_connect {{{one['name']}}} {pin} {{{net}}}")
+            ones[one["name"]] = net
+            lines.append(f"eco_connect {{{gate['name']}}} {GATE_ENABLE} {{{net}}}")
 
         # a cell whose net keeps no load is taken off it and left in place
         loads = defaultdict(int)
@@ -1272,14 +1366,18 @@ class Patch:
         summary.append(f"changed pins: {' '.join(f'{key[1]}/{key[2]}' for key in self.changed)}")
         summary.append(f"gates {len(self.gates)}: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
         summary.append(f"flip-flops {len(self.registers)}")
+        opened = ", ".join(f"{gate['name']} for {name} by {one['name']}" for gate, one, name in self.opened)
+        summary.append(f"clock gates opened {len(self.opened)}" + (f": {opened}" if opened else ""))
         summary.append(f"layout nets reused {len(self.reused)}, each proved equal; {self.unproved} candidates left "
                        f"unproved and not used")
         summary.append(f"cells taken off their nets {len(removed)}: {' '.join(removed)}")
         if distances:
             summary.append(f"spare distance from the ideal place: mean {sum(distances) / len(distances):.1f} um, "
                            f"largest {max(distances):.1f} um")
-        for node, row in sorted(self.assigned.items(), key=lambda item: item[1]["name"]):
-            what = node[1] if node[0] == "register" else self.gates[node[1]]["kind"]
+        used = [(row, node[1] if node[0] == "register" else self.gates[node[1]]["kind"]) for node, row in self.assigned.items()]
+        for gate, one, name in self.opened:
+            used += [(gate, f"clock gate of {name}, opened"), (one, f"tie-high of {gate['name']}")]
+        for row, what in sorted(used, key=lambda item: item[0]["name"]):
             summary.append(f"spare {row['name']} ({row['x']:.1f}, {row['y']:.1f}): {what}")
         with open(self.arguments.summary, "w") as text:
             text.write("\n".join(summary) + "\n")

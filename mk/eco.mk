@@ -63,7 +63,7 @@ $(ECO_DIR)/patch.tcl: $(ECO_DIR)/spare_synth.v $(ECO_BASE)/final.odb flow/eco_pa
 	  --spares $(ECO_BASE)/spares.csv --lef $(LEF_FILES) --liberty $(CELL_SLOW_LIB) \
 	  --patch $@ --summary $(ECO_DIR)/patch_summary.txt > $(LEVEL_DIR)/logs/patch.log 2>&1 \
 	  || { tail -20 $(LEVEL_DIR)/logs/patch.log; exit 1; }
-	@grep -E '^(gates|flip-flops|layout nets|cells taken)' $(ECO_DIR)/patch_summary.txt
+	@grep -E '^(gates|flip-flops|clock gates|layout nets|cells taken)' $(ECO_DIR)/patch_summary.txt
 
 # the changed nets routed again on the base database
 $(ECO_DIR)/9_eco.odb: export BASE_DB := $(ECO_BASE)/final.odb
