@@ -330,7 +330,7 @@ FLAT_FILES = TILE_NETLIST=$(TILE)/final.v TOP_NETLIST=$(CORE)/final.v \
 
 # every placed cell within reach of a group that holds every spare kind
 SPARE_REACH_UM := 150
-SPARE_KINDS := inv,nand2,nor2,a22oi,o21ai,mux2,xnor2,buf,diode,flop
+SPARE_KINDS := inv,nand2,nor2,a22oi,o21ai,mux2,xnor2,buf,diode,flop,clockgate,tiehi
 spare_reach = python3 scripts/spare_reach.py $(1) $(CELL_LEF) $(SPARE_REACH_UM) $(SPARE_KINDS) ringflop ring_clk $(2)
 
 spare-reach: $(TILE)/final.def $(CORE)/final.def
@@ -340,7 +340,8 @@ spare-reach: $(TILE)/final.def $(CORE)/final.def
 	  $(call spare_reach,$(BUILD)/$$level/final.def,$(OWN_OUT)/spares/$$level.rpt) | sed 's/^/  /' || failed=1; \
 	done; exit $$failed
 
-# The same check on a copy of the tile with one group taken out of the grid must fail.
+# The same check on copies of the tile must fail: one with a group taken out of the grid, and one
+# with the ring's spare flip-flops taken off their clock.
 SPARE_FAULT_GROUP := 8
 spare-reach-fault: $(TILE)/final.def
 	@mkdir -p $(OWN_OUT)/spares
@@ -350,6 +351,11 @@ spare-reach-fault: $(TILE)/final.def
 	  grep -E '^(spare groups|beyond reach|spare reach)' $(OWN_OUT)/spares/without_group.rpt; \
 	  if [ $$status -ne 1 ]; then echo "spare reach passed the tile without group $(SPARE_FAULT_GROUP), exit $$status"; exit 1; fi; \
 	  echo "spare reach failed on the tile without group $(SPARE_FAULT_GROUP), as it must"
+	@sed -E 's/ \( spare_[0-9]+_ringflop_[0-9]+ CLK \)//g' $< > $(OWN_OUT)/spares/without_ring_clock.def
+	@status=0; $(call spare_reach,$(OWN_OUT)/spares/without_ring_clock.def) > $(OWN_OUT)/spares/without_ring_clock.rpt || status=$$?; \
+	  grep -E '^(spare groups|spare flip-flops|ring_clk registers|spare reach)' $(OWN_OUT)/spares/without_ring_clock.rpt; \
+	  if [ $$status -ne 1 ]; then echo "spare reach passed the tile without the ring spares' clock, exit $$status"; exit 1; fi; \
+	  echo "spare reach failed on the tile without the ring spares' clock, as it must"
 
 # One session for each mode and corner. The constraints are the hand-off's, whose port budgets
 # count from a register of the top, as at sign-off, where the tiles' registers are not seen.

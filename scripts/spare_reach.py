@@ -6,8 +6,10 @@ usage: spare_reach.py DEF CELL_LEF REACH_UM KINDS RING_KIND RING_PORT [REPORT]
 A group is the cells named spare_<group>_<kind>_<k>; it is complete when it holds every kind in
 KINDS (comma separated). Its place is the centre of its cells' bounding box. Every placed cell but
 fill and the spares themselves must lie within REACH_UM of a complete group, and every register
-clocked from RING_PORT within REACH_UM of a group that holds RING_KIND. Exit 1 when a cell is out
-of reach, 2 when the inputs can't be read.
+clocked from RING_PORT within REACH_UM of a group whose RING_KIND flip-flop is clocked from
+RING_PORT. Clocks are traced through buffers and clock gates, the spares' own included, and every
+spare flip-flop must reach a clock port. Exit 1 when a cell is out of reach or a spare flip-flop
+has no clock, 2 when the inputs can't be read.
 """
 
 import math
@@ -20,6 +22,7 @@ from lef_cells import read_cells
 SPARE = re.compile(r"^spare_(\d+)_([a-z0-9]+)_(\d+)$")
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
 CLOCK_INPUTS = {"A", "CLK"}
+REGISTERS = ("sg13g2_sdf", "sg13g2_df")
 
 
 def fail(message):
@@ -96,43 +99,6 @@ def main():
             width, height = height, width
         return x / units + width / 2, y / units + height / 2
 
-    groups = defaultdict(list)
-    cells = []
-    for name, (master, *_rest) in components.items():
-        if master not in sizes:
-            continue
-        match = SPARE.match(name)
-        if match:
-            groups[int(match.group(1))].append((match.group(2), centre(name)))
-        elif not FILL.match(master):
-            cells.append(name)
-
-    places = {}
-    ring_places = {}
-    incomplete = []
-    for group, members in sorted(groups.items()):
-        held = {kind for kind, _ in members}
-        xs = [point[0] for _, point in members]
-        ys = [point[1] for _, point in members]
-        place = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
-        if kinds <= held:
-            places[group] = place
-            if ring_kind in held:
-                ring_places[group] = place
-        else:
-            incomplete.append(f"{group} lacks {','.join(sorted(kinds - held))}")
-    if not places:
-        print("spare reach: FAIL no complete spare group")
-        return 1
-
-    def nearest(point, candidates):
-        best = None
-        for group, place in candidates.items():
-            distance = math.dist(point, place)
-            if best is None or distance < best[0]:
-                best = (distance, group)
-        return best
-
     # registers by clock port, traced from each clock pin through buffers and clock gates
     driver_of = {}
     ports_of = defaultdict(list)
@@ -161,6 +127,61 @@ def main():
             net = inputs[0]
         return None
 
+    def is_register(name):
+        return (name, "CLK") in net_of and components[name][0].startswith(REGISTERS)
+
+    groups = defaultdict(list)
+    cells = []
+    spare_flops = []
+    for name, (master, *_rest) in components.items():
+        if master not in sizes:
+            continue
+        match = SPARE.match(name)
+        if match:
+            groups[int(match.group(1))].append((match.group(2), centre(name), name))
+            if master.startswith(REGISTERS):
+                spare_flops.append(name)
+        elif not FILL.match(master):
+            cells.append(name)
+
+    # each spare flip-flop's clock, and whether a spare clock gate gives it
+    unclocked = []
+    gated = 0
+    clock_of = {}
+    for name in spare_flops:
+        net = net_of.get((name, "CLK"))
+        clock_of[name] = clock_port(net) if net else None
+        if clock_of[name] is None:
+            unclocked.append(name)
+        if SPARE.match(driver_of.get(net, "")):
+            gated += 1
+
+    places = {}
+    ring_places = {}
+    incomplete = []
+    for group, members in sorted(groups.items()):
+        held = {kind for kind, _, _ in members}
+        xs = [point[0] for _, point, _ in members]
+        ys = [point[1] for _, point, _ in members]
+        place = ((min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2)
+        if kinds <= held:
+            places[group] = place
+            if any(kind == ring_kind and clock_of.get(name) == ring_port for kind, _, name in members):
+                ring_places[group] = place
+        else:
+            incomplete.append(f"{group} lacks {','.join(sorted(kinds - held))}")
+    if not places:
+        print("spare reach: FAIL no complete spare group")
+        return 1
+
+    def nearest(point, candidates):
+        best = None
+        for group, place in candidates.items():
+            distance = math.dist(point, place)
+            if best is None or distance < best[0]:
+                best = (distance, group)
+        return best
+
     worst = (0.0, None, None)
     beyond = []
     for name in cells:
@@ -173,8 +194,7 @@ def main():
     ring_registers = 0
     ring_beyond = []
     for name in cells:
-        master = components[name][0]
-        if (name, "CLK") not in net_of or not master.startswith(("sg13g2_sdf", "sg13g2_df")):
+        if not is_register(name):
             continue
         if clock_port(net_of[(name, "CLK")]) != ring_port:
             continue
@@ -184,8 +204,9 @@ def main():
             ring_beyond.append((found[0] if found else math.inf, name))
 
     lines = [
-        f"spare groups: {len(groups)}, complete: {len(places)}, with {ring_kind}: {len(ring_places)}",
+        f"spare groups: {len(groups)}, complete: {len(places)}, with {ring_kind} on {ring_port}: {len(ring_places)}",
         f"spare cells: {sum(len(members) for members in groups.values())}",
+        f"spare flip-flops: {len(spare_flops)}, behind a spare clock gate: {gated}, without a clock: {len(unclocked)}",
         f"cells checked: {len(cells)}, reach {reach:.1f} um",
         f"farthest: {worst[1]} at {worst[0]:.1f} um from group {worst[2]}",
         f"beyond reach: {len(beyond)}",
@@ -193,13 +214,15 @@ def main():
     ]
     for item in incomplete:
         lines.append(f"incomplete group {item}")
+    for name in unclocked[:10]:
+        lines.append(f"no clock port reaches {name}")
     for distance, name, group in sorted(beyond, reverse=True)[:10]:
         lines.append(f"out of reach: {name} at {distance:.1f} um from group {group}")
     for distance, name in sorted(ring_beyond, reverse=True)[:10]:
         lines.append(f"out of reach of a {ring_kind}: {name} at {distance:.1f} um")
     if ring_registers == 0:
         lines.append(f"no register traced to {ring_port}")
-    failed = bool(beyond or ring_beyond or incomplete or ring_registers == 0)
+    failed = bool(beyond or ring_beyond or incomplete or unclocked or ring_registers == 0)
     lines.append(f"spare reach: {'FAIL' if failed else 'PASS'}")
     text = "\n".join(lines) + "\n"
     print(text, end="")
