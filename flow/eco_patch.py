@@ -1103,7 +1103,10 @@ class Patch:
                     if same_reset:
                         fitting.append(row)
             if not fitting:
-                self.log(f"{name}: {clocked} free spare flip-flops have its clock, none of them its reset")
+                if clocked:
+                    self.log(f"{name}: {clocked} free spare flip-flops have its clock, none of them its reset")
+                else:
+                    self.log(f"{name}: no free spare flip-flop has its clock")
                 fail(f"no free spare flip-flop has the clock and reset of {name}")
             self.flop_of[name] = fitting
 
