@@ -41,7 +41,7 @@ detailed_placement
 estimate_parasitics -placement
 
 # The tree builder would give macros' clock pins a tree of their own, clocked apart from the
-# registers, so the pins named in held_clock_pins wait outside it and join a leaf after it.
+# registers, so the pins named in held_clock_pins wait outside it and join the tree after it.
 set held {}
 foreach inst [$block getInsts] {
   foreach {pattern pins} $held_clock_pins {
@@ -56,6 +56,25 @@ foreach inst [$block getInsts] {
 
 # clock tree
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size
+
+# The tree builder sizes the chain from a clock port to the tree's first branching by its load
+# and may leave small cells there, which delay every register of the clock alike. At full drive
+# the mean insertion falls and the skew stays.
+foreach port $clock_ports {
+  set net [[$block findBTerm $port] getNet]
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} break
+    set strong [[ord::get_db] findMaster sg13g2_${kind}_16]
+    if {[$inst getMaster] ne $strong} {
+      puts "cts: [$inst getName] on the root of $port from [[$inst getMaster] getName] to sg13g2_${kind}_16"
+      $inst swapMaster $strong
+    }
+    set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+  }
+}
 report_clock_skew > $reports/cts_skew.rpt
 
 # the net that a clock net is buffered from, up to the port
@@ -77,42 +96,81 @@ proc clock_root {net} {
   return $net
 }
 
-# Each held pin gets a buffer of its own beside it, fed from the nearest leaf of its clock
-# that has room under the fanout limit. The buffer keeps the edge at the pin sharp where the
-# wire from the leaf has to go round another macro.
+# Each held pin gets a buffer of its own beside it, fed from a net of its clock within
+# held_clock_reach that has room under the fanout limit. The pin aims at the mean arrival at the
+# clock's registers less held_clock_advance, at the slow corner. The nets whose own arrival is
+# nearest to that, less held_clock_delay for the buffer, are tried in turn, each timed at the
+# pin, and the first within held_clock_tolerance, else the nearest, is kept. The buffer keeps the
+# edge at the pin sharp where the wire has to go round another macro.
+estimate_parasitics -placement
+
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+    if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {!$count} {
+    error "no register of $clock for the held clock pins"
+  }
+  expr {$total / $count}
+}
+
+proc pin_arrival {iterm} {
+  estimate_parasitics -placement
+  get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
 set held_count 0
 foreach {iterm root} $held {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best NULL
-  set best_distance 0
+  set clock [[lindex [$root getBTerms] 0] getName]
+  set goal [expr {[mean_register_arrival $clock] - $held_clock_advance}]
+
+  set candidates {}
   foreach net [$block getNets] {
-    if {![string match clknet_leaf_* [$net getName]]} continue
-    set sinks [llength [$net getITerms]]
-    if {$sinks > $cts_cluster_size || [clock_root $net] ne $root} continue
+    if {![string match clknet_* [$net getName]]} continue
+    if {[llength [$net getITerms]] > $cts_cluster_size || [clock_root $net] ne $root} continue
     set driver [lindex [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
     lassign [[$driver getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
+    if {[um [expr {abs($driver_x - $x) + abs($driver_y - $y)}]] > $held_clock_reach} continue
+    set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+    lappend candidates [list [expr {abs($arrival + $held_clock_delay - $goal)}] $net]
   }
-  if {$best eq "NULL"} {
-    error "no leaf of [$root getName] has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {![llength $candidates]} {
+    error "no net of [$root getName] within $held_clock_reach um has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $held_clock_buffer] "held_clock_buffer_$held_count"]
   set net [odb::dbNet_create $block "held_clock_$held_count"]
   incr held_count
   $net setSigType CLOCK
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $best
   [$buffer findITerm X] connect $net
   $iterm connect $net
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [um $best_distance]]
+
+  set best NULL
+  set tried 0
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 [expr {$held_clock_trials - 1}]] {
+    set source [lindex $candidate 1]
+    [$buffer findITerm A] connect $source
+    set arrival [pin_arrival $iterm]
+    incr tried
+    if {$best eq "NULL" || abs($arrival - $goal) < abs($best_arrival - $goal)} {
+      set best $source
+      set best_arrival $arrival
+    }
+    [$buffer findITerm A] disconnect
+    if {abs($arrival - $goal) <= $held_clock_tolerance} break
+  }
+  [$buffer findITerm A] connect $best
+  puts [format "cts: %s/%s on %s at %.3f ns, for %.3f, %d nets tried" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] $best_arrival $goal $tried]
 }
 if {$held_count} {
   global_connect

@@ -120,11 +120,21 @@ set input_buffers_at_pins 0
 # from their timing views. The SRAMs' clock pins are held out of the tree and join a leaf of
 # the register tree after it.
 set cts_cluster_size 8
+set clock_ports {clk ring_clk}
 set held_clock_pins {
   RM_IHPSG13_1P_* {A_CLK}
   RM_IHPSG13_2P_* {A_CLK B_CLK}
 }
 set held_clock_buffer sg13g2_buf_4
+# Joined at a leaf, the SRAMs' clock came 0.09 to 0.20 ns after the registers' mean at the slow
+# corner (R18), which the hold repair paid for with chains into their inputs, and which took time
+# from their reads. Each now aims at the mean less held_clock_advance, which their input paths
+# bound (specification, "Clocks and timing").
+set held_clock_advance 0.25
+set held_clock_delay 0.15
+set held_clock_reach 400.0
+set held_clock_trials 12
+set held_clock_tolerance 0.05
 
 # repair
 # Sign-off extracts the slow corner at 1.12 times the nominal capacitance that the flow

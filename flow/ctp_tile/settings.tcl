@@ -127,6 +127,7 @@ set input_buffers_at_pins 1
 # clock tree
 # The kit's Liberty limits fanout to 8, on clock nets too.
 set cts_cluster_size 8
+set clock_ports {clk ring_clk}
 set held_clock_pins {}
 
 # repair
