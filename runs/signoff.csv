@@ -34,30 +34,30 @@ ctp_core-frame_flag,synth_cells,12024
 ctp_core-frame_flag,timed_endpoints,13815
 ctp_core-frame_flag,wire_length_um,2.02844e+06
 ctp_tile,bench_cycles,9615
-ctp_tile,cell_area_um2,439137
+ctp_tile,cell_area_um2,439914
 ctp_tile,core_area_um2,732548
 ctp_tile,die_area_um2,747422
 ctp_tile,excepted_endpoints,2032
 ctp_tile,exceptions,8
-ctp_tile,hold_slack_ns,0.068794
+ctp_tile,hold_slack_ns,0.080496
 ctp_tile,max_delays_ns,7.5
 ctp_tile,period_ns,7.5
-ctp_tile,power_mw,14.9623
-ctp_tile,setup_slack_ns,1.16883
+ctp_tile,power_mw,14.3789
+ctp_tile,setup_slack_ns,1.08287
 ctp_tile,synth_cells,18583
-ctp_tile,timed_endpoints,17564
-ctp_tile,wire_length_um,1.8568e+06
+ctp_tile,timed_endpoints,17622
+ctp_tile,wire_length_um,1.85331e+06
 ctp_tile-halo_pass,bench_cycles,9615
-ctp_tile-halo_pass,cell_area_um2,439137
+ctp_tile-halo_pass,cell_area_um2,439914
 ctp_tile-halo_pass,core_area_um2,732548
 ctp_tile-halo_pass,die_area_um2,747422
 ctp_tile-halo_pass,excepted_endpoints,2032
 ctp_tile-halo_pass,exceptions,8
-ctp_tile-halo_pass,hold_slack_ns,0.068794
+ctp_tile-halo_pass,hold_slack_ns,0.080476
 ctp_tile-halo_pass,max_delays_ns,7.5
 ctp_tile-halo_pass,period_ns,7.5
-ctp_tile-halo_pass,power_mw,14.9651
-ctp_tile-halo_pass,setup_slack_ns,1.16916
+ctp_tile-halo_pass,power_mw,14.3816
+ctp_tile-halo_pass,setup_slack_ns,1.08242
 ctp_tile-halo_pass,synth_cells,18575
-ctp_tile-halo_pass,timed_endpoints,17564
-ctp_tile-halo_pass,wire_length_um,1.85744e+06
+ctp_tile-halo_pass,timed_endpoints,17622
+ctp_tile-halo_pass,wire_length_um,1.85402e+06
