@@ -208,14 +208,19 @@ timing failed on.
 The spare reach (``make spare-reach``) reads each level's routed DEF and
 the PDK's cell LEF, groups the cells named ``spare_<group>_<kind>_<k>`` and
 takes a group as complete when it holds an inverter, NAND2, NOR2, a22oi,
-o21ai, mux2, xnor2, buffer, diode and ``clk`` flip-flop. Every placed cell
-that is neither fill nor spare must lie within 150 um of a complete group's
-centre, and every register that its clock pin traces to ``ring_clk``,
-through buffers and clock gates, within 150 um of a group with a
-``ring_clk`` flip-flop. The report gives the farthest cell of each level.
-``make spare-reach-fault`` runs the same check on a copy of the tile's DEF
-without group 8 and fails unless the check fails (267 cells then out of
-reach, up to 161.5 um).
+o21ai, mux2, xnor2, buffer, diode, ``clk`` flip-flop, clock gate and
+tie-high cell. Clocks are traced from each clock pin through buffers and
+clock gates, the spares' own included, and every spare flip-flop must reach
+a clock port. Every placed cell that is neither fill nor spare must lie
+within 150 um of a complete group's centre, and every register that traces
+to ``ring_clk`` within 150 um of a group whose ``ringflop`` traces to
+``ring_clk``. The report gives the farthest cell of each level.
+``make spare-reach-fault`` runs the same check on two copies of the tile's
+DEF and fails unless the check fails on both: one without group 8, and one
+with the ring spares' clock pins taken off their nets. On the layouts of
+commit ``8dfd457`` the first left 254 cells out of reach (up to 184.6 um),
+and the second 10 spare flip-flops without a clock and all 276 ``ring_clk``
+registers out of reach.
 
 Gate-level runs with the timer's delays
 ---------------------------------------

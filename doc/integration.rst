@@ -336,11 +336,31 @@ Spare cells and changes in metal
 --------------------------------
 
 Both levels carry spare cells in groups, as the specification describes:
-29 groups in each tile and 78 in the macro, every placed cell within
+29 groups in each tile and 79 in the macro, every placed cell within
 150 um of a group that holds each kind. The spare list gives their names
 and places. A spare gate's inputs are tied low through the group's own tie
-cells and its output is open; a spare flip-flop is clocked, reset and on a
-scan chain, with ``D`` held low.
+cells and its output is open. A spare flip-flop is reset and on a scan
+chain, with ``D`` held low. The ``ring_clk`` ones run on ``ring_clk``, and
+the ``clk`` ones take their clock through the group's clock gate, which is
+shut in operation and passes the clock while ``scan_en`` is high.
+
+A change that uses a spare flip-flop connects:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Net
+   * - ``D``
+     - the new register's input logic, in place of the tie cell
+   * - ``Q``
+     - the new register's loads, beside the scan chain that it drives
+   * - ``RESET_B``
+     - left as it is, so the new register must take the released reset
+       of that clock, which the spare already has
+   * - ``GATE`` of ``spare_<group>_clockgate_0``
+     - the output of ``spare_<group>_tiehi_0``, for a ``clk`` flip-flop
+       only, which opens the gate
 
 A change after tape-out is made as follows, and ``eco/README.rst``
 describes the stage in full.
@@ -351,10 +371,11 @@ describes the stage in full.
 #. ``make eco-metal ECO=NAME`` applies the patch to a copy, synthesizes the
    copy as the level is and again with the spare kinds alone, and derives
    the change from the two netlists and the routed database. Each new gate
-   and register takes the nearest free spare of its kind, a net of the
-   layout is reused only where it is proved equal, a removed cell is taken
-   off its net and left in place, and only the nets that gain or lose a pin
-   are routed again. Spare diodes mend a net over the antenna ratio. The
+   and register takes the nearest free spare of its kind, the clock gate of
+   a ``clk`` spare flip-flop is opened, a net of the layout is reused only
+   where it is proved equal, a removed cell is taken off its net and left in
+   place, and only the nets that gain or lose a pin are routed again.
+   Spare diodes mend a net over the antenna ratio. The
    stage writes the DEF, GDS, netlist, SPEF at three corners and views under
    ``build/eco/NAME``.
 #. ``make eco-signoff ECO=NAME`` runs the sign-off command on the change.

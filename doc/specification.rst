@@ -827,8 +827,12 @@ out, and placement leaves them empty.
      - 1
      - 1
    * - ``flop``
-     - ``sg13g2_sdfrbpq_1`` on ``clk``
+     - ``sg13g2_sdfrbpq_1`` on ``clk``, through the clock gate
      - 2
+     - 1
+   * - ``clockgate``
+     - ``sg13g2_slgcp_1``, the ``clk`` flip-flops' clock gate
+     - 1
      - 1
    * - ``ringflop``
      - ``sg13g2_sdfrbpq_1`` on ``ring_clk``
@@ -837,7 +841,11 @@ out, and placement leaves them empty.
    * - ``tie``
      - ``sg13g2_tielo``
      - 4
-     - 4
+     - 3
+   * - ``tiehi``
+     - ``sg13g2_tiehi``, output open until a change opens the clock gate
+     - 1
+     - 1
 
 The kinds are the level's own most used cells (``a22oi`` and ``o21ai`` are
 the AND-OR and OR-AND gates that synthesis picks most), a buffer of middle
@@ -855,9 +863,23 @@ from them is scanned. They are placed and fixed at their group's place but
 are not kept from repair, because the tree builder stops on a flip-flop that
 is, and the chain stitching and tie rebuild change their pins. Spare gates
 and diodes are created after the chains are stitched and the tie nets
-rebuilt, with every input tied low by the group's tie cells (eight inputs a
-tie cell) and every output open. They, their tie cells and their tie nets
-are fixed and kept from repair.
+rebuilt, with every input tied low and every output open. Their inputs fill
+the flip-flops' tie cell up to eight loads first and then tie cells of their
+own. They, their tie cells and their tie nets are fixed and kept from
+repair.
+
+The ``clk`` flip-flops of a group take their clock through the group's
+clock gate, since a free-running spare flip-flop draws 5.8 uW on the
+workload (R18) and the gate, shut, about 2.0 uW. The gate's ``SCE`` is on
+``scan_en``, so the chains shift through the spares, and its ``GATE`` reads
+``Q`` of the group's first ``clk`` flip-flop, which the reset and the tied
+``D`` hold low. A shift that leaves a 1 there opens the gate for one cycle,
+which clears it. ``GATE`` is not tied low, because the timer then takes the
+gate's output for a constant in every mode, shift included, and leaves the
+spares untimed. A change opens the gate by joining ``GATE`` to the group's
+tie-high cell in metal. The ``ring_clk`` flip-flops draw 0.86 uW each at
+20 MHz (R18), and a gate would save about 0.5 uW of that, so they stay on
+their clock.
 
 A spare is named ``spare_<group>_<kind>_<index>``, so that a change finds
 the nearest free spare of a kind by name and place. The finish stage lists

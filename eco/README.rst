@@ -126,13 +126,56 @@ whose output net loses every load is taken off that net and left in place.
 
 Every new gate takes the free spare of its kind nearest to the point that its
 connections pull it to, and every new register the nearest free spare
-flip-flop whose clock and reset are those that the patched netlist gives the
-register.
+flip-flop whose clock, read through its clock gate, and reset are those that
+the patched netlist gives the register.
 
 A net that the patch loads beyond the library's fanout limit (8) gets spare
 buffers. Its new loads are taken in order along the die, in runs of at most
 8 loads and 300 um, and each run is driven by the free spare buffer nearest
 to it.
+
+Spare flip-flops behind a clock gate
+------------------------------------
+
+The ``clk`` flip-flops of a spare group (two in a tile group, one in a top
+group) take their clock through the group's own clock gate
+(``spare_<group>_clockgate_0``, an ``sg13g2_slgcp_1``). ``SCE`` is on
+``scan_en``, so the chains shift through them. ``GATE`` reads ``Q`` of the
+group's first ``clk`` flip-flop, which the reset and the tied ``D`` hold
+low, so the gate is shut in operation and shuts itself in the cycle after a
+shift that left a 1 there. A tie cell on ``GATE`` would do the same in
+silicon, but the timer then takes the gate's output for a constant in every
+mode and leaves the spares and the shift paths through them untimed. The
+``ring_clk`` spares stay on their clock without a gate.
+
+The stage reads the state of each spare clock gate from the layout's netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - ``GATE`` on
+     - Its flip-flops
+   * - shut
+     - ``Q`` of a flip-flop behind the gate, or a tie-low cell
+     - spares of the gate's ``CLK`` clock
+   * - open
+     - a tie-high cell
+     - spares of the gate's ``CLK`` clock, already clocked
+   * - in use
+     - any other net
+     - not spares
+
+A spare flip-flop behind a shut or open gate counts as a spare of the clock
+on the gate's ``CLK`` pin, so a new ``clk`` register takes it as it took a
+flip-flop on ``clk`` itself. When the stage takes one behind a shut gate, it
+opens the gate in metal: a new net joins the group's tie-high cell
+(``spare_<group>_tiehi_0``, whose output is open until then) to ``GATE``,
+which leaves the first flip-flop's ``Q`` net. ``patch_summary.txt`` lists
+the gate under "clock gates opened" and among the spares used, and the log
+names the gate, the flip-flop and the tie-high cell. A gate that is open
+already is left as it is and noted in the log. The flip-flops behind a gate
+in use are never taken.
 
 Routing
 -------
@@ -162,8 +205,19 @@ Each check that the stage makes was seen to fail on a bad input:
   ``u_tile1/feed_data[201]``.
 - With the reset of ``frame_flag``'s new register taken from ``ring_rst_n``
   in place of the core's released reset, no spare flip-flop fits and the
-  patch stops (``no free spare flip-flop has the clock and reset of
-  u_config.frame_seen``).
+  patch stops. On the layouts with spare clock gates, the log reads
+  ``u_config.frame_seen: 79 free spare flip-flops have its clock, none of
+  them its reset`` and then ``no free spare flip-flop has the clock and
+  reset of u_config.frame_seen``, so the clock is matched through the gates
+  and the reset alone refuses them.
+- With ``GATE`` of every spare clock gate moved onto ``scan_en`` in a copy
+  of the top's netlist, the stage reads ``spare clock gates: 79 in use``,
+  finds no free spare flip-flop on ``clk`` for ``frame_flag`` and stops with
+  the same message. With ``GATE`` of ``spare_50_clockgate_0`` on the
+  group's tie-high cell instead, it reads ``1 open, 78 shut``, takes
+  ``spare_50_flop_0`` and leaves the gate as it is (``clock gate
+  spare_50_clockgate_0 of spare_50_flop_0 for u_config.frame_seen is open
+  already``).
 
 Limits
 ------
@@ -174,6 +228,10 @@ Limits
 - A new register must be a flip-flop with an asynchronous reset on a clock
   that the spare flip-flops have: ``clk`` everywhere, ``ring_clk`` in the
   groups near the ring.
+- Opening a tile group's gate starts both of its ``clk`` flip-flops. The one
+  left free stays a spare, and a later change takes it without a rewire.
+- The tie-high cell of a group serves only its clock gate. A constant 1 of
+  the change still takes an inverter on a tie-low cell.
 - Changed pins are found by random simulation. A change that shows in fewer
   than about one state in 4,000 can be missed, and sign-off's equivalence
   check then fails.

@@ -152,3 +152,34 @@ resized or moved.
    * - Cell area
      - 439,137 um2
      - 439,137 um2
+
+On the layouts with spare clock gates
+-------------------------------------
+
+Once the spare ``clk`` flip-flops took their clock through a clock gate in
+every group (commit ``8dfd457``), the drill was made again on the new tile.
+It takes no flip-flop, so no gate was opened, and the same four gates
+(a22oi 1, o21ai 2, xnor2 1) came from the same kinds of spare.
+``make eco-signoff ECO=halo_pass``, with ``--record`` added to the sign-off
+command since the tile's power had moved, gave ``SIGNOFF PASS ctp_tile-halo_pass: 29 passed; not
+applicable: macros, rebuilt, levels, faults, record``. The frozen check
+counted 16 nets rerouted and no cell added, removed, resized or moved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - ``ctp_tile``
+     - ``ctp_tile-halo_pass``
+   * - Setup slack
+     - +1.0829 ns
+     - +1.0824 ns
+   * - Hold slack
+     - +0.0805 ns
+     - +0.0805 ns
+   * - Power
+     - 14.379 mW
+     - 14.382 mW
+   * - Wire length
+     - 1,853,313 um
+     - 1,854,021 um
