@@ -108,6 +108,11 @@ if {$diodes} {
   global_connect
 }
 
+# The nets that the limits call to be buffered here are long routed ones, and their new nets
+# have no extracted wires until the router has run, so the setup check below reads them as
+# short. A minimum buffer at the head of such a net left an SRAM address 1.3 ns slower than the
+# check saw in one layout of the study, so the smallest buffers are left out here.
+set_dont_use [concat $::env(DONT_USE) $eco_dont_use]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 
 # Buffers that the limits called for are sized for timing as well, where setup is short of the

@@ -172,6 +172,7 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_every_input 1
 set eco_slew_margin 10
 set eco_cap_margin 10
+set eco_dont_use {sg13g2_buf_1}
 set eco_setup_margin 0.7
 
 # spare cells
