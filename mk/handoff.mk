@@ -40,7 +40,6 @@ handoff_libs = $(call handoff_kit_libs,$(1),$(2)) $(call handoff_tile_libs,$(1),
 tool_files = $(foreach tool,$(1),$(foreach path,$(realpath $(shell command -v $(tool))),$(path) $(wildcard $(path).bin)))
 HANDOFF_STA_FILES := $(call tool_files,$(firstword $(HANDOFF_STA)))
 HANDOFF_OPENROAD_FILES := $(call tool_files,$(firstword $(HANDOFF_OPENROAD)))
-HANDOFF_TIMING_FILES := $(call tool_files,$(firstword $(TIMING)))
 HANDOFF_PYTHON_FILES := $(call tool_files,$(HANDOFF_PYTHON))
 
 # the corners that a session reads, and no others
@@ -60,10 +59,10 @@ handoff_spef_inputs = $(LAYOUTS)/$(1)/final_$(2).spef $(HANDOFF_READ_BACK) $(cal
   $(HANDOFF_STA_FILES)
 handoff_spares_inputs = $(LAYOUTS)/$(1)/spares.csv $(LAYOUTS)/$(1)/final.def scripts/handoff/read_spares.py $(HANDOFF_RULES) \
   $(HANDOFF_PYTHON_FILES)
-handoff_sdc_inputs = $(HANDOFF_SDC_DIR)/$(1)_%.sdc $(SIGNOFF_SDC_HELPER) $(LAYOUTS)/$(1)/final.odb \
+handoff_sdc_inputs = $(HANDOFF_SDC_DIR)/$(1)_%.sdc $(SIGNOFF_SDC_HELPER) \
   scripts/handoff/resolve_sdc.tcl $(HANDOFF_READ_BACK) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_kit_libs,$(1),$(corner))) \
-  tools/tools.mk $(HANDOFF_STA_FILES) $(HANDOFF_TIMING_FILES)
+  $(HANDOFF_STA_FILES)
 
 # A session logged beside the views. It fails on an error, and also on any warning or object
 # not found, since the timer reads on past both.
@@ -103,17 +102,19 @@ $(HANDOFF)/$(1)/$(1).v: $(call sums,$(call handoff_netlist_inputs,$(1))) $(call 
 	$$(call handoff_run,,DESIGN=$(1) VIEW=netlist VIEW_FILE=$$@ $$(call handoff_lib_env,$(1),slow) \
 	  $$(HANDOFF_STA) scripts/handoff/read_back.tcl)
 
-# the constraints of each mode, resolved on the routed layout and written out whole
+# The constraints of each mode, resolved on the routed netlist and written out whole. The
+# layout's timer takes the early arrival at an output's reference pin with its reconvergence
+# credit where OpenSTA and sign-off take the late one, so both sessions run in OpenSTA.
 $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc): $(HANDOFF)/$(1)/$(1)_%.sdc: \
   $(call sums,$(call handoff_sdc_inputs,$(1))) $(HANDOFF)/$(1)/$(1).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
   $(call handoff_tile_libs,$(1),$(HANDOFF_CORNERS))
 	@mkdir -p $$(@D) $(HANDOFF)/logs $(HANDOFF)/work
 	@echo "$(1): constraints of the $$* mode"
-	$$(call handoff_run,.resolve,DESIGN=$(1) MODE=$$* SDC_FILE=$(HANDOFF_SDC_DIR)/$(1)_$$*.sdc DB_FILE=$(LAYOUTS)/$(1)/final.odb OUT_FILE=$$@ \
+	$$(call handoff_run,.resolve,DESIGN=$(1) MODE=$$* SDC_FILE=$(HANDOFF_SDC_DIR)/$(1)_$$*.sdc NETLIST=$(HANDOFF)/$(1)/$(1).v OUT_FILE=$$@ \
 	  SLACK_FILE=$(HANDOFF)/work/$(1)_$$*.slack BUILD_COMMIT=$$(handoff_commit) BUILD_TREE="$$(handoff_tree)" \
 	  $(foreach corner,$(HANDOFF_CORNERS),SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \
-	  $$(call handoff_lib_env,$(1),$(HANDOFF_CORNERS)) $$(call run_timing,scripts/handoff/resolve_sdc.tcl))
+	  $$(call handoff_lib_env,$(1),$(HANDOFF_CORNERS)) $$(HANDOFF_STA) scripts/handoff/resolve_sdc.tcl)
 	$$(call handoff_run,,DESIGN=$(1) VIEW=sdc VIEW_FILE=$$@ NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	  SLACK_FILE=$(HANDOFF)/work/$(1)_$$*.slack \
 	  $(foreach corner,$(HANDOFF_CORNERS),SPEF_$(corner)=$(HANDOFF)/$(1)/$(1)_$(corner).spef) \

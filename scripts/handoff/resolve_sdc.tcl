@@ -4,14 +4,15 @@ set sdc_file $::env(SDC_FILE)
 set out_file $::env(OUT_FILE)
 set corners {slow typ fast}
 
-# routed layout at the three corners
+# routed netlist at the three corners
 define_corners {*}$corners
 foreach corner $corners {
   foreach lib $::env(LIBS_$corner) {
     read_liberty -corner $corner $lib
   }
 }
-read_db $::env(DB_FILE)
+read_verilog $::env(NETLIST)
+link_design $design
 foreach corner $corners {
   read_spef -corner $corner $::env(SPEF_$corner)
 }
@@ -90,7 +91,7 @@ close $slacks
 set out [open $out_file w]
 puts $out "# $design, mode $mode: $sdc_file with every computed value written out"
 puts $out "# resolved by scripts/handoff/resolve_sdc.tcl at commit $::env(BUILD_COMMIT) ($::env(BUILD_TREE)),"
-puts $out "# on the routed layout with its parasitics at the slow, typ and fast corners"
+puts $out "# on the routed netlist with its parasitics at the slow, typ and fast corners"
 puts $out "# Port delays count from the clock arrival at one register of each clock, the one nearest"
 puts $out "# the mean arrival at the three corners together, so that this file serves every corner."
 puts $out "# Each corner alone may pick another register. Offsets from each corner's mean:"
