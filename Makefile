@@ -427,7 +427,7 @@ cell-classes:
 	    > $(OWN_OUT)/cells/$$level.log 2>&1 || { tail -5 $(OWN_OUT)/cells/$$level.log; exit 1; }; \
 	  DB_FILE=$(BUILD)/$$level/final.odb NAMES_FILE=$$names $(call run_timing,scripts/cell_classes.tcl) \
 	    >> $(OWN_OUT)/cells/$$level.log 2>&1 || { tail -5 $(OWN_OUT)/cells/$$level.log; exit 1; }; \
-	  echo "$$level"; grep '^cell classes: ' $(OWN_OUT)/cells/$$level.log | tail -11 | sed 's/^cell classes: /  /'; \
+	  echo "$$level"; grep '^cell classes: ' $(OWN_OUT)/cells/$$level.log | tail -12 | sed 's/^cell classes: /  /'; \
 	done
 
 

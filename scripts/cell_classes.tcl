@@ -69,7 +69,7 @@ proc classify {block names_file} {
 
   set classes {
     "synthesized, kept" "port buffers" "clock tree" "setup, slew and fanout repair"
-    "scan_en tree" "tie cells" "hold repair" "antenna diodes" "other"
+    "scan_en tree" "tie cells" "hold repair" "antenna diodes" "spare cells" "other"
   }
   set counts [dict create]
   foreach class $classes {
@@ -84,6 +84,8 @@ proc classify {block names_file} {
       set class "port buffers"
     } elseif {[regexp {^(clkbuf|clkload|held_clock_buffer)} $name]} {
       set class "clock tree"
+    } elseif {[regexp {^spare_\d+_} $name]} {
+      set class "spare cells"
     } elseif {[regexp {^hold\d} $name]} {
       set class "hold repair"
     } elseif {[string match *antenna* $master]} {
