@@ -45,6 +45,10 @@ if {$design eq "ctp_tile"} {
   set core_area [expr {$cell_area * $core_growth / $core_utilization}]
   set core_width [snap [expr {sqrt($core_area * $core_aspect)}] $site_width]
   set core_height [snap [expr {$core_area / $core_width}] $row_height]
+  if {[llength $core_size]} {
+    puts [format "floorplan: the cells alone would give a core of %.2f x %.2f um" $core_width $core_height]
+    lassign $core_size core_width core_height
+  }
   puts [format "floorplan: %d cells, %d flip-flops, %.0f um2 after the scan swap" \
     [llength [$block getInsts]] $flops $cell_area]
   puts [format "floorplan: core %.2f x %.2f um at %.1f%%, aspect %.2f" $core_width $core_height \

@@ -13,6 +13,10 @@ set repair_growth 1.044
 set tree_growth 1.036
 set core_growth [expr {$repair_growth * $tree_growth}]
 set core_aspect 1.8
+# The outline is held at release 1.3's, which these figures gave, so that a chip that placed 1.3
+# takes a later release with its floorplan unchanged. The clock gates of 1.4 took out enough
+# multiplexers that they alone would have given a core one site narrower.
+set core_size {1146.72 638.82}
 
 # one row and ten sites, enough for the pin access on the spine edge
 set core_margin {3.78 3.78 4.8 4.8}
