@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_options
 
 # The tree builder sizes the chain from a clock port to the tree's first branching by its load
 # and may leave small cells there, which delay every register of the clock alike. At full drive

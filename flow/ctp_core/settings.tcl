@@ -121,6 +121,7 @@ set input_buffers_at_pins 0
 # the register tree after it.
 set cts_cluster_size 8
 set clock_ports {clk ring_clk}
+set cts_options {}
 set held_clock_pins {
   RM_IHPSG13_1P_* {A_CLK}
   RM_IHPSG13_2P_* {A_CLK B_CLK}

@@ -132,6 +132,7 @@ set input_buffers_at_pins 1
 # The kit's Liberty limits fanout to 8, on clock nets too.
 set cts_cluster_size 8
 set clock_ports {clk ring_clk}
+set cts_options {-no_timing}
 set held_clock_pins {}
 
 # repair
