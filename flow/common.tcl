@@ -13,6 +13,28 @@ if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
 # capacitance of the slow and the fast extraction against nominal, as sign-off takes it
 set rc_corners {slow 1.12 fast 0.88}
 
+# One extraction at nominal, written as NAME_typ.spef and again for the slow and the fast corner
+# with the capacitance unit scaled by rc_corners, and read for those two. Resistance stays
+# nominal.
+proc read_extraction {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef ${name}_typ.spef
+  set nominal [open ${name}_typ.spef]
+  set text [read $nominal]
+  close $nominal
+  foreach {corner factor} $::rc_corners {
+    if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled]} {
+      error "no capacitance unit of 1 PF in the extraction"
+    }
+    set spef [open ${name}_$corner.spef w]
+    puts -nonewline $spef $scaled
+    close $spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner ${name}_$corner.spef
+  }
+}
+
 proc read_libraries {} {
   foreach lib $::env(LIB_FILES) {
     read_liberty $lib

@@ -5,10 +5,8 @@ free_test_ports
 set_routing_layers -signal $signal_layers
 set_dont_use $::env(DONT_USE)
 
-# limits on the extracted routes
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/8_route.spef
-read_spef $level_dir/8_route.spef
+# limits on the extracted routes, with the slow corner's capacitance as sign-off extracts it
+read_extraction $level_dir/8_route
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits_before.rpt
 
 # The detailed router takes some nets from the channels between the SRAMs the long way round,

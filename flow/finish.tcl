@@ -44,24 +44,7 @@ close $spares
 puts "finish: [llength $spare_rows] spare cells"
 
 # parasitics
-# One extraction at nominal, written again for the slow and the fast corner with the capacitance
-# unit scaled by rc_corners. Resistance stays nominal.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/final_typ.spef
-set nominal [open $level_dir/final_typ.spef]
-set text [read $nominal]
-close $nominal
-foreach {corner factor} $rc_corners {
-  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" scaled]} {
-    error "no capacitance unit of 1 PF in the extraction"
-  }
-  set spef [open $level_dir/final_$corner.spef w]
-  puts -nonewline $spef $scaled
-  close $spef
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $level_dir/final_$corner.spef
-}
+read_extraction $level_dir/final
 report_corners final
 report_clock_skew > $reports/final_skew.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt
