@@ -104,7 +104,41 @@ foreach figures $exposed {
   }
 }
 puts "eco: $pin_diodes diodes at input pins"
-if {$diodes} {
+
+# Timing repair may take out the buffer that buffer_ports put behind an input, where the path has
+# slack to spare (ring_shift at the top, once). Such an input gets a buffer beside its pin again,
+# since sign-off wants one at every port that switches.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+  set unbuffered 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock] && ![regexp {^sg13g2_(buf|inv|dlygate|antenna|slgcp|lgcp)} [$master getName]]} {
+      set unbuffered 1
+    }
+  }
+  if {!$unbuffered} continue
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] "port_buffer_$port_buffers"]
+  set buffered [odb::dbNet_create $block "port_buffer_${port_buffers}_net"]
+  incr port_buffers
+  foreach iterm [$net getITerms] {
+    if {![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}] \
+    [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setPlacementStatus PLACED
+  puts "eco: buffer at input [$bterm getName]"
+}
+if {$diodes || $port_buffers} {
   global_connect
 }
 
