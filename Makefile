@@ -357,6 +357,18 @@ spare-reach-fault: $(TILE)/final.def
 	  if [ $$status -ne 1 ]; then echo "spare reach passed the tile without the ring spares' clock, exit $$status"; exit 1; fi; \
 	  echo "spare reach failed on the tile without the ring spares' clock, as it must"
 
+# The abstracts of both levels against those of another build, such as the last release's, so
+# that a chip that placed that release knows whether its floorplan still holds:
+# make lef-compare LEF_BASE=FOLDER, where FOLDER holds ctp_tile/ and ctp_core/ of that build.
+.PHONY: lef-compare
+lef-compare: $(TILE)/views/ctp_tile.lef $(CORE)/views/ctp_core.lef
+	@test -n "$(LEF_BASE)" || { echo "lef-compare: LEF_BASE names no build folder"; exit 2; }
+	@failed=0; for level in ctp_tile ctp_core; do \
+	  echo "$$level against $(LEF_BASE)/$$level/views/$$level.lef"; \
+	  python3 scripts/lef_compare.py $(LEF_BASE)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.lef \
+	    | sed 's/^/  /'; [ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
+	done; exit $$failed
+
 # One session for each mode and corner. The constraints are the hand-off's, whose port budgets
 # count from a register of the top, as at sign-off, where the tiles' registers are not seen.
 flat-timing: $(foreach mode,func shift,$(HANDOFF)/ctp_core/ctp_core_$(mode).sdc)
