@@ -338,6 +338,72 @@ the test or run that now covers the finding.
        which fails above the bound.
      - ``make reset-path`` and ``reset-path-fault`` (a bound of 5.0 ns
        fails), and the layouts' hashes, equal to those of 1.2 (R17, R18).
+   * - DR27
+     - Review of the release 1.4 plan. The ECO stage gives a new register
+       only a spare flip-flop whose clock and reset nets match, and never
+       rewires a clock pin. With the spares behind shut clock gates, the
+       ``frame_flag`` drill finds no spare and stops with the same message
+       as the wrong-reset bad input, and the groups hold no cell that gives
+       a 1 to open a gate.
+     - high
+     - A spare behind a gate fed from a clock counts as a spare of that
+       clock. Taking it, the stage opens the gate by a new net from the
+       group's tie-high cell (one of the group's tie cells is now a tie-high)
+       to ``GATE``, and lists it. A new register that no spare's clock fits
+       is told apart from one whose reset none has.
+     - Both drills' SIGNOFF PASS on the 1.4 layouts, and the wrong-reset
+       bad input, which still stops the patch (R20).
+   * - DR28
+     - Review of the release 1.4 plan. An earlier SRAM clock takes time from
+       the SRAMs' address and select paths. The read select from
+       ``u_accept.read_pointer`` through the queue multiplexer and the
+       window check stood at +0.708 ns in one layout of the 1.1 study, so
+       the 0.74 ns advance that would remove the hold chains leaves it
+       below zero.
+     - high
+     - The SRAM clocks aim at the registers' mean less 0.25 ns at the slow
+       corner, inside the bound that the worst SRAM input path of the 1.3
+       study leaves above the project margin (+0.974 ns less 0.60 ns). The layout study's table
+       gains the worst SRAM input slack of each layout, which must keep
+       0.60 ns. The chains that remain are on the write data.
+     - ``make layout-study`` (R19, R20), hold at both corners at sign-off.
+   * - DR29
+     - Review of the release 1.4 plan. One tie cell for each eight tied SRAM
+       inputs split by polarity needs 108 cells when groups stay at one
+       SRAM, against 100.5 for all 804 inputs, and eight byte-mask pins
+       span about 80 um.
+     - medium
+     - One tie cell for each run of at most eight adjacent pins of one
+       polarity on one SRAM's edge, 108 in all, each within 80 um of its
+       pins, fixed and held from repair. The first try's failures
+       came from the router's repair, which gives every tied
+       input of a block its own tie cell and flags any held tie net with
+       more than one such pin as over its limits. The groups are held from
+       that repair, and the message that it still prints for them is listed
+       in the tools notes.
+     - ``make power-classes`` (108 tie cells at the SRAM pins) and sign-off's
+       electrical checks of the tie nets (R19, R20).
+   * - DR30
+     - Review of the release 1.4 plan. A replanned clock tree changes the
+       insertion that the chip balances against. A tree 0.25 ns faster at
+       the slow corner clocks the macro's registers that much early in a
+       chip balanced for 1.3, and the tower inputs lose setup.
+     - medium
+     - The mean insertion of each clock at each corner stays within
+       0.10 ns of 1.3's. The chain from each clock port to the first
+       branching is set to full drive after the tree, which took back
+       the 0.26 ns that a sized-down ``ring_clk`` root had added.
+     - The clock report at both corners, read flat (R19, R20).
+   * - DR31
+     - Review of the release 1.4 plan. A target of 80.0 mW needs 8.95 mW
+       less, and the plan's own recoveries (gates 1.7, spares 1.4, hold
+       buffers 0.1 mW) leave 5.7 mW to the clock trees.
+     - medium
+     - The target is 84.0 mW for the macro with its four tiles, each level
+       lower than in 1.3, and each class has a budget in the specification
+       from the 1.3 breakdown, which the release compares.
+     - The sign-off power runs of both levels and ``make power-classes``
+       (R20).
 
 Review of the merge by rank
 ---------------------------
@@ -388,3 +454,14 @@ that work was reviewed against the statement of work, the released
 project, its bench, harness, constraints and the kit's flip-flop model.
 Its five findings (DR22 to DR26) were fixed in the plan before the work
 was done.
+
+Review of the release 1.4 plan
+------------------------------
+
+Release 1.4 recovers power and cells at the same targets: clock gates on
+the banks that load in few cycles, spare flip-flops off the running clock,
+the SRAMs' clock planned from their paths, shared tie cells at the SRAMs
+and the trees kept at 1.3's insertion. Five findings against the plan
+(DR27 to DR31), each checked against the files or figures that it names,
+were fixed in the plan before the work was done.
+

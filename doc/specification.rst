@@ -670,11 +670,84 @@ reset port straight through while ``test_mode`` is 1.
        4t + c), ``scan_in[19:16]`` the top's ``clk`` chains, ``scan_in[20]``
        the top's ``ring_clk`` chain followed by the four tiles'
 
-Register banks with a common enable are clock-gated through
-``ctp_clock_gate`` (``sg13g2_slgcp_1``, test enable on ``scan_en``): the
-tiles' feed port registers, staging buffer, halo registers, shadow
-configuration and ring segments, and the top's configuration and ring
-segments.
+Every register bank whose enable is low in most cycles of the workload is
+clocked through ``ctp_clock_gate`` (``sg13g2_slgcp_1``, test enable on
+``scan_en``), so that the chains still shift every flip-flop. A bank that
+loads in most cycles is left on the free-running clock, since its gate would
+open as often and cost a cell. The duties below are those of the sign-off
+power run's workload (run R18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bank
+     - Enable
+     - Share of cycles
+   * - ``ctp_tile``
+     - feed port registers, staging buffer, halo Et, R0 to R3 and O of
+       each column, code slots, shadow configuration, ring segment
+     - the bank's own write
+     - 0.2 to 25%
+   * - ``ctp_tile``
+     - flag G of each column, copies of the thresholds
+     - ``flag_g_load``, ``load_seen``
+     - 6%
+   * - ``ctp_core``
+     - record register (``u_sort.record_data``, ``record_event``)
+     - ``start_line[6]``
+     - 19%
+   * - ``ctp_core``
+     - each total Et slot, each accept queue entry
+     - a write to that slot or entry
+     - 2.4%, 1.5%
+   * - ``ctp_core``
+     - window drop, queue drop and framing error counts
+     - a count
+     - below 0.1%
+   * - ``ctp_core``
+     - configuration, ring and status segments, latency buffer write and
+       read registers, readout drain and fetch registers, result hold
+       register
+     - the bank's own write
+     - 0 to 60% (fetch register 60%, the rest 20% or less)
+   * - both
+     - spare flip-flops
+     - none (opened by a metal-only change)
+     - 0
+
+These stay on the free-running clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Bank
+     - Why
+   * - ``ctp_tile``
+     - column control registers (``u_sequencer.control``)
+     - loaded at every edge while a program runs, 93% of cycles
+   * - ``ctp_tile``
+     - flag F
+     - its load or AND is enabled in about half the cycles
+   * - ``ctp_core``
+     - input beat register and partial sums (``u_feeder``), sort input,
+       pipeline and top list registers (``u_sort``)
+     - loaded at every edge, used while a beat is in flight (77% of cycles)
+   * - ``ctp_core``
+     - ``u_result_out.result_data``
+     - loads in every traffic cycle
+   * - ``ctp_core``
+     - ``u_readout.readout_data`` and both skid registers
+     - reload at every edge by construction, and an enable would come from
+       the late ``readout_ready``
+   * - ``ctp_core``
+     - ``u_accept.in_event``
+     - an input port register, which a gate would clock apart from the
+       other port registers
+   * - both
+     - counters, state and valid bits
+     - a few flip-flops each, below the cost of a gate
 
 Clocks and timing
 -----------------
@@ -720,6 +793,48 @@ from the mean clock arrival at the registers.
 
 Every crossing between the domains goes through ``ctp_sync`` or is held
 data qualified by a synchronized handshake, and is bounded at 7.5 ns.
+
+Clock trees
+~~~~~~~~~~~
+
+Each tree is built by the layout's tree builder with clusters of at most
+eight sinks, the kit's fanout limit, which also binds clock nets. The tile's
+``clk`` tree has seven levels below its port: a ``buf_16`` root, four levels
+that carry its 50 clock gates and their branches, and 457 leaf buffers (318
+``buf_8``, 135 ``buf_4``, 4 ``buf_2``) over its 3,812 registers, 743 buffers
+in all. Its ``ring_clk`` tree has five levels and 43 leaves over 287
+registers. The tile's tree is built without reading the data paths, so that
+its port registers stay at the clock's mean (run R19). The top's trees start
+at the clock pins on the south edge over the east block and reach the tiles'
+clock pins on the spine first (at the slow corner, 0.59 to 0.63 ns), then
+the top's registers in the spine and the east block, whose clusters are
+padded so that they come near the tiles' registers (top registers at 2.23 ns
+on the mean, the tiles' at 1.91 to 1.95 ns, read flat in run R19). The chain
+from each clock pin to the first branching is set to full drive (``inv_16``,
+``buf_16``) after the tree is built, since the builder can size it down
+(``ring_clk`` in one layout had ``inv_2`` and ``inv_4`` there, which put
+every ring register 0.26 ns later). The macro's mean insertion is kept
+within 0.10 ns of release 1.3's at each clock and corner, since the chip
+balances its tree against it (integration notes, "Clocks").
+
+The SRAMs' clock pins are held out of the tree and each joins it through
+a buffer of its own beside the pin. The pin aims at the mean arrival at the
+registers less 0.25 ns at the slow corner: the nets of the clock within
+400 um that have room under the fanout limit are tried in turn, nearest
+arrival first, each timed at the pin, and the first within 0.05 ns of the
+aim, or else the nearest, is kept. An earlier SRAM clock lowers the hold
+that the SRAM inputs need and gives the read data more time, and it takes
+the same time from every SRAM input path (address, select, enables, write
+data, byte masks). The advance is therefore bounded by those paths: the
+worst of them, the read select and address from ``u_accept.read_pointer``
+through the queue multiplexer and the window check, must keep the project
+margin of 0.60 ns in each of the three layouts of the layout study, and
+stood at +0.974 ns in the 1.3 study (joined at a leaf, 0.09 to 0.20 ns
+after the mean). In run R19 the SRAM clocks come 0.11 to 0.40 ns ahead of
+the top registers' mean at the slow corner and 0.05 to 0.16 ns ahead at
+the fast corner. Hold chains that remain are on the write data of each SRAM,
+whose hold time at the fast corner is up to 0.36 ns, more than the
+advance gives there.
 
 Tile boundary
 ~~~~~~~~~~~~~
@@ -895,3 +1010,54 @@ power pins on Metal5. The top routes signals on Metal1 to TopMetal1 and has
 its grid on Metal5, TopMetal1 and TopMetal2; its power pins are its
 TopMetal2 straps. The static IR-drop limit of 3% per rail is shared as 1.5%
 in the tile and 1.5% at the top, since the drops of the two levels add.
+
+The macro, with its four tiles, draws at most 84.0 mW on the sign-off
+power run's workload (typical corner, extracted parasitics, 7.5 ns), and
+each level less than in release 1.3. Leakage is below 0.01 mW, so the
+figure is the workload's switching and the cells' internal power. The
+budget below splits it by class. The 1.3 figures are those of run R18
+(``make power-classes``). The budget moves the banks and spares of
+"Modes, scan and clock gating" behind gates at about 1.6 uW a flip-flop
+against 5.7 on the free-running clock, drops the tree leaves that only
+they load, and allows for about 0.24 mW less repair and 0.07 mW fewer
+hold buffers at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class (macro, mW)
+     - 1.3
+     - Budget
+   * - flip-flops on the free-running clock
+     - 18.92
+     - 15.40
+   * - flip-flops behind a clock gate
+     - 23.41
+     - 24.38
+   * - clock gates
+     - 0.65
+     - 0.85
+   * - clock trees
+     - 18.04
+     - 16.86
+   * - SRAMs
+     - 8.28
+     - 8.28
+   * - logic
+     - 9.78
+     - 9.78
+   * - repair buffers and remapped gates
+     - 7.28
+     - 7.04
+   * - hold buffers
+     - 0.17
+     - 0.10
+   * - port buffers
+     - 0.56
+     - 0.56
+   * - spare flip-flops
+     - 1.87
+     - 0.20
+   * - total
+     - 88.95
+     - 83.45
