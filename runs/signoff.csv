@@ -2,62 +2,62 @@ name,figure,value
 ctp_core,bench_cycles_per_event,4
 ctp_core,bench_latency_max_cycles,30
 ctp_core,bench_latency_min_cycles,30
-ctp_core,cell_area_um2,311151
+ctp_core,cell_area_um2,299813
 ctp_core,core_area_um2,4.93438e+06
 ctp_core,die_area_um2,4.97331e+06
-ctp_core,excepted_endpoints,1854
+ctp_core,excepted_endpoints,1844
 ctp_core,exceptions,16
-ctp_core,hold_slack_ns,0.094119
+ctp_core,hold_slack_ns,0.050138
 ctp_core,latency_spread_cycles,0
 ctp_core,max_delays_ns,7.5
 ctp_core,period_ns,7.5
-ctp_core,power_mw,88.9454
-ctp_core,setup_slack_ns,0.712569
-ctp_core,synth_cells,11982
-ctp_core,timed_endpoints,13813
-ctp_core,wire_length_um,2.01357e+06
+ctp_core,power_mw,84.3009
+ctp_core,setup_slack_ns,1.00252
+ctp_core,synth_cells,11082
+ctp_core,timed_endpoints,13975
+ctp_core,wire_length_um,2.04398e+06
 ctp_core-frame_flag,bench_cycles_per_event,4
 ctp_core-frame_flag,bench_latency_max_cycles,30
 ctp_core-frame_flag,bench_latency_min_cycles,30
-ctp_core-frame_flag,cell_area_um2,311151
+ctp_core-frame_flag,cell_area_um2,299813
 ctp_core-frame_flag,core_area_um2,4.93438e+06
 ctp_core-frame_flag,die_area_um2,4.97331e+06
-ctp_core-frame_flag,excepted_endpoints,1854
+ctp_core-frame_flag,excepted_endpoints,1844
 ctp_core-frame_flag,exceptions,16
-ctp_core-frame_flag,hold_slack_ns,0.094213
+ctp_core-frame_flag,hold_slack_ns,0.051416
 ctp_core-frame_flag,latency_spread_cycles,0
 ctp_core-frame_flag,max_delays_ns,7.5
 ctp_core-frame_flag,period_ns,7.5
-ctp_core-frame_flag,power_mw,88.9531
-ctp_core-frame_flag,setup_slack_ns,0.71257
-ctp_core-frame_flag,synth_cells,12024
-ctp_core-frame_flag,timed_endpoints,13815
-ctp_core-frame_flag,wire_length_um,2.02844e+06
+ctp_core-frame_flag,power_mw,84.3135
+ctp_core-frame_flag,setup_slack_ns,1.00252
+ctp_core-frame_flag,synth_cells,11146
+ctp_core-frame_flag,timed_endpoints,13975
+ctp_core-frame_flag,wire_length_um,2.05338e+06
 ctp_tile,bench_cycles,9615
-ctp_tile,cell_area_um2,439914
+ctp_tile,cell_area_um2,438838
 ctp_tile,core_area_um2,732548
 ctp_tile,die_area_um2,747422
 ctp_tile,excepted_endpoints,2032
 ctp_tile,exceptions,8
-ctp_tile,hold_slack_ns,0.080496
+ctp_tile,hold_slack_ns,0.050727
 ctp_tile,max_delays_ns,7.5
 ctp_tile,period_ns,7.5
-ctp_tile,power_mw,14.3789
-ctp_tile,setup_slack_ns,1.08287
-ctp_tile,synth_cells,18583
-ctp_tile,timed_endpoints,17622
-ctp_tile,wire_length_um,1.85331e+06
+ctp_tile,power_mw,14.3399
+ctp_tile,setup_slack_ns,0.695763
+ctp_tile,synth_cells,18510
+ctp_tile,timed_endpoints,17636
+ctp_tile,wire_length_um,1.83611e+06
 ctp_tile-halo_pass,bench_cycles,9615
-ctp_tile-halo_pass,cell_area_um2,439914
+ctp_tile-halo_pass,cell_area_um2,438838
 ctp_tile-halo_pass,core_area_um2,732548
 ctp_tile-halo_pass,die_area_um2,747422
 ctp_tile-halo_pass,excepted_endpoints,2032
 ctp_tile-halo_pass,exceptions,8
-ctp_tile-halo_pass,hold_slack_ns,0.080476
+ctp_tile-halo_pass,hold_slack_ns,0.050768
 ctp_tile-halo_pass,max_delays_ns,7.5
 ctp_tile-halo_pass,period_ns,7.5
-ctp_tile-halo_pass,power_mw,14.3816
-ctp_tile-halo_pass,setup_slack_ns,1.08242
-ctp_tile-halo_pass,synth_cells,18575
-ctp_tile-halo_pass,timed_endpoints,17622
-ctp_tile-halo_pass,wire_length_um,1.85402e+06
+ctp_tile-halo_pass,power_mw,14.3444
+ctp_tile-halo_pass,setup_slack_ns,0.622482
+ctp_tile-halo_pass,synth_cells,18519
+ctp_tile-halo_pass,timed_endpoints,17636
+ctp_tile-halo_pass,wire_length_um,1.8372e+06
