@@ -48,7 +48,10 @@ The configuration includes the level's locked limits and is named
 from the level's. Its files and design description point into
 ``build/eco/NAME``. Its ``[frozen]`` table compares the layout with the
 level's routed DEF and keeps ``base_layers``, ``pins`` and ``outline``, and
-its goals allow no cell of the base to be added, removed, resized or moved.
+its goals allow no cell of the base to be added, removed, resized or moved
+(``frame_flag`` allows the one tie-high cell whose first connection opens a
+spare clock gate, since the figure counts such a cell as added; see its
+record).
 
 Flow
 ----
