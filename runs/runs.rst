@@ -432,3 +432,57 @@ not reached.
      - -
      - -
      - -
+   * - R19
+     - tile, clock gates on flag G and thresholds, spare clock gates, tree without timing, outline held
+     - sign-off with record, PASS; 14.340 mW (14.962 in 1.3)
+     - +0.696
+     - 0
+     - +0.051
+     - -
+     - 0
+     - 438,838
+   * - R19
+     - top, clock gates on five banks, shared SRAM ties, SRAM clock 0.25 ns ahead
+     - sign-off with record, PASS; 84.301 mW with the tiles (88.945 in 1.3, target 84.0)
+     - +1.003
+     - 0
+     - +0.050
+     - -
+     - 0
+     - 299,813
+   * - R19
+     - both drills on the 1.4 layouts
+     - halo_pass PASS; frame_flag FAIL on the goal cells_added (the tie-high that opens its gate), goal set to 1
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R19
+     - top, three layouts of the study
+     - layout study, all kept; SRAM inputs +1.152, +0.738, +0.851
+     - +1.003, +0.738, +0.851
+     - 0
+     - +0.050, +0.072, +0.093
+     - -
+     - -
+     - -
+   * - R19
+     - tile, tree against the data paths (trial)
+     - routed, 60.2% utilization with 470 hold buffers; macro 82.44 mW; not kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R19
+     - tile, leaf buffers of buf_4 (trial)
+     - routed; about 83.6 mW, mean insertion +0.114 ns (clk, slow); not kept
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
