@@ -358,6 +358,13 @@ because an input that changes at its minimum delay reaches ``ring_out`` one
 ``ring_clk`` cycle later than the bench expects. The ring run drives them at
 their minimum at the fast corner.
 
+The figures below are those of R17, on the layouts of 1.2 and 1.3. The
+harness reads the timer's mean arrivals of each layout it runs: on the
+layouts of 1.4 (R20) they are 1.973 and 0.803 ns for ``clk`` and 1.812 and
+0.739 ns for ``ring_clk`` at the slow and fast corners, against 2.018,
+0.813, 1.819 and 0.725 ns here, and every figure that counts from them
+moves with them.
+
 .. list-table::
    :header-rows: 1
 
@@ -580,9 +587,8 @@ between the two clocks or from a reset port.
 Results
 ~~~~~~~
 
-On the layouts of release 1.3, byte for byte those of 1.2, in the release
-run R18. The counts are the violations that each rule excused (reset low,
-reset falls, unreset window):
+On the layouts of release 1.4, in the release run R20. The counts are the
+violations that each rule excused (reset low, reset falls, unreset window):
 
 .. list-table::
    :header-rows: 1
@@ -591,59 +597,61 @@ reset falls, unreset window):
      - Slow corner
      - Fast corner
    * - ``workload``
-     - pass, 105 s (42, 0, 3)
-     - pass, 102 s (0, 0, 0)
+     - pass, 146 s (0, 0, 0)
+     - pass, 98 s (0, 0, 0)
    * - ``core_reset``
-     - pass, 684 s (42, 0, 5)
-     - pass, 843 s (7, 0, 12)
+     - pass, 952 s (0, 0, 0)
+     - pass, 641 s (15, 0, 0)
    * - ``ring_reset``
-     - pass, 745 s (42, 0, 3)
-     - pass, 675 s (0, 0, 0)
+     - pass, 834 s (0, 0, 0)
+     - pass, 551 s (0, 0, 0)
    * - ``ring_reset_commit``
-     - pass, 1,314 s (42, 0, 3)
-     - pass, 1,181 s (0, 0, 0)
+     - pass, 1,569 s (0, 0, 0)
+     - pass, 1,049 s (0, 0, 0)
    * - ``commit``
-     - pass, 594 s (42, 0, 3)
-     - pass, 824 s (0, 0, 0)
+     - pass, 880 s (0, 0, 0)
+     - pass, 587 s (0, 0, 0)
    * - ``idle_commit``
-     - pass, 228 s (42, 0, 3)
-     - pass, 357 s (0, 0, 0)
+     - pass, 351 s (0, 0, 0)
+     - pass, 246 s (0, 0, 0)
    * - ``accept``
-     - pass, 2,389 s (42, 0, 3)
-     - pass, 2,437 s (0, 0, 0)
+     - pass, 3,016 s (0, 0, 0)
+     - pass, 2,092 s (0, 0, 0)
    * - ``framing``
-     - pass, 52 s (42, 0, 3)
-     - pass, 78 s (0, 0, 0)
+     - pass, 102 s (0, 0, 0)
+     - pass, 58 s (0, 0, 0)
    * - ``switch``
-     - pass, 2,329 s (42, 0, 3)
-     - pass, 2,350 s (0, 0, 0)
+     - pass, 2,809 s (0, 0, 0)
+     - pass, 2,104 s (0, 0, 0)
    * - ``core_pulse``
-     - pass, 39 s (42, 0, 7)
-     - pass, 41 s (22, 0, 11)
+     - pass, 64 s (0, 0, 0)
+     - pass, 32 s (26, 0, 13)
    * - ``stall``
-     - pass, 1,274 s (42, 0, 3)
-     - pass, 1,107 s (0, 0, 0)
+     - pass, 1,549 s (0, 0, 0)
+     - pass, 1,066 s (0, 0, 0)
    * - ``commit_reset``
-     - pass, 2,916 s (1,092, 41, 512)
-     - pass, 2,908 s (857, 12, 534)
+     - pass, 3,365 s (1141, 26, 356)
+     - pass, 2,789 s (1119, 4, 233)
    * - ``scan``
-     - pass, 122 s
-     - pass, 112 s
+     - pass, 92 s
+     - pass, 87 s
    * - ``ring``
-     - pass, 70 s
-     - pass, 66 s
+     - pass, 75 s
+     - pass, 69 s
 
-Every run passed. Of the 3,601 violations, 2,440 were excused by "reset
-low", 53 by "reset falls" and 1,108 by "unreset window", and none was
-refused.
-Each slow run's 45 come from power-up: 42 on tile registers that the reset
-holds and 3 on ``u_sort.beat_codes``. ``commit_reset``, which asserts
-``rst_n`` 286 times at every phase of ``clk``, gave most of the rest. Each
-run's ``excused.txt`` lists the instances with their counts.
+Every run passed. Of the 2,933 violations, 2,301 were excused by "reset
+low", 30 by "reset falls" and 602 by "unreset window", and none was
+refused. ``commit_reset``, which asserts ``rst_n`` 286 times at every phase
+of ``clk``, gave all but 54 of them; ``core_pulse`` and ``core_reset`` at
+the fast corner gave the rest. The 45 power-up violations that each slow run
+of 1.3 showed (tile registers that the reset holds and
+``u_sort.beat_codes``) are gone on these layouts. Each run's
+``excused.txt`` lists the instances with their counts. In R18, on the
+layouts of 1.3, every run passed too, with 3,601 violations excused.
 
-From an empty build, with the layouts built, ``make gls`` took 4,591 s (77
-minutes) in R18, beside the sign-off runs and the drills, with the two
-``commit_reset`` runs (2,916 and 2,908 s) the longest. The runs of R17,
+From an empty build, with the layouts built, ``make gls`` took 4,824 s (80
+minutes) in R20, beside the sign-off runs and the drills, with the slow
+``commit_reset`` run (3,365 s) the longest; 4,591 s in R18. The runs of R17,
 twelve at a time beside other work, took as long. Made again with nothing
 changed, it redoes only the failed runs. It is not part of ``make ci``,
 whose runs would also have to build both layouts first. A failed run with a

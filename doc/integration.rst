@@ -102,10 +102,10 @@ west edges, since the macro's static drop was computed with each level fed
 over all of its TopMetal2 (top) or Metal5 (tile) straps.
 
 The IR-drop limit of 3% of the supply is shared between the levels, 1.5%
-each. The drops of the tile and of the macro add to 0.097% on ``VDD`` and
-0.093% on ``VSS`` (own check ``ir-sum``), at the power of the
-benches' workloads (83.2 mW for the macro). The chip's grid must keep its own drop to the macro's
-pins within the rest of the 3%.
+each. The drops of the tile and of the macro add to 0.116% on ``VDD`` and
+0.139% on ``VSS`` (own check ``ir-sum``, R20), at the power of the
+benches' workload (84.3 mW for the macro). The chip's grid must keep its
+own drop to the macro's pins within the rest of the 3%.
 
 Clocks
 ------
@@ -127,24 +127,31 @@ midway between early and late arrival).
      - Greatest (ns)
    * - ``clk``
      - slow
-     - 1.742
-     - 2.018
-     - 2.316
+     - 1.653
+     - 1.973
+     - 2.488
    * - ``clk``
      - fast
-     - 0.720
-     - 0.813
-     - 0.925
+     - 0.683
+     - 0.803
+     - 0.970
    * - ``ring_clk``
      - slow
-     - 1.613
-     - 1.819
-     - 1.914
+     - 1.579
+     - 1.812
+     - 1.904
    * - ``ring_clk``
      - fast
-     - 0.652
-     - 0.725
-     - 0.776
+     - 0.648
+     - 0.739
+     - 0.779
+
+These are release 1.4's figures (run R19). Each mean lies within 0.10 ns of
+release 1.3's (``clk`` 2.018 and 0.813 ns, ``ring_clk`` 1.819 and 0.725
+ns), so a chip balanced for 1.3 takes 1.4 with its tree unchanged. The
+greatest ``clk`` arrival at the slow corner rose from 2.316 ns: since 1.4
+the top's registers come 0.3 ns after the tiles' (specification, "Clock
+trees"), and every port budget counts from the mean.
 
 Port budgets
 ------------
@@ -299,8 +306,9 @@ directly on its flip-flops.
      - 1,300
      - the macro's ring flip-flops, then the ring chains of the four tiles
 
-The chains include the spare flip-flops (98 at the top, 68 in each tile),
-which shift like the others.
+The chains include the spare flip-flops (103 at the top, 69 in each tile),
+which shift like the others, those behind a spare clock gate too, since
+``scan_en`` opens it.
 
 The lengths are those that the own check ``scan-shift`` traced and shifted
 through the routed netlists. The SRAMs' BIST inputs are tied inactive
@@ -386,8 +394,10 @@ describes the stage in full.
    antennas are judged as for the level.
 
 The two drills of release 1.2 (``eco/halo_pass`` in the tile,
-``eco/frame_flag`` at the top) were made this way and signed off (R16).
-They do not ship.
+``eco/frame_flag`` at the top) were made this way and signed off (R16),
+and again on the layouts of release 1.4 (R19, R20), where ``frame_flag``
+takes a spare flip-flop behind a shut gate and opens it from the group's
+tie-high cell. They do not ship.
 
 Known limits
 ------------
@@ -400,10 +410,11 @@ Known limits
    * - Four of the tile's 30 drawn mutants survive its bench (bar 26). None
        changes the tile's ports.
      - R10
-   * - The placed cells come to 109,671 against about 84,000 in the
-       statement. The logic is 82,097 cells, the rest fanout trees, clock
-       trees, tie cells, hold buffers, antenna diodes and spare cells.
-     - R14
+   * - The placed cells come to 107,621 against about 84,000 in the
+       statement (109,671 in 1.3). The synthesized logic kept in the layouts
+       is 80,351 cells, the rest fanout trees, clock trees, tie cells, hold buffers, antenna
+       diodes and spare cells.
+     - R19
    * - The IR drop of each level is computed with its supply fed over all
        of its power pins, not from the chip's bumps.
      - R16

@@ -1,6 +1,360 @@
 Releases
 ========
 
+1.4
+---
+
+Release 1.4 is commit ``61f16ef``. ``make signoff`` at that commit, from
+an empty ``build/`` and an empty home folder, gave ``SIGNOFF PASS`` on ``ctp_tile`` (29 checks) and
+``ctp_core`` (31) at the ordinary and the release bars, and on both
+metal-only drills under their own configurations. All 28 gate-level runs
+passed and the three runs that must fail failed, the project's own checks
+passed, the 24 hand-off views were read back and the what-if runs reran
+174 of 174 inputs. It ended without error in 126 minutes (run R20,
+``runs/r20-release.rst``). The layouts were first built and recorded in
+R19 (``runs/r19-power-recovery.rst``), and R20 rebuilt them to the same
+hashes. Release 1.3 stays buildable from ``7cf87ec``: rebuilt in R19 with
+an empty build folder, its GDS, netlists and SPEF of both levels hash as in
+R18.
+
+The power target of this release is missed: the macro with its four tiles
+draws 84.30 mW on the bench's workload against at most 84.0 mW, 4.65 mW
+less than 1.3's 88.95 mW, with each level lower than in 1.3. It stands as a
+row in ``signoff/pending`` (below, "The power target"). Every other target
+holds as in 1.3.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 met every target and spent power and cells where the design
+does not need them. ``make power-classes`` (new) sums each level's
+sign-off power table and placed cells by class, unit and clock, and its
+figures for 1.3 (R18's tables) called for each change below. This is a
+change after RTL freeze, so each RTL change names the report behind it.
+
+RTL changes:
+
+- ``ctp_sort``, ``ctp_accept`` (2e5450c): clock gates through
+  ``ctp_clock_gate`` on the sort's record register (enable
+  ``start_line[6]``), each of the eight total Et slots and each of the
+  eight accept queue entries. R18's top power table: these 380 flip-flops
+  ran on the free-running clock at 4.6 to 5.7 uW each, with their enables
+  high in 19%, 2.4% and 1.5% of the workload's cycles. The units keep their
+  enable form under ``CLOCK_GATES = 0``, which their own unit benches
+  compile.
+- ``ctp_accept``, ``ctp_feeder`` (c2be0f3): clock gates on the window drop,
+  queue drop and framing error counts (48 flip-flops at 5.7 uW each, a
+  count in under 0.1% of cycles, R18). The gated total slots and queue
+  entries are held in registers of their own generate blocks: written from
+  eight processes, they had become memories with eight write clocks, which
+  the sign-off command's mutant prover cannot model. ``ctp_feeder`` gained
+  a ``scan_en`` input for its gate's test enable.
+- ``ctp_tile``, ``ctp_pe`` (33266eb): clock gates on flag G of each column
+  and on the copies of the thresholds. R18's tile power table: 28 G flags
+  at about 5.5 uW and 20 threshold flip-flops at 5.7 uW, enables high in
+  6% of cycles. Flag F stays, its enable being high in about half the
+  cycles. ``ctp_pe`` takes ``flag_g_clk`` in place of ``flag_g_load``.
+
+The specification now lists the gated and the ungated banks with the
+enable's share of cycles and why each ungated bank stays (section "Modes,
+scan and clock gating"). ``u_result_out.result_data`` loads in every
+traffic cycle and ``u_readout.readout_data`` reloads every cycle by
+construction, so neither is gated. Each gate's test enable is ``scan_en``,
+the chains still shift every flip-flop (``make scan-shift``), and the
+gate-level reset groups name the new registers and gates
+(``tb/gls/reset_groups.tsv``, changed for the new register names only).
+
+Layout changes:
+
+- Spare flip-flops off the running clock (8dfd457, 7a9a791, DR27). Each
+  spare group's ``clk`` flip-flops are clocked through a clock gate of the
+  group, whose ``GATE`` is held low by the first spare's ``Q`` and whose
+  ``SCE`` is ``scan_en``, so the chains still shift them; the
+  ``ring_clk`` spares, at 20 MHz, keep their clock. One of each group's tie
+  cells is a tie-high. The ECO stage counts a spare behind a shut gate fed
+  from ``clk`` as a ``clk`` spare and, taking it, opens the gate by a new
+  net from the group's tie-high cell to ``GATE``, and lists it; the
+  wrong-reset bad input still stops the patch. The integration notes' ECO
+  procedure says what a change must connect.
+- Shared tie cells at the SRAMs (0baacca, 5131b21, DR29). Each SRAM's tied
+  inputs of one polarity are cut into runs of at most eight adjacent pins,
+  each with one tie cell placed across from the run's middle, fixed and
+  held from repair, every pin within 80 um (72.3 um measured): 108 tie
+  cells where 1.3 placed 804. The first try's failure in R10 came from the
+  router's repair, which gives every tied block input a tie cell of its own
+  and flags a held net with more pins.
+- The SRAMs' clock planned from their paths (634dc80, 5f4b029, DR28). The
+  SRAM clock pins aim at the top registers' mean less 0.25 ns at the slow
+  corner, each timed at its pin over the nearest candidate nets; they come
+  0.11 to 0.40 ns ahead at the slow corner and 0.05 to 0.16 ns at the fast
+  one, where 1.3 had them 0.09 to 0.20 ns behind. The advance is bounded by
+  the SRAM input paths: the layout study's table gains their worst slack,
+  +1.152, +0.738 and +0.851 ns in the three layouts (R19), where the
+  buffers-at-pins layout's worst path of all is an SRAM address.
+- Clock roots (634dc80, DR30). The chain from each clock pin to the first
+  branching is set to full drive after the tree: the builder had sized
+  ``ring_clk``'s root down to ``inv_2`` and ``inv_4`` in one layout, which
+  put every ring register 0.26 ns later.
+- The tile's tree is built without reading the data paths (6697844), so
+  that its port registers stay at the clock's mean; the timing-driven tree
+  put them 0.14 ns late at the fast corner, and 470 hold buffers took the
+  tile's routed utilization to 60.2%.
+- The tile's core is held at 1.3's 1146.72 x 638.82 um (a3d5366): with the
+  gates its cells alone gave a core one site narrower, and 263 tile pins
+  and the top's outline moved. ``make lef-compare`` reads both levels'
+  abstracts as 1.3's: the same size and every pin's direction, use and
+  shapes (R19).
+- ECO stage: its limits repair uses no ``sg13g2_buf_1`` on the routed
+  database (3835f41), it reads the slow corner's scaled extraction as the
+  finish stage and sign-off do (1be14f3), and an input that timing repair
+  left without its port buffer gets one again (5b1d2ef).
+- Hand-off: the constraints are resolved in OpenSTA on the hand-off
+  netlist (dcdb9c4), since the layout's timer credits reconvergence at an
+  output's reference pin differently and the fast corner's read-back
+  failed by 17 ps.
+
+Repair margins. The top repairs setup to 0.8 ns after the tree and at
+global route, and to 0.7 ns on the extracted routes, as in 1.3. With the
+study's worst layout now at +0.738 ns, a trial at 0.65 and 0.6 ns gave
+87.309 mW for the macro against 87.322 mW on the same intermediate layout
+(R19), 0.013 mW, so the margins stay.
+
+Clock trees and insertion (G4, DR30). The macro's mean insertion stays
+within 0.10 ns of 1.3's at each clock and corner (own check
+``clock-report``, read flat), so the chip's tree needs no change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - 1.3 least, mean, greatest (ns)
+     - 1.4 least, mean, greatest (ns)
+     - Mean moved (ns)
+   * - ``clk``, slow
+     - 1.742, 2.018, 2.316
+     - 1.653, 1.973, 2.488
+     - -0.045
+   * - ``clk``, fast
+     - 0.720, 0.813, 0.925
+     - 0.683, 0.803, 0.970
+     - -0.010
+   * - ``ring_clk``, slow
+     - 1.613, 1.819, 1.914
+     - 1.579, 1.812, 1.904
+     - -0.007
+   * - ``ring_clk``, fast
+     - 0.652, 0.725, 0.776
+     - 0.648, 0.739, 0.779
+     - +0.014
+
+The spread of ``clk`` at the slow corner grew from 0.57 to 0.84 ns: the
+top's registers come at 2.23 ns on the mean, the tiles' at 1.91 to 1.95
+ns, and the tile's own spread grew from 0.23 to 0.44 ns with its gated
+branches. Every port budget counts from the mean, and flat timing across
+the tile boundary passes (+0.594 ns setup, +0.028 ns hold).
+
+Power and cells by class
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-classes`` on the sign-off power tables (the ``workload`` run at
+the typical corner, ``[power]`` as in 1.3) and the routed layouts: 1.3 from
+R18's tables, 1.4 from R19's, which R20 repeats. The budget is the
+specification's (section "Power"). Cells are a tile's and the top's own,
+fill left out; the macro's power counts four tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.3 tile, cells and mW
+     - 1.3 top, cells and mW
+     - 1.3 macro, mW
+     - Budget, mW
+     - 1.4 tile, cells and mW
+     - 1.4 top, cells and mW
+     - 1.4 macro, mW
+   * - Flip-flops, free-running clock
+     - 330, 2.252
+     - 1,541, 9.909
+     - 18.916
+     - 15.40
+     - 282, 1.991
+     - 1,113, 7.688
+     - 15.652
+   * - Flip-flops, gated clock
+     - 3,700, 5.594
+     - 970, 1.031
+     - 23.406
+     - 24.38
+     - 3,748, 5.652
+     - 1,398, 1.807
+     - 24.416
+   * - Clock gates
+     - 43, 0.154
+     - 10, 0.028
+     - 0.645
+     - 0.85
+     - 51, 0.177
+     - 30, 0.075
+     - 0.783
+   * - Clock trees
+     - 760, 3.328
+     - 538, 4.727
+     - 18.040
+     - 16.86
+     - 798, 3.174
+     - 617, 4.470
+     - 17.168
+   * - SRAMs
+     - 0, 0
+     - 6, 8.278
+     - 8.278
+     - 8.28
+     - 0, 0
+     - 6, 8.283
+     - 8.283
+   * - Logic
+     - 13,494, 2.012
+     - 8,510, 1.734
+     - 9.783
+     - 9.78
+     - 13,429, 2.023
+     - 7,770, 1.707
+     - 9.798
+   * - Repair buffers and remapped gates
+     - 2,416, 1.183
+     - 3,131, 2.552
+     - 7.282
+     - 7.04
+     - 2,270, 1.146
+     - 2,730, 2.401
+     - 6.983
+   * - Hold buffers
+     - 165, 0.015
+     - 507, 0.114
+     - 0.173
+     - 0.10
+     - 202, 0.012
+     - 332, 0.076
+     - 0.124
+   * - Port buffers
+     - 328, 0.077
+     - 326, 0.248
+     - 0.555
+     - 0.56
+     - 328, 0.092
+     - 328, 0.243
+     - 0.613
+   * - Spare flip-flops
+     - 68, 0.347
+     - 98, 0.476
+     - 1.865
+     - 0.20
+     - 69, 0.015
+     - 103, 0.035
+     - 0.095
+   * - Other spare cells (1.4: with their clock gates)
+     - 464, 0
+     - 1,014, 0
+     - 0
+     - 0
+     - 522, 0.057
+     - 1,106, 0.156
+     - 0.386
+   * - Tie cells at the SRAM pins
+     - 0, 0
+     - 804, 0
+     - 0
+     - 0
+     - 0, 0
+     - 108, 0
+     - 0
+   * - Other tie cells, scan enable tree, diodes
+     - 1,043, 0
+     - 978, 0
+     - 0
+     - 0
+     - 1,052, 0
+     - 982, 0
+     - 0
+   * - Total, fill left out
+     - 22,811, 14.962
+     - 18,433, 29.096
+     - 88.945
+     - 83.45
+     - 22,751, 14.340
+     - 16,623, 26.941
+     - 84.301
+
+Placed cells over all levels, without fill, SRAMs and the tiles' instances,
+fall from 109,671 to 107,621 (4 x 22,751 + 16,617), and the tie cells at the
+SRAM pins from 804 to 108. Against the budget the macro is 0.85 mW over:
+the free-running flip-flops by 0.25 mW (the budget took 5.7 uW for each
+flip-flop moved behind a gate, and the 476 moved drew 5.2 to 5.4 uW on the
+free-running clock), the clock trees by
+0.31 mW (the tile's tree, see below), and the spares by 0.28 mW, since each
+spare clock gate's clock pin and the leaf that drives it draw about 2 uW,
+which the budget did not count. The repair and hold buffers came in under
+budget. The top's hold buffers fell from 507 to 332: the SRAM clock's
+advance, bounded by the SRAM input paths, is 0.05 to 0.16 ns at the fast
+corner, less than the SRAMs' hold time of up to 0.36 ns there, so chains
+into the write data stay (the worst hold at the top is into
+``u_latency_buffer.g_sram[3]``'s write data, +0.050 ns).
+
+The clock trees at each level, before and after (clock report and
+``make power-classes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.3
+     - 1.4
+   * - Tile ``clk`` insertion, slow: least, mean, greatest (ns)
+     - 1.247, 1.377, 1.477
+     - 1.160, 1.417, 1.596
+   * - Tile ``clk`` insertion, fast (ns)
+     - 0.490, 0.538, 0.579
+     - 0.464, 0.549, 0.609
+   * - Tile tree cells and power (both clocks)
+     - 760, 3.328 mW
+     - 798, 3.174 mW
+   * - Top ``clk`` insertion at its own registers, slow (ns)
+     - 1.835, 2.119, 2.316
+     - 2.141, 2.232, 2.488
+   * - Top ``clk`` at the tiles' clock pins, slow (ns)
+     - 0.579 to 0.805
+     - 0.587 to 0.626
+   * - Top tree cells and power (both clocks)
+     - 538, 4.727 mW
+     - 617, 4.470 mW
+
+The power target
+~~~~~~~~~~~~~~~~
+
+The target of at most 84.0 mW is missed by 0.30 mW. The tile's clock tree
+(3.17 mW a tile, 4 times over) is what limits it, since the
+recoveries that the plan named (the top's gates, the spares, the hold
+buffers) are in. Three attempts at the tile's tree, each on the full
+layout:
+
+- Built against the data paths (the tree builder's default): 82.44 mW for
+  the macro (tile 13.90 mW), but the feed port registers came 0.14 ns late
+  at the fast corner, 470 hold buffers went into ``beat_data``, and the
+  routed cells filled 60.2% of the tile's core, outside the specification's
+  58% with its two points. A skew bound of 0.1 ns gave 60.1%.
+- Built without the data paths: 84.30 mW, every other target met. This
+  ships.
+- Without the data paths and with ``sg13g2_buf_4`` as the cluster buffer:
+  about 83.6 mW (tile 14.17 mW), but the mean insertion at the slow corner
+  moved by +0.114 ns for ``clk`` and -0.133 ns for ``ring_clk``, outside the
+  0.10 ns that the chip's tree relies on (G4).
+
+Run: R19 (layouts, records, study, classes) and R20 (``make signoff``), CI
+on a fresh clone. Not run: the typical corner at gate level, the tile alone
+and the drills at gate level.
+
+
 1.3
 ---
 

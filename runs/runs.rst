@@ -486,3 +486,39 @@ not reached.
      - -
      - -
      - -
+   * - R20
+     - tile
+     - release sign-off, PASS at both bars (layout of R19, byte for byte)
+     - +0.696
+     - 0
+     - +0.051
+     - -
+     - 0
+     - 438,838
+   * - R20
+     - top
+     - release sign-off, PASS at both bars; 84.301 mW, power target missed (pending)
+     - +1.003
+     - 0
+     - +0.050
+     - -
+     - 0
+     - 299,813
+   * - R20
+     - both drills
+     - halo_pass and frame_flag SIGNOFF PASS
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - R20
+     - both levels, gate-level runs at the slow and fast corners
+     - 28 of 28 runs pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
