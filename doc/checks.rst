@@ -241,6 +241,20 @@ copy of the tile's table without the ``switching_w`` column and on one with
 an instance renamed. On the tables of R18 it failed on both, the second
 with one instance only in the table and one only in the layout.
 
+Outline and pins against a release
+----------------------------------
+
+``make lef-compare LEF_BASE=FOLDER`` reads each level's abstract and the one
+in another build folder, such as the last release's rebuilt from its
+commit, and compares the macro's size and origin and each pin's direction,
+use and port shapes (layers, rectangles, polygons). Antenna figures,
+obstructions and the order of pins are left out. It prints what differs and
+fails on any difference, and with an exit of 2 on a file that it cannot
+read or a missing ``LEF_BASE``. On R19 it read both levels as release 1.3's
+(334 and 362 pins); a copy of the tile's abstract with ``code_data[0]``
+moved by 0.48 um failed with that one pin. It is run by hand, since it needs
+the other build, and is not part of ``make ci`` or ``make signoff``.
+
 Gate-level runs with the timer's delays
 ---------------------------------------
 

@@ -119,7 +119,7 @@ study's worst layout now at +0.738 ns, a trial at 0.65 and 0.6 ns gave
 87.309 mW for the macro against 87.322 mW on the same intermediate layout
 (R19), 0.013 mW, so the margins stay.
 
-Clock trees and insertion (G4, DR30). The macro's mean insertion stays
+Clock trees and insertion (DR30). The macro's mean insertion stays
 within 0.10 ns of 1.3's at each clock and corner (own check
 ``clock-report``, read flat), so the chip's tree needs no change:
 
@@ -348,7 +348,7 @@ layout:
 - Without the data paths and with ``sg13g2_buf_4`` as the cluster buffer:
   about 83.6 mW (tile 14.17 mW), but the mean insertion at the slow corner
   moved by +0.114 ns for ``clk`` and -0.133 ns for ``ring_clk``, outside the
-  0.10 ns that the chip's tree relies on (G4).
+  0.10 ns that the chip's tree relies on (DR30).
 
 Run: R19 (layouts, records, study, classes) and R20 (``make signoff``), CI
 on a fresh clone. Not run: the typical corner at gate level, the tile alone
