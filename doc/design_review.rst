@@ -352,7 +352,8 @@ the test or run that now covers the finding.
        to ``GATE``, and lists it. A new register that no spare's clock fits
        is told apart from one whose reset none has.
      - Both drills' SIGNOFF PASS on the 1.4 layouts, and the wrong-reset
-       bad input, which still stops the patch (R20).
+       bad input, which still stops the patch (drills in R20; the bad input run
+       on the 1.4 layouts, ``eco/README.rst``, "Checks of the stage").
    * - DR28
      - Review of the release 1.4 plan. An earlier SRAM clock takes time from
        the SRAMs' address and select paths. The read select from
@@ -366,7 +367,7 @@ the test or run that now covers the finding.
        study leaves above the project margin (+0.974 ns less 0.60 ns). The layout study's table
        gains the worst SRAM input slack of each layout, which must keep
        0.60 ns. The chains that remain are on the write data.
-     - ``make layout-study`` (R19, R20), hold at both corners at sign-off.
+     - ``make layout-study`` (R19), hold at both corners at sign-off (R19, R20).
    * - DR29
      - Review of the release 1.4 plan. One tie cell for each eight tied SRAM
        inputs split by polarity needs 108 cells when groups stay at one
