@@ -352,8 +352,9 @@ the test or run that now covers the finding.
        to ``GATE``, and lists it. A new register that no spare's clock fits
        is told apart from one whose reset none has.
      - Both drills' SIGNOFF PASS on the 1.4 layouts, and the wrong-reset
-       bad input, which still stops the patch (drills in R20; the bad input run
-       on the 1.4 layouts, ``eco/README.rst``, "Checks of the stage").
+       bad input, which still stops the patch (drills in R20; the bad input was
+       run on the first layouts with spare clock gates, not again on the
+       released ones, ``eco/README.rst``, "Checks of the stage").
    * - DR28
      - Review of the release 1.4 plan. An earlier SRAM clock takes time from
        the SRAMs' address and select paths. The read select from
