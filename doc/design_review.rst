@@ -351,8 +351,10 @@ the test or run that now covers the finding.
        group's tie-high cell (one of the group's tie cells is now a tie-high)
        to ``GATE``, and lists it. A new register that no spare's clock fits
        is told apart from one whose reset none has.
-     - Both drills' SIGNOFF PASS on the 1.4 layouts, and the wrong-reset
-       bad input, which still stops the patch (drills in R20; the bad input was
+     - Both drills' SIGNOFF PASS on the 1.4 layouts (R20; ``frame_flag``
+       with its goal ``cells_added`` raised to 1 for the tie-high cell, and
+       open under the goal of 0 in R21, a row in ``signoff/pending``), and
+       the wrong-reset bad input, which still stops the patch (the bad input was
        run on the first layouts with spare clock gates, not again on the
        released ones, ``eco/README.rst``, "Checks of the stage").
    * - DR28

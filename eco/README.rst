@@ -49,9 +49,9 @@ from the level's. Its files and design description point into
 ``build/eco/NAME``. Its ``[frozen]`` table compares the layout with the
 level's routed DEF and keeps ``base_layers``, ``pins`` and ``outline``, and
 its goals allow no cell of the base to be added, removed, resized or moved
-(``frame_flag`` allows the one tie-high cell whose first connection opens a
-spare clock gate, since the figure counts such a cell as added; see its
-record).
+(on the layouts of 1.4 ``frame_flag`` misses that goal by the one tie-high
+cell whose first connection opens a spare clock gate, which the figure
+counts as added; a row in ``signoff/pending`` lists it, see its record).
 
 Flow
 ----

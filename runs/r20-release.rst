@@ -42,6 +42,8 @@ status 0 in 7,567 s (126 minutes).
 The record check of each level and drill compared its figures with those
 of R19 and passed (19 of 19 items at the top). The frame_flag drill passed
 its goals with ``cells_added`` at most 1 (``eco/frame_flag/README.rst``).
+That goal was put back to 0 after this run, and the drill is open under it
+(R21).
 The power check took each tile at the 14.34 mW of its own run, and the top
 with its four tiles came to 84.301 mW, the figure of the pending row
 ``power-target``, which no check of the sign-off command judges. The

@@ -522,3 +522,12 @@ not reached.
      - -
      - -
      - -
+   * - R21
+     - top, frame_flag drill with its goal cells_added back at 0
+     - SIGNOFF OPEN: goals, cells_added 1 (the spare tie-high cell), a row in signoff/pending
+     - +1.003
+     - 0
+     - +0.051
+     - -
+     - 0
+     - 299,813

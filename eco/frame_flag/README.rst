@@ -187,8 +187,14 @@ which holds every cell of the base with its place, fill included, and the
 cell lists of the base and the change are the same 108,545 instances. The
 figure counts a cell that has no connected pin in the start as added once
 it gains one, and the tie-high cell that opens the gate has its output open
-in the base, as the ECO procedure of the integration notes has it. The
-drill's goal for ``cells_added`` is therefore 1, the tie-high cell, and the
-others stay at 0. ``signoff run eco/frame_flag/ctp_core.toml --record``
-wrote the drill's figures (power 84.313 mW, setup +1.0025 ns, hold
-+0.0514 ns), and the release run R20 signs it off under this goal.
+in the base, as the ECO procedure of the integration notes has it.
+``signoff run eco/frame_flag/ctp_core.toml --record`` wrote the drill's
+figures (power 84.313 mW, setup +1.0025 ns, hold +0.0514 ns).
+
+The release run R20, at ``61f16ef``, signed the drill off with its goal for
+``cells_added`` raised to 1 for that cell. The goal is back at 0, since
+raising it loosened the drill's own check, and the miss stands as the row
+``ctp_core-frame_flag:goals:cells_added`` in ``signoff/pending``: the drill
+gives ``SIGNOFF OPEN`` (run R21). A named net on each spare tie-high
+cell's output in the base layout would give the cell a connection in the
+start and keep the goal at 0; that needs a new layout of both levels.

@@ -18,14 +18,10 @@ start = "$build/ctp_core/final.def"
 keep = ["base_layers", "pins", "outline"]
 reason = "the change is made on spare cells and in the metal above them"
 
-# own targets: no cell of the base added, removed, resized or moved. [frozen] base_layers holds
-# every cell of the base, fill included, in its place, so no instance can be added. The figure
-# cells_added counts a cell with no connected pin in the start as added once it is connected:
-# the change opens its spare flip-flop's clock gate from the group's tie-high cell, whose output
-# is open in the base (the ECO procedure of the integration notes), so that one cell counts.
+# own targets: no cell of the base added, removed, resized or moved
 [[goal]]
 figure = "cells_added"
-max = 1
+max = 0
 
 [[goal]]
 figure = "cells_removed"
