@@ -200,21 +200,19 @@ module ctp_config
   assign tower_mask = switch_now ? pending_config[GRID_TOWERS-1:0] : shadow_mask;
 
   // status capture
+  // No reset, so that a core reset never changes the bus while ring_clk may load it.
+  // The ring reads it only after commit_ack, which rises after a capture.
   logic status_clk;
 
   ctp_clock_gate u_status_gate (
     .clk(clk),
-    .enable(capture | ~rst_n),
+    .enable(capture),
     .test_enable(scan_en),
     .gated_clk(status_clk)
   );
 
-  always_ff @(posedge status_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      status_capture <= '0;
-    end else begin
-      status_capture <= {queue_drops, window_drops, frame_errors, event_number, switch_event};
-    end
+  always_ff @(posedge status_clk) begin
+    status_capture <= {queue_drops, window_drops, frame_errors, event_number, switch_event};
   end
 
 endmodule

@@ -53,20 +53,24 @@ module ctp_core
   // resets
   logic core_rst_n;
   logic ring_reset_n;
+  logic ring_first_rst_n;
   logic core_ring_rst_n;
+  logic core_ring_first_rst_n;
 
   ctp_reset_sync u_core_reset (
     .clk(clk),
     .async_rst_n(rst_n),
     .test_mode(test_mode),
-    .rst_n(core_rst_n)
+    .rst_n(core_rst_n),
+    .first_rst_n()
   );
 
   ctp_reset_sync u_ring_reset (
     .clk(ring_clk),
     .async_rst_n(ring_rst_n),
     .test_mode(test_mode),
-    .rst_n(ring_reset_n)
+    .rst_n(ring_reset_n),
+    .first_rst_n(ring_first_rst_n)
   );
 
   // the core reset also reaches the commit handshake on ring_clk
@@ -74,7 +78,8 @@ module ctp_core
     .clk(ring_clk),
     .async_rst_n(rst_n),
     .test_mode(test_mode),
-    .rst_n(core_ring_rst_n)
+    .rst_n(core_ring_rst_n),
+    .first_rst_n(core_ring_first_rst_n)
   );
 
   // feeder
@@ -146,18 +151,22 @@ module ctp_core
 
   // ring
   logic tile_shift;
+  logic tile_ring_rst_n;
   logic [4:0] tile_ring;
 
   ctp_ring u_ring (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_reset_n),
+    .ring_first_rst_n(ring_first_rst_n),
     .core_rst_n(core_ring_rst_n),
+    .core_first_rst_n(core_ring_first_rst_n),
     .scan_en(scan_en),
     .ring_shift(ring_shift),
     .ring_update(ring_update),
     .ring_in(ring_in),
     .ring_out(ring_out),
     .tile_shift(tile_shift),
+    .tile_keep(tile_ring_rst_n),
     .ring_commit(ring_commit),
     .tile_ring_in(tile_ring[0]),
     .tile_ring_out(tile_ring[4]),
@@ -178,7 +187,7 @@ module ctp_core
     .clk(clk),
     .rst_n(core_rst_n),
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_reset_n),
+    .ring_rst_n(tile_ring_rst_n),
     .feed_valid(feed_valid[0]),
     .feed_start(feed_start[0]),
     .feed_data(feed_data),
@@ -200,7 +209,7 @@ module ctp_core
     .clk(clk),
     .rst_n(core_rst_n),
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_reset_n),
+    .ring_rst_n(tile_ring_rst_n),
     .feed_valid(feed_valid[1]),
     .feed_start(feed_start[1]),
     .feed_data(feed_data),
@@ -222,7 +231,7 @@ module ctp_core
     .clk(clk),
     .rst_n(core_rst_n),
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_reset_n),
+    .ring_rst_n(tile_ring_rst_n),
     .feed_valid(feed_valid[2]),
     .feed_start(feed_start[2]),
     .feed_data(feed_data),
@@ -244,7 +253,7 @@ module ctp_core
     .clk(clk),
     .rst_n(core_rst_n),
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_reset_n),
+    .ring_rst_n(tile_ring_rst_n),
     .feed_valid(feed_valid[3]),
     .feed_start(feed_start[3]),
     .feed_data(feed_data),

@@ -2,7 +2,8 @@ module ctp_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
   input  logic test_mode,
-  output logic rst_n
+  output logic rst_n,
+  output logic first_rst_n
 );
 
   logic stage1;
@@ -20,5 +21,9 @@ module ctp_reset_sync (
 
   // test bypass so that scan controls every reset pin
   assign rst_n = test_mode ? async_rst_n : stage2;
+
+  // for a register without a reset that takes the assertion at an edge and the
+  // release at the same edge as stage2
+  assign first_rst_n = test_mode ? async_rst_n : stage1;
 
 endmodule

@@ -17,9 +17,9 @@ module ctp_tile_ring
   logic clear;
   logic segment_clk;
 
-  // The segment has no asynchronous reset. The ring reset clears it only while no
-  // commit is pending, so that a commit keeps the data it started with.
-  assign clear = !ring_rst_n && !ring_commit;
+  // The segment has no asynchronous reset. ring_rst_n comes from a ring_clk
+  // register at the top that already holds it high during a commit.
+  assign clear = !ring_rst_n;
 
   ctp_clock_gate u_segment_gate (
     .clk(ring_clk),
