@@ -493,13 +493,15 @@ and it has shifted out its previous contents, first bit first.
 Commit
 ~~~~~~
 
-At a rising edge with ``ring_update`` high a commit starts, after the shift
-of that edge if ``ring_shift`` is high too. The commit is a four-phase
-handshake between ``ctp_ring`` on ``ring_clk`` and ``ctp_config`` on
-``clk``:
+A rising edge with ``ring_update`` high takes an update, after the shift
+of that edge if ``ring_shift`` is high too. From that edge on ``ctp_ring``
+ignores ``ring_shift`` and ``ring_update`` and drives ``ring_out`` high, and
+at the next edge the commit starts, unless a reset sampled at the update's
+edge forbids it (section "Resets"). The commit is a four-phase handshake
+between ``ctp_ring`` on ``ring_clk`` and ``ctp_config`` on ``clk``:
 
-#. ``ctp_ring`` raises the level ``ring_commit``. From then on it ignores
-   ``ring_shift`` and ``ring_update`` and drives ``ring_out`` high.
+#. ``ctp_ring`` raises the level ``ring_commit``, one edge after the
+   update.
 #. ``ctp_config`` synchronizes ``ring_commit``, waits four more cycles so
    that every tile's own synchronizer has settled, and chooses the switching
    event ``N``, the next event whose beat 0 arrives.
@@ -544,18 +546,18 @@ Core reset (``rst_n``)
    latency buffer's bookkeeping (no record counts as written), the accept
    queue and the FIFO, clears the status counters and the event number, and
    loads the default configuration into the shadow registers.
-   ``result_valid`` and ``readout_valid`` are low during the reset. The ring
-   keeps its contents. A commit in progress is abandoned: ``ring_commit``
-   and the handshake on ``ring_clk`` take the core reset through a
-   synchronizer of their own, so ``ring_commit`` falls as soon as ``rst_n``
-   is asserted, and no status is captured. A ``ring_update`` starts a commit
-   again from the third ``ring_clk`` edge at which ``rst_n`` is sampled high.
-   After a core reset, however short, the core therefore
-   never sees a ``ring_commit`` raised before it, and every tile holds the
-   default configuration until the next commit.
+   ``result_valid`` and ``readout_valid`` are low during the reset. The
+   configuration segments of the ring keep their contents. The status
+   segment holds the core's status, so it is cleared and reads 0 after the
+   reset, in step with the counters that it reports. A commit in progress
+   is abandoned: ``ring_commit`` falls as soon as ``rst_n`` is asserted, no
+   status is captured, and the ring's handshake is cleared at a ``ring_clk``
+   edge. After a core reset, however short, the core therefore never sees a
+   ``ring_commit`` raised before it, and every tile holds the default
+   configuration until the next commit.
 
 Ring reset (``ring_rst_n``)
-   Clears every ring bit and ends ``ring_out`` at 0, while no commit is in
+   Clears every ring bit and holds ``ring_out`` at 0, while no commit is in
    progress. During a commit the ring bits and the handshake are left alone,
    so the commit completes with the data it started with, and the reset takes
    effect when the commit ends if it is still asserted then. The core keeps
@@ -565,9 +567,84 @@ Ring reset (``ring_rst_n``)
 Power-up
    Both resets must be asserted together at power-up, when ``ring_commit``
    and the ring bits can hold any value. The core reset clears
-   ``ring_commit`` and the handshake at once, so the ring reset then clears
-   every ring bit on the following ``ring_clk`` edges, and the core starts
-   with the default configuration, whatever state the ring powered up in.
+   ``ring_commit`` and the handshake, so the ring reset then clears every
+   ring bit by the third ``ring_clk`` edge, and the core starts with the
+   default configuration, whatever state the ring powered up in.
+   ``ring_out`` is 0 from the assertion.
+
+Resets on the ring clock
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both resets fall at any phase of ``ring_clk``. Inside ``ctp_ring`` each is
+sampled by one register without a reset, ``keep`` for the ring reset and
+``core_ok`` for the core reset, and every register input and clock-gate
+enable of the ring, in the top and in the four tiles, reads the resets only
+through these two. A fall therefore acts at a ``ring_clk`` edge, the same
+edge for every segment. ``keep`` is held high while a commit runs, and
+drives the tiles' ``ring_rst_n`` inputs, so the tiles clear their segments
+at the same edge as the top. Only three places take a reset between edges,
+and none of them feeds the ring's logic: ``ring_commit`` and the busy flag
+of ``ring_out`` take the core reset's clear, so that the core sees
+``ring_commit`` fall at once, and ``ring_out`` is masked by both released
+resets.
+
+In the table, edge S is the first ``ring_clk`` edge that samples the
+reset's fall and edge R the first edge that samples its rise. Where the
+fall comes within the sampling register's setup and hold window, either
+that edge or the next is edge S, and the outcome is one of the two rows
+that follow, never a mix of them, since every segment reads the same
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``ring_rst_n`` falls, no commit in progress
+     - a shift at edge S still moves the ring, and every ring bit is
+       cleared at S + 1 and at each edge while the reset is sampled low.
+       An update at S starts no commit. An update at S - 1 starts its
+       commit at S, which then completes, and the reset acts when it ends.
+   * - ``ring_rst_n`` falls during a commit
+     - no effect until the commit ends. If the reset is still sampled low
+       at the edge that lowers ``ring_commit``, every ring bit is cleared
+       from the next edge, including the status just loaded.
+   * - ``ring_rst_n`` rises
+     - ``keep`` rises at R + 1. The first shift or update is taken at
+       R + 2, the third edge that samples the reset high, as before, and a
+       commit from that update starts at R + 3.
+   * - ``rst_n`` falls, no commit in progress
+     - the status segment is cleared at S + 1 and held at 0 while the reset
+       is sampled low. The configuration segments keep their contents and
+       still shift. An update at S or later starts no commit.
+   * - ``rst_n`` falls during a commit, or one edge after an update
+     - ``ring_commit`` falls within 6.8 ns of the fall. The handshake is
+       cleared at S + 1, so the commit is abandoned and never resumes. The
+       ring ignores ``ring_shift`` until S + 1, and with ``ring_shift`` high
+       every segment shifts together from S + 2. The configuration
+       segments hold what they held at S + 1, apart from those shifts, and
+       the status segment is cleared at S + 1.
+   * - ``rst_n`` falls during a commit with ``ring_rst_n`` sampled low
+     - as the row above, and ``keep`` samples the ring reset at S + 1. If
+       it is sampled low there, every segment of the top and the four tiles
+       is cleared from S + 2, else none is.
+   * - ``rst_n`` pulses during a commit, shorter than a ``ring_clk`` cycle
+     - as a longer core reset. ``ring_commit`` falls at once, ``ctp_config``
+       is reset and never applies the commit, and ``core_ok`` is low for
+       at least one edge, so the ring's handshake is cleared too.
+   * - ``rst_n`` rises
+     - ``core_ok`` rises at R + 1. The status segment shifts again from
+       R + 2, where an update is first taken, and its commit starts at
+       R + 3.
+
+Release 1.4 formed the ring's clear and the enables of its shifts and
+updates from the released resets and from registers that the core reset
+clears, so a fall reached them at its own phase. A ring reset at the edge
+that took an update could start a commit on a partly cleared ring, and a
+core reset during a commit could change the segments' clock-gate enables
+within a cycle, or clear some tiles' segments and keep others. Sampling
+each reset once removes these cases, at the cost of the edge by which the
+commit now starts after the update.
 
 Reset assertion at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -592,11 +669,9 @@ their timing is given from the fall at the port.
      - 0 within 6.8 ns, as ``result_*``
      - unchanged
    * - ``ring_out``
-     - the busy flag is cleared within 6.8 ns, so ``ring_out`` shows the
-       first status bit from then on
-     - 0 after the second rising ``ring_clk`` edge after the fall at the
-       latest, or, during a commit, after the second edge after the commit
-       ends
+     - 0 within 6.8 ns, and 0 after the release until a shift brings a
+       ring bit out, since the status segment is cleared
+     - 0 within 6.8 ns, or, during a commit, from the end of the commit
    * - ``scan_out``
      - no meaning in ``func``; the chains whose last register has a reset
        show 0 within 6.8 ns
@@ -607,9 +682,9 @@ The bound of 6.8 ns is the slow corner's latest path from the fall of
 register's clear to its port, 6.128 ns (``result_data``, run R17), with a
 margin of 0.6 ns, rounded up to a tenth. At the fast corner the same path
 takes 2.404 ns. It includes the 5% on-chip variation but not the wire from
-the macro's pin to the receiver. No path from ``ring_rst_n`` to an output
-passes through a clear: the ring bits take that reset at a ``ring_clk``
-edge, and the busy flag takes only the core reset.
+the macro's pin to the receiver. The path from ``ring_rst_n`` to
+``ring_out`` passes through the ring reset synchronizer's clear and the
+mask of ``ring_out``, and is shorter.
 
 Since 6.8 ns is shorter than a period of ``clk``, at most one receiving edge
 falls between the fall of ``rst_n`` and the bound. At that edge the
@@ -635,9 +710,8 @@ has reached the port's registers can still take a transfer. The clear
 then empties it, with every count that it touched, so either way no
 transfer counts as accepted while the logic behind the port is in reset.
 No record, accept, drop or framing error is counted for it, and no
-status field holds it. The status segment in the ring keeps the values
-captured by the last completed commit, since the core reset does not
-reach it.
+status field holds it. The status segment in the ring is cleared by the
+core reset, since the counters that it reports are.
 
 Most datapath registers have no reset. Their contents are don't-care from
 the fall of a reset until they are written again, since each group is read
