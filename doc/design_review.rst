@@ -408,6 +408,57 @@ the test or run that now covers the finding.
        from the 1.3 breakdown, which the release compares.
      - The sign-off power runs of both levels and ``make power-classes``
        (R20).
+   * - DR32
+     - Review of the release 1.5 plan. A ring reset timed by a ``ring_clk``
+       register acts one edge later than 1.4's combinational clear. In the
+       bench's ring reset test the reset falls 12 ns after an edge and
+       ``ring_update`` rises at the falling edge, so the next edge samples
+       both: the update is taken, the commit applies the ring, and a port
+       has accepted a transfer while the logic behind it was in reset. At
+       power-up ``ring_out`` shows the power-up status bit at the first
+       falling edge.
+     - high
+     - An update is held one edge in ``request`` and the commit starts only
+       if ``keep`` still allows it, ``ring_out`` is masked by both released
+       resets, and the first transfer after a release stays at the third
+       edge that samples the reset high. Every outcome that changed is
+       restated in the specification (section "Resets on the ring clock"),
+       and each bench check that followed 1.4 checks the restated outcome.
+     - Bench runs ``+test=ring_reset``, ``+test=ring_reset_commit`` and
+       ``+test=core_reset`` with the cycle-level cases, and the gate-level
+       race runs at both corners (R22, R23).
+   * - DR33
+     - Review of the release 1.5 plan. A rule that lets a reset reach a
+       gate enable through any ``ring_clk`` register is met by 1.4, whose
+       races pass through the asynchronous clears of ``u_ring_reset``,
+       ``u_core_ring_reset``, ``busy`` and ``ring_commit``. With the fix
+       made only in ``ctp_ring``, each tile still forms its clear from its
+       ``ring_rst_n`` and ``ring_commit`` pins, so a core reset during a
+       commit with the ring reset applied can clear tile 0 and keep tile 3.
+       Timing the pins inside each tile clears a tile during a commit that
+       the top has started, and a ``ring_commit`` that falls late lets
+       ``ctp_config`` apply an abandoned commit after a short core reset.
+     - high
+     - Only the clocked path of a ``ring_clk`` register times a reset:
+       ``keep`` and ``core_ok`` sample the first stages, and every register
+       input and gate enable of the ring reads them. ``keep`` drives the
+       tiles' ``ring_rst_n`` pins, and the tile's clear reads nothing else.
+       ``ring_commit`` keeps its asynchronous clear for the core.
+     - The gate-level race runs, which compare each segment on its own, and
+       the short core reset during a commit at the cycle level and at gate
+       level (R22, R23).
+   * - DR34
+     - Review of the release 1.5 plan. Race runs left at the phase that the
+       timer gives on 1.4 land on one side of the new sampling edge only,
+       and the harness switches off the timing checks of every
+       synchronizer stage, so the simulator resolves those samples without
+       a window.
+     - medium
+     - After the fix each race run asserts just before, inside and just
+       after the timer's window at each new sampling register, at both
+       corners, and checks that every segment, the tiles' configuration and
+       ``ring_out`` show a stated outcome.
+     - The gate-level race runs at both corners on the 1.5 layouts (R23).
 
 Review of the merge by rank
 ---------------------------
@@ -469,3 +520,15 @@ and the trees kept at 1.3's insertion. Five findings against the plan
 (DR27 to DR31), each checked against the files or figures that it names,
 were fixed in the plan before the work was done.
 
+Review of the release 1.5 plan
+------------------------------
+
+Release 1.5 times both resets at a ``ring_clk`` edge inside the ring, gives
+the spare tie-high cells a net of their own in the base layouts and tests
+every surviving mutant. Three findings against the plan (DR32 to DR34),
+each checked against the files that it names, were fixed in the plan
+before the work was done. The lesser points taken in were new bench checks
+joining existing runs at the limit of twelve, race runs of their own beside
+the long ``commit_reset`` gate-level run, the reset groups changed with the
+fix, and the configuration segments, not the status segment, kept at a core
+reset.

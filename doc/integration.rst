@@ -209,12 +209,16 @@ Both resets are active low and may be asserted at any time without a
 clock. They are released inside the macro through two-stage
 synchronizers, so a port takes its first transfer at the third edge of its
 clock that samples the reset input high. Either reset may be applied
-alone. The core reset (``rst_n``) clears the core and abandons a commit in
-progress, and keeps the ring's contents. The ring reset (``ring_rst_n``)
-clears the ring and keeps the core running with the configuration that it
-holds. At power-up both resets must be asserted together, for at least
-four ``ring_clk`` cycles with both clocks running, since only the core
-reset clears a commit that the ring may appear to hold.
+alone. The core reset (``rst_n``) clears the core, abandons a commit in
+progress, clears the ring's status segment and keeps the configuration
+segments. The ring reset (``ring_rst_n``) clears the ring and keeps the
+core running with the configuration that it holds. At power-up both resets
+must be asserted together, for at least four ``ring_clk`` cycles with both
+clocks running, since only the core reset clears a commit that the ring may
+appear to hold. Inside the ring each reset is sampled by one register at a
+``ring_clk`` edge, so the ring takes either reset at an edge, the same edge
+for every segment, whatever the phase of the fall (specification, section
+"Resets on the ring clock").
 
 The fall of ``rst_n`` clears the outputs without a clock edge.
 ``result_*`` and ``readout_*`` are 0 within 6.8 ns of the fall at the pin,
@@ -224,17 +228,15 @@ inside that time can see a last beat, 0, or a changing value, so the
 receivers of the result and readout ports must either be reset by the same
 assertion or discard what they sample at the first edge after it. A
 record that the reset cuts short is incomplete and must be dropped.
-``ring_out`` takes the ring reset only at ``ring_clk`` edges.
+``ring_out`` is 0 within the same 6.8 ns after the fall of either reset,
+except during a commit for the ring reset.
 
 The chip's reset controller must provide:
 
 - pulses of at least 1.0 ns at each reset pin, with no runt pulse, since
   a shorter pulse can leave a synchronizer metastable and reset only part
   of the macro;
-- both resets asserted together at power-up, as above;
-- no assertion of ``ring_rst_n`` in the ``ring_clk`` cycle in which
-  ``ring_update`` is high, and ``ring_shift`` low while a commit runs
-  (see "Limits").
+- both resets asserted together at power-up, as above.
 
 A release may come at any time. Within about 0.5 ns of a ``clk`` edge at
 the synchronizer the first accepting edge is the third or the fourth after
@@ -250,7 +252,9 @@ and its write and read registers (``u_accept.written``, ``record_write``,
 ``read_valid``), the readout FIFO and its registers (``stored``,
 ``writing``, ``fetch_valid``, the skid valids), the accept input and queue
 (``in_valid``, ``queue_count``), the pending configuration (the commit
-state), the ring segments (``ring_commit``, ``busy``, ``armed``), and in
+state), the status capture (the acknowledgment), the ring segments
+(``commit``, ``busy``, ``armed``), the ring's handshake and sampling
+registers (the resets that they sample, within two ``ring_clk`` edges), and in
 each tile the feed and staging registers (``beat_valid``, ``receiving``),
 the element and halo registers (``running``), the code slots
 (``code_valid``) and the thresholds (``code_capture``). A chip-level
@@ -273,7 +277,9 @@ A configuration is loaded by shifting all 1,232 ring bits in with
 of ``ring_update``. The controller then polls ``ring_out`` without shifting
 until it reads 0, which takes at most 64 ``ring_clk`` cycles. The status
 segment is loaded at the end of every commit, so that shifting the ring
-out once more reads the counters and the switching event. To read the
+out once more reads the counters and the switching event. A core reset
+clears the status segment, so after one the status reads 0 until the next
+commit, and a commit that the core reset abandoned must be started again. To read the
 status without changing the configuration, the controller shifts the ring
 round once, with ``ring_out`` fed back to ``ring_in``, and commits it.
 
@@ -422,19 +428,6 @@ Known limits
        timed by the own check ``reset-path``, not by the constraints, which
        leave the registers' clear arcs shut. A chip-level timing run with
        the macro's Liberty view does not see it.
-     - R17
-   * - A ring reset asserted at the ``ring_clk`` edge that samples
-       ``ring_update`` can start a commit of a partly cleared ring, since
-       the synchronized ring reset reaches the busy flag's input and the
-       ring's clear at the phase of the assertion. Found by reading the
-       RTL, not by a run.
-     - R17
-   * - A core reset during a commit while ``ring_shift`` is high changes
-       the ring's clock-gate enables at the phase of the assertion, so the
-       ring can lose its contents. A core reset during a commit while a ring
-       reset is applied and released within about two ``ring_clk`` cycles
-       can leave the ring partly cleared. Found by reading the RTL, not by
-       a run.
      - R17
    * - The element registers R2, R3, O, F and G are guarded only by the
        rule that a program writes each register before it reads it. A

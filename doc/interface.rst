@@ -185,11 +185,17 @@ straight from one.
      - 1
      - ``clk``
      - core clock and released core reset
-   * - ``ring_clk``, ``ring_rst_n``
+   * - ``ring_clk``
      - in
      - 1
      - ``ring_clk``
-     - ring clock and released ring reset
+     - ring clock
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - clear the segment at the next edge, low; driven by the top's ``keep``
+       register, which holds it high during a commit
    * - ``feed_valid``
      - in
      - 1
@@ -234,7 +240,8 @@ straight from one.
      - in
      - 1
      - ``ring_clk``
-     - a commit is pending; the segment is stable
+     - a commit is pending; the segment is stable. Read only through the
+       tile's synchronizer on ``clk``
    * - ``ring_in``
      - in
      - 1
@@ -290,18 +297,22 @@ Transfers and resets
    * - ring
      - a rising edge of ``ring_clk`` with ``ring_shift`` or ``ring_update``
        high
-     - ignored while ``ring_rst_n`` is low and at the first two edges after
-       it rises
+     - ignored from the first edge that samples ``ring_rst_n`` low and at
+       the first two edges that sample it high; an update is also ignored
+       from the first edge that samples ``rst_n`` low until the third edge
+       that samples it high
 
-The ring is not affected by the core reset, apart from a commit in progress,
-which is abandoned. The core is not affected by the ring reset.
+The ring's configuration segments are not affected by the core reset. A
+commit in progress is abandoned, and the status segment is cleared. The
+core is not affected by the ring reset. The specification gives the outcome
+of each reset at each ``ring_clk`` edge (section "Resets on the ring
+clock").
 
 A reset's fall acts at no clock edge. ``result_*`` and ``readout_*`` are 0
-within 6.8 ns of the fall of ``rst_n`` at the port, and the busy flag in
-``ring_out`` is cleared within the same time, at every corner. A receiving
-``clk`` edge inside that time can see the old value, 0, or a changing
-value. ``ring_rst_n`` reaches ``ring_out`` only at ``ring_clk`` edges. A
-reset pulse must be at least 1.0 ns wide at the port. The specification
+within 6.8 ns of the fall of ``rst_n`` at the port, and ``ring_out`` is 0
+within the same time after the fall of either reset, at every corner,
+except during a commit for ``ring_rst_n``. A receiving edge inside that
+time can see the old value, 0, or a changing value. A reset pulse must be at least 1.0 ns wide at the port. The specification
 derives these figures (section "Reset assertion at the ports").
 
 Registers without a reset
@@ -389,12 +400,22 @@ until they are written again. ``ctp_tile`` names are inside each tile.
      - each word before it is read, since both pointers restart at 0
    * - ``u_ring.top_config``
      - ``ring_clk``
-     - ``u_ring.ring_commit``
+     - ``u_ring.commit``
      - by the ring reset outside a commit, or by shifting
    * - ``u_ring.status``
      - ``ring_clk``
      - ``u_ring.busy``
-     - at the end of the next commit, or by the ring reset
+     - at the end of the next commit, or by either reset
+   * - ``u_ring`` handshake: ``request``, ``busy``, ``commit``, ``keep``,
+       ``core_ok``, ``u_ack_sync``
+     - ``ring_clk``
+     - none
+     - by the reset that each samples, at the first or second edge: these
+       registers time the resets for the ring and take no reset of their own
+   * - ``u_config.status_capture``
+     - ``clk``
+     - ``u_ring.u_ack_sync``
+     - at the capture of the next commit, before its acknowledgment
    * - ``ctp_tile``: ``beat_data``
      - ``clk``
      - ``beat_valid``
@@ -433,10 +454,11 @@ own registers see it. The gates of the configuration shadow registers and
 of the status capture clock registers with a reset instead, and open while
 the core reset is applied.
 
-The status segment has no valid bit. After a core reset that abandons a
-commit, ``ring_out`` shows the first status bit of the last completed
-commit at once, so a controller that sees it at 0 must not take it as the
-end of the abandoned commit. The register groups, with the patterns that
+The status segment has no valid bit. The core reset clears it, so after a
+core reset it reads 0 in every place, the status of a core that has
+counted nothing, and a controller that polls ``ring_out`` after a core
+reset reads 0, never a bit of an earlier commit's status. An abandoned
+commit is recognised by the core reset itself, not by ``ring_out``. The register groups, with the patterns that
 name them in the netlists, are also listed for the gate-level runs in
 ``tb/gls/reset_groups.tsv``.
 
@@ -485,8 +507,12 @@ Where requests meet
      - the commit completes with its data; the ring is cleared at its end
        only if the ring reset is still asserted then
    * - Core reset during a commit
-     - the commit is abandoned; ``ring_commit`` falls and no status is
-       captured
+     - the commit is abandoned; ``ring_commit`` falls, no status is
+       captured and the status segment is cleared
+   * - Ring reset at the edge of a ``ring_update``
+     - the commit starts only if the ring's ``keep`` register sampled the
+       reset high at that edge; else no commit starts and the ring is
+       cleared
    * - A status counter at 65535
      - holds at 65535
 

@@ -646,6 +646,87 @@ within a cycle, or clear some tiles' segments and keep others. Sampling
 each reset once removes these cases, at the cost of the edge by which the
 commit now starts after the update.
 
+Reset-domain crossings
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each row gives a place that a reset's fall reaches between the edges of
+its clock, or in another clock domain, or in a register without a reset,
+and what times it or why it is safe. A reset's own registers, cleared at
+the fall and released by the synchronizer, are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 32 20
+
+   * - Reset
+     - Reaches
+     - Timed by, or safe because
+     - Covered by
+   * - ``rst_n``
+     - the synchronizers ``u_core_reset`` (``clk``) and
+       ``u_core_ring_reset`` (``ring_clk``)
+     - their clear, and their release through two stages
+     - gate-level ``core_reset``, ``core_pulse``
+   * - ``core_rst_n`` (released, ``clk``)
+     - registers without a reset and the enables of ``clk`` clock gates
+       behind registers with a reset, in the top and the tiles
+     - each group is read only behind a guard with a reset (interface,
+       "Registers without a reset")
+     - gate-level ``core_reset``, ``commit_reset``, ``stall``
+   * - ``core_rst_n`` (released, ``clk``)
+     - ``ctp_config``'s ``commit_ack``, read on ``ring_clk``
+     - the synchronizer ``u_ring.u_ack_sync``, which has no reset and
+       follows the fall within two edges. A commit after the reset starts
+       two edges after ``core_ok`` rises, when it reads 0.
+     - race run ``race_pulse``, gate-level ``commit_reset``
+   * - ``core_rst_n`` (released, ``clk``)
+     - ``status_capture``, read on ``ring_clk``
+     - nothing: the bus has no reset and keeps its value through a core
+       reset, so a status load at the edge of the fall takes stable data,
+       which ``core_ok`` clears at the next edge
+     - race runs ``race_shift``, ``race_overlap``
+   * - ``core_ring_rst_n`` (``ring_clk``)
+     - ``u_ring.ring_commit``, read on ``clk`` by ``ctp_config`` and by
+       every tile
+     - the synchronizer ``u_commit_sync`` in ``ctp_config`` and in each
+       tile
+     - race run ``race_pulse``, gate-level ``commit_reset``
+   * - ``core_ring_rst_n`` (``ring_clk``)
+     - ``ring_out``, through the busy flag's clear and the mask
+     - an output, whose fall the port table bounds at 6.8 ns
+     - reset path check, race runs
+   * - ``core_ring_rst_n`` first stage
+     - ``u_ring.core_ok``, and through it the handshake, ``request``, the
+       status segment and the enables of the shifts
+     - ``core_ok``, a register without a reset that samples it at an edge
+     - race runs ``race_shift``, ``race_overlap``, ``race_pulse``
+   * - ``ring_rst_n``
+     - the synchronizer ``u_ring_reset``
+     - its clear, and its release through two stages
+     - gate-level ``ring_reset``
+   * - ``ring_reset_n`` (``ring_clk``)
+     - ``ring_out``, through the mask
+     - an output, whose fall the port table bounds at 6.8 ns
+     - reset path check, race runs
+   * - ``ring_reset_n`` first stage
+     - ``u_ring.keep``, and through it the clear of every segment, the
+       tiles' ``ring_rst_n`` inputs, ``request`` and the start of a commit
+     - ``keep``, a register without a reset that samples it at an edge
+     - race runs ``race_update``, ``race_overlap``
+   * - tile ``rst_n`` (released core reset)
+     - the tile's registers on ``clk`` and its ``u_commit_sync``
+     - the tile times it as a synchronous input
+     - gate-level ``core_reset``
+   * - tile ``ring_rst_n`` (``keep``)
+     - the tile's segment clear and its clock gate's enable
+     - a ``ring_clk`` register at the top, timed as a ``ring_clk`` input of
+       the tile
+     - race runs ``race_update``, ``race_overlap``
+
+The spare flip-flops take the released reset of the nearest register and
+are never read but by the scan chains. No crossing outside the ring was
+found that a fall reaches without one of the reasons above.
+
 Reset assertion at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

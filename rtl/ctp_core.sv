@@ -52,25 +52,28 @@ module ctp_core
 
   // resets
   logic core_rst_n;
-  logic ring_reset_n;
   logic ring_first_rst_n;
   logic core_ring_rst_n;
   logic core_ring_first_rst_n;
+  logic ring_mask_rst_n;
+  logic core_ring_mask_rst_n;
 
   ctp_reset_sync u_core_reset (
     .clk(clk),
     .async_rst_n(rst_n),
     .test_mode(test_mode),
     .rst_n(core_rst_n),
-    .first_rst_n()
+    .first_rst_n(),
+    .mask_rst_n()
   );
 
   ctp_reset_sync u_ring_reset (
     .clk(ring_clk),
     .async_rst_n(ring_rst_n),
     .test_mode(test_mode),
-    .rst_n(ring_reset_n),
-    .first_rst_n(ring_first_rst_n)
+    .rst_n(),
+    .first_rst_n(ring_first_rst_n),
+    .mask_rst_n(ring_mask_rst_n)
   );
 
   // the core reset also reaches the commit handshake on ring_clk
@@ -79,7 +82,8 @@ module ctp_core
     .async_rst_n(rst_n),
     .test_mode(test_mode),
     .rst_n(core_ring_rst_n),
-    .first_rst_n(core_ring_first_rst_n)
+    .first_rst_n(core_ring_first_rst_n),
+    .mask_rst_n(core_ring_mask_rst_n)
   );
 
   // feeder
@@ -156,10 +160,11 @@ module ctp_core
 
   ctp_ring u_ring (
     .ring_clk(ring_clk),
-    .ring_rst_n(ring_reset_n),
     .ring_first_rst_n(ring_first_rst_n),
+    .ring_mask_rst_n(ring_mask_rst_n),
     .core_rst_n(core_ring_rst_n),
     .core_first_rst_n(core_ring_first_rst_n),
+    .core_mask_rst_n(core_ring_mask_rst_n),
     .scan_en(scan_en),
     .ring_shift(ring_shift),
     .ring_update(ring_update),

@@ -2,10 +2,11 @@ module ctp_ring
   import ctp_pkg::*;
 (
   input  logic ring_clk,
-  input  logic ring_rst_n,
   input  logic ring_first_rst_n,
+  input  logic ring_mask_rst_n,
   input  logic core_rst_n,
   input  logic core_first_rst_n,
+  input  logic core_mask_rst_n,
   input  logic scan_en,
   input  logic ring_shift,
   input  logic ring_update,
@@ -155,7 +156,7 @@ module ctp_ring
   end
 
   // low at once while either reset is applied, except during a commit
-  assign ring_out = busy_out | ((request | status[0]) & ring_rst_n & core_rst_n);
+  assign ring_out = busy_out | ((request | status[0]) & ring_mask_rst_n & core_mask_rst_n);
 
   // the core and the tiles read the ring only while a commit holds it
   assert property (@(posedge ring_clk) disable iff (!core_ok) commit |-> !shift && keep);

@@ -89,13 +89,14 @@ foreach port {rst_n ring_rst_n} {
         set synchronized 1
       }
     }
-    if {[llength $cleared] < 2 || !$synchronized} {
-      set route "not through the synchronizer and a register's clear"
+    # ring_out's mask takes the synchronizers' output itself, so one clear is enough
+    if {![llength $cleared] || !$synchronized} {
+      set route "not through a synchronizer's clear"
       set failed 1
     }
     puts $report [format "%s -> %s: latest %.3f ns, through the clears of %s ... %s (%d), %s" \
       $port $output $latest $first $last [llength $cleared] $route]
-    if {$port eq "rst_n" && $latest > $bound} {
+    if {$latest > $bound} {
       puts $report [format "%s -> %s: %.3f ns above the bound of %.3f ns" $port $output $latest $bound]
       set failed 1
     }
