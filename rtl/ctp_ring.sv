@@ -159,6 +159,6 @@ module ctp_ring
   assign ring_out = busy_out | ((request | status[0]) & ring_mask_rst_n & core_mask_rst_n);
 
   // the core and the tiles read the ring only while a commit holds it
-  assert property (@(posedge ring_clk) disable iff (!core_ok) commit |-> !shift && keep);
+  assert property (@(posedge ring_clk) disable iff (!core_rst_n) commit |-> !shift && keep);
 
 endmodule

@@ -168,12 +168,19 @@ module ctp_power_up_tb;
 
   logic [RING_W-1:0] pattern;
 
-  // The handshake flags and every ring register power up in an arbitrary state. The
+  // The handshake and sampling registers and every ring register power up in an arbitrary state. The
   // forces are released at once, so the design keeps the values until it overwrites them.
   initial begin
     void'($value$plusargs("seed=%d", random_state));
     pattern = random_ring();
+    force dut.u_ring.request = 1'b1;
     force dut.u_ring.busy = 1'b1;
+    force dut.u_ring.commit = 1'b1;
+    force dut.u_ring.keep = 1'b1;
+    force dut.u_ring.core_ok = 1'b1;
+    force dut.u_ring.u_ack_sync.stage1 = 1'b1;
+    force dut.u_ring.u_ack_sync.stage2 = 1'b1;
+    force dut.u_ring.busy_out = 1'b1;
     force dut.u_ring.ring_commit = 1'b1;
     force dut.u_ring.status = pattern[0 +: STATUS_W];
     force dut.u_tile3.u_ring.segment = pattern[STATUS_W +: TILE_SEGMENT_W];
@@ -182,7 +189,14 @@ module ctp_power_up_tb;
     force dut.u_tile0.u_ring.segment = pattern[STATUS_W + 3 * TILE_SEGMENT_W +: TILE_SEGMENT_W];
     force dut.u_ring.top_config = pattern[STATUS_W + 4 * TILE_SEGMENT_W +: TOP_CONFIG_W];
     #0.5;
+    release dut.u_ring.request;
     release dut.u_ring.busy;
+    release dut.u_ring.commit;
+    release dut.u_ring.keep;
+    release dut.u_ring.core_ok;
+    release dut.u_ring.u_ack_sync.stage1;
+    release dut.u_ring.u_ack_sync.stage2;
+    release dut.u_ring.busy_out;
     release dut.u_ring.ring_commit;
     release dut.u_ring.status;
     release dut.u_tile3.u_ring.segment;
@@ -193,7 +207,8 @@ module ctp_power_up_tb;
 
     // the forced state must still be there, or the run proves nothing
     #0.5;
-    if (dut.u_ring.busy !== 1'b1 || dut.u_ring.ring_commit !== 1'b1 || ring_out !== 1'b1
+    if (dut.u_ring.busy !== 1'b1 || dut.u_ring.commit !== 1'b1 || dut.u_ring.ring_commit !== 1'b1
+        || ring_out !== 1'b1
         || dut.u_tile0.u_ring.segment !== pattern[STATUS_W + 3 * TILE_SEGMENT_W +: TILE_SEGMENT_W]
         || dut.u_ring.top_config !== pattern[STATUS_W + 4 * TILE_SEGMENT_W +: TOP_CONFIG_W])
       fail("bench: the power-up state did not hold after the forces were released");
