@@ -208,7 +208,7 @@ Resets
 Both resets are active low and may be asserted at any time without a
 clock. They are released inside the macro through two-stage
 synchronizers, so a port takes its first transfer at the third edge of its
-clock that samples the reset input high. Either reset may be applied
+clock that samples the reset input high, and the ring's ports at the fourth. Either reset may be applied
 alone. The core reset (``rst_n``) clears the core, abandons a commit in
 progress, clears the ring's status segment and keeps the configuration
 segments. The ring reset (``ring_rst_n``) clears the ring and keeps the

@@ -298,8 +298,8 @@ Transfers and resets
      - a rising edge of ``ring_clk`` with ``ring_shift`` or ``ring_update``
        high
      - ignored from the first edge that samples ``ring_rst_n`` low and at
-       the first two edges that sample it high; an update is also ignored
-       from the first edge that samples ``rst_n`` low until the third edge
+       the first three edges that sample it high; an update is also ignored
+       from the first edge that samples ``rst_n`` low until the fourth edge
        that samples it high
 
 The ring's configuration segments are not affected by the core reset. A

@@ -539,7 +539,9 @@ released through a two-stage synchronizer (``ctp_reset_sync``) at the top.
 The tiles receive the released resets and time them as synchronous inputs.
 The first rising edge at which a port accepts a transfer is the third edge
 of its clock at which the reset input is sampled high. Transfers at the
-first two edges are ignored.
+first two edges are ignored. The ring's ports are the exception: their
+first transfer is taken at the fourth edge (section "Resets on the ring
+clock").
 
 Core reset (``rst_n``)
    Empties the feeder, the tiles, the sort network, the result port, the
@@ -568,16 +570,16 @@ Power-up
    Both resets must be asserted together at power-up, when ``ring_commit``
    and the ring bits can hold any value. The core reset clears
    ``ring_commit`` and the handshake, so the ring reset then clears every
-   ring bit by the third ``ring_clk`` edge, and the core starts with the
+   ring bit by the fourth ``ring_clk`` edge, and the core starts with the
    default configuration, whatever state the ring powered up in.
    ``ring_out`` is 0 from the assertion.
 
 Resets on the ring clock
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Both resets fall at any phase of ``ring_clk``. Inside ``ctp_ring`` each is
-sampled by one register without a reset, ``keep`` for the ring reset and
-``core_ok`` for the core reset, and every register input and clock-gate
+Both resets fall at any phase of ``ring_clk``. Inside ``ctp_ring`` each
+released reset is sampled by one register without a reset, ``keep`` for
+the ring reset and ``core_ok`` for the core reset, and every register input and clock-gate
 enable of the ring, in the top and in the four tiles, reads the resets only
 through these two. A fall therefore acts at a ``ring_clk`` edge, the same
 edge for every segment. ``keep`` is held high while a commit runs, and
@@ -588,8 +590,15 @@ of ``ring_out`` take the core reset's clear, so that the core sees
 ``ring_commit`` fall at once, and ``ring_out`` is masked by both released
 resets.
 
+The sampling register takes the synchronizer's output, whose fall follows
+the port at once and whose rise comes two edges after the port's, so the
+ring takes a release one edge later than the other ports. Sampling the
+synchronizer's first stage instead would keep 1.4's edge, but a reset
+synchronizer's first stage must feed its second stage alone.
+
 In the table, edge S is the first ``ring_clk`` edge that samples the
-reset's fall and edge R the first edge that samples its rise. Where the
+reset's fall and edge R the first edge that samples its rise at the
+port. Where the
 fall comes within the sampling register's setup and hold window, either
 that edge or the next is edge S, and the outcome is one of the two rows
 that follow, never a mix of them, since every segment reads the same
@@ -610,9 +619,9 @@ register.
        at the edge that lowers ``ring_commit``, every ring bit is cleared
        from the next edge, including the status just loaded.
    * - ``ring_rst_n`` rises
-     - ``keep`` rises at R + 1. The first shift or update is taken at
-       R + 2, the third edge that samples the reset high, as before, and a
-       commit from that update starts at R + 3.
+     - ``keep`` rises at R + 2. The first shift or update is taken at
+       R + 3, the fourth edge that samples the reset high, one edge later
+       than in release 1.4, and a commit from that update starts at R + 4.
    * - ``rst_n`` falls, no commit in progress
      - the status segment is cleared at S + 1 and held at 0 while the reset
        is sampled low. The configuration segments keep their contents and
@@ -633,9 +642,9 @@ register.
        is reset and never applies the commit, and ``core_ok`` is low for
        at least one edge, so the ring's handshake is cleared too.
    * - ``rst_n`` rises
-     - ``core_ok`` rises at R + 1. The status segment shifts again from
-       R + 2, where an update is first taken, and its commit starts at
-       R + 3.
+     - ``core_ok`` rises at R + 2. The status segment shifts again from
+       R + 3, where an update is first taken, one edge later than in
+       release 1.4, and its commit starts at R + 4.
 
 Release 1.4 formed the ring's clear and the enables of its shifts and
 updates from the released resets and from registers that the core reset
@@ -695,10 +704,11 @@ the fall and released by the synchronizer, are not listed.
      - ``ring_out``, through the busy flag's clear and the mask
      - an output, whose fall the port table bounds at 6.8 ns
      - reset path check, race runs
-   * - ``core_ring_rst_n`` first stage
+   * - ``core_ring_rst_n`` (``ring_clk``)
      - ``u_ring.core_ok``, and through it the handshake, ``request``, the
        status segment and the enables of the shifts
-     - ``core_ok``, a register without a reset that samples it at an edge
+     - ``core_ok``, a register without a reset that samples the released
+       reset at an edge
      - race runs ``race_shift``, ``race_overlap``, ``race_pulse``
    * - ``ring_rst_n``
      - the synchronizer ``u_ring_reset``
@@ -708,10 +718,11 @@ the fall and released by the synchronizer, are not listed.
      - ``ring_out``, through the mask
      - an output, whose fall the port table bounds at 6.8 ns
      - reset path check, race runs
-   * - ``ring_reset_n`` first stage
+   * - ``ring_reset_n`` (``ring_clk``)
      - ``u_ring.keep``, and through it the clear of every segment, the
        tiles' ``ring_rst_n`` inputs, ``request`` and the start of a commit
-     - ``keep``, a register without a reset that samples it at an edge
+     - ``keep``, a register without a reset that samples the released
+       reset at an edge
      - race runs ``race_update``, ``race_overlap``
    * - tile ``rst_n`` (released core reset)
      - the tile's registers on ``clk`` and its ``u_commit_sync``

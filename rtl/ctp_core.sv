@@ -52,9 +52,8 @@ module ctp_core
 
   // resets
   logic core_rst_n;
-  logic ring_first_rst_n;
+  logic ring_reset_n;
   logic core_ring_rst_n;
-  logic core_ring_first_rst_n;
   logic ring_mask_rst_n;
   logic core_ring_mask_rst_n;
 
@@ -63,7 +62,6 @@ module ctp_core
     .async_rst_n(rst_n),
     .test_mode(test_mode),
     .rst_n(core_rst_n),
-    .first_rst_n(),
     .mask_rst_n()
   );
 
@@ -71,8 +69,7 @@ module ctp_core
     .clk(ring_clk),
     .async_rst_n(ring_rst_n),
     .test_mode(test_mode),
-    .rst_n(),
-    .first_rst_n(ring_first_rst_n),
+    .rst_n(ring_reset_n),
     .mask_rst_n(ring_mask_rst_n)
   );
 
@@ -82,7 +79,6 @@ module ctp_core
     .async_rst_n(rst_n),
     .test_mode(test_mode),
     .rst_n(core_ring_rst_n),
-    .first_rst_n(core_ring_first_rst_n),
     .mask_rst_n(core_ring_mask_rst_n)
   );
 
@@ -160,10 +156,9 @@ module ctp_core
 
   ctp_ring u_ring (
     .ring_clk(ring_clk),
-    .ring_first_rst_n(ring_first_rst_n),
+    .ring_rst_n(ring_reset_n),
     .ring_mask_rst_n(ring_mask_rst_n),
     .core_rst_n(core_ring_rst_n),
-    .core_first_rst_n(core_ring_first_rst_n),
     .core_mask_rst_n(core_ring_mask_rst_n),
     .scan_en(scan_en),
     .ring_shift(ring_shift),

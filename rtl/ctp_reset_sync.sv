@@ -3,7 +3,6 @@ module ctp_reset_sync (
   input  logic async_rst_n,
   input  logic test_mode,
   output logic rst_n,
-  output logic first_rst_n,
   output logic mask_rst_n
 );
 
@@ -22,10 +21,6 @@ module ctp_reset_sync (
 
   // test bypass so that scan controls every reset pin
   assign rst_n = test_mode ? async_rst_n : stage2;
-
-  // for a register without a reset that takes the assertion at an edge and the
-  // release at the same edge as stage2
-  assign first_rst_n = test_mode ? async_rst_n : stage1;
 
   // for masking an output, without the bypass, so that in test the port reaches
   // the output only through the clear

@@ -2,10 +2,9 @@ module ctp_ring
   import ctp_pkg::*;
 (
   input  logic ring_clk,
-  input  logic ring_first_rst_n,
+  input  logic ring_rst_n,
   input  logic ring_mask_rst_n,
   input  logic core_rst_n,
-  input  logic core_first_rst_n,
   input  logic core_mask_rst_n,
   input  logic scan_en,
   input  logic ring_shift,
@@ -41,9 +40,9 @@ module ctp_ring
   logic clear;
   logic status_clear;
 
-  // core reset as sampled on ring_clk, released at the same edge as core_rst_n
+  // core reset as sampled on ring_clk, one edge after the synchronizer
   always_ff @(posedge ring_clk) begin
-    core_ok <= core_first_rst_n;
+    core_ok <= core_rst_n;
   end
 
   // the acknowledgment falls at the core reset by itself, so its synchronizer needs none
@@ -105,7 +104,7 @@ module ctp_ring
   // The one decision to clear the ring, for the top and every tile. It samples the
   // ring reset, and a commit that has started masks the sample.
   always_ff @(posedge ring_clk) begin
-    keep <= ring_first_rst_n | commit_next;
+    keep <= ring_rst_n | commit_next;
   end
 
   assign clear = ~keep;
