@@ -556,9 +556,15 @@ module ctp_tile_tb;
     end
   endtask
 
-  task automatic commit_end();
+  // The top's keep register drives ring_rst_n and holds it high while a commit
+  // runs, so a ring reset requested during a commit falls with ring_commit.
+  task automatic commit_end(bit ring_reset = 1'b0);
     @(negedge ring_clk);
     ring_commit = 1'b0;
+    if (ring_reset) begin
+      ring_rst_n = 1'b0;
+      ring_model = '0;
+    end
     @(posedge ring_clk);
     repeat (6) begin
       @(negedge clk);
@@ -862,11 +868,10 @@ module ctp_tile_tb;
     send_stream(4, 1, mirrored_setup, 1'b0);
     drain();
 
-    // the ring reset during a commit must leave the segment alone, and a second
-    // apply in the same commit is ignored
+    // a second apply in the same commit is ignored, and a ring reset requested
+    // during the commit clears the segment only as the commit ends
     $display("switch at a load in a stream");
     commit_start();
-    ring_rst_n = 1'b0;
     ring_wait(4);
     send_stream(10, 9, mirrored_setup, 1'b1);
     drain();
@@ -875,8 +880,7 @@ module ctp_tile_tb;
     idle(4);
     send_stream(4, -1, default_setup, 1'b0);
     drain();
-    commit_end();
-    ring_model = '0;
+    commit_end(1'b1);
     ring_wait(1);
     ring_rst_n = 1'b1;
     ring_wait(1);
@@ -1240,14 +1244,12 @@ module ctp_tile_tb;
     drain();
     commit_end();
 
-    $display("ring reset released during a commit");
+    // A ring reset that falls and rises again during a commit never reaches the
+    // tile, since the top holds ring_rst_n high until the commit ends.
+    $display("switch back at a load");
     ring_load(segment_of(default_setup));
     commit_start();
-    #(RING_PERIOD_NS / 3.0);
-    ring_rst_n = 1'b0;
-    ring_wait(3);
-    ring_rst_n = 1'b1;
-    ring_wait(1);
+    ring_wait(4);
     send_stream(6, 2, default_setup, 1'b1);
     drain();
     commit_end();
@@ -1255,11 +1257,9 @@ module ctp_tile_tb;
     $display("ring reset held past the end of a commit");
     ring_load(segment_of(mirrored_setup));
     commit_start();
-    ring_rst_n = 1'b0;
     send_stream(6, 4, mirrored_setup, 1'b1);
     drain();
-    commit_end();
-    ring_model = '0;
+    commit_end(1'b1);
     ring_wait(2);
     ring_rst_n = 1'b1;
     send_stream(4, -1, mirrored_setup, 1'b0);
