@@ -111,18 +111,55 @@ reaches only through the feeder, the configuration block and the ring:
 beats and applies at every spacing that the interface allows, each reset
 alone in mid-traffic with a transfer at the first edge after it, a core
 reset asserted between clock edges or through a stopped clock, and
-thresholds switched at loads 16 to 33 cycles after the previous load. Its
-first run feeds the model's workload case at a tile's full rate with the
-default program and thresholds, and this run gives the tile's power. Every
-code is checked against the microprogram run as the specification
-describes it, and the seven highest against the model's records. The runs
-catch 26 of the 30 drawn mutants and 18 of the 20 in control logic, which
-a release run counts, where the top's bench alone caught 24 of 30. The
-mutants left change no port: the column control registers, whose input
-during a reset is already the no-operation word, the copy of the seed
-threshold, which the codes always sample 16 edges after it is loaded, and
-the start bit of the feed port, which is read only with its valid bit.
-Each was missed by three tests aimed at it (R10).
+thresholds switched at loads 16 to 33 cycles after the previous load. The
+tile's ``ring_rst_n`` comes from the top's ``keep`` register, which stays
+high while a commit runs, so the bench lowers it during a commit only
+together with ``ring_commit``, as the commit ends. Its first run feeds the
+model's workload case at a tile's full rate with the default program and
+thresholds, and this run gives the tile's power. Every code is checked
+against the microprogram run as the specification describes it, and the
+seven highest against the model's records.
+
+On the RTL with the segment clear that reads only ``ring_rst_n`` the runs
+catch 28 of the 30 drawn mutants, a further one being proved to change no
+output, and 18 of the 20 in control logic (``signoff run
+signoff/ctp_tile.toml --only design,bench,coverage,mutants`` into
+``build/mut-1``), where the top's bench alone caught 24 of 30 (R10). Each
+of the four left takes the reset off one register. The register then keeps
+its value from the fall of ``rst_n`` until the next ``clk`` edge, where it
+is loaded again, with the no-operation word or from the port, and none of
+them reaches a port:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 60
+
+   * - Mutant
+     - Register
+     - At the first edge after the fall
+   * - 0
+     - output gate enable of column 5 (``u_sequencer.control``)
+     - opens the column's output clock once, and its ``O`` registers load 0
+       from the output selects, which have a reset. ``O`` is don't-care
+       after a reset until the next load and the steps after it, the next
+       load comes four edges later at the earliest, and a program writes
+       ``O`` before it reads it.
+   * - 14
+     - compare direction of column 0 (``u_sequencer.control``)
+     - nothing, since the compare is read only through the flag enables,
+       which have a reset and are low.
+   * - 106
+     - AND enable of flag F in column 3 (``u_sequencer.control``)
+     - nothing, since the compare register and operand B select no
+       register, so the compare is true and F keeps its value.
+   * - 98
+     - ``beat_start``
+     - nothing, since it is read only with ``beat_valid``, which has a
+       reset and loads at the same edges.
+
+Mutants 14, 98 and 106 change no output under any input, but the check's
+proof did not finish for them in its time. Mutant 0 shows only with a
+program that reads ``O`` before writing it, which the program rules forbid.
 
 Checks of the routed layout
 ---------------------------
