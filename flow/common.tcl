@@ -35,6 +35,22 @@ proc read_extraction {name} {
   }
 }
 
+# The same extraction read again with its resistance scaled, or back at nominal with 1.
+proc read_resistance {name factor} {
+  foreach corner {slow fast} {
+    set file [open ${name}_$corner.spef]
+    set text [read $file]
+    close $file
+    if {![regsub -line {^\*R_UNIT 1 OHM$} $text "*R_UNIT $factor OHM" scaled]} {
+      error "no resistance unit of 1 OHM in the extraction"
+    }
+    set spef [open ${name}_${corner}_r.spef w]
+    puts -nonewline $spef $scaled
+    close $spef
+    read_spef -corner $corner ${name}_${corner}_r.spef
+  }
+}
+
 proc read_libraries {} {
   foreach lib $::env(LIB_FILES) {
     read_liberty $lib

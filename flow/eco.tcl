@@ -145,7 +145,9 @@ if {$diodes || $port_buffers} {
 # short. A minimum buffer at the head of such a net left an SRAM address 1.3 ns slower than the
 # check saw in one layout of the study, so the smallest buffers are left out here.
 set_dont_use [concat $::env(DONT_USE) $eco_dont_use]
+read_resistance $level_dir/8_route $eco_limit_resistance
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+read_resistance $level_dir/8_route 1
 
 # Buffers that the limits called for are sized for timing as well, where setup is short of the
 # margin on the extracted routes.

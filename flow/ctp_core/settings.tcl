@@ -172,6 +172,12 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # every input gets a diode beside its pin, so that the chip may route any length to it
 set diode_every_input 1
 set eco_slew_margin 10
+# Sign-off's extraction gives the routed nets about 1.8 times the resistance of the flow's
+# (median over the top's nets above 200 ohm, 1.4 to 2.3 between the tenth and ninetieth
+# percentile, 1.5 layouts), which left an SRAM address net of the top 0.03 ns over its slew
+# limit at the fast corner. The limits are repaired against that resistance, and timing keeps
+# the nominal figures.
+set eco_limit_resistance 1.8
 set eco_cap_margin 10
 set eco_dont_use {sg13g2_buf_1}
 set eco_setup_margin 0.7
