@@ -8,7 +8,7 @@
    input  logic [COUNTER_W-1:0] window_drops,
    input  logic [COUNTER_W-1:0] queue_drops,
    output logic [GRID_TOWERS-1:0] tower_mask,
-@@ -209,11 +210,29 @@
+@@ -211,8 +212,26 @@
      .gated_clk(status_clk)
    );
  
@@ -30,18 +30,15 @@
 +
 +  assign frame_count = frame_errors[COUNTER_W-2:0] | {(COUNTER_W - 1){frame_errors[COUNTER_W-1]}};
 +
-   always_ff @(posedge status_clk or negedge rst_n) begin
-     if (!rst_n) begin
-       status_capture <= '0;
-     end else begin
--      status_capture <= {queue_drops, window_drops, frame_errors, event_number, switch_event};
-+      status_capture <= {queue_drops, window_drops, frame_seen, frame_count, event_number, switch_event};
-     end
+   always_ff @(posedge status_clk) begin
+-    status_capture <= {queue_drops, window_drops, frame_errors, event_number, switch_event};
++    status_capture <= {queue_drops, window_drops, frame_seen, frame_count, event_number, switch_event};
    end
  
+ endmodule
 --- a/rtl/ctp_core.sv
 +++ b/rtl/ctp_core.sv
-@@ -88,6 +88,7 @@
+@@ -93,6 +93,7 @@
    logic [3:0] tile_busy;
    logic [EVENT_NUMBER_W-1:0] event_number;
    logic [COUNTER_W-1:0] frame_errors;
@@ -49,7 +46,7 @@
    logic total_valid;
    logic [TOTAL_W-1:0] total_et;
  
-@@ -107,6 +108,7 @@
+@@ -113,6 +114,7 @@
      .tile_busy(tile_busy),
      .event_number(event_number),
      .frame_errors(frame_errors),
@@ -57,7 +54,7 @@
      .total_valid(total_valid),
      .total_et(total_et)
    );
-@@ -136,6 +138,7 @@
+@@ -142,6 +144,7 @@
      .tile_busy(tile_busy),
      .event_number(event_number),
      .frame_errors(frame_errors),
@@ -67,7 +64,7 @@
      .tower_mask(tower_mask),
 --- a/rtl/ctp_feeder.sv
 +++ b/rtl/ctp_feeder.sv
-@@ -16,6 +16,7 @@
+@@ -17,6 +17,7 @@
    output logic [3:0] tile_busy,
    output logic [EVENT_NUMBER_W-1:0] event_number,
    output logic [COUNTER_W-1:0] frame_errors,
@@ -75,7 +72,7 @@
    output logic total_valid,
    output logic [TOTAL_W-1:0] total_et
  );
-@@ -62,7 +63,6 @@
+@@ -63,7 +64,6 @@
    logic beat_accepted;
    logic [1:0] beat_index;
    logic beat_last;
