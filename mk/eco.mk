@@ -39,7 +39,10 @@ $(ECO_DIR)/design.json: $(call sums,$(ECO_PATCHES) $(wildcard $(RTL_DIR)/*.sv) $
 	@echo "$(ECO): patched copy"
 	@rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
 	@cp -r $(RTL_DIR) tb $(ECO_SOURCES)/
-	@for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done
+	@for patch in $(ECO_PATCHES); do \
+	  patch -s --fuzz=0 --no-backup-if-mismatch -p1 -d $(ECO_SOURCES) < $$patch \
+	    || { echo "$(ECO): $$patch does not apply to rtl/ and tb/ as they stand, rejected hunks in $(ECO_SOURCES)"; exit 1; }; \
+	done
 	@sed -e 's|"rtl/|"$(patsubst $(CURDIR)/%,%,$(ECO_SOURCES))/rtl/|' -e 's|"tb/|"$(patsubst $(CURDIR)/%,%,$(ECO_SOURCES))/tb/|' \
 	  $(if $(call core_only,1),design.json,designs/ctp_tile.json) > $@
 
