@@ -119,7 +119,7 @@ $(1)/3_scan.odb: $(call sums,flow/scan.tcl flow/$(2)/settings.tcl $(1)/2_floorpl
 	$$(call run_stage,scan)
 $(1)/4_pdn.odb: $(call sums,flow/pdn.tcl flow/$(2)/settings.tcl $(1)/3_scan.odb $(3) $(FLOW_COMMON))
 	$$(call run_stage,pdn)
-$(1)/5_place.odb: $(call sums,flow/place.tcl flow/checks.tcl flow/$(2)/settings.tcl $(1)/4_pdn.odb $(3) $(FLOW_COMMON))
+$(1)/5_place.odb: $(call sums,flow/place.tcl flow/spares.tcl flow/checks.tcl flow/$(2)/settings.tcl $(1)/4_pdn.odb $(3) $(FLOW_COMMON))
 	$$(call run_stage,place)
 $(1)/6_cts.odb: $(call sums,flow/cts.tcl flow/$(2)/settings.tcl $(1)/5_place.odb $(3) $(FLOW_COMMON))
 	$$(call run_stage,cts)

@@ -339,11 +339,12 @@ proc spare_cell {group kind master_name slot status} {
   return $inst
 }
 
-# Gates and diodes, after the chains and the tie nets, with inputs tied low and outputs open. The
-# inputs fill the tie net of the group's flip-flops up to the fanout limit first, then tie cells
-# of their own. They and their tie nets are fixed and kept from repair.
+# Gates and diodes, after the chains and the tie nets, with inputs tied low and outputs open but
+# for the tie-high cell's. The inputs fill the tie net of the group's flip-flops up to the fanout
+# limit first, then tie cells of their own. They and their tie nets are fixed and kept from repair.
 proc spare_gates {} {
   set gates 0
+  set high_nets 0
   for {set group 0} {$group < [llength $::spare_groups]} {incr group} {
     set slots [dict get [lindex $::spare_groups $group] slots]
     set inputs {}
@@ -358,6 +359,19 @@ proc spare_gates {} {
         }
       }
       incr gates
+
+      # The tie-high cell drives a net of its own with no load. A change that opens the group's
+      # clock gate then joins GATE to that net, and the frozen base holds the cell as connected.
+      if {$kind eq "tiehi"} {
+        set net [odb::dbNet_create $::block "[$gate getName]_net"]
+        foreach iterm [$gate getITerms] {
+          if {[$iterm isOutputSignal]} {
+            $iterm connect $net
+          }
+        }
+        $net setDoNotTouch 1
+        incr high_nets
+      }
     }
 
     # tie nets with room, the flip-flops' first
@@ -389,5 +403,5 @@ proc spare_gates {} {
       $inst setDoNotTouch 1
     }
   }
-  puts "spares: $gates gates, diodes and tie-high cells"
+  puts "spares: $gates gates, diodes and tie-high cells, $high_nets tie-high nets"
 }
