@@ -1171,8 +1171,9 @@ class Patch:
         self.open_gates()
 
     def open_gates(self):
-        """The clock gate of each spare flip-flop taken is opened by tying its GATE to the tie-high
-        cell of its group."""
+        """The clock gate of each spare flip-flop taken is opened by joining its GATE to the net of
+        its group's tie-high cell. That net is in the base layout, so the cell keeps its
+        connection and only GATE moves."""
         self.opened = []
         for name in self.registers:
             row = self.assigned[("register", name)]
@@ -1180,7 +1181,7 @@ class Patch:
             if gate is None:
                 continue
             state = self.gate_state[gate["name"]]
-            if state == "open" or gate["name"] in (opened["name"] for opened, _, _ in self.opened):
+            if state == "open" or gate["name"] in (opened["name"] for opened, _, _, _ in self.opened):
                 self.log(f"clock gate {gate['name']} of {row['name']} for {name} is open already")
                 continue
             if state != "shut":
@@ -1189,8 +1190,15 @@ class Patch:
                     and self.logic[spare["master"]]["functions"][self.output_pin(spare["master"])] == "1"]
             if not ones:
                 fail(f"spare group {gate['group']} has no tie-high cell to open {gate['name']}")
-            self.opened.append((gate, ones[0], name))
-            self.log(f"clock gate {gate['name']} opened for {name} on {row['name']}, GATE tied high by {ones[0]['name']}")
+            one = ones[0]
+            pin = self.output_pin(one["master"])
+            net = self.layout.netlist.instances[one["name"]][1].get(pin)
+            if net is None:
+                fail(f"{one['name']}/{pin} has no net in the layout, so opening {gate['name']} would connect "
+                     f"a cell that the base holds unconnected; the base needs a net on each spare tie-high cell")
+            self.opened.append((gate, one, name, net))
+            self.log(f"clock gate {gate['name']} opened for {name} on {row['name']}, GATE on {net} "
+                     f"of {one['name']}")
 
     def buffer_loads(self):
         """A net that the patch loads over the library's fanout limit gets spare buffers, each
@@ -1228,7 +1236,7 @@ class Patch:
             elif ref[0] == "register":
                 connections = self.layout.netlist.instances[self.assigned[ref[:2]]["name"]][1]
                 kept = len(self.layout.loads.get(connections.get("Q"), []))
-                kept -= sum(1 for gate, _, _ in self.opened
+                kept -= sum(1 for gate, _, _, _ in self.opened
                             if self.layout.netlist.instances[gate["name"]][1].get(GATE_ENABLE) == connections.get("Q"))
             if kept + len(new_loads) <= self.fanout_limit:
                 continue
@@ -1320,15 +1328,7 @@ class Patch:
         for name, register in self.registers.items():
             row = self.assigned[("register", name)]
             lines.append(f"eco_connect {{{row['name']}}} D {{{self.net_name(register['D'], row, 'D')}}}")
-        ones = {}
-        for gate, one, _ in self.opened:
-            pin = self.output_pin(one["master"])
-            net = ones.get(one["name"]) or self.layout.netlist.instances[one["name"]][1].get(pin)
-            if net is None:
-                net = f"{one['name']}_net"
-                lines.append(f"eco_net {net}")
-                lines.append(f"eco_connect {{{one['name']}}} {pin} {{{net}}}")
-            ones[one["name"]] = net
+        for gate, _, _, net in self.opened:
             lines.append(f"eco_connect {{{gate['name']}}} {GATE_ENABLE} {{{net}}}")
 
         # a cell whose net keeps no load is taken off it and left in place
@@ -1369,7 +1369,7 @@ class Patch:
         summary.append(f"changed pins: {' '.join(f'{key[1]}/{key[2]}' for key in self.changed)}")
         summary.append(f"gates {len(self.gates)}: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
         summary.append(f"flip-flops {len(self.registers)}")
-        opened = ", ".join(f"{gate['name']} for {name} by {one['name']}" for gate, one, name in self.opened)
+        opened = ", ".join(f"{gate['name']} for {name} on {net} of {one['name']}" for gate, one, name, net in self.opened)
         summary.append(f"clock gates opened {len(self.opened)}" + (f": {opened}" if opened else ""))
         summary.append(f"layout nets reused {len(self.reused)}, each proved equal; {self.unproved} candidates left "
                        f"unproved and not used")
@@ -1378,7 +1378,7 @@ class Patch:
             summary.append(f"spare distance from the ideal place: mean {sum(distances) / len(distances):.1f} um, "
                            f"largest {max(distances):.1f} um")
         used = [(row, node[1] if node[0] == "register" else self.gates[node[1]]["kind"]) for node, row in self.assigned.items()]
-        for gate, one, name in self.opened:
+        for gate, one, name, _ in self.opened:
             used += [(gate, f"clock gate of {name}, opened"), (one, f"tie-high of {gate['name']}")]
         for row, what in sorted(used, key=lambda item: item[0]["name"]):
             summary.append(f"spare {row['name']} ({row['x']:.1f}, {row['y']:.1f}): {what}")
