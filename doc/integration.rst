@@ -347,10 +347,12 @@ Both levels carry spare cells in groups, as the specification describes:
 29 groups in each tile and 79 in the macro, every placed cell within
 150 um of a group that holds each kind. The spare list gives their names
 and places. A spare gate's inputs are tied low through the group's own tie
-cells and its output is open. A spare flip-flop is reset and on a scan
-chain, with ``D`` held low. The ``ring_clk`` ones run on ``ring_clk``, and
-the ``clk`` ones take their clock through the group's clock gate, which is
-shut in operation and passes the clock while ``scan_en`` is high.
+cells and its output is open. The group's tie-high cell drives a net of its
+own, ``spare_<group>_tiehi_0_net``, which has no load. A spare flip-flop is
+reset and on a scan chain, with ``D`` held low. The ``ring_clk`` ones run
+on ``ring_clk``, and the ``clk`` ones take their clock through the group's
+clock gate, which is shut in operation and passes the clock while
+``scan_en`` is high.
 
 A change that uses a spare flip-flop connects:
 
@@ -367,8 +369,8 @@ A change that uses a spare flip-flop connects:
      - left as it is, so the new register must take the released reset
        of that clock, which the spare already has
    * - ``GATE`` of ``spare_<group>_clockgate_0``
-     - the output of ``spare_<group>_tiehi_0``, for a ``clk`` flip-flop
-       only, which opens the gate
+     - ``spare_<group>_tiehi_0_net``, the net of the group's tie-high cell,
+       for a ``clk`` flip-flop only, which opens the gate
 
 A change after tape-out is made as follows, and ``eco/README.rst``
 describes the stage in full.

@@ -1032,7 +1032,8 @@ out, and placement leaves them empty.
      - 4
      - 3
    * - ``tiehi``
-     - ``sg13g2_tiehi``, output open until a change opens the clock gate
+     - ``sg13g2_tiehi``, on a net of its own with no load until a change
+       opens the clock gate
      - 1
      - 1
 
@@ -1052,7 +1053,10 @@ from them is scanned. They are placed and fixed at their group's place but
 are not kept from repair, because the tree builder stops on a flip-flop that
 is, and the chain stitching and tie rebuild change their pins. Spare gates
 and diodes are created after the chains are stitched and the tie nets
-rebuilt, with every input tied low and every output open. Their inputs fill
+rebuilt, with every input tied low and every output open, except that the
+tie-high cell drives a net of its own (``spare_<group>_tiehi_0_net``) with
+no load. That net makes the cell connected in the layout that a change
+starts from, so a change that uses it adds no cell. The gates' inputs fill
 the flip-flops' tie cell up to eight loads first and then tie cells of their
 own. They, their tie cells and their tie nets are fixed and kept from
 repair.
@@ -1065,10 +1069,10 @@ workload (R18) and the gate, shut, about 2.0 uW. The gate's ``SCE`` is on
 ``D`` hold low. A shift that leaves a 1 there opens the gate for one cycle,
 which clears it. ``GATE`` is not tied low, because the timer then takes the
 gate's output for a constant in every mode, shift included, and leaves the
-spares untimed. A change opens the gate by joining ``GATE`` to the group's
-tie-high cell in metal. The ``ring_clk`` flip-flops draw 0.86 uW each at
-20 MHz (R18), and a gate would save about 0.5 uW of that, so they stay on
-their clock.
+spares untimed. A change opens the gate by joining ``GATE`` to the net of
+the group's tie-high cell in metal. The ``ring_clk`` flip-flops draw
+0.86 uW each at 20 MHz (R18), and a gate would save about 0.5 uW of that,
+so they stay on their clock.
 
 A spare is named ``spare_<group>_<kind>_<index>``, so that a change finds
 the nearest free spare of a kind by name and place. The finish stage lists
