@@ -48,10 +48,11 @@ The configuration includes the level's locked limits and is named
 from the level's. Its files and design description point into
 ``build/eco/NAME``. Its ``[frozen]`` table compares the layout with the
 level's routed DEF and keeps ``base_layers``, ``pins`` and ``outline``, and
-its goals allow no cell of the base to be added, removed, resized or moved
-(on the layouts of 1.4 ``frame_flag`` misses that goal by the one tie-high
-cell whose first connection opens a spare clock gate, which the figure
-counts as added; a row in ``signoff/pending`` lists it, see its record).
+its goals allow no cell of the base to be added, removed, resized or moved.
+The tie-high cell that opens a spare clock gate is connected in the base by
+its own net, so the figure does not count it as added. On the layouts of
+1.4, which had no such net, ``frame_flag`` missed the goal by that cell
+(see its record).
 
 Flow
 ----
@@ -66,7 +67,8 @@ these steps, with all results in ``build/eco/NAME``.
      - Script
      - Result
    * - Patched copy of ``rtl/`` and ``tb/``, and a design description that
-       names it
+       names it; a patch that does not apply exactly, without fuzz, stops
+       the stage with its name
      - ``mk/eco.mk``
      - ``src/``, ``design.json``
    * - The copy synthesized as the level is
@@ -172,13 +174,15 @@ The stage reads the state of each spare clock gate from the layout's netlist:
 A spare flip-flop behind a shut or open gate counts as a spare of the clock
 on the gate's ``CLK`` pin, so a new ``clk`` register takes it as it took a
 flip-flop on ``clk`` itself. When the stage takes one behind a shut gate, it
-opens the gate in metal: a new net joins the group's tie-high cell
-(``spare_<group>_tiehi_0``, whose output is open until then) to ``GATE``,
-which leaves the first flip-flop's ``Q`` net. ``patch_summary.txt`` lists
-the gate under "clock gates opened" and among the spares used, and the log
-names the gate, the flip-flop and the tie-high cell. A gate that is open
-already is left as it is and noted in the log. The flip-flops behind a gate
-in use are never taken.
+opens the gate in metal: ``GATE`` leaves the first flip-flop's ``Q`` net and
+joins the net of the group's tie-high cell (``spare_<group>_tiehi_0_net``
+on ``spare_<group>_tiehi_0``). The base layout holds that net without a
+load, so the tie-high cell is connected in the frozen start and no cell
+gains its first connection. A base whose tie-high cell has no net refuses
+the change. ``patch_summary.txt`` lists the gate under "clock gates opened"
+and among the spares used, and the log names the gate, the flip-flop, the
+tie-high cell and its net. A gate that is open already is left as it is and
+noted in the log. The flip-flops behind a gate in use are never taken.
 
 Routing
 -------
@@ -195,32 +199,45 @@ finish stage of the level writes the netlist and the parasitics.
 Checks of the stage
 -------------------
 
-Each check that the stage makes was seen to fail on a bad input:
+Each check that the stage makes was seen to fail on a bad input. The
+messages are those of the layouts with a net on each spare tie-high cell.
 
-- The proof of a reused net refuses the counter's carry net ``_01193_`` of
-  the top as the inverse of ``u_feeder.frame_errors[11]``. The two differ
-  only when the eleven bits below are all ones, and an earlier version of the
-  stage took the match, which sign-off's equivalence check then failed (see
-  the ``frame_flag`` record).
+- A patch that no longer fits the RTL stops the patched copy. The
+  ``frame_flag`` RTL patch written before ``status_capture`` lost its reset
+  gives ``1 out of 2 hunks FAILED -- saving rejects to file
+  rtl/ctp_config.sv.rej`` and then ``frame_flag: ... does not apply to rtl/
+  and tb/ as they stand, rejected hunks in build/eco/.../src``.
+- The proof of a reused net refuses a net that the random states take for
+  equal. On the top it refuses ``_08707_``, the counter's next value of bit
+  15 (``D`` of ``u_feeder.frame_errors[15]``), as equal to
+  ``u_feeder.frame_errors[15]``: the two differ only when the fifteen bits
+  below are all ones, which none of the 4,096 states holds. An earlier
+  version of the stage took such a match, the carry net ``_01193_`` for the
+  inverse of ``frame_errors[11]``, which sign-off's equivalence check then
+  failed (see the ``frame_flag`` record).
 - The antenna check fails on the top's ``8_route.def``, before the level's
-  own ECO stage placed its diodes, with three violations on the tile inputs
-  ``u_tile3/feed_data[53]``, ``u_tile3/feed_data[79]`` and
-  ``u_tile1/feed_data[201]``.
+  own ECO stage placed its diodes, with two violations on the tile inputs
+  ``u_tile1/feed_data[107]`` and ``u_tile3/feed_data[77]`` (Metal4,
+  cumulative ratios 208.90 and 228.57 against 200).
 - With the reset of ``frame_flag``'s new register taken from ``ring_rst_n``
   in place of the core's released reset, no spare flip-flop fits and the
-  patch stops. On the layouts with spare clock gates, the log reads
-  ``u_config.frame_seen: 79 free spare flip-flops have its clock, none of
-  them its reset`` and then ``no free spare flip-flop has the clock and
-  reset of u_config.frame_seen``, so the clock is matched through the gates
-  and the reset alone refuses them.
+  patch stops. The log reads ``u_config.frame_seen: 79 free spare
+  flip-flops have its clock, none of them its reset`` and then ``no free
+  spare flip-flop has the clock and reset of u_config.frame_seen``, so the
+  clock is matched through the gates and the reset alone refuses them.
 - With ``GATE`` of every spare clock gate moved onto ``scan_en`` in a copy
   of the top's netlist, the stage reads ``spare clock gates: 79 in use``,
   finds no free spare flip-flop on ``clk`` for ``frame_flag`` and stops with
-  the same message. With ``GATE`` of ``spare_50_clockgate_0`` on the
-  group's tie-high cell instead, it reads ``1 open, 78 shut``, takes
-  ``spare_50_flop_0`` and leaves the gate as it is (``clock gate
-  spare_50_clockgate_0 of spare_50_flop_0 for u_config.frame_seen is open
-  already``).
+  ``u_config.frame_seen: no free spare flip-flop has its clock``. With
+  ``GATE`` of ``spare_49_clockgate_0`` on the group's tie-high net instead,
+  it reads ``1 open, 78 shut``, takes ``spare_49_flop_0`` and leaves the
+  gate as it is (``clock gate spare_49_clockgate_0 of spare_49_flop_0 for
+  u_config.frame_seen is open already``).
+- With the tie-high cells' nets taken out of a copy of the top's netlist,
+  as in the layouts before they had them, the stage stops on the gate that
+  it would open: ``spare_49_tiehi_0/L_HI has no net in the layout, so
+  opening spare_49_clockgate_0 would connect a cell that the base holds
+  unconnected``.
 
 Limits
 ------

@@ -47,13 +47,22 @@ Patches
 the register ``frame_seen`` to ``ctp_config``, set by a framing error and
 cleared by the status capture. The capture register of bit 40 takes the flag,
 and those of bits 39:25 take the count's low 15 bits ORed with its top bit.
+The capture registers have had no reset since the ring's resets were
+restated, and the patch leaves them so. ``frame_seen`` keeps the core's
+reset.
 
 ``tb.patch`` changes the top-level bench. Every commit that ends keeps
 whether framing errors were counted since the commit before, and every status
 read checks bit 40 against it and reads bits 39:25 as the count. The framing
 run adds a second commit, whose status must show the flag cleared. The
 patched bench failed on the unpatched RTL (``+test=framing``: ``framing:
-frame_seen 0, expected 1``), and passed all twelve runs on the patched RTL.
+frame_seen 0, expected 1``), and passed all twelve runs on the patched RTL
+of release 1.4. On the RTL with the ring's restated resets it still fails
+``+test=framing`` unpatched, and passes eleven runs patched. ``core_reset``
+fails there as it does on the unpatched RTL with the unpatched bench
+(``before the core reset: switch_event 0 outside the events 2058 to 2060
+that the records allow``), since the bench does not yet follow the restated
+status behaviour.
 
 Mapping
 -------
@@ -198,3 +207,33 @@ raising it loosened the drill's own check, and the miss stands as the row
 gives ``SIGNOFF OPEN`` (run R21). A named net on each spare tie-high
 cell's output in the base layout would give the cell a connection in the
 start and keep the goal at 0; that needs a new layout of both levels.
+
+With a net on each tie-high cell
+--------------------------------
+
+The spare tie-high cells now drive a net each in the base layouts of both
+levels (``spare_<group>_tiehi_0_net``, with no load). On those layouts,
+built with the ring's restated resets, the stage took ``spare_49_flop_0``
+for ``u_config.frame_seen`` and joined ``GATE`` of ``spare_49_clockgate_0``
+to ``spare_49_tiehi_0_net``, with 21 spare gates (3 buffers, 12 mux2, 6
+o21ai) and 16 nets of the layout reused, each proved equal. The changed
+register pins read +3.888 ns (slow setup) and +0.229 ns (fast hold), and
+the level's slack stayed at +0.766 ns and +0.109 ns.
+
+``make eco-signoff ECO=frame_flag`` (``build/signoff/eco_frame_flag``)
+passed ``frozen`` with 69 nets rerouted, and the goals gave
+``cells_added: 0 (at most 0)``, with no cell removed, resized or moved. The
+same change judged against a copy of the base without the tie-high nets
+gave ``cells_added: 79``, every tie-high cell of the top being connected in
+the change and open in that start, so the base's nets are what keep the
+figure at 0. The goals check failed only on the row of ``signoff/pending``
+that lists the earlier miss, under which nothing fails now.
+
+The run did not sign off, on checks that the change does not touch. The
+bench, coverage, mutant and gate-level checks fail on ``core_reset`` as
+above. ``crossings`` (the first stages of ``u_ring_reset`` and
+``u_core_ring_reset`` feed ``u_ring.keep`` and ``u_ring.core_ok``) and the
+shift mode's ``slack`` (``rst_n`` to ``ring_out``, -14.121 ns) fail on the
+base top in the same way. ``levels`` fails because the tile's own run fails
+its bench and crossings on the same RTL, and ``record`` fails on that setup
+slack and on the cell area and excepted endpoints of the new RTL.
