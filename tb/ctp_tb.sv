@@ -1074,25 +1074,65 @@ module ctp_tb;
   endtask
 
   // ring model
+  // Each reset reaches the ring through a two-stage synchronizer and one sampling register
+  // without a reset (keep, core_ok), so the model keeps the same registers, from the ports.
   logic [RING_W-1:0] ring_model = '0;
   logic [RING_W-1:0] ring_known = '0;
   int ring_high_edges = 0;
   bit ring_checks_on = 0;
   bit ring_busy = 0;
+  bit ring_request = 0;
   int ring_busy_cycles = 0;
   int last_end_kind = END_KEPT;
   bit commit_abandoned = 0;
+  bit ring_stage1 = 0;
+  bit ring_stage2 = 0;
+  bit core_stage1 = 0;
+  bit core_stage2 = 0;
+  bit ring_keep = 0;
+  bit ring_core_ok = 0;
+  bit ring_sampled = 0;
 
-  always @(negedge rst_n)
+  // edge numbers: S is the first edge that samples a fall, R the first that samples a rise
+  int ring_edges = 0;
+  int update_edge = -1;
+  int start_edge = -1;
+  int ring_fall_edge = -1;
+  int ring_rise_edge = -1;
+  int core_fall_edge = -1;
+  int core_rise_edge = -1;
+  bit ring_fall_pending = 0;
+  bit core_fall_pending = 0;
+  realtime ring_fall_time = -1.0e9;
+  realtime core_fall_time = -1.0e9;
+
+  always @(negedge ring_rst_n) begin
+    ring_stage1 = 0;
+    ring_stage2 = 0;
+    ring_fall_pending = 1;
+    ring_fall_time = $realtime;
+  end
+
+  always @(negedge rst_n) begin
+    core_stage1 = 0;
+    core_stage2 = 0;
+    core_fall_pending = 1;
+    core_fall_time = $realtime;
     if (ring_busy)
       commit_abandoned = 1;
+  end
 
   function automatic void ring_clear_model();
     ring_model = '0;
     ring_known = '1;
   endfunction
 
-  function automatic void commit_started();
+  function automatic bit ring_in_commit();
+    return ring_request || ring_busy;
+  endfunction
+
+  // ctp_config sees the commit only if the core reset has been released on ring_clk by then
+  function automatic void commit_started(bit live);
     switch_t entry;
     entry.old_config = latest_config();
     entry.new_config = ring_model;
@@ -1100,14 +1140,17 @@ module ctp_tb;
     entry.high = NEVER;
     entry.end_events = NEVER;
     entry.ended = 0;
-    if (rst_n === 1'b1)
+    if (live && rst_n === 1'b1)
       switches.push_back(entry);
-    commit_abandoned = rst_n !== 1'b1;
+    commit_abandoned = !live || rst_n !== 1'b1;
   endfunction
 
+  // The end shows at ring_out only, some edges after the one that lowers ring_commit and loads the
+  // status. From that edge on keep samples the ring reset again.
   function automatic void commit_ended();
     int last = switches.size() - 1;
     ring_busy = 0;
+    ring_keep = ring_sampled;
     if (last >= 0 && !switches[last].ended) begin
       if (events_started() < switches[last].high)
         switches[last].high = events_started();
@@ -1118,8 +1161,6 @@ module ctp_tb;
     if (ring_rst_n !== 1'b1) begin
       last_end_kind = END_CLEARED;
       ring_clear_model();
-    end else if (commit_abandoned) begin
-      last_end_kind = END_ABANDONED;
     end else if (ring_high_edges <= 4) begin
       last_end_kind = END_EITHER;
       ring_known = '0;
@@ -1129,49 +1170,110 @@ module ctp_tb;
     end
   endfunction
 
-  always @(negedge ring_rst_n)
-    if (!ring_busy)
-      ring_clear_model();
-
   always @(posedge ring_clk) begin
-    if (ring_rst_n !== 1'b1) begin
-      ring_high_edges = 0;
-    end else begin
-      if (ring_high_edges >= 2 && !ring_busy) begin
-        if (ring_shift === 1'b1) begin
-          ring_model = {ring_in, ring_model[RING_W-1:1]};
-          ring_known = {1'b1, ring_known[RING_W-1:1]};
-        end
-        if (ring_update === 1'b1) begin
-          ring_busy = 1;
-          ring_busy_cycles = -1;
-          commit_started();
-        end
+    bit keep;
+    bit core_ok;
+    bit idle;
+    bit request;
+
+    keep = ring_keep;
+    core_ok = ring_core_ok;
+    idle = !ring_request && !ring_busy;
+    request = ring_request;
+    ring_edges++;
+    if (ring_fall_pending)
+      ring_fall_edge = ring_edges;
+    if (core_fall_pending)
+      core_fall_edge = ring_edges;
+    ring_fall_pending = 0;
+    core_fall_pending = 0;
+    if (ring_rst_n === 1'b1 && !ring_stage1)
+      ring_rise_edge = ring_edges;
+    if (rst_n === 1'b1 && !core_stage1)
+      core_rise_edge = ring_edges;
+
+    // handshake: the core reset clears it, else a held update starts the commit
+    if (!core_ok) begin
+      if (ring_busy) begin
+        ring_busy = 0;
+        last_end_kind = END_ABANDONED;
       end
-      if (ring_high_edges < 1000)
-        ring_high_edges++;
+    end else if (request && keep) begin
+      ring_busy = 1;
+      ring_busy_cycles = ring_edges - update_edge - 1;
+      start_edge = ring_edges;
+      commit_started(core_stage2);
     end
+    ring_request = ring_update === 1'b1 && keep && core_ok && idle;
+    if (ring_request)
+      update_edge = ring_edges;
+
+    // ring bits: the clear, else a shift, and the core reset's clear of the status segment
+    if (!keep) begin
+      ring_clear_model();
+    end else if (ring_shift === 1'b1 && idle) begin
+      ring_model = {ring_in, ring_model[RING_W-1:1]};
+      ring_known = {1'b1, ring_known[RING_W-1:1]};
+    end
+    if (!core_ok) begin
+      ring_model[STATUS_W-1:0] = '0;
+      ring_known[STATUS_W-1:0] = '1;
+    end
+
+    // sampling registers and synchronizers
+    ring_sampled = ring_stage1;
+    ring_keep = ring_stage1 || ring_busy;
+    ring_core_ok = core_stage1;
+    ring_stage2 = ring_stage1;
+    ring_stage1 = ring_rst_n === 1'b1;
+    core_stage2 = core_stage1;
+    core_stage1 = rst_n === 1'b1;
+
+    if (ring_rst_n !== 1'b1)
+      ring_high_edges = 0;
+    else if (ring_high_edges < 1000)
+      ring_high_edges++;
     if (ring_busy)
       ring_busy_cycles++;
   end
 
+  // At gate level the clear of ring_out comes within the specification's bound of a fall at the
+  // netlist's port.
+  function automatic bit ring_out_settled();
+`ifdef CTP_GATE_LEVEL
+    return $realtime - core_fall_time >= dut.reset_delay + dut.reset_bound &&
+           $realtime - ring_fall_time >= dut.ring_reset_delay + dut.reset_bound;
+`else
+    return 1;
+`endif
+  endfunction
+
+  // ring_out is high from the update's edge to the end of the commit, and 0 while either reset is
+  // applied outside a commit; a core reset ends the commit at once
   always @(negedge ring_clk) begin
     if (ring_checks_on) begin
-      if ($isunknown(ring_out))
+      if ($isunknown(ring_out)) begin
         fail("ring_out unknown");
-      if (ring_busy) begin
-        if (ring_busy_cycles == 0 && !commit_abandoned) begin
+      end else if (!ring_out_settled()) begin
+      end else if (ring_busy && core_stage2 && !commit_abandoned) begin
+        if (ring_busy_cycles <= 1) begin
           if (ring_out !== 1'b1)
-            fail("ring_out low on the first ring_clk cycle after ring_update");
+            fail("ring_out low on the first ring_clk cycle of a commit");
         end else if (ring_out === 1'b0) begin
           commit_ended();
-        end else if (ring_busy_cycles >= COMMIT_LIMIT && (rst_n === 1'b1 || commit_abandoned)) begin
+        end else if (ring_busy_cycles >= COMMIT_LIMIT) begin
           fail($sformatf("commit still busy %0d ring_clk cycles after ring_update", ring_busy_cycles));
           ring_busy = 0;
         end
-      end else if (ring_rst_n !== 1'b1) begin
+      end else if (!core_stage2) begin
+        if (ring_out !== 1'b0)
+          fail("ring_out high during the core reset");
+      end else if (!ring_stage2) begin
         if (ring_out !== 1'b0)
           fail("ring_out high during the ring reset");
+      end else if (ring_request) begin
+        if (ring_out !== 1'b1)
+          fail("ring_out low on the first ring_clk cycle after ring_update");
       end else if (ring_known[0] && ring_out !== ring_model[0]) begin
         fail($sformatf("ring_out %b, ring place holds %b", ring_out, ring_model[0]));
       end
@@ -1416,9 +1518,6 @@ module ctp_tb;
   task automatic test_core_reset();
     logic [RING_W-1:0] image;
     logic [STATUS_W-1:0] status;
-    switch_t commit_b;
-    drops_t drops_b;
-    int frame_errors_b;
     int cycles;
 
     ready_mode = READY_HIGH;
@@ -1431,9 +1530,6 @@ module ctp_tb;
     ring_load(ring_data[COMMIT][1]);
     ring_commit(cycles);
     ticks(100);
-    commit_b = last_switch();
-    drops_b = drops;
-    frame_errors_b = frame_errors;
 
     // fill the FIFO and the accept queue, then let a few words move
     accept_policy = POLICY_FOUR_IN_FIVE;
@@ -1503,11 +1599,12 @@ module ctp_tb;
     accept_policy = POLICY_NONE;
     wait_readout_drain();
 
-    // the ring kept configuration B and the status of its commit
+    // the ring kept configuration B, and the core reset cleared the status segment
     ring_align();
     ring_transfer(ring_data[COMMIT][0], RING_W, 0, image);
     check_ring_image(image, ring_data[COMMIT][1], "ring after the core reset");
-    check_status(image[STATUS_W-1:0], commit_b, frame_errors_b, drops_b, "before the core reset");
+    if (image[STATUS_W-1:0] !== '0)
+      fail($sformatf("status segment after the core reset is %h, expected 0", image[STATUS_W-1:0]));
 
     // counters since the core reset
     ring_commit(cycles);
@@ -2136,7 +2233,7 @@ module ctp_tb;
       begin
         bit busy;
         #(offset_ns);
-        busy = ring_busy;
+        busy = ring_in_commit();
         rst_n = 1'b0;
         #(width_ns);
         release_core_reset();
