@@ -147,7 +147,9 @@ module ctp_tb;
       "workload": watchdog_us = 60.0;
       "framing": watchdog_us = 40.0;
       "accept": watchdog_us = 700.0;
-      "ring_reset_commit": watchdog_us = 400.0;
+      "core_reset": watchdog_us = 900.0;
+      "ring_reset": watchdog_us = 900.0;
+      "ring_reset_commit": watchdog_us = 900.0;
       "switch": watchdog_us = 1200.0;
       "stall": watchdog_us = 450.0;
       "commit_reset": watchdog_us = 1200.0;
@@ -1103,6 +1105,8 @@ module ctp_tb;
   int core_rise_edge = -1;
   bit ring_fall_pending = 0;
   bit core_fall_pending = 0;
+  bit shift_log[int];
+  logic in_log[int];
   realtime ring_fall_time = -1.0e9;
   realtime core_fall_time = -1.0e9;
 
@@ -1181,6 +1185,8 @@ module ctp_tb;
     idle = !ring_request && !ring_busy;
     request = ring_request;
     ring_edges++;
+    shift_log[ring_edges] = ring_shift === 1'b1;
+    in_log[ring_edges] = ring_in;
     if (ring_fall_pending)
       ring_fall_edge = ring_edges;
     if (core_fall_pending)
@@ -1445,6 +1451,105 @@ module ctp_tb;
       fail($sformatf("%s: ring configuration read back differs from the one shifted in", where));
   endfunction
 
+  // each segment of a ring image on its own
+  function automatic void check_segments(logic [RING_W-1:0] image, logic [RING_W-1:0] expected, string where);
+    if (image[RING_W-1:TOP_BASE] !== expected[RING_W-1:TOP_BASE])
+      fail($sformatf("%s: top configuration segment %h, expected %h", where, image[RING_W-1:TOP_BASE],
+                     expected[RING_W-1:TOP_BASE]));
+    for (int tile = 0; tile < 4; tile++) begin
+      int base = STATUS_W + (3 - tile) * TILE_SEGMENT_W;
+      if (image[base +: TILE_SEGMENT_W] !== expected[base +: TILE_SEGMENT_W])
+        fail($sformatf("%s: tile %0d segment %h, expected %h", where, tile, image[base +: TILE_SEGMENT_W],
+                       expected[base +: TILE_SEGMENT_W]));
+    end
+    if (image[STATUS_W-1:0] !== expected[STATUS_W-1:0])
+      fail($sformatf("%s: status segment %h, expected %h", where, image[STATUS_W-1:0], expected[STATUS_W-1:0]));
+  endfunction
+
+  // The ring after the edges first to last, from its image before them and the shifts driven at
+  // them. A shift counts from the edge shift_from on, every bit is cleared at the edges clear_from
+  // to clear_to, and the status segment at status_from to status_to.
+  function automatic logic [RING_W-1:0] ring_after(logic [RING_W-1:0] image, int first, int last, int shift_from,
+                                                   int clear_from, int clear_to, int status_from, int status_to);
+    for (int edge_number = first; edge_number <= last; edge_number++) begin
+      if (edge_number >= clear_from && edge_number <= clear_to)
+        image = '0;
+      else if (edge_number >= shift_from && shift_log[edge_number])
+        image = {in_log[edge_number], image[RING_W-1:1]};
+      if (edge_number >= status_from && edge_number <= status_to)
+        image[STATUS_W-1:0] = '0;
+    end
+    return image;
+  endfunction
+
+  // A commit with ring_shift high from the edge after its update, for the given count of edges.
+  // A reset falls 12 ns after the edge U + N given for it, U being the update's edge, and rises
+  // likewise (or, for the core reset, core_width_ns after its fall). Negative N: not at all.
+  task automatic commit_with_resets(int count, logic [RING_W-1:0] bits, int core_fall, int core_rise,
+                                    real core_width_ns, int ring_fall, int ring_rise);
+    ring_align();
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    for (int k = 0; k < count; k++) begin
+      if (k + 1 == core_fall)
+        fork
+          begin
+            @(posedge ring_clk);
+            #(RING_RESET_DELAY_NS);
+            rst_n = 1'b0;
+            if (core_width_ns > 0.0) begin
+              #(core_width_ns);
+              release_core_reset();
+            end
+          end
+        join_none
+      if (k + 1 == core_rise)
+        fork
+          begin
+            @(posedge ring_clk);
+            #(RING_RESET_DELAY_NS);
+            release_core_reset();
+          end
+        join_none
+      if (k + 1 == ring_fall)
+        fork
+          begin
+            @(posedge ring_clk);
+            #(RING_RESET_DELAY_NS);
+            ring_rst_n = 1'b0;
+          end
+        join_none
+      if (k + 1 == ring_rise)
+        fork
+          begin
+            @(posedge ring_clk);
+            #(RING_RESET_DELAY_NS);
+            release_ring_reset();
+          end
+        join_none
+      ring_shift = 1'b1;
+      ring_in = bits[k];
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+  endtask
+
+  function automatic logic [RING_W-1:0] shift_pattern();
+    logic [RING_W-1:0] bits;
+    for (int i = 0; i < RING_W; i++)
+      bits[i] = i % 5 == 1 || i % 7 == 3;
+    return bits;
+  endfunction
+
+  // a known status segment, so that its clear shows
+  function automatic logic [RING_W-1:0] with_status_pattern(logic [RING_W-1:0] image);
+    for (int i = 0; i < STATUS_W; i++)
+      image[i] = i % 3 != 1;
+    return image;
+  endfunction
+
   // At gate level a release waits until the netlist samples it at the edge that the model expects,
   // clear of the synchronizers' clock edges.
   task automatic release_core_reset();
@@ -1517,7 +1622,9 @@ module ctp_tb;
   // core reset alone in mid-traffic
   task automatic test_core_reset();
     logic [RING_W-1:0] image;
+    logic [RING_W-1:0] config_off = ring_data[COMMIT][1];
     logic [STATUS_W-1:0] status;
+    int ignored;
     int cycles;
 
     ready_mode = READY_HIGH;
@@ -1628,11 +1735,78 @@ module ctp_tb;
     ring_transfer('0, 2 * STATUS_W, 0, image);
     stop_traffic();
     wait_records();
+
+    // a commit that turns accept_enable off
+    config_off[ENABLE_PLACE] = 1'b0;
+    traffic_align = 1;
+    start_traffic(COMMIT, NEVER);
+    ring_align();
+    ring_load(config_off);
+    ring_commit(cycles);
+    ticks(60);
+    ignored = ignored_accepts;
+    for (int i = 0; i < 3; i++)
+      request_accept(cycle + 2 + 3 * i, launched - 1 - i, KEEP, 0);
+    ticks(40);
+    if (ignored_accepts != ignored + 3)
+      fail($sformatf("bench: %0d accepts sent with accept_enable 0, expected 3", ignored_accepts - ignored));
+
+    // commits abandoned with ring_shift high, by a core reset over five edges and by a 20 ns pulse
+    core_reset_in_commit(6, 0.0, "core reset in a commit with ring_shift high");
+    accepts_read_out(6, "core reset in a commit");
+    ring_commit(cycles);
+    ticks(60);
+    core_reset_in_commit(-1, 20.0, "core reset pulse in a commit with ring_shift high");
+    accepts_read_out(7, "core reset pulse in a commit");
+    ring_commit(cycles);
+    ticks(60);
+    read_status(status);
+    check_status(status, last_switch(), frame_errors, drops, "after the core resets in commits");
+    stop_traffic();
+    wait_records();
+  endtask
+
+  // A commit abandoned by a core reset that falls after the edge U + 1, with ring_shift high from
+  // U + 1. The ring takes no shift up to S + 1 and shifts from S + 2, and the status segment is
+  // cleared from S + 1 to R + 1. The commit would have turned accept_enable off.
+  task automatic core_reset_in_commit(int rise_after, real width_ns, string where);
+    logic [RING_W-1:0] loaded = with_status_pattern(ring_data[COMMIT][1]);
+    logic [RING_W-1:0] expected;
+    logic [RING_W-1:0] image;
+
+    loaded[ENABLE_PLACE] = 1'b0;
+    ring_load(loaded);
+    commit_with_resets(24, shift_pattern(), 1, rise_after, width_ns, -1, -1);
+    if (core_fall_edge != update_edge + 2 || core_rise_edge <= core_fall_edge - 1 || core_rise_edge > update_edge + 20)
+      fail($sformatf("bench: %s: core reset sampled from edge %0d to %0d, update at %0d", where, core_fall_edge,
+                     core_rise_edge, update_edge));
+    if (width_ns > 0.0 && core_rise_edge != core_fall_edge)
+      fail($sformatf("bench: %s: the pulse was sampled from edge %0d to %0d", where, core_fall_edge, core_rise_edge));
+    if (last_end_kind != END_ABANDONED)
+      fail($sformatf("%s: the commit was not abandoned", where));
+    expected = ring_after(loaded, update_edge + 1, update_edge + 24, core_fall_edge + 2, NEVER, NEVER,
+                          core_fall_edge + 1, core_rise_edge + 1);
+    ring_transfer(ring_data[COMMIT][1], RING_W, 0, image);
+    check_segments(image, expected, where);
+  endtask
+
+  // accept_enable at its default after a core reset: every accept is read out
+  task automatic accepts_read_out(int phase, string where);
+    accept_phase = phase;
+    accept_policy = POLICY_THREE_IN_FIVE;
+    accept_policy_flags = KEEP;
+    ticks(300);
+    accept_policy = POLICY_NONE;
+    wait_readout_drain();
+    if (accepted_in_phase[phase] == 0 || read_in_phase[phase] != accepted_in_phase[phase])
+      fail($sformatf("%s: %0d of %0d accepts read out", where, read_in_phase[phase], accepted_in_phase[phase]));
   endtask
 
   // ring reset alone in mid-traffic
   task automatic test_ring_reset();
     logic [RING_W-1:0] image;
+    logic [STATUS_W-1:0] status;
+    int cycles;
 
     ready_mode = READY_STALLS;
     accept_policy = POLICY_THREE_IN_FIVE;
@@ -1668,11 +1842,79 @@ module ctp_tb;
     wait_records();
     ready_mode = READY_HIGH;
     wait_readout_drain();
+
+    // the ring reset in the cycle of a ring_update, on a ring that holds B
+    accept_policy = POLICY_THREE_IN_FIVE;
+    accept_policy_flags = KEEP;
+    traffic_align = 1;
+    start_traffic(COMMIT, NEVER);
+    ring_reset_at_update(0, '0, "ring reset sampled at the update's edge");
+    ring_reset_at_update(1, ring_data[COMMIT][0], "ring reset sampled one edge after the update");
+
+    // the ring works again: A went in as the cleared ring came out, and its commit applies it
+    ring_commit(cycles);
+    ticks(60);
+    read_status(status);
+    check_status(status, last_switch(), frame_errors, drops, "after the ring resets at updates");
+    accept_policy = POLICY_NONE;
+    stop_traffic();
+    wait_records();
+    wait_readout_drain();
+  endtask
+
+  // The ring reset falls 12 ns after the edge before the update's edge U (after = 0) or after U
+  // itself (after = 1). Sampled at U, the shift of U is taken, no commit starts and the ring is
+  // cleared from U + 1. Sampled at U + 1, the commit starts there, completes with B, and the ring
+  // is cleared at its end, since the reset is still asserted then. The ring then reads 0 as the
+  // next bits go in.
+  task automatic ring_reset_at_update(int after, logic [RING_W-1:0] next, string where);
+    logic [RING_W-1:0] config_b = ring_data[COMMIT][1];
+    logic [RING_W-1:0] image;
+    int switches_before = switches.size();
+    int cycles;
+
+    ring_align();
+    ring_transfer(config_b, RING_W - 1, 0, image);
+    fork
+      begin
+        @(posedge ring_clk);
+        #(RING_RESET_DELAY_NS);
+        ring_rst_n = 1'b0;
+      end
+    join_none
+    if (after == 0)
+      @(negedge ring_clk);
+    ring_shift = 1'b1;
+    ring_in = config_b[RING_W-1];
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    ring_update = 1'b0;
+    @(negedge ring_clk);
+    if (ring_fall_edge != update_edge + after)
+      fail($sformatf("bench: %s: ring reset sampled at edge %0d, update at %0d", where, ring_fall_edge, update_edge));
+    if (after == 0) begin
+      ring_idle(5);
+      if (start_edge > update_edge || switches.size() != switches_before)
+        fail($sformatf("bench: %s: the model started a commit", where));
+    end else begin
+      ring_wait_end(2, cycles);
+      ring_idle(1);
+      if (start_edge != update_edge + 1 || last_end_kind != END_CLEARED)
+        fail($sformatf("%s: the commit of edge %0d did not end with the ring cleared", where, start_edge));
+    end
+    ring_reset_set(1'b1);
+    ring_idle(3);
+    ticks(200);
+    ring_transfer(next, RING_W, 0, image);
+    check_segments(image, '0, where);
   endtask
 
   // ring reset around the apply of a commit
   task automatic test_ring_reset_commit();
     logic [RING_W-1:0] image;
+    logic [STATUS_W-1:0] status;
     logic [RING_W-1:0] config_a = ring_data[COMMIT][0];
     logic [RING_W-1:0] config_b = ring_data[COMMIT][1];
     int length;
@@ -1715,9 +1957,54 @@ module ctp_tb;
       fail($sformatf("commit with a ring reset near its end took %0d cycles, undisturbed %0d", cycles, length));
     ring_transfer('0, 200, 0, image);
 
+    // both resets in one commit, the ring reset still sampled low at S + 1 of the core reset or not
+    traffic_align = 1;
+    accept_policy = POLICY_THREE_IN_FIVE;
+    accept_policy_flags = KEEP;
+    both_resets_in_commit(8, 2, 5, 1, '0, "both resets in a commit");
+    both_resets_in_commit(2, 3, 6, 0, config_b, "ring reset released before the core reset in a commit");
+    ring_commit(cycles);
+    ticks(60);
+    read_status(status);
+    check_status(status, last_switch(), frame_errors, drops, "after both resets in commits");
+    accept_policy = POLICY_NONE;
+
     ticks(60);
     stop_traffic();
     wait_records();
+    wait_readout_drain();
+  endtask
+
+  // The ring reset falls after the edge U + 1 of a commit and rises after U + ring_rise, the core
+  // reset falls after U + core_fall and rises after U + core_rise, with ring_shift high from U + 1.
+  // The commit is abandoned, the ring takes no shift up to S + 1 of the core reset and its status
+  // segment is cleared from S + 1 to R + 1. keep samples the ring reset at S + 1: low there, every
+  // segment is cleared from S + 2 to the edge after R of the ring reset, else none is.
+  task automatic both_resets_in_commit(int ring_rise, int core_fall, int core_rise, bit cleared,
+                                       logic [RING_W-1:0] next, string where);
+    logic [RING_W-1:0] loaded = with_status_pattern(ring_data[COMMIT][1]);
+    logic [RING_W-1:0] expected;
+    logic [RING_W-1:0] image;
+    int first_clear = NEVER;
+    int last_clear = NEVER;
+
+    ring_load(loaded);
+    commit_with_resets(24, shift_pattern(), core_fall, core_rise, 0.0, 1, ring_rise);
+    if (ring_fall_edge != update_edge + 2 || core_fall_edge != update_edge + core_fall + 1 ||
+        (ring_rise_edge > core_fall_edge) != cleared || core_rise_edge > update_edge + 20 ||
+        ring_rise_edge > update_edge + 20)
+      fail($sformatf("bench: %s: ring reset sampled from edge %0d to %0d, core reset from %0d to %0d, update at %0d",
+                     where, ring_fall_edge, ring_rise_edge, core_fall_edge, core_rise_edge, update_edge));
+    if (last_end_kind != END_ABANDONED)
+      fail($sformatf("%s: the commit was not abandoned", where));
+    if (cleared) begin
+      first_clear = core_fall_edge + 2;
+      last_clear = ring_rise_edge + 1;
+    end
+    expected = ring_after(loaded, update_edge + 1, update_edge + 24, core_fall_edge + 2, first_clear, last_clear,
+                          core_fall_edge + 1, core_rise_edge + 1);
+    ring_transfer(next, RING_W, 0, image);
+    check_segments(image, expected, where);
   endtask
 
   // waits at a falling edge of ring_clk until ring_out shows the end of a commit
