@@ -146,6 +146,7 @@ module ctp_tb;
     case (test_name)
       "workload": watchdog_us = 60.0;
       "framing": watchdog_us = 40.0;
+      "idle_commit": watchdog_us = 1800.0;
       "accept": watchdog_us = 700.0;
       "core_reset": watchdog_us = 900.0;
       "ring_reset": watchdog_us = 900.0;
@@ -161,13 +162,20 @@ module ctp_tb;
   end
 
   // clocks
+  // clk_held stops clk low at its next falling edge
+  bit clk_held = 0;
+
   // ring_clk is offset so that its edges never meet an edge of clk or a drive time
   initial begin
     string text;
     if ($value$plusargs("period_ns=%s", text))
       period_ns = text.atoreal();
     drive_delay_ns = period_ns * 0.2;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk_held || clk)
+        clk = ~clk;
+    end
   end
 
   initial begin
@@ -1575,7 +1583,16 @@ module ctp_tb;
     core_model_reset();
     ring_checks_on = 1;
     core_checks_on = 1;
-    repeat (4) @(posedge ring_clk);
+
+    // test_mode passes both reset ports straight to the reset pins, so the outputs stay at 0
+    repeat (2) @(posedge ring_clk);
+    test_mode = 1'b1;
+    @(negedge ring_clk);
+    if ({ring_out, result_valid, readout_valid} !== '0)
+      fail($sformatf("ring_out %b, result_valid %b, readout_valid %b with both resets and test_mode applied", ring_out,
+                     result_valid, readout_valid));
+    test_mode = 1'b0;
+    repeat (2) @(posedge ring_clk);
     #(RING_RESET_DELAY_NS);
     release_ring_reset();
     tick();
@@ -2109,6 +2126,53 @@ module ctp_tb;
     check_status(status, last_switch(), frame_errors, drops, "idle commit after traffic");
     if (status[12:1] != 12'(case_events[MASKS]) || status[24:13] != 12'(case_events[MASKS]))
       fail("idle commit after traffic: switch_event and event_count differ from the events sent");
+
+`ifndef CTP_GATE_LEVEL
+    // clk stopped at each ring_clk cycle of an idle commit in turn. The gate-level harness keeps clk
+    // at the constraints' period, so this part runs in RTL only.
+    for (int stop = 1; stop <= cycles + 1; stop++)
+      commit_with_clock_stop(stop, ring_data[MASKS][stop % 2], ring_data[MASKS][1 - stop % 2]);
+`endif
+  endtask
+
+  // clk stops stop ring_clk cycles after ring_update, for eight ring_clk cycles. Without clk the
+  // acknowledgment can neither rise nor fall, so a commit ends meanwhile only if ctp_config had
+  // already lowered it, and a commit started then must wait for clk. Every commit that ends applies
+  // its configuration, which the next events show.
+  task automatic commit_with_clock_stop(int stop, logic [RING_W-1:0] first, logic [RING_W-1:0] second);
+    int waited = 0;
+    int cycles;
+
+    ring_align();
+    ring_load(first);
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    repeat (stop - 1) @(negedge ring_clk);
+    clk_held = 1;
+    while (ring_out !== 1'b0 && waited < 8) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (ring_out === 1'b0)
+      $display("clk stopped %0d ring_clk cycles after ring_update: the commit ended while clk was stopped", stop);
+    else
+      $display("clk stopped %0d ring_clk cycles after ring_update: the commit waited for clk", stop);
+    if (ring_out === 1'b0) begin
+      ring_load(second);
+      ring_update = 1'b1;
+      @(negedge ring_clk);
+      ring_update = 1'b0;
+      repeat (4) @(negedge ring_clk);
+      if (ring_out !== 1'b1)
+        fail($sformatf("clk stopped %0d ring_clk cycles after ring_update: the next commit ended without clk", stop));
+    end
+    clk_held = 0;
+    ring_wait_end(1, cycles);
+    tick();
+    for (int i = 0; i < 8; i++)
+      send_event(MASKS, 40 + (event_next + i) % 48, 0);
+    wait_records();
   endtask
 
   // accept rate, window, queue, stall and accept_enable
@@ -2427,7 +2491,7 @@ module ctp_tb;
 
   // The FIFO fills while readout_ready is low, and the accepts behind it wait in the queue.
   // Those that wait until their address has been written again must all be dropped.
-  task automatic long_stall(int phase, int wait_records_after, string where);
+  task automatic long_stall(int phase, int wait_records_after, int queue_full_accepts, string where);
     int first;
     int last;
     int target;
@@ -2437,7 +2501,7 @@ module ctp_tb;
     accept_latest(FIFO_RECORDS, KEEP, target);
     accept_latest(1, MUST_DROP, first);
     accept_latest(ACCEPT_QUEUE_DEPTH - 1, MUST_DROP, last);
-    accept_latest(2, MAY_QUEUE, target);
+    accept_latest(queue_full_accepts, MAY_QUEUE, target);
     wait_launched(last + wait_records_after);
     $display("%s: queued accepts for events %0d to %0d, readout resumes after %0d to %0d later records",
              where, first, last, launched - 1 - last, launched - 1 - first);
@@ -2451,9 +2515,9 @@ module ctp_tb;
     wait_readout_drain();
     $display("%s: %0d accepts, %0d read out, %0d dropped, then %0d of %0d read out", where, accepted_in_phase[phase],
              read_in_phase[phase], skipped_in_phase[phase], read_in_phase[phase + 1], accepted_in_phase[phase + 1]);
-    if (read_in_phase[phase] != FIFO_RECORDS || skipped_in_phase[phase] != ACCEPT_QUEUE_DEPTH + 2)
+    if (read_in_phase[phase] != FIFO_RECORDS || skipped_in_phase[phase] != ACCEPT_QUEUE_DEPTH + queue_full_accepts)
       fail($sformatf("%s: %0d records read out and %0d accepts dropped, expected %0d and %0d", where,
-                     read_in_phase[phase], skipped_in_phase[phase], FIFO_RECORDS, ACCEPT_QUEUE_DEPTH + 2));
+                     read_in_phase[phase], skipped_in_phase[phase], FIFO_RECORDS, ACCEPT_QUEUE_DEPTH + queue_full_accepts));
     if (read_in_phase[phase + 1] != accepted_in_phase[phase + 1] || accepted_in_phase[phase + 1] == 0)
       fail($sformatf("%s: %0d of %0d later accepts read out", where, read_in_phase[phase + 1], accepted_in_phase[phase + 1]));
   endtask
@@ -2488,10 +2552,11 @@ module ctp_tb;
       fail($sformatf("short stall: %0d records read out, expected %0d", read_in_phase[2], FIFO_RECORDS + 1));
 
     // the queued accepts are 4,352 or more records old when read, beyond the wrap of the event number
-    long_stall(3, NUMBER_WRAP + BUFFER_DEPTH + 16, "long stall");
+    long_stall(3, NUMBER_WRAP + BUFFER_DEPTH + 16, 2, "long stall");
 
-    // read where a record of the same 12-bit number, 4,096 events later, sits at the address
-    long_stall(5, NUMBER_WRAP + 64, "stall across the wrap");
+    // read where a record of the same 12-bit number, 4,096 events later, sits at the address; three
+    // accepts meet the full queue here, so that queue_drops ends odd
+    long_stall(5, NUMBER_WRAP + 64, 3, "stall across the wrap");
 
     stop_traffic();
     wait_records();
@@ -2500,6 +2565,8 @@ module ctp_tb;
     ring_commit(cycles);
     read_status(status);
     check_status(status, last_switch(), frame_errors, drops, "stall");
+    if (status[72:57] != 5 || drops.queue != 5 || drops.either != 0)
+      fail($sformatf("stall: queue_drops %0d, expected the 5 accepts that met a full queue", status[72:57]));
   endtask
 
   // A core reset pulse at each point of a commit and of its handshake, and up to some
