@@ -146,8 +146,11 @@ module ctp_tb;
     case (test_name)
       "workload": watchdog_us = 60.0;
       "framing": watchdog_us = 40.0;
+      "idle_commit": watchdog_us = 1800.0;
       "accept": watchdog_us = 700.0;
-      "ring_reset_commit": watchdog_us = 400.0;
+      "core_reset": watchdog_us = 900.0;
+      "ring_reset": watchdog_us = 900.0;
+      "ring_reset_commit": watchdog_us = 900.0;
       "switch": watchdog_us = 1200.0;
       "stall": watchdog_us = 450.0;
       "commit_reset": watchdog_us = 1200.0;
@@ -159,13 +162,20 @@ module ctp_tb;
   end
 
   // clocks
+  // clk_held stops clk low at its next falling edge
+  bit clk_held = 0;
+
   // ring_clk is offset so that its edges never meet an edge of clk or a drive time
   initial begin
     string text;
     if ($value$plusargs("period_ns=%s", text))
       period_ns = text.atoreal();
     drive_delay_ns = period_ns * 0.2;
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk_held || clk)
+        clk = ~clk;
+    end
   end
 
   initial begin
@@ -1074,25 +1084,67 @@ module ctp_tb;
   endtask
 
   // ring model
+  // Each reset reaches the ring through a two-stage synchronizer and one sampling register
+  // without a reset (keep, core_ok), so the model keeps the same registers, from the ports.
   logic [RING_W-1:0] ring_model = '0;
   logic [RING_W-1:0] ring_known = '0;
   int ring_high_edges = 0;
   bit ring_checks_on = 0;
   bit ring_busy = 0;
+  bit ring_request = 0;
   int ring_busy_cycles = 0;
   int last_end_kind = END_KEPT;
   bit commit_abandoned = 0;
+  bit ring_stage1 = 0;
+  bit ring_stage2 = 0;
+  bit core_stage1 = 0;
+  bit core_stage2 = 0;
+  bit ring_keep = 0;
+  bit ring_core_ok = 0;
+  bit ring_sampled = 0;
 
-  always @(negedge rst_n)
+  // edge numbers: S is the first edge that samples a fall, R the first that samples a rise
+  int ring_edges = 0;
+  int update_edge = -1;
+  int start_edge = -1;
+  int ring_fall_edge = -1;
+  int ring_rise_edge = -1;
+  int core_fall_edge = -1;
+  int core_rise_edge = -1;
+  bit ring_fall_pending = 0;
+  bit core_fall_pending = 0;
+  bit shift_log[int];
+  logic in_log[int];
+  realtime ring_fall_time = -1.0e9;
+  realtime core_fall_time = -1.0e9;
+
+  always @(negedge ring_rst_n) begin
+    ring_stage1 = 0;
+    ring_stage2 = 0;
+    ring_fall_pending = 1;
+    ring_fall_time = $realtime;
+  end
+
+  always @(negedge rst_n) begin
+    core_stage1 = 0;
+    core_stage2 = 0;
+    core_fall_pending = 1;
+    core_fall_time = $realtime;
     if (ring_busy)
       commit_abandoned = 1;
+  end
 
   function automatic void ring_clear_model();
     ring_model = '0;
     ring_known = '1;
   endfunction
 
-  function automatic void commit_started();
+  function automatic bit ring_in_commit();
+    return ring_request || ring_busy;
+  endfunction
+
+  // ctp_config sees the commit only if the core reset has been released on ring_clk by then
+  function automatic void commit_started(bit live);
     switch_t entry;
     entry.old_config = latest_config();
     entry.new_config = ring_model;
@@ -1100,14 +1152,17 @@ module ctp_tb;
     entry.high = NEVER;
     entry.end_events = NEVER;
     entry.ended = 0;
-    if (rst_n === 1'b1)
+    if (live && rst_n === 1'b1)
       switches.push_back(entry);
-    commit_abandoned = rst_n !== 1'b1;
+    commit_abandoned = !live || rst_n !== 1'b1;
   endfunction
 
+  // The end shows at ring_out only, some edges after the one that lowers ring_commit and loads the
+  // status. From that edge on keep samples the ring reset again.
   function automatic void commit_ended();
     int last = switches.size() - 1;
     ring_busy = 0;
+    ring_keep = ring_sampled;
     if (last >= 0 && !switches[last].ended) begin
       if (events_started() < switches[last].high)
         switches[last].high = events_started();
@@ -1118,8 +1173,6 @@ module ctp_tb;
     if (ring_rst_n !== 1'b1) begin
       last_end_kind = END_CLEARED;
       ring_clear_model();
-    end else if (commit_abandoned) begin
-      last_end_kind = END_ABANDONED;
     end else if (ring_high_edges <= 4) begin
       last_end_kind = END_EITHER;
       ring_known = '0;
@@ -1129,49 +1182,112 @@ module ctp_tb;
     end
   endfunction
 
-  always @(negedge ring_rst_n)
-    if (!ring_busy)
-      ring_clear_model();
-
   always @(posedge ring_clk) begin
-    if (ring_rst_n !== 1'b1) begin
-      ring_high_edges = 0;
-    end else begin
-      if (ring_high_edges >= 2 && !ring_busy) begin
-        if (ring_shift === 1'b1) begin
-          ring_model = {ring_in, ring_model[RING_W-1:1]};
-          ring_known = {1'b1, ring_known[RING_W-1:1]};
-        end
-        if (ring_update === 1'b1) begin
-          ring_busy = 1;
-          ring_busy_cycles = -1;
-          commit_started();
-        end
+    bit keep;
+    bit core_ok;
+    bit idle;
+    bit request;
+
+    keep = ring_keep;
+    core_ok = ring_core_ok;
+    idle = !ring_request && !ring_busy;
+    request = ring_request;
+    ring_edges++;
+    shift_log[ring_edges] = ring_shift === 1'b1;
+    in_log[ring_edges] = ring_in;
+    if (ring_fall_pending)
+      ring_fall_edge = ring_edges;
+    if (core_fall_pending)
+      core_fall_edge = ring_edges;
+    ring_fall_pending = 0;
+    core_fall_pending = 0;
+    if (ring_rst_n === 1'b1 && !ring_stage1)
+      ring_rise_edge = ring_edges;
+    if (rst_n === 1'b1 && !core_stage1)
+      core_rise_edge = ring_edges;
+
+    // handshake: the core reset clears it, else a held update starts the commit
+    if (!core_ok) begin
+      if (ring_busy) begin
+        ring_busy = 0;
+        last_end_kind = END_ABANDONED;
       end
-      if (ring_high_edges < 1000)
-        ring_high_edges++;
+    end else if (request && keep) begin
+      ring_busy = 1;
+      ring_busy_cycles = ring_edges - update_edge - 1;
+      start_edge = ring_edges;
+      commit_started(core_stage2);
     end
+    ring_request = ring_update === 1'b1 && keep && core_ok && idle;
+    if (ring_request)
+      update_edge = ring_edges;
+
+    // ring bits: the clear, else a shift, and the core reset's clear of the status segment
+    if (!keep) begin
+      ring_clear_model();
+    end else if (ring_shift === 1'b1 && idle) begin
+      ring_model = {ring_in, ring_model[RING_W-1:1]};
+      ring_known = {1'b1, ring_known[RING_W-1:1]};
+    end
+    if (!core_ok) begin
+      ring_model[STATUS_W-1:0] = '0;
+      ring_known[STATUS_W-1:0] = '1;
+    end
+
+    // sampling registers and synchronizers
+    ring_sampled = ring_stage1;
+    ring_keep = ring_stage1 || ring_busy;
+    ring_core_ok = core_stage1;
+    ring_stage2 = ring_stage1;
+    ring_stage1 = ring_rst_n === 1'b1;
+    core_stage2 = core_stage1;
+    core_stage1 = rst_n === 1'b1;
+
+    if (ring_rst_n !== 1'b1)
+      ring_high_edges = 0;
+    else if (ring_high_edges < 1000)
+      ring_high_edges++;
     if (ring_busy)
       ring_busy_cycles++;
   end
 
+  // At gate level the clear of ring_out comes within the specification's bound of a fall at the
+  // netlist's port.
+  function automatic bit ring_out_settled();
+`ifdef CTP_GATE_LEVEL
+    return $realtime - core_fall_time >= dut.reset_delay + dut.reset_bound &&
+           $realtime - ring_fall_time >= dut.ring_reset_delay + dut.reset_bound;
+`else
+    return 1;
+`endif
+  endfunction
+
+  // ring_out is high from the update's edge to the end of the commit, and 0 while either reset is
+  // applied outside a commit; a core reset ends the commit at once
   always @(negedge ring_clk) begin
     if (ring_checks_on) begin
-      if ($isunknown(ring_out))
+      if ($isunknown(ring_out)) begin
         fail("ring_out unknown");
-      if (ring_busy) begin
-        if (ring_busy_cycles == 0 && !commit_abandoned) begin
+      end else if (!ring_out_settled()) begin
+      end else if (ring_busy && core_stage2 && !commit_abandoned) begin
+        if (ring_busy_cycles <= 1) begin
           if (ring_out !== 1'b1)
-            fail("ring_out low on the first ring_clk cycle after ring_update");
+            fail("ring_out low on the first ring_clk cycle of a commit");
         end else if (ring_out === 1'b0) begin
           commit_ended();
-        end else if (ring_busy_cycles >= COMMIT_LIMIT && (rst_n === 1'b1 || commit_abandoned)) begin
+        end else if (ring_busy_cycles >= COMMIT_LIMIT) begin
           fail($sformatf("commit still busy %0d ring_clk cycles after ring_update", ring_busy_cycles));
           ring_busy = 0;
         end
-      end else if (ring_rst_n !== 1'b1) begin
+      end else if (!core_stage2) begin
+        if (ring_out !== 1'b0)
+          fail("ring_out high during the core reset");
+      end else if (!ring_stage2) begin
         if (ring_out !== 1'b0)
           fail("ring_out high during the ring reset");
+      end else if (ring_request) begin
+        if (ring_out !== 1'b1)
+          fail("ring_out low on the first ring_clk cycle after ring_update");
       end else if (ring_known[0] && ring_out !== ring_model[0]) begin
         fail($sformatf("ring_out %b, ring place holds %b", ring_out, ring_model[0]));
       end
@@ -1343,6 +1459,105 @@ module ctp_tb;
       fail($sformatf("%s: ring configuration read back differs from the one shifted in", where));
   endfunction
 
+  // each segment of a ring image on its own
+  function automatic void check_segments(logic [RING_W-1:0] image, logic [RING_W-1:0] expected, string where);
+    if (image[RING_W-1:TOP_BASE] !== expected[RING_W-1:TOP_BASE])
+      fail($sformatf("%s: top configuration segment %h, expected %h", where, image[RING_W-1:TOP_BASE],
+                     expected[RING_W-1:TOP_BASE]));
+    for (int tile = 0; tile < 4; tile++) begin
+      int base = STATUS_W + (3 - tile) * TILE_SEGMENT_W;
+      if (image[base +: TILE_SEGMENT_W] !== expected[base +: TILE_SEGMENT_W])
+        fail($sformatf("%s: tile %0d segment %h, expected %h", where, tile, image[base +: TILE_SEGMENT_W],
+                       expected[base +: TILE_SEGMENT_W]));
+    end
+    if (image[STATUS_W-1:0] !== expected[STATUS_W-1:0])
+      fail($sformatf("%s: status segment %h, expected %h", where, image[STATUS_W-1:0], expected[STATUS_W-1:0]));
+  endfunction
+
+  // The ring after the edges first to last, from its image before them and the shifts driven at
+  // them. A shift counts from the edge shift_from on, every bit is cleared at the edges clear_from
+  // to clear_to, and the status segment at status_from to status_to.
+  function automatic logic [RING_W-1:0] ring_after(logic [RING_W-1:0] image, int first, int last, int shift_from,
+                                                   int clear_from, int clear_to, int status_from, int status_to);
+    for (int edge_number = first; edge_number <= last; edge_number++) begin
+      if (edge_number >= clear_from && edge_number <= clear_to)
+        image = '0;
+      else if (edge_number >= shift_from && shift_log[edge_number])
+        image = {in_log[edge_number], image[RING_W-1:1]};
+      if (edge_number >= status_from && edge_number <= status_to)
+        image[STATUS_W-1:0] = '0;
+    end
+    return image;
+  endfunction
+
+  // A commit with ring_shift high from the edge after its update, for the given count of edges.
+  // A reset falls 12 ns after the edge U + N given for it, U being the update's edge, and rises
+  // likewise (or, for the core reset, core_width_ns after its fall). Negative N: not at all.
+  task automatic commit_with_resets(int count, logic [RING_W-1:0] bits, int core_fall, int core_rise,
+                                    real core_width_ns, int ring_fall, int ring_rise);
+    ring_align();
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    for (int k = 0; k < count; k++) begin
+      if (k + 1 == core_fall)
+        fork
+          begin
+            @(posedge ring_clk);
+            #(RING_RESET_DELAY_NS);
+            rst_n = 1'b0;
+            if (core_width_ns > 0.0) begin
+              #(core_width_ns);
+              release_core_reset();
+            end
+          end
+        join_none
+      if (k + 1 == core_rise)
+        fork
+          begin
+            @(posedge ring_clk);
+            #(RING_RESET_DELAY_NS);
+            release_core_reset();
+          end
+        join_none
+      if (k + 1 == ring_fall)
+        fork
+          begin
+            @(posedge ring_clk);
+            #(RING_RESET_DELAY_NS);
+            ring_rst_n = 1'b0;
+          end
+        join_none
+      if (k + 1 == ring_rise)
+        fork
+          begin
+            @(posedge ring_clk);
+            #(RING_RESET_DELAY_NS);
+            release_ring_reset();
+          end
+        join_none
+      ring_shift = 1'b1;
+      ring_in = bits[k];
+      @(negedge ring_clk);
+    end
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+  endtask
+
+  function automatic logic [RING_W-1:0] shift_pattern();
+    logic [RING_W-1:0] bits;
+    for (int i = 0; i < RING_W; i++)
+      bits[i] = i % 5 == 1 || i % 7 == 3;
+    return bits;
+  endfunction
+
+  // a known status segment, so that its clear shows
+  function automatic logic [RING_W-1:0] with_status_pattern(logic [RING_W-1:0] image);
+    for (int i = 0; i < STATUS_W; i++)
+      image[i] = i % 3 != 1;
+    return image;
+  endfunction
+
   // At gate level a release waits until the netlist samples it at the edge that the model expects,
   // clear of the synchronizers' clock edges.
   task automatic release_core_reset();
@@ -1368,7 +1583,16 @@ module ctp_tb;
     core_model_reset();
     ring_checks_on = 1;
     core_checks_on = 1;
-    repeat (4) @(posedge ring_clk);
+
+    // test_mode passes both reset ports straight to the reset pins, so the outputs stay at 0
+    repeat (2) @(posedge ring_clk);
+    test_mode = 1'b1;
+    @(negedge ring_clk);
+    if ({ring_out, result_valid, readout_valid} !== '0)
+      fail($sformatf("ring_out %b, result_valid %b, readout_valid %b with both resets and test_mode applied", ring_out,
+                     result_valid, readout_valid));
+    test_mode = 1'b0;
+    repeat (2) @(posedge ring_clk);
     #(RING_RESET_DELAY_NS);
     release_ring_reset();
     tick();
@@ -1415,10 +1639,9 @@ module ctp_tb;
   // core reset alone in mid-traffic
   task automatic test_core_reset();
     logic [RING_W-1:0] image;
+    logic [RING_W-1:0] config_off = ring_data[COMMIT][1];
     logic [STATUS_W-1:0] status;
-    switch_t commit_b;
-    drops_t drops_b;
-    int frame_errors_b;
+    int ignored;
     int cycles;
 
     ready_mode = READY_HIGH;
@@ -1431,9 +1654,6 @@ module ctp_tb;
     ring_load(ring_data[COMMIT][1]);
     ring_commit(cycles);
     ticks(100);
-    commit_b = last_switch();
-    drops_b = drops;
-    frame_errors_b = frame_errors;
 
     // fill the FIFO and the accept queue, then let a few words move
     accept_policy = POLICY_FOUR_IN_FIVE;
@@ -1503,11 +1723,12 @@ module ctp_tb;
     accept_policy = POLICY_NONE;
     wait_readout_drain();
 
-    // the ring kept configuration B and the status of its commit
+    // the ring kept configuration B, and the core reset cleared the status segment
     ring_align();
     ring_transfer(ring_data[COMMIT][0], RING_W, 0, image);
     check_ring_image(image, ring_data[COMMIT][1], "ring after the core reset");
-    check_status(image[STATUS_W-1:0], commit_b, frame_errors_b, drops_b, "before the core reset");
+    if (image[STATUS_W-1:0] !== '0)
+      fail($sformatf("status segment after the core reset is %h, expected 0", image[STATUS_W-1:0]));
 
     // counters since the core reset
     ring_commit(cycles);
@@ -1531,11 +1752,78 @@ module ctp_tb;
     ring_transfer('0, 2 * STATUS_W, 0, image);
     stop_traffic();
     wait_records();
+
+    // a commit that turns accept_enable off
+    config_off[ENABLE_PLACE] = 1'b0;
+    traffic_align = 1;
+    start_traffic(COMMIT, NEVER);
+    ring_align();
+    ring_load(config_off);
+    ring_commit(cycles);
+    ticks(60);
+    ignored = ignored_accepts;
+    for (int i = 0; i < 3; i++)
+      request_accept(cycle + 2 + 3 * i, launched - 1 - i, KEEP, 0);
+    ticks(40);
+    if (ignored_accepts != ignored + 3)
+      fail($sformatf("bench: %0d accepts sent with accept_enable 0, expected 3", ignored_accepts - ignored));
+
+    // commits abandoned with ring_shift high, by a core reset over five edges and by a 20 ns pulse
+    core_reset_in_commit(6, 0.0, "core reset in a commit with ring_shift high");
+    accepts_read_out(6, "core reset in a commit");
+    ring_commit(cycles);
+    ticks(60);
+    core_reset_in_commit(-1, 20.0, "core reset pulse in a commit with ring_shift high");
+    accepts_read_out(7, "core reset pulse in a commit");
+    ring_commit(cycles);
+    ticks(60);
+    read_status(status);
+    check_status(status, last_switch(), frame_errors, drops, "after the core resets in commits");
+    stop_traffic();
+    wait_records();
+  endtask
+
+  // A commit abandoned by a core reset that falls after the edge U + 1, with ring_shift high from
+  // U + 1. The ring takes no shift up to S + 1 and shifts from S + 2, and the status segment is
+  // cleared from S + 1 to R + 1. The commit would have turned accept_enable off.
+  task automatic core_reset_in_commit(int rise_after, real width_ns, string where);
+    logic [RING_W-1:0] loaded = with_status_pattern(ring_data[COMMIT][1]);
+    logic [RING_W-1:0] expected;
+    logic [RING_W-1:0] image;
+
+    loaded[ENABLE_PLACE] = 1'b0;
+    ring_load(loaded);
+    commit_with_resets(24, shift_pattern(), 1, rise_after, width_ns, -1, -1);
+    if (core_fall_edge != update_edge + 2 || core_rise_edge <= core_fall_edge - 1 || core_rise_edge > update_edge + 20)
+      fail($sformatf("bench: %s: core reset sampled from edge %0d to %0d, update at %0d", where, core_fall_edge,
+                     core_rise_edge, update_edge));
+    if (width_ns > 0.0 && core_rise_edge != core_fall_edge)
+      fail($sformatf("bench: %s: the pulse was sampled from edge %0d to %0d", where, core_fall_edge, core_rise_edge));
+    if (last_end_kind != END_ABANDONED)
+      fail($sformatf("%s: the commit was not abandoned", where));
+    expected = ring_after(loaded, update_edge + 1, update_edge + 24, core_fall_edge + 2, NEVER, NEVER,
+                          core_fall_edge + 1, core_rise_edge + 1);
+    ring_transfer(ring_data[COMMIT][1], RING_W, 0, image);
+    check_segments(image, expected, where);
+  endtask
+
+  // accept_enable at its default after a core reset: every accept is read out
+  task automatic accepts_read_out(int phase, string where);
+    accept_phase = phase;
+    accept_policy = POLICY_THREE_IN_FIVE;
+    accept_policy_flags = KEEP;
+    ticks(300);
+    accept_policy = POLICY_NONE;
+    wait_readout_drain();
+    if (accepted_in_phase[phase] == 0 || read_in_phase[phase] != accepted_in_phase[phase])
+      fail($sformatf("%s: %0d of %0d accepts read out", where, read_in_phase[phase], accepted_in_phase[phase]));
   endtask
 
   // ring reset alone in mid-traffic
   task automatic test_ring_reset();
     logic [RING_W-1:0] image;
+    logic [STATUS_W-1:0] status;
+    int cycles;
 
     ready_mode = READY_STALLS;
     accept_policy = POLICY_THREE_IN_FIVE;
@@ -1571,11 +1859,79 @@ module ctp_tb;
     wait_records();
     ready_mode = READY_HIGH;
     wait_readout_drain();
+
+    // the ring reset in the cycle of a ring_update, on a ring that holds B
+    accept_policy = POLICY_THREE_IN_FIVE;
+    accept_policy_flags = KEEP;
+    traffic_align = 1;
+    start_traffic(COMMIT, NEVER);
+    ring_reset_at_update(0, '0, "ring reset sampled at the update's edge");
+    ring_reset_at_update(1, ring_data[COMMIT][0], "ring reset sampled one edge after the update");
+
+    // the ring works again: A went in as the cleared ring came out, and its commit applies it
+    ring_commit(cycles);
+    ticks(60);
+    read_status(status);
+    check_status(status, last_switch(), frame_errors, drops, "after the ring resets at updates");
+    accept_policy = POLICY_NONE;
+    stop_traffic();
+    wait_records();
+    wait_readout_drain();
+  endtask
+
+  // The ring reset falls 12 ns after the edge before the update's edge U (after = 0) or after U
+  // itself (after = 1). Sampled at U, the shift of U is taken, no commit starts and the ring is
+  // cleared from U + 1. Sampled at U + 1, the commit starts there, completes with B, and the ring
+  // is cleared at its end, since the reset is still asserted then. The ring then reads 0 as the
+  // next bits go in.
+  task automatic ring_reset_at_update(int after, logic [RING_W-1:0] next, string where);
+    logic [RING_W-1:0] config_b = ring_data[COMMIT][1];
+    logic [RING_W-1:0] image;
+    int switches_before = switches.size();
+    int cycles;
+
+    ring_align();
+    ring_transfer(config_b, RING_W - 1, 0, image);
+    fork
+      begin
+        @(posedge ring_clk);
+        #(RING_RESET_DELAY_NS);
+        ring_rst_n = 1'b0;
+      end
+    join_none
+    if (after == 0)
+      @(negedge ring_clk);
+    ring_shift = 1'b1;
+    ring_in = config_b[RING_W-1];
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_shift = 1'b0;
+    ring_in = 1'b0;
+    ring_update = 1'b0;
+    @(negedge ring_clk);
+    if (ring_fall_edge != update_edge + after)
+      fail($sformatf("bench: %s: ring reset sampled at edge %0d, update at %0d", where, ring_fall_edge, update_edge));
+    if (after == 0) begin
+      ring_idle(5);
+      if (start_edge > update_edge || switches.size() != switches_before)
+        fail($sformatf("bench: %s: the model started a commit", where));
+    end else begin
+      ring_wait_end(2, cycles);
+      ring_idle(1);
+      if (start_edge != update_edge + 1 || last_end_kind != END_CLEARED)
+        fail($sformatf("%s: the commit of edge %0d did not end with the ring cleared", where, start_edge));
+    end
+    ring_reset_set(1'b1);
+    ring_idle(3);
+    ticks(200);
+    ring_transfer(next, RING_W, 0, image);
+    check_segments(image, '0, where);
   endtask
 
   // ring reset around the apply of a commit
   task automatic test_ring_reset_commit();
     logic [RING_W-1:0] image;
+    logic [STATUS_W-1:0] status;
     logic [RING_W-1:0] config_a = ring_data[COMMIT][0];
     logic [RING_W-1:0] config_b = ring_data[COMMIT][1];
     int length;
@@ -1618,9 +1974,54 @@ module ctp_tb;
       fail($sformatf("commit with a ring reset near its end took %0d cycles, undisturbed %0d", cycles, length));
     ring_transfer('0, 200, 0, image);
 
+    // both resets in one commit, the ring reset still sampled low at S + 1 of the core reset or not
+    traffic_align = 1;
+    accept_policy = POLICY_THREE_IN_FIVE;
+    accept_policy_flags = KEEP;
+    both_resets_in_commit(8, 2, 5, 1, '0, "both resets in a commit");
+    both_resets_in_commit(2, 3, 6, 0, config_b, "ring reset released before the core reset in a commit");
+    ring_commit(cycles);
+    ticks(60);
+    read_status(status);
+    check_status(status, last_switch(), frame_errors, drops, "after both resets in commits");
+    accept_policy = POLICY_NONE;
+
     ticks(60);
     stop_traffic();
     wait_records();
+    wait_readout_drain();
+  endtask
+
+  // The ring reset falls after the edge U + 1 of a commit and rises after U + ring_rise, the core
+  // reset falls after U + core_fall and rises after U + core_rise, with ring_shift high from U + 1.
+  // The commit is abandoned, the ring takes no shift up to S + 1 of the core reset and its status
+  // segment is cleared from S + 1 to R + 1. keep samples the ring reset at S + 1: low there, every
+  // segment is cleared from S + 2 to the edge after R of the ring reset, else none is.
+  task automatic both_resets_in_commit(int ring_rise, int core_fall, int core_rise, bit cleared,
+                                       logic [RING_W-1:0] next, string where);
+    logic [RING_W-1:0] loaded = with_status_pattern(ring_data[COMMIT][1]);
+    logic [RING_W-1:0] expected;
+    logic [RING_W-1:0] image;
+    int first_clear = NEVER;
+    int last_clear = NEVER;
+
+    ring_load(loaded);
+    commit_with_resets(24, shift_pattern(), core_fall, core_rise, 0.0, 1, ring_rise);
+    if (ring_fall_edge != update_edge + 2 || core_fall_edge != update_edge + core_fall + 1 ||
+        (ring_rise_edge > core_fall_edge) != cleared || core_rise_edge > update_edge + 20 ||
+        ring_rise_edge > update_edge + 20)
+      fail($sformatf("bench: %s: ring reset sampled from edge %0d to %0d, core reset from %0d to %0d, update at %0d",
+                     where, ring_fall_edge, ring_rise_edge, core_fall_edge, core_rise_edge, update_edge));
+    if (last_end_kind != END_ABANDONED)
+      fail($sformatf("%s: the commit was not abandoned", where));
+    if (cleared) begin
+      first_clear = core_fall_edge + 2;
+      last_clear = ring_rise_edge + 1;
+    end
+    expected = ring_after(loaded, update_edge + 1, update_edge + 24, core_fall_edge + 2, first_clear, last_clear,
+                          core_fall_edge + 1, core_rise_edge + 1);
+    ring_transfer(next, RING_W, 0, image);
+    check_segments(image, expected, where);
   endtask
 
   // waits at a falling edge of ring_clk until ring_out shows the end of a commit
@@ -1725,6 +2126,53 @@ module ctp_tb;
     check_status(status, last_switch(), frame_errors, drops, "idle commit after traffic");
     if (status[12:1] != 12'(case_events[MASKS]) || status[24:13] != 12'(case_events[MASKS]))
       fail("idle commit after traffic: switch_event and event_count differ from the events sent");
+
+`ifndef CTP_GATE_LEVEL
+    // clk stopped at each ring_clk cycle of an idle commit in turn. The gate-level harness keeps clk
+    // at the constraints' period, so this part runs in RTL only.
+    for (int stop = 1; stop <= cycles + 1; stop++)
+      commit_with_clock_stop(stop, ring_data[MASKS][stop % 2], ring_data[MASKS][1 - stop % 2]);
+`endif
+  endtask
+
+  // clk stops stop ring_clk cycles after ring_update, for eight ring_clk cycles. Without clk the
+  // acknowledgment can neither rise nor fall, so a commit ends meanwhile only if ctp_config had
+  // already lowered it, and a commit started then must wait for clk. Every commit that ends applies
+  // its configuration, which the next events show.
+  task automatic commit_with_clock_stop(int stop, logic [RING_W-1:0] first, logic [RING_W-1:0] second);
+    int waited = 0;
+    int cycles;
+
+    ring_align();
+    ring_load(first);
+    ring_update = 1'b1;
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    repeat (stop - 1) @(negedge ring_clk);
+    clk_held = 1;
+    while (ring_out !== 1'b0 && waited < 8) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if (ring_out === 1'b0)
+      $display("clk stopped %0d ring_clk cycles after ring_update: the commit ended while clk was stopped", stop);
+    else
+      $display("clk stopped %0d ring_clk cycles after ring_update: the commit waited for clk", stop);
+    if (ring_out === 1'b0) begin
+      ring_load(second);
+      ring_update = 1'b1;
+      @(negedge ring_clk);
+      ring_update = 1'b0;
+      repeat (4) @(negedge ring_clk);
+      if (ring_out !== 1'b1)
+        fail($sformatf("clk stopped %0d ring_clk cycles after ring_update: the next commit ended without clk", stop));
+    end
+    clk_held = 0;
+    ring_wait_end(1, cycles);
+    tick();
+    for (int i = 0; i < 8; i++)
+      send_event(MASKS, 40 + (event_next + i) % 48, 0);
+    wait_records();
   endtask
 
   // accept rate, window, queue, stall and accept_enable
@@ -2043,7 +2491,7 @@ module ctp_tb;
 
   // The FIFO fills while readout_ready is low, and the accepts behind it wait in the queue.
   // Those that wait until their address has been written again must all be dropped.
-  task automatic long_stall(int phase, int wait_records_after, string where);
+  task automatic long_stall(int phase, int wait_records_after, int queue_full_accepts, string where);
     int first;
     int last;
     int target;
@@ -2053,7 +2501,7 @@ module ctp_tb;
     accept_latest(FIFO_RECORDS, KEEP, target);
     accept_latest(1, MUST_DROP, first);
     accept_latest(ACCEPT_QUEUE_DEPTH - 1, MUST_DROP, last);
-    accept_latest(2, MAY_QUEUE, target);
+    accept_latest(queue_full_accepts, MAY_QUEUE, target);
     wait_launched(last + wait_records_after);
     $display("%s: queued accepts for events %0d to %0d, readout resumes after %0d to %0d later records",
              where, first, last, launched - 1 - last, launched - 1 - first);
@@ -2067,9 +2515,9 @@ module ctp_tb;
     wait_readout_drain();
     $display("%s: %0d accepts, %0d read out, %0d dropped, then %0d of %0d read out", where, accepted_in_phase[phase],
              read_in_phase[phase], skipped_in_phase[phase], read_in_phase[phase + 1], accepted_in_phase[phase + 1]);
-    if (read_in_phase[phase] != FIFO_RECORDS || skipped_in_phase[phase] != ACCEPT_QUEUE_DEPTH + 2)
+    if (read_in_phase[phase] != FIFO_RECORDS || skipped_in_phase[phase] != ACCEPT_QUEUE_DEPTH + queue_full_accepts)
       fail($sformatf("%s: %0d records read out and %0d accepts dropped, expected %0d and %0d", where,
-                     read_in_phase[phase], skipped_in_phase[phase], FIFO_RECORDS, ACCEPT_QUEUE_DEPTH + 2));
+                     read_in_phase[phase], skipped_in_phase[phase], FIFO_RECORDS, ACCEPT_QUEUE_DEPTH + queue_full_accepts));
     if (read_in_phase[phase + 1] != accepted_in_phase[phase + 1] || accepted_in_phase[phase + 1] == 0)
       fail($sformatf("%s: %0d of %0d later accepts read out", where, read_in_phase[phase + 1], accepted_in_phase[phase + 1]));
   endtask
@@ -2104,10 +2552,11 @@ module ctp_tb;
       fail($sformatf("short stall: %0d records read out, expected %0d", read_in_phase[2], FIFO_RECORDS + 1));
 
     // the queued accepts are 4,352 or more records old when read, beyond the wrap of the event number
-    long_stall(3, NUMBER_WRAP + BUFFER_DEPTH + 16, "long stall");
+    long_stall(3, NUMBER_WRAP + BUFFER_DEPTH + 16, 2, "long stall");
 
-    // read where a record of the same 12-bit number, 4,096 events later, sits at the address
-    long_stall(5, NUMBER_WRAP + 64, "stall across the wrap");
+    // read where a record of the same 12-bit number, 4,096 events later, sits at the address; three
+    // accepts meet the full queue here, so that queue_drops ends odd
+    long_stall(5, NUMBER_WRAP + 64, 3, "stall across the wrap");
 
     stop_traffic();
     wait_records();
@@ -2116,6 +2565,8 @@ module ctp_tb;
     ring_commit(cycles);
     read_status(status);
     check_status(status, last_switch(), frame_errors, drops, "stall");
+    if (status[72:57] != 5 || drops.queue != 5 || drops.either != 0)
+      fail($sformatf("stall: queue_drops %0d, expected the 5 accepts that met a full queue", status[72:57]));
   endtask
 
   // A core reset pulse at each point of a commit and of its handshake, and up to some
@@ -2136,7 +2587,7 @@ module ctp_tb;
       begin
         bit busy;
         #(offset_ns);
-        busy = ring_busy;
+        busy = ring_in_commit();
         rst_n = 1'b0;
         #(width_ns);
         release_core_reset();
