@@ -1235,9 +1235,9 @@ module ctp_tb;
     end
 
     // sampling registers and synchronizers
-    ring_sampled = ring_stage1;
-    ring_keep = ring_stage1 || ring_busy;
-    ring_core_ok = core_stage1;
+    ring_sampled = ring_stage2;
+    ring_keep = ring_stage2 || ring_busy;
+    ring_core_ok = core_stage2;
     ring_stage2 = ring_stage1;
     ring_stage1 = ring_rst_n === 1'b1;
     core_stage2 = core_stage1;
@@ -1785,7 +1785,7 @@ module ctp_tb;
 
   // A commit abandoned by a core reset that falls after the edge U + 1, with ring_shift high from
   // U + 1. The ring takes no shift up to S + 1 and shifts from S + 2, and the status segment is
-  // cleared from S + 1 to R + 1. The commit would have turned accept_enable off.
+  // cleared from S + 1 to R + 2. The commit would have turned accept_enable off.
   task automatic core_reset_in_commit(int rise_after, real width_ns, string where);
     logic [RING_W-1:0] loaded = with_status_pattern(ring_data[COMMIT][1]);
     logic [RING_W-1:0] expected;
@@ -1802,7 +1802,7 @@ module ctp_tb;
     if (last_end_kind != END_ABANDONED)
       fail($sformatf("%s: the commit was not abandoned", where));
     expected = ring_after(loaded, update_edge + 1, update_edge + 24, core_fall_edge + 2, NEVER, NEVER,
-                          core_fall_edge + 1, core_rise_edge + 1);
+                          core_fall_edge + 1, core_rise_edge + 2);
     ring_transfer(ring_data[COMMIT][1], RING_W, 0, image);
     check_segments(image, expected, where);
   endtask
@@ -1995,8 +1995,9 @@ module ctp_tb;
   // The ring reset falls after the edge U + 1 of a commit and rises after U + ring_rise, the core
   // reset falls after U + core_fall and rises after U + core_rise, with ring_shift high from U + 1.
   // The commit is abandoned, the ring takes no shift up to S + 1 of the core reset and its status
-  // segment is cleared from S + 1 to R + 1. keep samples the ring reset at S + 1: low there, every
-  // segment is cleared from S + 2 to the edge after R of the ring reset, else none is.
+  // segment is cleared from S + 1 to R + 2. keep samples the released ring reset at S + 1, which
+  // rises at R + 1 of the ring reset: low there, every segment is cleared from S + 2 to R + 2 of the
+  // ring reset, else none is.
   task automatic both_resets_in_commit(int ring_rise, int core_fall, int core_rise, bit cleared,
                                        logic [RING_W-1:0] next, string where);
     logic [RING_W-1:0] loaded = with_status_pattern(ring_data[COMMIT][1]);
@@ -2008,7 +2009,7 @@ module ctp_tb;
     ring_load(loaded);
     commit_with_resets(24, shift_pattern(), core_fall, core_rise, 0.0, 1, ring_rise);
     if (ring_fall_edge != update_edge + 2 || core_fall_edge != update_edge + core_fall + 1 ||
-        (ring_rise_edge > core_fall_edge) != cleared || core_rise_edge > update_edge + 20 ||
+        (ring_rise_edge >= core_fall_edge) != cleared || core_rise_edge > update_edge + 20 ||
         ring_rise_edge > update_edge + 20)
       fail($sformatf("bench: %s: ring reset sampled from edge %0d to %0d, core reset from %0d to %0d, update at %0d",
                      where, ring_fall_edge, ring_rise_edge, core_fall_edge, core_rise_edge, update_edge));
@@ -2016,10 +2017,10 @@ module ctp_tb;
       fail($sformatf("%s: the commit was not abandoned", where));
     if (cleared) begin
       first_clear = core_fall_edge + 2;
-      last_clear = ring_rise_edge + 1;
+      last_clear = ring_rise_edge + 2;
     end
     expected = ring_after(loaded, update_edge + 1, update_edge + 24, core_fall_edge + 2, first_clear, last_clear,
-                          core_fall_edge + 1, core_rise_edge + 1);
+                          core_fall_edge + 1, core_rise_edge + 2);
     ring_transfer(next, RING_W, 0, image);
     check_segments(image, expected, where);
   endtask
