@@ -275,11 +275,13 @@ signoff-runs:
 	$(MAKE) --no-print-directory -j 2 -O signoff-release eco-drills
 
 # the metal-only drills, each on its level's routed database and then signed off under its own
-# configuration; the top's reads the tile's sign-off run
+# configuration, the top's reading the tile's sign-off run; then the stage refusing a change with a
+# wrong reset
 ECO_DRILLS := halo_pass frame_flag
 .PHONY: eco-drills
 eco-drills:
 	@for drill in $(ECO_DRILLS); do $(MAKE) --no-print-directory eco-signoff ECO=$$drill || exit 1; done
+	@$(MAKE) --no-print-directory eco-fault
 
 .PHONY: signoff-release
 signoff-release:

@@ -11,6 +11,20 @@ ECO_SOURCES := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
 core_only = $(if $(filter ctp_core,$(ECO_LEVEL)),$(1))
 
+# The stage seen to refuse a change whose new register takes the wrong reset: frame_flag with
+# eco/faults/frame_flag_wrong_reset.patch on top, which resets frame_seen from the ring reset port,
+# must stop at the choice of a spare flip-flop.
+.PHONY: eco-fault
+eco-fault:
+	@mkdir -p $(BUILD)/eco
+	@if $(MAKE) --no-print-directory eco-metal ECO=frame_flag ECO_DIR=$(BUILD)/eco/frame_flag_wrong_reset \
+	  ECO_PATCHES="$(sort $(wildcard eco/frame_flag/*.patch)) eco/faults/frame_flag_wrong_reset.patch" \
+	  > $(BUILD)/eco/frame_flag_wrong_reset.log 2>&1; then \
+	  echo "eco-fault: frame_flag with frame_seen on the ring reset went through"; exit 1; fi
+	@grep -m2 'none of them its reset\|no free spare flip-flop has the clock and reset' $(BUILD)/eco/frame_flag_wrong_reset.log \
+	  || { tail -5 $(BUILD)/eco/frame_flag_wrong_reset.log; echo "eco-fault: the stage stopped, but not on the reset"; exit 1; }
+	@echo "eco-fault: frame_flag with frame_seen on the ring reset was refused, as it must be"
+
 .PHONY: eco-metal eco-signoff eco-level
 eco-level:
 	@test -n "$(ECO)" || { echo "eco: name the ECO, as in make eco-metal ECO=NAME"; exit 1; }
