@@ -6,7 +6,8 @@ GLS_CORNERS := slow fast
 # the longest runs first
 GLS_BENCH_TESTS := commit_reset switch accept stall ring_reset_commit ring_reset commit core_reset idle_commit \
   workload framing core_pulse
-GLS_RUNS := $(GLS_BENCH_TESTS) scan ring
+GLS_RACE_RUNS := race_update race_shift race_overlap race_pulse
+GLS_RUNS := $(GLS_BENCH_TESTS) scan ring $(GLS_RACE_RUNS)
 GLS_JOBS ?= 6
 GLS_TIMEOUT ?= 3600
 
@@ -36,10 +37,29 @@ $(GLS)/$(1)/timing.txt: $(GLS)/$(1)/ctp_core.sdf
 endef
 $(foreach corner,$(GLS_CORNERS),$(eval $(call gls_timer,$(corner))))
 
+# The arrival of each reset port's fall at the data and enable pins of every ring_clk register and
+# clock gate, against the ring_clk arrival at each, for the race runs. The synchronizers' own stages
+# take the fall by design and are left out.
+GLS_RACE_SYNCHRONIZERS := u_core_reset.stage* u_ring_reset.stage* u_core_ring_reset.stage* *u_ack_sync.stage1*
+define gls_race_timer
+$(GLS)/$(1)/race.tsv: $(call sums,scripts/gls/race.tcl scripts/annotation.tcl $(TILE)/final.v $(CORE)/final.v \
+  $(TILE)/final_$(1).spef $(CORE)/final_$(1).spef $(gls_libs.$(1)) $(SDC_DIR)/ctp_core_func.sdc $(SIGNOFF_SDC_HELPER) \
+  mk/gls.mk tools/tools.mk)
+	@mkdir -p $$(@D)
+	@echo "gls: race figures at the $(1) corner"
+	@CORNER=$(1) LIB_FILES="$(gls_libs.$(1))" TILE_NETLIST=$(TILE)/final.v TOP_NETLIST=$(CORE)/final.v \
+	  TILE_SPEF=$(TILE)/final_$(1).spef TOP_SPEF=$(CORE)/final_$(1).spef FUNC_SDC=$(SDC_DIR)/ctp_core_func.sdc \
+	  SYNCHRONIZERS="$(GLS_RACE_SYNCHRONIZERS)" RACE_FILE=$$@ \
+	  timeout $(CHECK_TIMEOUT) $$(call run_timing,scripts/gls/race.tcl) > $(GLS)/$(1)/race.log 2>&1 \
+	  || { tail -5 $(GLS)/$(1)/race.log; rm -f $$@; exit 1; }
+	@grep '^gls race:' $(GLS)/$(1)/race.log
+endef
+$(foreach corner,$(GLS_CORNERS),$(eval $(call gls_race_timer,$(corner))))
+
 # the renamed top, the excused registers, the scan chains, the register table with the reset
 # probe, and the SDF of each corner for the simulator
 GLS_PREPARED := $(GLS)/excused.txt $(GLS)/scan/ctp_core_chains.svh $(GLS)/registers.tsv $(GLS)/reset_probe.svh \
-  $(GLS)/clock_gates.tsv \
+  $(GLS)/clock_gates.tsv $(GLS)/shadow_probe.svh \
   $(foreach corner,$(GLS_CORNERS),$(GLS)/$(corner)/simulation.sdf)
 $(GLS)/ctp_core_routed.v: $(call sums,scripts/gls/prepare.py scripts/scan_shift $(sort $(CORE_RTL) $(TILE_RTL)) \
   $(TILE)/final.v $(CORE)/final.v $(foreach corner,$(GLS_CORNERS),$(GLS)/$(corner)/ctp_core.sdf))
@@ -50,37 +70,45 @@ $(GLS_PREPARED): $(GLS)/ctp_core_routed.v
 
 # sources and settings of each kind of run
 GLS_COMMON := rtl/ctp_pkg.sv tb/gls/gls_timing.sv $(CELL_MODELS) $(SRAM_MODELS) $(TILE)/final.v $(GLS)/ctp_core_routed.v
-gls_kind = $(if $(filter scan ring,$(1)),$(1),bench)
+gls_kind = $(if $(filter scan ring,$(1)),$(1),$(if $(filter race_%,$(1)),race,bench))
 gls_files.bench := tb/gls/ctp_core_timed.sv tb/ctp_tb.sv $(GLS)/reset_probe.svh
 gls_files.scan := tb/gls/scan_flush_tb.sv
 gls_files.ring := tb/gls/ring_cross_tb.sv
+gls_files.race := tb/gls/ring_race_tb.sv $(GLS)/reset_probe.svh $(GLS)/shadow_probe.svh
 gls_top.bench := ctp_tb
 gls_top.scan := gls_scan_tb
 gls_top.ring := gls_ring_tb
+gls_top.race := gls_race_tb
 gls_scope.bench := ctp_tb.dut.u_routed
 gls_scope.scan := gls_scan_tb.u_routed
 gls_scope.ring := gls_ring_tb.u_routed
+gls_scope.race := gls_race_tb.u_routed
 gls_options.bench = +test=$(1) +define+CTP_GATE_LEVEL +incdir+$(GLS) +gls_reset_bound=$(CORE_RESET_BOUND_NS) \
   +gls_reset_width=$(RESET_LEAST_PULSE_NS)
 gls_options.scan = +incdir+$(GLS)/scan
 gls_options.ring :=
+gls_options.race = +race=$(patsubst race_%,%,$(1)) +incdir+$(GLS) +gls_reset_width=$(RESET_LEAST_PULSE_NS)
 gls_data.bench = $(sort $(wildcard tests/cases/*/*)) $(GLS)/registers.tsv $(GLS)/clock_gates.tsv tb/gls/reset_groups.tsv \
   scripts/gls/excuse.py \
   $(RESET_PATH)/$(1)_arrivals.tsv
 gls_data.scan := $(GLS)/scan/ctp_core_chains.svh
 gls_data.ring := $(sort $(wildcard tests/cases/commit/*))
+gls_data.race = $(sort $(wildcard tests/cases/commit/*)) $(GLS)/$(1)/race.tsv $(GLS)/registers.tsv $(GLS)/clock_gates.tsv \
+  tb/gls/reset_groups.tsv scripts/gls/excuse.py $(RESET_PATH)/$(1)_arrivals.tsv
 
-# The bench's runs are judged on their timing-check violations by the reset rules of
+# The bench's and the race runs are judged on their timing-check violations by the reset rules of
 # scripts/gls/excuse.py, which read the run's reset probe; the other runs take none.
 gls_excuse.bench = python3 scripts/gls/excuse.py $(GLS)/registers.tsv $(GLS)/clock_gates.tsv tb/gls/reset_groups.tsv \
   $(RESET_PATH)/$(1)_arrivals.tsv $(GLS)/$(1)/timing.txt $(2)/probe.txt $(2)/violations.tsv $(gls_scope.bench)
+gls_excuse.race = python3 scripts/gls/excuse.py $(GLS)/registers.tsv $(GLS)/clock_gates.tsv tb/gls/reset_groups.tsv \
+  $(RESET_PATH)/$(1)_arrivals.tsv $(GLS)/$(1)/timing.txt $(2)/probe.txt $(2)/violations.tsv $(gls_scope.race)
 gls_excuse.scan = true
 gls_excuse.ring = true
 
 # a simulation: $(1) kind, $(2) corner, $(3) SDF, $(4) folder, $(5) run, $(6) more options
 gls_simulate = timeout $(GLS_TIMEOUT) $(call run_timed_gate_simulator,$(gls_top.$(1)),$(gls_side.$(2)),$(gls_scope.$(1)),$(3),$(4)/violations.txt) \
   $(GLS_COMMON) $(filter %.sv,$(gls_files.$(1))) $(call gls_options.$(1),$(5)) +gls_timing=$(GLS)/$(2)/timing.txt \
-  +gls_corner=$(2) +gls_probe=$(4)/probe.txt $(6) > $(4)/log 2>&1
+  +gls_corner=$(2) +gls_probe=$(4)/probe.txt +gls_race=$(GLS)/$(2)/race.tsv $(6) > $(4)/log 2>&1
 
 # a bench run: $(1) corner, $(2) SDF, $(3) folder, $(4) test, $(5) more options
 gls_bench_run = $(call gls_simulate,bench,$(1),$(2),$(3),$(4),$(5))

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""usage: scripts/gls/verdict.py KIND LOG SUMMARY EXCUSED STATUS SECONDS, KIND bench, scan or ring
+"""usage: scripts/gls/verdict.py KIND LOG SUMMARY EXCUSED STATUS SECONDS, KIND bench, scan, ring or race
 
 Judges one gate-level run from its log, the summary of the simulator's own lines (annotation,
-timing-check violations, errors), the report of the reset rules on its violations (bench runs)
+timing-check violations, errors), the report of the reset rules on its violations (bench and race runs)
 and its exit status, and prints one line, PASS or FAIL with the reasons. Exits 1 unless PASS.
 """
 import re
@@ -13,8 +13,9 @@ PASS_LINES = {
     "bench": ["BENCH PASS", "GLS HARNESS PASS"],
     "scan": ["SCAN PASS"],
     "ring": ["RING PASS"],
+    "race": ["RACE PASS"],
 }
-FAIL_LINE = re.compile(r"^(ERROR cycle|GLS ERROR|BENCH FAIL|SCAN FAIL|RING FAIL|GLS HARNESS FAIL)\b.*$", re.M)
+FAIL_LINE = re.compile(r"^(ERROR cycle|GLS ERROR|BENCH FAIL|SCAN FAIL|RING FAIL|RACE FAIL|GLS HARNESS FAIL)\b.*$", re.M)
 ANNOTATION = re.compile(r"^annotation: (\d+) of (\d+) cells, (\d+) wires unresolved, (\d+) parse errors$", re.M)
 VIOLATIONS = re.compile(r"^violations: (\d+) counted, (\d+) reported$", re.M)
 ERRORS = re.compile(r"^errors: (\d+)$", re.M)
@@ -41,9 +42,9 @@ def judge(kind, log, summary, excused, status):
         reasons.append("no violation summary")
     elif violations.group(1) != violations.group(2):
         reasons.append(f"{violations.group(1)} timing-check violations, {violations.group(2)} reported")
-    elif kind != "bench" and violations.group(1) != "0":
+    elif kind not in ("bench", "race") and violations.group(1) != "0":
         reasons.append(f"{violations.group(1)} timing-check violations")
-    elif kind == "bench":
+    else:
         excuse = EXCUSE.search(excused)
         if not excuse:
             reasons.append("no report of the reset rules")
