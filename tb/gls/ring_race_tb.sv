@@ -771,8 +771,11 @@ module gls_race_tb;
     foreach (points[i])
       for (int variant = 0; variant < (race_case == "overlap" ? 2 : 1); variant++) begin
         int found;
-        string trial = $sformatf("%s %s%s", race_case, points[i].label,
-                                 race_case == "overlap" ? (variant == 0 ? " R = E - 1" : " R = E + 1") : "");
+        string trial;
+        string wanted;
+        trial = $sformatf("%s %s%s", race_case, points[i].label,
+                          race_case == "overlap" ? (variant == 0 ? " R = E - 1" : " R = E + 1") : "");
+        wanted = "";
         outcomes.delete();
         case (race_case)
           "update": race_update(points[i], outcomes);
@@ -787,7 +790,6 @@ module gls_race_tb;
         if (race_case == "shift")
           $display("GLS %s: shifts seen by segment:%s", trial, shift_counts(read, images[1 - image_index]));
         if (found >= 0 && race_case != "update") begin
-          string wanted = "";
           if (race_case == "shift" && points[i].label inside {"before", "after"})
             wanted = outcomes[points[i].label == "before" ? 0 : 1].name;
           if (race_case == "overlap" && variant == 1 && points[i].label inside {"before", "after"})
