@@ -260,10 +260,10 @@ Gate-level runs with the timer's delays
 
 ``make gls`` runs the routed netlists of both levels in the simulator with
 the delays and timing checks that the timer writes for the slow and the fast
-corner: the twelve runs of the top-level bench, the scan flush and the ring
-crossing run at each corner, six at a time (``GLS_JOBS``), the long runs
-first as their inputs are ready. The layouts must be built first, and the
-own check ``reset-path``, whose arrivals the reset rules read, is made as
+corner: the twelve runs of the top-level bench, the scan flush, the ring
+crossing run and the four race runs at each corner, six at a time
+(``GLS_JOBS``), the long runs first as their inputs are ready. The layouts
+must be built first, and the own check ``reset-path``, whose arrivals the reset rules read, is made as
 needed. Each run leaves its log, the simulator's report of timing-check
 violations, the reset probe, the report of the reset rules and a verdict
 line under ``build/gls/CORNER/RUN``,
@@ -334,13 +334,19 @@ which is the timer's without the timing checks of the excused registers.
        commits its edges move 8.07 ns against ``clk`` and the crossings
        launch at every point of the ``clk`` period. Every port is timed as in
        the scan run, the ring inputs at their minimum at the fast corner.
+   * - ``race_update``, ``race_shift``, ``race_overlap``, ``race_pulse``
+     - ``tb/gls/ring_race_tb.sv``
+     - a reset asserted at the phases of ``ring_clk`` where it races, from the
+       timer's windows, and the whole ring, the shadow registers and
+       ``ring_out`` checked against the specification's outcomes (section
+       "Races of the resets in the ring" below)
 
 A run passes only if the simulator exits with 0, the SDF annotation matched
 every cell and resolved every wire without a parse error, the simulator's
 count of violations equals the rows of its report, the bench's pass lines
 are present, and no error line is. The scan and ring runs must report no
-violation. In a bench run every violation must be excused by one of the
-reset rules below.
+violation. In a bench or race run every violation must be excused by one of
+the reset rules below.
 
 Port timing of the top-level bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -492,7 +498,7 @@ The same rules apply to the other cells that hold state or time a clock.
 A clock gate whose flip-flops all lack a reset and fall in groups of one
 guard counts as a register of those groups, with the timer's latest
 arrival at its GATE or SCE pin. A clock gate whose flip-flops all have a
-reset (the configuration shadow registers and the status capture) is
+reset (the configuration shadow registers) is
 excused only if every one of its flip-flops meets the first or the second
 rule at the gate's edge, since the clear then replaces whatever a cut
 clock stored. An SRAM is matched by its group like a register without a
@@ -517,6 +523,166 @@ bench's checks of unknown outputs and of every record fail if it reaches an
 output or a result, and a register with a reset that took it after its
 release would pass it on to one.
 
+Races of the resets in the ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring reads each reset through one sampling register on ``ring_clk``
+(specification, section "Resets on the ring clock"). The race runs assert a
+reset at the phases where that register, or in an older design any ring
+register or clock gate, samples it, and check that the whole ring takes one
+of the specification's outcomes. ``tb/gls/ring_race_tb.sv`` drives the
+routed top's ports itself, with both clocks at their constraints' periods,
+the ring inputs at their input delay after the edge as in the ring run, and
+``ring_out`` sampled at the period less its output delay. It includes the
+reset probe, so that the reset rules judge its violations as in a bench run.
+
+``scripts/gls/race.tcl`` writes the figures of each corner
+(``build/gls/CORNER/race.tsv``). With the flat netlists, their extraction,
+the functional constraints and the clear arcs open, it times the fall of
+``rst_n`` and of ``ring_rst_n`` to the D, SCD and GATE pins of every
+``ring_clk`` register and clock gate, the synchronizers' own stages left out,
+and lists for each pin that the fall reaches the earliest and latest
+arrival, the ``ring_clk`` arrival at its register and the library's setup
+and hold limit. A pin is a clock-gate enable, a control register's input, a
+segment register's input or a scan input. The bench turns each row into a
+window of the fall's time at the port against the ``ring_clk`` edge at the
+port (the clock arrival less the arrival of the fall, widened by the
+limits), with the maximum delays at the slow corner and the minimum at the
+fast one.
+
+The trials of a run are placed from the windows of the enables and control
+inputs:
+
+* before, 0.25 ns ahead of the earliest window;
+* inside, at the middle of each cluster of windows (middles within 0.05 ns
+  form one), and between two clusters, at most six such points spread over
+  them;
+* after, 0.25 ns behind the latest window.
+
+The points before and after are then moved until they are 0.1 ns clear of
+every window in the table, the scan inputs included. Releases follow the
+harness's rule: each reaches every first stage of its synchronizers at least
+0.8 ns from its clock edges and 0.3 ns outside the clock's arrival band, and
+at least 1.5 ns after the fall. Each trial starts from the ring loaded with
+a known image (configuration B of the commit case, or its complement, with a
+status pattern whose first bit is 1), and ends by shifting the whole ring
+out while the next image goes in. The ring read back is compared segment by
+segment (the top's configuration, each tile, the status), and it must equal
+one of the outcomes as a whole. The shadow registers of the top and of every
+tile are read from the netlist, since the ports can show them only through
+events.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Run
+     - Reset
+     - Outcomes
+   * - ``race_update``
+     - ``ring_rst_n`` falls at the edge that takes ``ring_update``
+     - the commit starts on the whole image and every shadow register takes
+       it, or no commit starts and the shadows are unchanged. The ring reads
+       all zero after the reset in both, and ``ring_out`` is high from the
+       second edge after the update until the commit ends, or low.
+   * - ``race_shift``
+     - ``rst_n`` falls at edge E, two edges after the update, with
+       ``ring_shift`` high from E to E + 4
+     - every configuration segment shifted three times (S = E) or twice (S
+       = E + 1), the status all zero, the defaults in every shadow register,
+       ``ring_out`` low from E + 1
+   * - ``race_overlap``
+     - ``rst_n`` falls at E while a ring reset is applied, whose release the
+       first stage samples at E - 1 or at E + 1
+     - every segment kept and the status zero, or every segment cleared.
+       With the release at E - 1 only the first, with it at E + 1 the second
+       before the window and the first after it. Defaults in the shadows,
+       ``ring_out`` low from E + 1.
+   * - ``race_pulse``
+     - ``rst_n`` low for less than a ``ring_clk`` cycle at E
+     - the configuration segments kept, the status zero, the defaults in the
+       shadows 40 edges later, ``ring_out`` low from E + 1
+
+Where the run has two outcomes, a trial before the window must give that of
+S = E and one after it that of S = E + 1, so that each run shows both
+resolutions. Inside the window the simulator, with the sampling register's
+checks off, takes the new value, since both windows lie wholly before the
+register's clock edge.
+
+On the restated ring each reset reaches one register, besides the scan
+inputs. The windows, as times of the fall at the port after the
+``ring_clk`` edge there, on the layouts rebuilt from the branch that holds
+this section (``build/gls/CORNER/race.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Slow corner, ns
+     - Fast corner, ns
+   * - ``u_ring.keep`` D (``ring_rst_n``)
+     - 0.771 to 0.861
+     - 0.286 to 0.316
+   * - ``u_ring.core_ok`` D (``rst_n``)
+     - 0.644 to 0.754
+     - 0.215 to 0.245
+   * - scan inputs, ``ring_rst_n``: ``u_ring.ring_commit``, ``u_ring.status[48]``
+     - 1.042 to 1.219
+     - 0.383 to 0.423
+   * - scan inputs, ``rst_n``: ``u_ring.core_ok``, ``status[54]``, ``status[62]``
+     - 0.227 to 0.347, 0.829 to 1.038
+     - 0.083 to 0.123, 0.296 to 0.351
+
+Every race run passed on these layouts at both corners, each trial with the
+outcome below (before, inside, after the window; for ``race_overlap`` with
+the release at E - 1, then at E + 1). The one violation, in the slow
+``race_overlap``, is on a ``clk`` register held in the core reset and
+excused by "reset low".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 35 35
+
+   * - Run
+     - Falls at, ns
+     - Slow corner
+     - Fast corner
+   * - ``race_update``
+     - 0.521, 0.816, 1.321 (slow); 0.036, 0.301, 0.566 (fast)
+     - pass, 318 s: no commit, no commit, commit
+     - pass, 408 s: the same
+   * - ``race_shift``
+     - 0.124, 0.699, 1.144 (slow); −0.035, 0.230, 0.495 (fast)
+     - pass, 332 s: three, three and two shifts of every segment
+     - pass, 397 s: the same
+   * - ``race_overlap``
+     - as ``race_shift``
+     - pass, 586 s: kept and cleared, kept and cleared, kept and kept
+     - pass, 644 s: the same
+   * - ``race_pulse``
+     - as ``race_shift``
+     - pass, 335 s: configuration kept and status cleared in all three
+     - pass, 402 s: the same
+
+Each run took five to eleven minutes with one simulator thread beside five
+other runs.
+
+The same runs on the layouts of release 1.4 fail at both corners (see
+"Seen to fail"). There the falls reach every clock-gate enable and the
+handshake registers, whose windows spread over 2.7 ns at the slow corner
+(from the gates of tiles 0 and 2 at −3.65 ns to ``ring_commit`` at −0.99 ns)
+and 0.8 ns at the fast one. Trials that miss every window fail there too,
+but only on the restated behaviour (the ring shifting from S, the status
+kept after a core reset), which the older design never had. The races
+themselves show as violations at the handshake registers and the gates, and
+as segments that disagree inside one ring. The ring reset cannot clear a
+segment at the update's edge while the commit starts, as the integration
+notes feared for ``race_update``. At the slow corner its path to the tiles'
+gates is about 1.0 ns longer than to ``ring_commit`` and the gates' edges
+come 1.2 ns earlier, so their windows lie 2 ns ahead of ``ring_commit``'s,
+and a fall that the gates take before the edge reaches ``ring_commit``
+before it too (0.35 to 0.6 ns ahead at the fast corner).
+
 Excused registers
 ~~~~~~~~~~~~~~~~~
 
@@ -524,7 +690,8 @@ The kit's flip-flop model turns a violation into an unknown output. The timing
 checks of these registers are switched off, by leaving them out of the
 simulator's SDF, and no others. ``scripts/gls/prepare.py`` finds every
 instance of ``ctp_sync`` and ``ctp_reset_sync`` in the RTL below ``ctp_core``,
-matches each register by its RTL name in the netlists, fails unless exactly
+and the registers ``keep`` and ``core_ok`` of ``ctp_ring`` where the RTL has
+them, matches each register by its RTL name in the netlists, fails unless exactly
 one flip-flop matches, and lists them with their reasons in
 ``build/gls/excused.txt``.
 
@@ -549,6 +716,13 @@ one flip-flop matches, and lists them with their reasons in
      - the same for ``ring_rst_n`` into ``ring_clk``
    * - ``u_core_ring_reset.stage1`` and ``stage2``
      - the same for ``rst_n`` into ``ring_clk``
+   * - ``u_ring.keep``
+     - samples the first stage of ``u_ring_reset``, which falls at any time
+       against ``ring_clk``. Every ring register and gate reads the ring reset
+       only through it, so either resolution is one outcome for the whole
+       ring, and the race runs assert the reset on both sides of its window.
+   * - ``u_ring.core_ok``
+     - the same for the first stage of ``u_core_ring_reset``
 
 Exceptions of the constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -708,10 +882,14 @@ Not run, or run only in part:
 * The shift mode's own SDF. The scan run uses the SDF written with the
   functional constraints, with the arcs that case analysis turns off written
   too.
-* The three races in the ring that the integration notes list (a ring reset
-  at the edge that samples ``ring_update``, a core reset during a commit with
-  ``ring_shift`` high or while a ring reset is being released). No bench run
-  drives them, and the bench's model does not describe their outcome.
+* The scan inputs of ``u_ring.ring_commit`` and of three status registers,
+  which the reset synchronizers and ``busy_out`` drive on the scan chains,
+  inside their windows. A fall there gives a violation that the kit's model
+  turns into an unknown although ``scan_en`` is low. The race runs place
+  their assertions clear of these windows (section "Races of the resets in
+  the ring"). A bench run whose ``ring_rst_n`` falls in the window of
+  ``u_ring.ring_commit``, 0.11 ns wide, fails on a violation that no reset
+  rule excuses.
 * The metal-only drills at gate level.
 
 Seen to fail
@@ -772,6 +950,17 @@ Seen to fail
    * - Excused registers
      - a copy of the top netlist with ``u_ring.u_ack_sync.stage1`` renamed:
        no netlist instance matches
+   * - Race runs
+     - the layouts of release 1.4, every run at both corners. ``race_update``:
+       setup violations on ``u_ring.ring_commit`` and ``u_ring.busy`` (and at
+       the slow corner on the gates of tiles 1 and 3) that no reset rule
+       excuses, with every outcome whole. ``race_shift``: the tiles' segments
+       shifted four times and the top's five (fast), or tile 0 four times and
+       tiles 1 to 3 lost (slow). ``race_overlap``: the top and tiles 1 and 3
+       cleared with tiles 0 and 2 kept (slow), or the top cleared with every
+       tile kept (fast). ``race_pulse``: the status segment kept and
+       ``ring_out`` showing its first bit, 1, after the core reset, while the
+       configuration segments and the shadows were right.
    * - Timer session
      - a tile SPEF cut after 15,000 of its nets: 29,532 drivers without
        parasitics

@@ -387,14 +387,14 @@ until they are written again. ``ctp_tile`` names are inside each tile.
      - ``clk``
      - ``u_readout.stored``
      - each word before it is read, since both pointers restart at 0
-   * - ``u_ring.top_config``
-     - ``ring_clk``
-     - ``u_ring.ring_commit``
-     - by the ring reset outside a commit, or by shifting
+   * - ``u_config.status_capture``
+     - ``clk``
+     - ``u_config.commit_ack``
+     - at the capture edge that raises the guard
    * - ``u_ring.status``
      - ``ring_clk``
-     - ``u_ring.busy``
-     - at the end of the next commit, or by the ring reset
+     - ``u_ring.core_ok``, ``keep``
+     - cleared at the ``ring_clk`` edge after either reset is sampled
    * - ``ctp_tile``: ``beat_data``
      - ``clk``
      - ``beat_valid``
@@ -417,10 +417,6 @@ until they are written again. ``ctp_tile`` names are inside each tile.
      - ``clk``
      - ``u_sequencer.code_capture``
      - one edge after the next load
-   * - ``ctp_tile``: ``u_ring.segment``
-     - ``ring_clk``
-     - ``u_sequencer.armed``
-     - by the ring reset outside a commit, or by shifting
    * - spare flip-flops with a tied reset
      - both
      - none
@@ -429,15 +425,16 @@ until they are written again. ``ctp_tile`` names are inside each tile.
 Each group is clocked through its own clock gates, whose enables come from
 registers with a reset. A reset's clear can change such an enable at any
 phase, so the gated clock can be cut short at that edge. Only the group's
-own registers see it. The gates of the configuration shadow registers and
-of the status capture clock registers with a reset instead, and open while
-the core reset is applied.
+own registers see it. The gates of the configuration shadow registers
+clock registers with a reset instead, and open while the core reset is
+applied.
 
-The status segment has no valid bit. After a core reset that abandons a
-commit, ``ring_out`` shows the first status bit of the last completed
-commit at once, so a controller that sees it at 0 must not take it as the
-end of the abandoned commit. The register groups, with the patterns that
-name them in the netlists, are also listed for the gate-level runs in
+The configuration segments of the ring are not in the table: no reset
+reaches them between ``ring_clk`` edges, the core reset keeps them and the
+ring reset clears them at an edge. The status segment is in it only
+because the reset synchronizers and ``busy_out`` drive the scan inputs of
+some of its registers. The register groups, with the patterns that name
+them in the netlists, are also listed for the gate-level runs in
 ``tb/gls/reset_groups.tsv``.
 
 Where requests meet
