@@ -42,8 +42,9 @@ def judge(kind, log, summary, excused, status):
         reasons.append("no violation summary")
     elif violations.group(1) != violations.group(2):
         reasons.append(f"{violations.group(1)} timing-check violations, {violations.group(2)} reported")
-    elif kind not in ("bench", "race") and violations.group(1) != "0":
-        reasons.append(f"{violations.group(1)} timing-check violations")
+    elif kind not in ("bench", "race"):
+        if violations.group(1) != "0":
+            reasons.append(f"{violations.group(1)} timing-check violations")
     else:
         excuse = EXCUSE.search(excused)
         if not excuse:
