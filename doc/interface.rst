@@ -398,24 +398,20 @@ until they are written again. ``ctp_tile`` names are inside each tile.
      - ``clk``
      - ``u_readout.stored``
      - each word before it is read, since both pointers restart at 0
-   * - ``u_ring.top_config``
-     - ``ring_clk``
-     - ``u_ring.commit``
-     - by the ring reset outside a commit, or by shifting
+   * - ``u_config.status_capture``
+     - ``clk``
+     - ``u_config.commit_ack``
+     - at the capture edge that raises the guard
    * - ``u_ring.status``
      - ``ring_clk``
-     - ``u_ring.busy``
-     - at the end of the next commit, or by either reset
+     - ``u_ring.core_ok``, ``keep``
+     - cleared at the ``ring_clk`` edge after either reset is sampled
    * - ``u_ring`` handshake: ``request``, ``busy``, ``commit``, ``keep``,
        ``core_ok``, ``u_ack_sync``
      - ``ring_clk``
      - none
-     - by the reset that each samples, at the first or second edge: these
-       registers time the resets for the ring and take no reset of their own
-   * - ``u_config.status_capture``
-     - ``clk``
-     - ``u_ring.u_ack_sync``
-     - at the capture of the next commit, before its acknowledgment
+     - by the reset that each samples, within two edges: these registers
+       time the resets for the ring and take no reset of their own
    * - ``ctp_tile``: ``beat_data``
      - ``clk``
      - ``beat_valid``
@@ -438,10 +434,6 @@ until they are written again. ``ctp_tile`` names are inside each tile.
      - ``clk``
      - ``u_sequencer.code_capture``
      - one edge after the next load
-   * - ``ctp_tile``: ``u_ring.segment``
-     - ``ring_clk``
-     - ``u_sequencer.armed``
-     - by the ring reset outside a commit, or by shifting
    * - spare flip-flops with a tied reset
      - both
      - none
@@ -450,16 +442,21 @@ until they are written again. ``ctp_tile`` names are inside each tile.
 Each group is clocked through its own clock gates, whose enables come from
 registers with a reset. A reset's clear can change such an enable at any
 phase, so the gated clock can be cut short at that edge. Only the group's
-own registers see it. The gates of the configuration shadow registers and
-of the status capture clock registers with a reset instead, and open while
-the core reset is applied.
+own registers see it. The gates of the configuration shadow registers
+clock registers with a reset instead, and open while the core reset is
+applied.
 
-The status segment has no valid bit. The core reset clears it, so after a
-core reset it reads 0 in every place, the status of a core that has
-counted nothing, and a controller that polls ``ring_out`` after a core
-reset reads 0, never a bit of an earlier commit's status. An abandoned
-commit is recognised by the core reset itself, not by ``ring_out``. The register groups, with the patterns that
-name them in the netlists, are also listed for the gate-level runs in
+The configuration segments of the ring are not in the table: no reset
+reaches them between ``ring_clk`` edges, the core reset keeps them and the
+ring reset clears them at an edge. The status segment is in it because the
+reset synchronizers and ``busy_out`` drive the scan inputs of some of its
+registers. It has no valid bit. The core reset clears it, so after a core
+reset it reads 0 in every place, the status of a core that has counted
+nothing, and a controller that polls ``ring_out`` after a core reset reads
+0, never a bit of an earlier commit's status. An abandoned commit is
+recognised by the core reset itself, not by ``ring_out``. The register
+groups, with the patterns that name them in the netlists, are also listed
+for the gate-level runs in
 ``tb/gls/reset_groups.tsv``.
 
 Where requests meet
