@@ -649,20 +649,20 @@ excused by "reset low".
      - Fast corner
    * - ``race_update``
      - 0.521, 0.816, 1.321 (slow); 0.036, 0.301, 0.566 (fast)
-     - pass, 318 s: no commit, no commit, commit
-     - pass, 408 s: the same
+     - pass, 336 s: no commit, no commit, commit
+     - pass, 340 s: the same
    * - ``race_shift``
      - 0.124, 0.699, 1.144 (slow); −0.035, 0.230, 0.495 (fast)
-     - pass, 332 s: three, three and two shifts of every segment
-     - pass, 397 s: the same
+     - pass, 408 s: three, three and two shifts of every segment
+     - pass, 368 s: the same
    * - ``race_overlap``
      - as ``race_shift``
-     - pass, 586 s: kept and cleared, kept and cleared, kept and kept
-     - pass, 644 s: the same
+     - pass, 682 s: kept and cleared, kept and cleared, kept and kept
+     - pass, 624 s: the same
    * - ``race_pulse``
      - as ``race_shift``
-     - pass, 335 s: configuration kept and status cleared in all three
-     - pass, 402 s: the same
+     - pass, 356 s: configuration kept and status cleared in all three
+     - pass, 370 s: the same
 
 Each run took five to eleven minutes with one simulator thread beside five
 other runs.
@@ -955,10 +955,11 @@ Seen to fail
        setup violations on ``u_ring.ring_commit`` and ``u_ring.busy`` (and at
        the slow corner on the gates of tiles 1 and 3) that no reset rule
        excuses, with every outcome whole. ``race_shift``: the tiles' segments
-       shifted four times and the top's five (fast), or tile 0 four times and
-       tiles 1 to 3 lost (slow). ``race_overlap``: the top and tiles 1 and 3
+       shifted four times and the top's five (fast), or the top five times,
+       tile 0 four times and tiles 1 to 3 by no count (slow). ``race_overlap``: the top and tiles 1 and 3
        cleared with tiles 0 and 2 kept (slow), or the top cleared with every
-       tile kept (fast). ``race_pulse``: the status segment kept and
+       tile kept (fast), and setup violations on the tiles' gates at both
+       corners. ``race_pulse``: the status segment kept and
        ``ring_out`` showing its first bit, 1, after the core reset, while the
        configuration segments and the shadows were right.
    * - Timer session
