@@ -80,7 +80,7 @@ proc classify {block names_file} {
     set master [[$inst getMaster] getName]
     if {[dict exists $::synthesized $name]} {
       set class "synthesized, kept"
-    } elseif {[regexp {^(input|output)\d+$} $name]} {
+    } elseif {[regexp {^(input|output)\d+$|^port_buffer_\d+$} $name]} {
       set class "port buffers"
     } elseif {[regexp {^(clkbuf|clkload|held_clock_buffer)} $name]} {
       set class "clock tree"
