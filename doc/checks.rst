@@ -122,9 +122,9 @@ seven highest against the model's records.
 
 On the RTL with the segment clear that reads only ``ring_rst_n`` the runs
 catch 28 of the 30 drawn mutants, a further one being proved to change no
-output, and 18 of the 20 in control logic (``signoff run
-signoff/ctp_tile.toml --only design,bench,coverage,mutants`` into
-``build/mut-1``), where the top's bench alone caught 24 of 30 (R10). Each
+output, and 18 of the 20 in control logic (the tile's sign-off run of R22,
+which the release run R23 repeats), where the top's bench alone caught 24
+of 30 (R10). Each
 of the four left takes the reset off one register. The register then keeps
 its value from the fall of ``rst_n`` until the next ``clk`` edge, where it
 is loaded again, with the no-operation word or from the port, and none of

@@ -353,10 +353,11 @@ the test or run that now covers the finding.
        is told apart from one whose reset none has.
      - Both drills' SIGNOFF PASS on the 1.4 layouts (R20; ``frame_flag``
        with its goal ``cells_added`` raised to 1 for the tie-high cell, and
-       open under the goal of 0 in R21, a row in ``signoff/pending``), and
-       the wrong-reset bad input, which still stops the patch (the bad input was
-       run on the first layouts with spare clock gates, not again on the
-       released ones, ``eco/README.rst``, "Checks of the stage").
+       open under the goal of 0 in R21). In 1.5 each tie-high cell drives a
+       net of its own in the base, which the stage joins ``GATE`` to, and
+       both drills pass under their goals (R22, R23). The wrong-reset bad
+       input stops the patch, run as ``make eco-fault`` on the released
+       layouts of 1.5 (R23, ``eco/README.rst``, "Checks of the stage").
    * - DR28
      - Review of the release 1.4 plan. An earlier SRAM clock takes time from
        the SRAMs' address and select paths. The read select from

@@ -1,6 +1,212 @@
 Releases
 ========
 
+1.5
+---
+
+Release 1.5 is commit ``26200fa``. ``make signoff`` at that commit, from
+an empty ``build/`` and an empty home folder, R23_SUMMARY (run R23,
+``runs/r23-release.rst``). The layouts were first built and recorded in
+R22 (``runs/r22-ring-resets.rst``), and R23 rebuilt them to the same
+hashes. Release 1.4 stays buildable from ``61f16ef``.
+
+The release times both resets at a ``ring_clk`` edge inside the ring,
+gives each spare tie-high cell a net of its own so that both metal-only
+drills meet their goals, and tests the surviving mutants. It is a change
+after RTL freeze, so each RTL change below names the review row or the
+run behind it.
+
+Two project targets are missed and stand in ``signoff/pending``: the
+macro's power, 84.11 mW against at most 84.0 mW (84.30 mW in 1.4), and the
+mean insertion of ``clk`` at the slow corner, 0.101 ns later than 1.4's
+where at most 0.10 ns was allowed.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+RTL changes:
+
+- ``ctp_ring``, ``ctp_tile_ring``, ``ctp_core``, ``ctp_reset_sync``
+  (1b4d2a6, 1db36cc, b9700e8, a6c4ad7; DR32, DR33, and the race runs that
+  fail on 1.4, R22). Each released reset is sampled once on ``ring_clk``,
+  by ``keep`` (the ring reset, held high while a commit runs) and
+  ``core_ok`` (the core reset), and every register input and clock-gate
+  enable of the ring reads only these. ``keep`` drives the tiles'
+  ``ring_rst_n`` pins, and the tile's clear reads nothing else. An update
+  waits one edge in ``request``, and the commit starts at the next edge
+  only if ``keep`` and ``core_ok`` still allow it. ``ring_commit`` and the
+  busy flag keep the core reset's clear as output copies, so that the core
+  sees ``ring_commit`` fall at once. ``ring_out`` is masked by both
+  synchronizers' second stages, without the test bypass. The status
+  segment is cleared while ``core_ok`` is low. The acknowledgment's
+  synchronizer takes no reset.
+- ``ctp_config`` (1b4d2a6): ``status_capture`` takes no reset, so that a
+  core reset never changes the bus that ``ring_clk`` may load at that edge,
+  a crossing found outside the ring by the specification's new table.
+
+Restated outcomes (specification, sections "Commit", "Resets", "Resets on
+the ring clock", "Reset assertion at the ports"), each with its reason:
+
+- The commit starts one ``ring_clk`` edge after the update, so that the
+  ring reset sampled at the update's edge can stop it. ``ring_out`` still
+  rises at the update's edge.
+- The first shift or update after either reset's release is taken at the
+  fourth edge that samples it high, one later than in 1.4, since ``keep``
+  and ``core_ok`` sample the synchronizers' output: a reset synchronizer's
+  first stage must feed its second stage alone (the top's crossings check).
+- A shift at the first edge that samples the ring reset low still moves
+  the ring, which the next edge clears; an update at that edge starts no
+  commit.
+- The core reset clears the status segment, which held the last commit's
+  status in 1.4, so that no stale status bit shows after an abandoned
+  commit. The configuration segments keep their contents.
+- ``ring_out`` is 0 within 6.8 ns of either reset's fall, outside a commit
+  for the ring reset, where 1.4 cleared it at an edge.
+
+Bench and harness checks that changed with them (the top's bench, the
+power-up bench, the tile's bench, ``tb/gls/reset_groups.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 1.4
+     - 1.5
+   * - ``core_reset``: the status after a core reset
+     - the last commit's status
+     - every status bit 0
+   * - ``ring_out`` during a core reset
+     - the kept status bit
+     - 0 from the fall until the release, then 0 until a shift
+   * - ``ring_out`` in the cycle after an update
+     - always 1
+     - 1, or 0 if a reset falls in that cycle
+   * - Commit start
+     - at the update's edge
+     - one edge later, if ``keep`` and ``core_ok`` allow it
+   * - Ring reset outside a commit
+     - cleared at the fall, a shift at S ignored
+     - a shift at S taken, every bit cleared from S + 1
+   * - Core reset during a commit
+     - the commit ends at the fall, shifts taken at once
+     - handshake cleared at S + 1, shifts from S + 2, status cleared from
+       S + 1 to R + 2
+   * - Update during a core reset
+     - could start a commit that the reset abandons
+     - none from S on, the first at R + 3
+   * - Power-up bench
+     - forces ``busy`` and ``ring_commit``
+     - forces every handshake and sampling register as well
+   * - Tile bench, ``ring_rst_n``
+     - pulled low during a commit
+     - driven as ``keep`` drives it, high through a commit
+   * - Reset groups of the gate-level runs
+     - ``u_ring.status`` named the stale bit; the segments don't-care
+     - the segments leave the groups; ``u_config.status_capture`` joins,
+       guarded by ``commit_ack``
+
+No check was dropped or loosened. ``commit_reset``'s check of ``ring_out``
+after a pulse now covers pulses in the cycle between the update and the
+commit's start too.
+
+New checks and runs:
+
+- The top's bench gains the four cases at the cycle level in its existing
+  runs: the ring reset at and after the update's edge (``ring_reset``), a
+  core reset and a 20 ns pulse in a commit with ``ring_shift`` high
+  (``core_reset``), both resets in a commit with the ring reset sampled low
+  or high at S + 1 (``ring_reset_commit``), each ring image compared
+  segment by segment. On 1.4's RTL they fail (for example ``tile 0 segment
+  000...0, expected 00c001e0...``, the partial clear).
+- Four gate-level race runs at each corner (``race_update``,
+  ``race_shift``, ``race_overlap``, ``race_pulse``), placed from the timer's
+  windows at every register and gate input that a fall reaches. All eight
+  fail on 1.4's layouts: violations at the tiles' gates and at
+  ``ring_commit`` for ``race_update``, segments that took different counts
+  of shifts for ``race_shift``, the top and tiles 1 and 3 cleared with
+  tiles 0 and 2 kept for ``race_overlap`` (R22). On 1.5 they R23_RACE.
+- ``make eco-fault``: the ``frame_flag`` change with its register's reset
+  taken from the ring reset port must stop, run by ``make signoff`` on the
+  released layouts.
+
+Layout changes:
+
+- Each spare tie-high cell drives ``spare_<group>_tiehi_0_net`` with no
+  load, and the ECO stage opens a clock gate by joining ``GATE`` to it
+  (5a58397, dab7db4). ``frame_flag`` gives ``cells_added`` 0 under its goal
+  of 0; against a copy of the base without the nets it gives 79.
+- The ECO stage repairs slew and load against 1.8 times the flow's
+  extracted resistance (e2f362a): sign-off's extraction gives the top's
+  nets 1.78 times the flow's resistance on the median, and an SRAM address
+  net was 0.03 ns over its fast-corner slew limit.
+
+Mutants: the top's bench catches 29 of 30 and 19 of 20 (17 of 20 on 1.5's
+RTL before the new tests, which stop ``clk`` during an idle commit and
+make the stall's queue drop count odd). Two survive. One inverts a
+compare of one rank cell of the second sort network, which misorders two
+codes whose Et differ in bit 5 with bit 4 equal, and only at that cell: a
+test needs an event whose codes meet there, which the case data does not
+hold, and none was written, so it is a listed miss. The other sends
+``feed_last`` to every tile, which no port shows (``doc/checks.rst``). The tile's bench catches 28 of 30 and 18 of
+20; its four survivors change no port, as ``doc/checks.rst`` shows from
+the specification. Coverage stays at 100%.
+
+Figures against 1.4
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4
+     - 1.5
+   * - Power, tile (mW)
+     - 14.340
+     - 14.176
+   * - Power, the top's own cells (mW)
+     - 26.94
+     - 27.41
+   * - Power, macro (mW)
+     - 84.301
+     - 84.112
+   * - Placed cells, tile
+     - 22,751
+     - 22,853
+   * - Placed cells, top
+     - 16,617
+     - 17,341
+   * - The top's hold buffers
+     - 332
+     - 999
+   * - Setup, tile and top (ns)
+     - +0.696, +1.003
+     - +1.123, +0.973
+   * - Hold, tile and top (ns)
+     - +0.051, +0.050
+     - +0.067, +0.045
+   * - Layout study (ns)
+     - +1.003, +0.738, +0.851
+     - +0.973, +0.963, +0.898
+   * - Mean insertion, ``clk`` slow and fast (ns)
+     - 1.973, 0.803
+     - 2.074, 0.860
+   * - Mean insertion, ``ring_clk`` slow and fast (ns)
+     - 1.812, 0.739
+     - 1.783, 0.728
+
+The ring's change itself adds little: ``u_ring`` has 508 cells and draws
+0.111 mW (504 and 0.107 mW in 1.4), and ``u_config`` 669 cells and 0.634
+mW (596 and 0.481 mW), most of it clock tree power on its capture bank.
+The rest of the top's growth is its layout's. The top's tree now reaches
+the tiles' clock pins at 0.68 to 0.74 ns at the slow corner (0.58 to 0.62
+ns in 1.4), after the top's placement moved with the ring and the tie-high
+nets, so the paths from the top's registers into the tiles took 667 more
+hold buffers, and ``clk``'s mean insertion moved 0.101 ns. No layout
+attempt at it was made in this release.
+
+Run: R22 (layouts, records, study, race runs) and R23 (``make signoff``),
+CI on a fresh clone.
+
 1.4
 ---
 
