@@ -127,31 +127,32 @@ midway between early and late arrival).
      - Greatest (ns)
    * - ``clk``
      - slow
-     - 1.653
-     - 1.973
-     - 2.488
+     - 1.819
+     - 2.074
+     - 2.534
    * - ``clk``
      - fast
-     - 0.683
-     - 0.803
-     - 0.970
+     - 0.771
+     - 0.860
+     - 1.016
    * - ``ring_clk``
      - slow
-     - 1.579
-     - 1.812
-     - 1.904
+     - 1.521
+     - 1.783
+     - 1.905
    * - ``ring_clk``
      - fast
-     - 0.648
-     - 0.739
-     - 0.779
+     - 0.636
+     - 0.728
+     - 0.792
 
-These are release 1.4's figures (run R19). Each mean lies within 0.10 ns of
-release 1.3's (``clk`` 2.018 and 0.813 ns, ``ring_clk`` 1.819 and 0.725
-ns), so a chip balanced for 1.3 takes 1.4 with its tree unchanged. The
-greatest ``clk`` arrival at the slow corner rose from 2.316 ns: since 1.4
-the top's registers come 0.3 ns after the tiles' (specification, "Clock
-trees"), and every port budget counts from the mean.
+These are release 1.5's figures (run R22). Release 1.4's means were 1.973,
+0.803, 1.812 and 0.739 ns. Three lie within 0.10 ns of them, but ``clk`` at
+the slow corner came 0.101 ns later, just past that bound (a row in
+``signoff/pending``), so a chip balanced for 1.4 sees the macro's ``clk``
+registers that much later at the slow corner. The top's registers come
+0.22 to 0.28 ns after the tiles' (specification, "Clock trees"), and every
+port budget counts from the mean.
 
 Port budgets
 ------------
@@ -403,9 +404,9 @@ describes the stage in full.
 
 The two drills of release 1.2 (``eco/halo_pass`` in the tile,
 ``eco/frame_flag`` at the top) were made this way and signed off (R16),
-and again on the layouts of release 1.4 (R19, R20), where ``frame_flag``
-takes a spare flip-flop behind a shut gate and opens it from the group's
-tie-high cell. They do not ship.
+again on the layouts of release 1.4 (R19, R20), and on those of 1.5 (R22,
+R23), where ``frame_flag`` takes a spare flip-flop behind a shut gate and
+opens it on the group's tie-high net. They do not ship.
 
 Known limits
 ------------
@@ -415,14 +416,16 @@ Known limits
 
    * - Limit
      - Run
-   * - Four of the tile's 30 drawn mutants survive its bench (bar 26). None
-       changes the tile's ports.
-     - R10
-   * - The placed cells come to 107,621 against about 84,000 in the
-       statement (109,671 in 1.3). The synthesized logic kept in the layouts
-       is 80,351 cells, the rest fanout trees, clock trees, tie cells, hold buffers, antenna
-       diodes and spare cells.
-     - R19
+   * - Two of the tile's 30 drawn mutants and two of its 20 control
+       mutants survive its bench (bar 26 and 14), and one drawn and one
+       control mutant the top's. Only the top's sort rank compare changes
+       a port, for an event that the bench's case data does not hold.
+     - R22, R23
+   * - The placed cells come to 108,753 against about 84,000 in the
+       statement (107,621 in 1.4). The synthesized logic kept in the layouts
+       is 79,874 cells, the rest fanout trees, clock trees, tie cells, hold
+       buffers, antenna diodes and spare cells.
+     - R22
    * - The IR drop of each level is computed with its supply fed over all
        of its power pins, not from the chip's bumps.
      - R16
