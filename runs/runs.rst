@@ -531,3 +531,39 @@ not reached.
      - -
      - 0
      - 299,813
+   * - R22
+     - tile, with the segment clear read from the top's keep register
+     - routed, sign-off record: SIGNOFF PASS (28 checks), 14.176 mW
+     - +1.123
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 438,345
+   * - R22
+     - top, ring resets sampled at ring_clk edges, tie-high nets, ECO limits at 1.8 times the resistance
+     - routed, sign-off record without the bench's checks (23 passed), 84.112 mW with the tiles
+     - +0.973
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 306,820
+   * - R22
+     - top, layout study
+     - +0.973, +0.963, +0.898; SRAM inputs +1.305, +1.453, +1.379
+     - +0.898
+     - 0
+     - -
+     - -
+     - -
+     - -
+   * - R22
+     - both levels, race runs on the layouts of 1.4 and of the fix
+     - every race run fails on 1.4 and passes on the fix, at both corners
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
