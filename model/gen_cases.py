@@ -366,9 +366,20 @@ def edges(events):
         towers = events.empty()
         events.put(towers, 6, 3, seed)
         out.append(towers)
+
+    # Et 32 below three higher candidates of its row, ranked above the zero codes
+    # of lower positions. Et 32 and 0 differ only in bit 5, and with candidates at
+    # columns 0, 2, 4 and 6 the two meet at a compare of the sort network that the
+    # other cases never reach with such a pair.
+    for y in (1, ROWS):
+        towers = events.empty()
+        for x, tower in ((1, (60, 40)), (3, (30, 50)), (5, (45, 15)), (7, (12, 20))):
+            events.put(towers, x, y, tower)
+        out.append(towers)
     return out, ("seed threshold edges (cluster Et 9, 10, 11), isolation edges (39, 40, 41), "
-                 "an equal neighbour in each of eight directions, eight equal candidates "
-                 "and the EM flag at EM equal to HAD")
+                 "an equal neighbour in each of eight directions, eight equal candidates, "
+                 "the EM flag at EM equal to HAD, and a candidate of Et 32 in rows 0 and 3 "
+                 "that ranks above the zero codes of lower positions")
 
 
 def commit(events):
