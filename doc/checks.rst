@@ -64,7 +64,11 @@ them at every landing.
        rate, in spread traffic and in bursts, and once with each tile
        busy when the switching event is chosen. Restarts are made on every
        tile after one, two and three beats, and short core resets hit
-       records inside the sort network.
+       records inside the sort network. The ``edges`` case, which the
+       ``framing`` run sends, holds a candidate of Et 32 that must rank
+       above the zero codes of lower positions in its row, so that a pair
+       differing only in Et bit 5 meets at the compare of lanes 3 and 5 in
+       the second half of the sort network.
      - A flipped record bit in one case file, and an expected latency moved
        by one cycle, in a scratch copy. The tile's bench fails on scratch
        copies of the RTL with a start taken without a valid beat, and with
@@ -75,7 +79,9 @@ them at every landing.
        (``framing``), tile 3 switches alone while busy (``switch``), and
        the sequencer fetches step 1 from the shadow store at a switch
        (``switch``, configuration D). A wrong event-number bit in the
-       readout (``workload``, ``stall``).
+       readout (``workload``, ``stall``). A rank compare of that lane
+       pair that takes Et bit 5 as equal whenever bit 4 is equal (``framing``,
+       the Et 32 candidate out of order in both records).
    * - Flow checks in the placement stage
      - No unconstrained endpoint, no constraint that matches nothing, every
        macro inside the core, on the grid and clear of the others, every
