@@ -676,10 +676,11 @@ module gls_race_tb;
   endtask
 
   // R3: the core reset falls at edge E = U + 2 of a commit while a ring reset is applied and its
-  // release is sampled at edge R = E - 1 or E + 1 by its synchronizer's first stage. keep samples
-  // the ring reset at S + 1, so either every segment is cleared from S + 2 or none is.
+  // release is sampled at edge R = E - 1 or E by its synchronizer's first stage. keep samples the
+  // synchronizer's output, which rises at R + 1, at S + 1, so either every segment is cleared
+  // from S + 2 or none is. With R = E the two sides of the core reset's window differ.
   task automatic race_overlap(point_t point, int release_from, output outcome_t outcomes[$]);
-    string trial = $sformatf("overlap R = E %s 1, %s", release_from < 0 ? "-" : "+", point.label);
+    string trial = $sformatf("overlap R = E%s, %s", release_from < 0 ? " - 1" : "", point.label);
     int update_edge;
     int race_edge;
     logic [RING_W-1:0] image = images[image_index];
@@ -688,9 +689,9 @@ module gls_race_tb;
     fork
       begin
         realtime fall = release_from < 0 ? edge_time(update_edge) + 0.3 * ring_period
-                                         : edge_time(update_edge + 1) + 0.4 * ring_period;
+                                         : edge_time(update_edge + 1) + 0.1 * ring_period;
         realtime rise = release_from < 0 ? edge_time(update_edge) + 0.6 * ring_period
-                                         : edge_time(update_edge + 2) + 0.6 * ring_period;
+                                         : edge_time(update_edge + 1) + 0.6 * ring_period;
         #(fall - $realtime);
         port_fall["ring_rst_n"] = $realtime;
         ring_rst_n = 1'b0;
@@ -774,13 +775,13 @@ module gls_race_tb;
         string trial;
         string wanted;
         trial = $sformatf("%s %s%s", race_case, points[i].label,
-                          race_case == "overlap" ? (variant == 0 ? " R = E - 1" : " R = E + 1") : "");
+                          race_case == "overlap" ? (variant == 0 ? " R = E - 1" : " R = E") : "");
         wanted = "";
         outcomes.delete();
         case (race_case)
           "update": race_update(points[i], outcomes);
           "shift": race_shift(points[i], outcomes);
-          "overlap": race_overlap(points[i], variant == 0 ? -1 : 1, outcomes);
+          "overlap": race_overlap(points[i], variant == 0 ? -1 : 0, outcomes);
           "pulse": race_pulse(points[i], outcomes);
         endcase
         trials++;
