@@ -417,9 +417,9 @@ Known limits
    * - Limit
      - Run
    * - Two of the tile's 30 drawn mutants and two of its 20 control
-       mutants survive its bench (bar 26 and 14), and one drawn and one
-       control mutant the top's. Only the top's sort rank compare changes
-       a port, for an event that the bench's case data does not hold.
+       mutants survive its bench (bar 26 and 14), and one control mutant
+       the top's (every drawn mutant is caught there). None of them changes
+       a port (``doc/checks.rst``).
      - R22, R23
    * - The placed cells come to 108,753 against about 84,000 in the
        statement (107,621 in 1.4). The synthesized logic kept in the layouts

@@ -140,15 +140,16 @@ Layout changes:
   nets 1.78 times the flow's resistance on the median, and an SRAM address
   net was 0.03 ns over its fast-corner slew limit.
 
-Mutants: the top's bench catches 29 of 30 and 19 of 20 (17 of 20 on 1.5's
-RTL before the new tests, which stop ``clk`` during an idle commit and
-make the stall's queue drop count odd). Two survive. One inverts a
-compare of one rank cell of the second sort network, which misorders two
-codes whose Et differ in bit 5 with bit 4 equal, and only at that cell: a
-test needs an event whose codes meet there, which the case data does not
-hold, and none was written, so it is a listed miss. The other sends
-``feed_last`` to every tile, which no port shows (``doc/checks.rst``). The tile's bench catches 28 of 30 and 18 of
-20; its four survivors change no port, as ``doc/checks.rst`` shows from
+Mutants: the top's bench catches 30 of 30 and 19 of 20 (29 of 30 and 17
+of 20 on 1.5's RTL before the new tests). The new tests stop ``clk``
+during an idle commit, make the stall's queue drop count odd, and add two
+events to the edges case that the ``framing`` run sends, with a candidate
+of Et 32 ranked above the zero codes of lower positions in rows 0 and 3:
+Et 32 and 0 differ only in bit 5, and the pair meets at the one rank cell
+of the second sort network whose inverted compare had survived. One
+control mutant survives: it sends ``feed_last`` to every tile, which no
+port shows (``doc/checks.rst``). The tile's bench catches 28 of 30 and 18
+of 20; its four survivors change no port, as ``doc/checks.rst`` shows from
 the specification. Coverage stays at 100%.
 
 Figures against 1.4
