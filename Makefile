@@ -328,7 +328,7 @@ CELL_MODELS := $(CELL_MODEL_DIR)/sg13g2_udp.v $(CELL_MODEL_DIR)/sg13g2_stdcell.v
 FLAT_FILES = TILE_NETLIST=$(TILE)/final.v TOP_NETLIST=$(CORE)/final.v \
   TILE_SPEF=$(TILE)/final_$$corner.spef TOP_SPEF=$(CORE)/final_$$corner.spef
 
-.PHONY: flat-timing scan-shift xprop ir-sum clock-report own-checks cell-classes spare-reach spare-reach-fault
+.PHONY: flat-timing scan-shift xprop ir-sum clock-report clock-insertion clock-insertion-fault own-checks cell-classes spare-reach spare-reach-fault
 
 # every placed cell within reach of a group that holds every spare kind
 SPARE_REACH_UM := 150
@@ -422,10 +422,24 @@ clock-report:
 	cat $(OWN_OUT)/clock/clock_report.txt; \
 	exit $$failed
 
+# the macro's mean insertion of each clock at each corner, read flat, within CLOCK_MOVE_NS of the
+# base release's (doc/clock_insertion_base.txt); the fault run must fail on that base moved late
+CLOCK_BASE := doc/clock_insertion_base.txt
+CLOCK_MOVE_NS := 0.10
+clock-insertion: clock-report
+	@python3 scripts/clock_insertion.py $(CLOCK_BASE) $(OWN_OUT)/clock/clock_report.txt $(CLOCK_MOVE_NS)
+
+clock-insertion-fault: clock-report
+	@awk '/^[^#]/ && NF == 3 { printf "%s %s %.3f\n", $$1, $$2, $$3 - 0.15; next } { print }' $(CLOCK_BASE) \
+	  > $(OWN_OUT)/clock/base_fault.txt
+	@if python3 scripts/clock_insertion.py $(OWN_OUT)/clock/base_fault.txt $(OWN_OUT)/clock/clock_report.txt \
+	  $(CLOCK_MOVE_NS); then echo "clock-insertion-fault: the check passed a base 0.15 ns early"; exit 1; fi; \
+	echo "clock-insertion-fault: the check failed on a base 0.15 ns early, as it must"
+
 own-checks:
 	@failed=""; \
-	for check in floorplan-routed flat-timing scan-shift xprop ir-sum clock-report spare-reach spare-reach-fault \
-	  reset-path reset-path-fault; do \
+	for check in floorplan-routed flat-timing scan-shift xprop ir-sum clock-insertion clock-insertion-fault \
+	  spare-reach spare-reach-fault reset-path reset-path-fault; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
