@@ -248,6 +248,18 @@ since sign-off judges them. The check was seen to fail on a build without
 the tile's routed database, and on the tile SPEF cut short that the flat
 timing failed on.
 
+The insertion check (``make clock-insertion``) reads the flat rows of that
+report and holds the macro's mean insertion of each clock at each corner
+within 0.10 ns of release 1.4's, which ``doc/clock_insertion_base.txt``
+holds as read by the same report from a build of ``61f16ef`` (``clk``
+1.973 and 0.803 ns, ``ring_clk`` 1.812 and 0.739 ns at the slow and fast
+corners): the chip's clock tree is balanced against these means. It fails
+on a miss, on a base row that the report lacks, on a malformed base line and
+on a report without flat rows. It failed on the layouts of ``26200fa``,
+whose ``clk`` came 0.101 ns late at the slow corner.
+``make clock-insertion-fault`` passes only if the check fails on the base
+moved 0.15 ns early; it failed there on all four means.
+
 The spare reach (``make spare-reach``) reads each level's routed DEF and
 the PDK's cell LEF, groups the cells named ``spare_<group>_<kind>_<k>`` and
 takes a group as complete when it holds an inverter, NAND2, NOR2, a22oi,
@@ -980,6 +992,11 @@ Seen to fail
        violations, with every bit of ``u_sort.start_line`` forced high from
        the first core reset after power-up until eight cycles after its
        release: a record launched with no complete event
+   * - Clock insertion (``make clock-insertion``, and
+       ``clock-insertion-fault`` in every run)
+     - the layouts of ``26200fa``: ``clk`` at the slow corner 2.074 ns
+       against 1.973 ns, +0.101 ns; the base moved 0.15 ns early: all four
+       means
    * - Reset path (``make reset-path-fault``)
      - a bound of 5.0 ns: ``readout_data[26]`` 5.048 ns, above it
    * - SDF annotation
