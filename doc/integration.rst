@@ -127,32 +127,31 @@ midway between early and late arrival).
      - Greatest (ns)
    * - ``clk``
      - slow
-     - 1.819
-     - 2.074
-     - 2.534
+     - 1.762
+     - 2.014
+     - 2.455
    * - ``clk``
      - fast
-     - 0.771
-     - 0.860
-     - 1.016
+     - 0.742
+     - 0.829
+     - 0.970
    * - ``ring_clk``
      - slow
-     - 1.521
-     - 1.783
-     - 1.905
+     - 1.518
+     - 1.781
+     - 1.892
    * - ``ring_clk``
      - fast
      - 0.636
      - 0.728
-     - 0.792
+     - 0.789
 
-These are release 1.5's figures (run R22). Release 1.4's means were 1.973,
-0.803, 1.812 and 0.739 ns. Three lie within 0.10 ns of them, but ``clk`` at
-the slow corner came 0.101 ns later, just past that bound (a row in
-``signoff/pending``), so a chip balanced for 1.4 sees the macro's ``clk``
-registers that much later at the slow corner. The top's registers come
-0.22 to 0.28 ns after the tiles' (specification, "Clock trees"), and every
-port budget counts from the mean.
+These are release 1.5's figures (run R23). Release 1.4's means were 1.973,
+0.803, 1.812 and 0.739 ns, and each of 1.5's lies within 0.10 ns of them
+(own check ``clock-insertion``): ``clk`` +0.041 and +0.026 ns, ``ring_clk``
+-0.031 and -0.011 ns. The top's registers come 0.20 to 0.26 ns after the
+tiles' at the slow corner (specification, "Clock trees"), and every port
+budget counts from the mean.
 
 Port budgets
 ------------
@@ -420,12 +419,12 @@ Known limits
        mutants survive its bench (bar 26 and 14), and one control mutant
        the top's (every drawn mutant is caught there). None of them changes
        a port (``doc/checks.rst``).
-     - R22, R23
-   * - The placed cells come to 108,753 against about 84,000 in the
+     - R24
+   * - The placed cells come to 108,744 against about 84,000 in the
        statement (107,621 in 1.4). The synthesized logic kept in the layouts
-       is 79,874 cells, the rest fanout trees, clock trees, tie cells, hold
+       is 79,851 cells, the rest fanout trees, clock trees, tie cells, hold
        buffers, antenna diodes and spare cells.
-     - R22
+     - R23
    * - The IR drop of each level is computed with its supply fed over all
        of its power pins, not from the chip's bumps.
      - R16

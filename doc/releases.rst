@@ -4,11 +4,12 @@ Releases
 1.5
 ---
 
-Release 1.5 is commit ``26200fa``. ``make signoff`` at that commit, from
-an empty ``build/`` and an empty home folder, R23_SUMMARY (run R23,
-``runs/r23-release.rst``). The layouts were first built and recorded in
-R22 (``runs/r22-ring-resets.rst``), and R23 rebuilt them to the same
-hashes. Release 1.4 stays buildable from ``61f16ef``.
+Release 1.5 is commit R24_COMMIT. ``make signoff`` at that commit, from
+an empty ``build/`` and an empty home folder, R24_SUMMARY (run R24,
+``runs/r24-release.rst``). The tile's layout was first built and recorded
+in R22 (``runs/r22-ring-resets.rst``) and the top's in R23
+(``runs/r23-clock-trunk.rst``), and R24 rebuilt them to the same hashes.
+Release 1.4 stays buildable from ``61f16ef``.
 
 The release times both resets at a ``ring_clk`` edge inside the ring,
 gives each spare tie-high cell a net of its own so that both metal-only
@@ -16,10 +17,11 @@ drills meet their goals, and tests the surviving mutants. It is a change
 after RTL freeze, so each RTL change below names the review row or the
 run behind it.
 
-Two project targets are missed and stand in ``signoff/pending``: the
-macro's power, 84.11 mW against at most 84.0 mW (84.30 mW in 1.4), and the
-mean insertion of ``clk`` at the slow corner, 0.101 ns later than 1.4's
-where at most 0.10 ns was allowed.
+One project target is missed and stands in ``signoff/pending``: the
+macro's power, 84.04 mW against at most 84.0 mW (84.30 mW in 1.4). The
+first layouts of 1.5 (R22) also put the mean insertion of ``clk`` at the
+slow corner 0.101 ns after 1.4's, past the bound of 0.10 ns; the top's
+clock trunk was cut to fewer stages (R23), and it is now +0.041 ns.
 
 What changed, and why
 ~~~~~~~~~~~~~~~~~~~~~
@@ -139,6 +141,20 @@ Layout changes:
   extracted resistance (e2f362a): sign-off's extraction gives the top's
   nets 1.78 times the flow's resistance on the median, and an SRAM address
   net was 0.03 ns over its fast-corner slew limit.
+- The top's ``clk`` trunk, from the port to the tree's first branching,
+  keeps the fewest full-drive stages that leave no wire between them longer
+  than 1000 um (66c36f9): the tree builder had cut it into five stages
+  where 1.4's had three, and the mean insertion of ``clk`` moved from 2.074
+  to 2.014 ns at the slow corner and from 0.860 to 0.829 ns at the fast
+  corner (R23). The tile's trunks are kept as built.
+- The ECO stage moves a slew repair's buffer on a net into SRAM inputs
+  alone beside those inputs (e3827ed, 16 buffers): with the trunk cut, one
+  such buffer stood 287 um from the address pins of SRAMs 3 and 4, whose
+  routed wire went round SRAM 3, and sign-off's electrical check failed on
+  them at 0.4046 ns against 0.38 ns (fast corner). A first rule that moved
+  every buffer into any macro's inputs moved 319, timing buffers and two
+  ``ring_clk`` leaves among them, and was dropped after one build,
+  without a sign-off run.
 
 Mutants: the top's bench catches 30 of 30 and 19 of 20 (29 of 30 and 17
 of 20 on 1.5's RTL before the new tests). The new tests stop ``clk``
@@ -166,47 +182,51 @@ Figures against 1.4
      - 14.176
    * - Power, the top's own cells (mW)
      - 26.94
-     - 27.41
+     - 27.338
    * - Power, macro (mW)
      - 84.301
-     - 84.112
+     - 84.043
    * - Placed cells, tile
      - 22,751
      - 22,853
    * - Placed cells, top
      - 16,617
-     - 17,341
+     - 17,332
    * - The top's hold buffers
      - 332
-     - 999
+     - 980
    * - Setup, tile and top (ns)
      - +0.696, +1.003
-     - +1.123, +0.973
+     - +1.123, +0.886
    * - Hold, tile and top (ns)
      - +0.051, +0.050
-     - +0.067, +0.045
+     - +0.067, +0.106
    * - Layout study (ns)
      - +1.003, +0.738, +0.851
-     - +0.973, +0.963, +0.898
+     - +0.886, +0.819, +1.129
+   * - Layout study, SRAM inputs (ns)
+     - +1.152, +0.738, +0.851
+     - +1.073, +0.819, +1.653
    * - Mean insertion, ``clk`` slow and fast (ns)
      - 1.973, 0.803
-     - 2.074, 0.860
+     - 2.014, 0.829
    * - Mean insertion, ``ring_clk`` slow and fast (ns)
      - 1.812, 0.739
-     - 1.783, 0.728
+     - 1.781, 0.728
 
-The ring's change itself adds little: ``u_ring`` has 508 cells and draws
-0.111 mW (504 and 0.107 mW in 1.4), and ``u_config`` 669 cells and 0.634
-mW (596 and 0.481 mW), most of it clock tree power on its capture bank.
-The rest of the top's growth is its layout's. The top's tree now reaches
-the tiles' clock pins at 0.68 to 0.74 ns at the slow corner (0.58 to 0.62
-ns in 1.4), after the top's placement moved with the ring and the tie-high
-nets, so the paths from the top's registers into the tiles took 667 more
-hold buffers, and ``clk``'s mean insertion moved 0.101 ns. No layout
-attempt at it was made in this release.
+The ring's change itself adds little: ``u_ring`` has 509 cells and draws
+0.110 mW (504 and 0.107 mW in 1.4), and ``u_config`` 689 cells and 0.635
+mW (596 and 0.481 mW), most of it clock tree power on its capture bank:
+together 98 cells and 0.157 mW in each macro. The tile's ``u_ring`` has
+766 cells (767). The rest of the top's growth is its layout's: hold repair
+took 980 buffers where 1.4's took 332. The first layouts of 1.5 (R22) put
+the top's tree at the tiles' clock pins at 0.68 to 0.74 ns at the slow
+corner (0.58 to 0.62 ns in 1.4) and ``clk``'s mean insertion 0.101 ns
+after 1.4's; with the trunk cut (R23) the pins come at 0.62 to 0.68 ns and
+the mean 0.041 ns after.
 
-Run: R22 (layouts, records, study, race runs) and R23 (``make signoff``),
-CI on a fresh clone.
+Run: R22 (tile layout, records, race runs on 1.4 and on the fix), R23 (top
+layout, records, study) and R24 (``make signoff``), CI on a fresh clone.
 
 1.4
 ---

@@ -972,16 +972,22 @@ in all. Its ``ring_clk`` tree has five levels and 43 leaves over 287
 registers. The tile's tree is built without reading the data paths, so that
 its port registers stay at the clock's mean (run R19). The top's trees start
 at the clock pins on the south edge over the east block and reach the tiles'
-clock pins on the spine first (at the slow corner, 0.59 to 0.63 ns), then
+clock pins on the spine first (at the slow corner, 0.62 to 0.68 ns), then
 the top's registers in the spine and the east block, whose clusters are
-padded so that they come near the tiles' registers (top registers at 2.23 ns
-on the mean, the tiles' at 1.91 to 1.95 ns, read flat in run R19). The chain
+padded so that they come near the tiles' registers (top registers at 2.21 ns
+on the mean, the tiles' at 1.95 to 2.01 ns, read flat in run R23). The chain
 from each clock pin to the first branching is set to full drive (``inv_16``,
 ``buf_16``) after the tree is built, since the builder can size it down
 (``ring_clk`` in one layout had ``inv_2`` and ``inv_4`` there, which put
-every ring register 0.26 ns later). The macro's mean insertion is kept
-within 0.10 ns of release 1.3's at each clock and corner, since the chip
-balances its tree against it (integration notes, "Clocks").
+every ring register 0.26 ns later). The builder also cuts that chain at its
+own segment length, which can leave more stages than full-drive cells need
+(five on ``clk`` in one layout of 1.5, each a delay that every register of
+the clock pays), so the top keeps the fewest stages, inverters taken out in
+pairs, that leave no wire between two of them longer than 1000 um (1.4's
+``clk`` chain ran 950 um between two full-drive stages within the slew
+limit). The macro's mean insertion is kept within 0.10 ns of the last
+release's at each clock and corner, since the chip balances its tree against
+it (integration notes, "Clocks"; own check ``clock-insertion``).
 
 The SRAMs' clock pins are held out of the tree and each joins it through
 a buffer of its own beside the pin. The pin aims at the mean arrival at the

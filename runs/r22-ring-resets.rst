@@ -17,8 +17,9 @@ restates the outcomes at ``ring_clk`` edges (section "Resets on the ring
 clock") and lists every reset-domain crossing.
 
 The run was made in the working checkout at ``26200fa`` (layouts), with
-the documents of the later commits. The layouts are those that the release
-run R23 rebuilt.
+the documents of the later commits. The tile's layout is release 1.5's; the
+top's was built again in R23 with its clock trunk cut to three stages
+(``runs/r23-clock-trunk.rst``).
 
 Steps that failed on the way
 ----------------------------
@@ -151,7 +152,7 @@ every trial gave a stated outcome at both corners: ``race_update`` no
 commit, no commit, commit; ``race_shift`` 3, 3 and 2 shifts with every
 segment alike; ``race_overlap`` kept or cleared as the ring reset's
 release falls; ``race_pulse`` configuration kept and status cleared. The
-release run R23 makes them again on these layouts. Two weaknesses stand:
+release run R24 makes them again on the layouts of R23. Two weaknesses stand:
 with the sampling registers' checks off, a trial inside the window always
 takes the new value, so only the trials before and after show both
 resolutions; and ``u_ring_reset.stage1`` drives ``ring_commit``'s scan

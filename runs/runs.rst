@@ -567,3 +567,21 @@ not reached.
      - -
      - -
      - -
+   * - R23
+     - top, clk trunk at three stages, slew repair buffers beside the SRAM pins
+     - routed, sign-off record without the bench's checks (26 passed), 84.043 mW with the tiles; mean insertion of clk within 0.041 ns of 1.4's
+     - +0.886
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 306,013
+   * - R23
+     - top, layout study
+     - +0.886, +0.819, +1.129; SRAM inputs +1.073, +0.819, +1.653
+     - +0.819
+     - 0
+     - -
+     - -
+     - -
+     - -
