@@ -75,6 +75,93 @@ foreach port $clock_ports {
     set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
   }
 }
+
+# The tree builder cuts the trunk from a clock port to the tree's first branching at its own
+# segment length, which puts more stages on it than the full-drive cells need: a stage costs
+# every register of the clock its delay. Where trunk_segment_limit is set, stages of the trunk
+# are taken out, inverters in pairs so that the polarity stays, down to the fewest that leave no
+# wire between kept stages (from the port's buffer on, Manhattan) longer than the limit; of
+# those, the choice whose longest wire is shortest. The first stage, the port's buffer, stays.
+proc trunk_chain {net} {
+  set chain {}
+  while {1} {
+    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} break
+    lappend chain $inst
+    set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
+  }
+  list $chain $net
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc wire_um {a b} {
+  um [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+if {$trunk_segment_limit > 0} {
+  foreach port $clock_ports {
+    lassign [trunk_chain [[$block findBTerm $port] getNet]] chain end_net
+    set count [llength $chain]
+    if {$count < 3} continue
+    set places [lmap inst $chain { inst_centre $inst }]
+    set ends [lmap iterm [$end_net getITerms] { expr {[$iterm isInputSignal] ? [inst_centre [$iterm getInst]] : [continue]} }]
+    set best {}
+    # each choice of the stages after the first, as a bit mask of the kept ones
+    for {set mask 0} {$mask < (1 << ($count - 1))} {incr mask} {
+      set kept [list 0]
+      set dropped_inverters 0
+      for {set i 1} {$i < $count} {incr i} {
+        if {$mask & (1 << ($i - 1))} {
+          lappend kept $i
+        } elseif {[string match sg13g2_inv_* [[[lindex $chain $i] getMaster] getName]]} {
+          incr dropped_inverters
+        }
+      }
+      if {$dropped_inverters % 2} continue
+      set longest 0.0
+      for {set k 1} {$k < [llength $kept]} {incr k} {
+        set longest [expr {max($longest, [wire_um [lindex $places [lindex $kept [expr {$k - 1}]]] [lindex $places [lindex $kept $k]]])}]
+      }
+      foreach end $ends {
+        set longest [expr {max($longest, [wire_um [lindex $places [lindex $kept end]] $end])}]
+      }
+      if {$longest > $trunk_segment_limit} continue
+      if {![llength $best] || [llength $kept] < [lindex $best 0] ||
+          ([llength $kept] == [lindex $best 0] && $longest < [lindex $best 1])} {
+        set best [list [llength $kept] $longest $kept]
+      }
+    }
+    if {![llength $best] || [lindex $best 0] == $count} {
+      puts "cts: trunk of $port kept at $count stages"
+      continue
+    }
+    set kept [lindex $best 2]
+    for {set i 1} {$i < $count} {incr i} {
+      if {$i in $kept} continue
+      set inst [lindex $chain $i]
+      set in_net [[$inst findITerm A] getNet]
+      set out_iterm [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0]
+      set out_net [$out_iterm getNet]
+      set loads [lmap iterm [$out_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+      [$inst findITerm A] disconnect
+      $out_iterm disconnect
+      foreach load $loads {
+        $load disconnect
+        $load connect $in_net
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+    }
+    puts [format "cts: trunk of %s from %d stages to %d, longest wire %.0f um" $port $count [lindex $best 0] [lindex $best 1]]
+  }
+  estimate_parasitics -placement
+}
 report_clock_skew > $reports/cts_skew.rpt
 
 # the net that a clock net is buffered from, up to the port

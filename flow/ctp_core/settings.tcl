@@ -122,6 +122,10 @@ set input_buffers_at_pins 0
 set cts_cluster_size 8
 set clock_ports {clk ring_clk}
 set cts_options {}
+# The trunk from each clock port to its tree's first branching keeps the fewest full-drive stages
+# that leave no wire between them longer than this. 1.4's trunk of clk ran 950 um between two
+# such stages within the slew limit; the tree builder had cut 1.5's into five stages.
+set trunk_segment_limit 1000.0
 set held_clock_pins {
   RM_IHPSG13_1P_* {A_CLK}
   RM_IHPSG13_2P_* {A_CLK B_CLK}

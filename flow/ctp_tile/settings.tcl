@@ -133,6 +133,8 @@ set input_buffers_at_pins 1
 set cts_cluster_size 8
 set clock_ports {clk ring_clk}
 set cts_options {-no_timing}
+# The tile's trunks stay as the tree builder cuts them (0 keeps every stage).
+set trunk_segment_limit 0
 set held_clock_pins {}
 
 # repair
