@@ -156,6 +156,43 @@ if {[sta::worst_slack -max] < $eco_setup_margin} {
 }
 repair_timing -hold -hold_margin $hold_margin
 
+# A buffer that a repair of the limits put on a net into inputs of SRAMs alone is moved beside
+# those inputs. The repair places it by its driver and reads its new net as short, since that
+# has no extracted wire yet; routed, such a wire into two stacked SRAMs went round one of them,
+# and the two address pins came 0.02 ns over their slew limit at the fast corner in sign-off's
+# extraction. Placement then moves each buffer to the nearest free site, and the router wires
+# its nets again.
+set moved {}
+foreach inst [$block getInsts] {
+  if {![regexp {^load_slew\d+$} [$inst getName]] || [$inst isFixed]} continue
+  set outputs [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]
+  if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} continue
+  set loads [lmap iterm [[[lindex $outputs 0] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+  if {![llength $loads]} continue
+  set sram_loads 1
+  set x 0
+  set y 0
+  foreach load $loads {
+    if {![string match $sram_masters [[[$load getInst] getMaster] getName]]} {
+      set sram_loads 0
+      break
+    }
+    set box [$load getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {!$sram_loads} continue
+  set core [$block getCoreArea]
+  set x [expr {min(max($x / [llength $loads], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max($y / [llength $loads], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  lassign [$inst getLocation] old_x old_y
+  set distance [um [expr {abs($x - $old_x) + abs($y - $old_y)}]]
+  if {$distance <= $sram_buffer_reach} continue
+  $inst setLocation $x $y
+  lappend moved [$inst getName]
+  puts [format "eco: %s beside its %d SRAM input(s), %.0f um away" [$inst getName] [llength $loads] $distance]
+}
+
 # Only new and resized cells are placed: every other cell is locked meanwhile.
 foreach cell $cells_before {
   set unchanged($cell) 1
@@ -163,7 +200,7 @@ foreach cell $cells_before {
 set kept {}
 foreach inst [$block getInsts] {
   if {[info exists unchanged([list [$inst getName] [[$inst getMaster] getName]])]
-      && [$inst getPlacementStatus] eq "PLACED"} {
+      && [$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $moved} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
   }
@@ -175,7 +212,7 @@ foreach inst $kept {
 global_route -end_incremental
 
 # A layout that the repair left as it was is not routed again.
-if {[cell_list] ne $cells_before} {
+if {[cell_list] ne $cells_before || [llength $moved]} {
   detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
   set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
   puts "eco: [expr {[llength [cell_list]] - [llength $cells_before]}] cells added, $antennas antenna violations"

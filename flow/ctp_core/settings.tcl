@@ -185,6 +185,10 @@ set eco_limit_resistance 1.8
 set eco_cap_margin 10
 set eco_dont_use {sg13g2_buf_1}
 set eco_setup_margin 0.7
+# A slew repair's buffer into SRAM inputs alone that stands farther than this from them is moved
+# beside them by the ECO stage (um).
+set sram_masters RM_IHPSG13_*
+set sram_buffer_reach 20.0
 
 # spare cells
 # Groups on a grid, each with every gate kind that a metal-only change is expected to need, an
