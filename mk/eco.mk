@@ -102,7 +102,9 @@ $(ECO_DIR)/final.odb: $(ECO_DIR)/9_eco_antennas.rpt flow/finish.tcl
 	$(call run_stage,finish)
 $(ECO_DIR)/final.def $(ECO_DIR)/final.v $(foreach corner,$(CORNERS),$(ECO_DIR)/final_$(corner).spef): $(ECO_DIR)/final.odb
 
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.def flow/gds.py
+# final.def comes with final.odb from a rule with no recipe of its own, so make does not see it
+# change: the GDS and the picture also name final.odb.
+$(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb $(ECO_DIR)/final.def flow/gds.py
 	@echo "$(DESIGN): gds"
 	@$(KLAYOUT) -zz -r flow/gds.py -rd design=$(DESIGN) -rd def_file=$(ECO_DIR)/final.def -rd lefs="$(LEF_FILES)" \
 	  -rd gds="$(GDS_FILES)" -rd out=$@ > $(LEVEL_DIR)/logs/gds.log 2>&1 || { tail -20 $(LEVEL_DIR)/logs/gds.log; exit 1; }
@@ -113,7 +115,7 @@ $(ECO_DIR)/views/$(ECO_LEVEL).lef: $(ECO_DIR)/final.odb flow/views.tcl
 	$(call run_stage,views,CORNER=fast)
 $(filter %.lib,$(ECO_VIEWS)): $(ECO_DIR)/views/$(ECO_LEVEL).lef
 
-$(ECO_DIR)/$(ECO_LEVEL)_final.png: $(ECO_DIR)/final.def flow/picture.tcl
+$(ECO_DIR)/$(ECO_LEVEL)_final.png: $(ECO_DIR)/final.odb $(ECO_DIR)/final.def flow/picture.tcl
 	@echo "$(DESIGN): picture of the routed layout"
 	@STAGE=final $(call run_viewer,flow/picture.tcl) > $(LEVEL_DIR)/logs/picture_final.log 2>&1 \
 	  || { tail -20 $(LEVEL_DIR)/logs/picture_final.log; exit 1; }
