@@ -2,37 +2,37 @@ name,figure,value
 ctp_core,bench_cycles_per_event,4
 ctp_core,bench_latency_max_cycles,30
 ctp_core,bench_latency_min_cycles,30
-ctp_core,cell_area_um2,306819
+ctp_core,cell_area_um2,306013
 ctp_core,core_area_um2,4.93438e+06
 ctp_core,die_area_um2,4.97331e+06
 ctp_core,excepted_endpoints,1408
 ctp_core,exceptions,16
-ctp_core,hold_slack_ns,0.044698
+ctp_core,hold_slack_ns,0.106029
 ctp_core,latency_spread_cycles,0
 ctp_core,max_delays_ns,7.5
 ctp_core,period_ns,7.5
-ctp_core,power_mw,84.1116
-ctp_core,setup_slack_ns,0.973475
+ctp_core,power_mw,84.0429
+ctp_core,setup_slack_ns,0.886277
 ctp_core,synth_cells,11141
 ctp_core,timed_endpoints,13823
-ctp_core,wire_length_um,2.0283e+06
+ctp_core,wire_length_um,2.01759e+06
 ctp_core-frame_flag,bench_cycles_per_event,4
 ctp_core-frame_flag,bench_latency_max_cycles,30
 ctp_core-frame_flag,bench_latency_min_cycles,30
-ctp_core-frame_flag,cell_area_um2,306819
+ctp_core-frame_flag,cell_area_um2,306013
 ctp_core-frame_flag,core_area_um2,4.93438e+06
 ctp_core-frame_flag,die_area_um2,4.97331e+06
 ctp_core-frame_flag,excepted_endpoints,1408
 ctp_core-frame_flag,exceptions,16
-ctp_core-frame_flag,hold_slack_ns,0.044698
+ctp_core-frame_flag,hold_slack_ns,0.10603
 ctp_core-frame_flag,latency_spread_cycles,0
 ctp_core-frame_flag,max_delays_ns,7.5
 ctp_core-frame_flag,period_ns,7.5
-ctp_core-frame_flag,power_mw,84.1299
-ctp_core-frame_flag,setup_slack_ns,0.974444
+ctp_core-frame_flag,power_mw,84.0609
+ctp_core-frame_flag,setup_slack_ns,0.886159
 ctp_core-frame_flag,synth_cells,11178
 ctp_core-frame_flag,timed_endpoints,13823
-ctp_core-frame_flag,wire_length_um,2.03893e+06
+ctp_core-frame_flag,wire_length_um,2.02825e+06
 ctp_tile,bench_cycles,9615
 ctp_tile,cell_area_um2,438345
 ctp_tile,core_area_um2,732548
