@@ -122,6 +122,10 @@ set input_buffers_at_pins 0
 set cts_cluster_size 8
 set clock_ports {clk ring_clk}
 set cts_options {}
+# The trunk from each clock port to its tree's first branching keeps the fewest full-drive stages
+# that leave no wire between them longer than this. 1.4's trunk of clk ran 950 um between two
+# such stages within the slew limit; the tree builder had cut 1.5's into five stages.
+set trunk_segment_limit 1000.0
 set held_clock_pins {
   RM_IHPSG13_1P_* {A_CLK}
   RM_IHPSG13_2P_* {A_CLK B_CLK}
@@ -181,6 +185,10 @@ set eco_limit_resistance 1.8
 set eco_cap_margin 10
 set eco_dont_use {sg13g2_buf_1}
 set eco_setup_margin 0.7
+# A slew repair's buffer into SRAM inputs alone that stands farther than this from them is moved
+# beside them by the ECO stage (um).
+set sram_masters RM_IHPSG13_*
+set sram_buffer_reach 20.0
 
 # spare cells
 # Groups on a grid, each with every gate kind that a metal-only change is expected to need, an
