@@ -126,7 +126,7 @@ New checks and runs:
   fail on 1.4's layouts: violations at the tiles' gates and at
   ``ring_commit`` for ``race_update``, segments that took different counts
   of shifts for ``race_shift``, the top and tiles 1 and 3 cleared with
-  tiles 0 and 2 kept for ``race_overlap`` (R22). On 1.5 they R23_RACE.
+  tiles 0 and 2 kept for ``race_overlap`` (R22). On 1.5 they R24_RACE.
 - ``make eco-fault``: the ``frame_flag`` change with its register's reset
   taken from the ring reset port must stop, run by ``make signoff`` on the
   released layouts.

@@ -59,7 +59,8 @@ coverage 100%). Without the bench's figures its ``goals`` check errs on
 
    ctp_core: 26 passed; failed: goals (bench figures not measured); not run: bench, coverage, mutants
    figures: power_mw=84.043 setup_slack_ns=0.88628 hold_slack_ns=0.10603 synth_cells=11141
-   ctp_core-frame_flag: R23_FRAME_FLAG
+   SIGNOFF PASS ctp_core-frame_flag: 31 passed; not applicable: rebuilt, faults, record
+   figures: power_mw=84.061 setup_slack_ns=0.88616 hold_slack_ns=0.10603 synth_cells=11178 (goals: cells_added 0)
 
 The tile and ``halo_pass`` keep R22's records (the tile's layout is the
 same).
