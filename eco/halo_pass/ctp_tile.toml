@@ -79,14 +79,6 @@ driver = "sg13g2_buf_4"
 load_ff = 20.0
 
 # crossings
-# The tile sees ring_commit only as a port, so the check can't follow the segment's
-# qualifier back to ring_clk. The segment's crossing is listed as other for that reason.
-[[crossing]]
-scheme = "other"
-from = ["ring_commit"]
-to = ["u_ring.segment", "u_ring.u_segment_gate.u_gate"]
-reason = "the segment's clear takes ring_commit on ring_clk, the clock that launches it at the top"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["ring_commit"]
