@@ -648,11 +648,11 @@ events.
        ``ring_out`` low from E + 1
    * - ``race_overlap``
      - ``rst_n`` falls at E while a ring reset is applied, whose release the
-       first stage samples at E - 1 or at E + 1
+       first stage samples at E - 1 or at E
      - every segment kept and the status zero, or every segment cleared.
-       With the release at E - 1 only the first, with it at E + 1 the second
-       before the window and the first after it. Defaults in the shadows,
-       ``ring_out`` low from E + 1.
+       With the release at E - 1 only the first; with it at E the second
+       before the window and inside it, and the first after it. Defaults in
+       the shadows, ``ring_out`` low from E + 1.
    * - ``race_pulse``
      - ``rst_n`` low for less than a ``ring_clk`` cycle at E
      - the configuration segments kept, the status zero, the defaults in the
@@ -665,9 +665,9 @@ checks off, takes the new value, since both windows lie wholly before the
 register's clock edge.
 
 On the restated ring each reset reaches one register, besides the scan
-inputs. The windows, as times of the fall at the port after the
-``ring_clk`` edge there, on the layouts rebuilt from the branch that holds
-this section (``build/gls/CORNER/race.tsv``):
+inputs. The windows, as times of the fall at the port from the ``ring_clk``
+edge there (negative before the edge), on the layouts of release 1.5
+(``build/gls/CORNER/race.tsv`` of run R24):
 
 .. list-table::
    :header-rows: 1
@@ -676,23 +676,26 @@ this section (``build/gls/CORNER/race.tsv``):
      - Slow corner, ns
      - Fast corner, ns
    * - ``u_ring.keep`` D (``ring_rst_n``)
-     - 0.771 to 0.861
-     - 0.286 to 0.316
+     - -0.271 to -0.161
+     - -0.071 to -0.041
    * - ``u_ring.core_ok`` D (``rst_n``)
-     - 0.644 to 0.754
-     - 0.215 to 0.245
-   * - scan inputs, ``ring_rst_n``: ``u_ring.ring_commit``, ``u_ring.status[48]``
-     - 1.042 to 1.219
-     - 0.383 to 0.423
-   * - scan inputs, ``rst_n``: ``u_ring.core_ok``, ``status[54]``, ``status[62]``
-     - 0.227 to 0.347, 0.829 to 1.038
-     - 0.083 to 0.123, 0.296 to 0.351
+     - -0.542 to -0.452
+     - -0.160 to -0.120
+   * - scan input, ``ring_rst_n``: ``u_ring.request`` (from
+       ``u_ring_reset.stage1``)
+     - 0.081 to 0.191
+     - 0.023 to 0.063
+   * - scan inputs, ``rst_n``: ``u_ring.busy``, ``u_ring.core_ok``,
+       ``u_ring.status[44]``
+     - -1.437 to -1.327, -0.963 to -0.853, 0.435 to 0.545
+     - -0.414 to -0.374, -0.289 to -0.249, 0.161 to 0.191
 
-Every race run passed on these layouts at both corners, each trial with the
-outcome below (before, inside, after the window; for ``race_overlap`` with
-the release at E - 1, then at E + 1). The one violation, in the slow
-``race_overlap``, is on a ``clk`` register held in the core reset and
-excused by "reset low".
+Every race run passed on these layouts at both corners in R24, each trial
+with the outcome below (before, inside, after the window; for
+``race_overlap`` with the release at E - 1, then at E). The violations that
+the reset rules excused are on ``clk`` registers held in the core reset
+("reset low"), and in the slow ``race_overlap`` one register without a
+reset in its window ("unreset window").
 
 .. list-table::
    :header-rows: 1
@@ -703,24 +706,28 @@ excused by "reset low".
      - Slow corner
      - Fast corner
    * - ``race_update``
-     - 0.521, 0.816, 1.321 (slow); 0.036, 0.301, 0.566 (fast)
-     - pass, 336 s: no commit, no commit, commit
-     - pass, 340 s: the same
+     - -0.521, -0.216, +0.299 (slow); -0.321, -0.056, +0.209 (fast)
+     - pass, 249 s: no commit, no commit, commit
+     - pass, 477 s: the same
    * - ``race_shift``
-     - 0.124, 0.699, 1.144 (slow); −0.035, 0.230, 0.495 (fast)
-     - pass, 408 s: three, three and two shifts of every segment
-     - pass, 368 s: the same
+     - -1.072, -0.497, -0.202 (slow); -0.520, -0.140, +0.300 (fast)
+     - pass, 266 s: three, three and two shifts of every segment
+     - pass, 443 s: the same
    * - ``race_overlap``
      - as ``race_shift``
-     - pass, 682 s: kept and cleared, kept and cleared, kept and kept
-     - pass, 624 s: the same
+     - pass, 387 s: kept and cleared, kept and cleared, kept and kept
+     - pass, 672 s: the same
    * - ``race_pulse``
      - as ``race_shift``
-     - pass, 356 s: configuration kept and status cleared in all three
-     - pass, 370 s: the same
+     - pass, 241 s: configuration kept and status cleared in all three
+     - pass, 389 s: the same
 
-Each run took five to eleven minutes with one simulator thread beside five
-other runs.
+Each run took four to eight minutes beside the other gate-level runs of
+``make gls``. In R22 the overlap case's second release was sampled at
+E + 1, and its trial after the window expected the ring kept and found it
+cleared on the final RTL, since ``keep`` samples the synchronizer's output,
+which rises at R + 1 (``22abffd``). The release at E puts the two outcomes
+on either side of the core reset's window.
 
 The same runs on the layouts of release 1.4 fail at both corners (see
 "Seen to fail"). There the falls reach every clock-gate enable and the

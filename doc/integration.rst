@@ -102,9 +102,9 @@ west edges, since the macro's static drop was computed with each level fed
 over all of its TopMetal2 (top) or Metal5 (tile) straps.
 
 The IR-drop limit of 3% of the supply is shared between the levels, 1.5%
-each. The drops of the tile and of the macro add to 0.116% on ``VDD`` and
-0.139% on ``VSS`` (own check ``ir-sum``, R20), at the power of the
-benches' workload (84.3 mW for the macro). The chip's grid must keep its
+each. The drops of the tile and of the macro add to 0.114% on ``VDD`` and
+0.119% on ``VSS`` (own check ``ir-sum``, R24), at the power of the
+benches' workload (84.04 mW for the macro). The chip's grid must keep its
 own drop to the macro's pins within the rest of the 3%.
 
 Clocks
@@ -404,7 +404,7 @@ describes the stage in full.
 The two drills of release 1.2 (``eco/halo_pass`` in the tile,
 ``eco/frame_flag`` at the top) were made this way and signed off (R16),
 again on the layouts of release 1.4 (R19, R20), and on those of 1.5 (R22,
-R23), where ``frame_flag`` takes a spare flip-flop behind a shut gate and
+R23, R24), where ``frame_flag`` takes a spare flip-flop behind a shut gate and
 opens it on the group's tie-high net. They do not ship.
 
 Known limits

@@ -4,12 +4,23 @@ Releases
 1.5
 ---
 
-Release 1.5 is commit R24_COMMIT. ``make signoff`` at that commit, from
-an empty ``build/`` and an empty home folder, R24_SUMMARY (run R24,
-``runs/r24-release.rst``). The tile's layout was first built and recorded
-in R22 (``runs/r22-ring-resets.rst``) and the top's in R23
-(``runs/r23-clock-trunk.rst``), and R24 rebuilt them to the same hashes.
-Release 1.4 stays buildable from ``61f16ef``.
+Release 1.5 is commit ``af51d2c``. Every step of ``make signoff`` ran on
+one build of it, from an empty ``build/`` and an empty home folder, in two
+parts (run R24, ``runs/r24-release.rst``): ``make signoff`` at ``dcb4b66``
+stopped at the ``halo_pass`` drill's crossings check, on an entry for the
+tile segment's old clear that the ring's change had left in the drill's
+configuration, and ``af51d2c`` takes that entry out and changes nothing
+else; the steps after it were run at ``af51d2c`` in the same checkout.
+Both levels gave ``SIGNOFF PASS`` at the ordinary and the release bars
+(tile 29 checks, top 31), and both drills under their own configurations
+with no goal raised. All 36 gate-level runs passed and the three that must fail
+failed, the project's own checks passed, the 24 hand-off views were read
+back and the what-if runs reran 174 of 174 inputs. CI passed on a fresh
+clone of ``af51d2c``, 11 of 11 in 17 minutes. The tile's layout was first
+built and recorded in R22 (``runs/r22-ring-resets.rst``) and the top's in
+R23 (``runs/r23-clock-trunk.rst``), and R24 rebuilt them to the same
+hashes. Release 1.4 stays buildable from ``61f16ef``: rebuilt from an empty
+build folder beside R23, its GDS of both levels hash as in R20.
 
 The release times both resets at a ``ring_clk`` edge inside the ring,
 gives each spare tie-high cell a net of its own so that both metal-only
@@ -110,6 +121,10 @@ power-up bench, the tile's bench, ``tb/gls/reset_groups.tsv``):
 No check was dropped or loosened. ``commit_reset``'s check of ``ring_out``
 after a pulse now covers pulses in the cycle between the update and the
 commit's start too.
+The tile's sign-off configuration (5e24a7c) and the ``halo_pass`` drill's
+(af51d2c) lose their crossing entry from ``ring_commit`` into the tile
+segment's clear: the clear reads ``ring_rst_n`` alone now, the entry
+matched nothing, and the crossings check failed on it.
 
 New checks and runs:
 
@@ -126,10 +141,15 @@ New checks and runs:
   fail on 1.4's layouts: violations at the tiles' gates and at
   ``ring_commit`` for ``race_update``, segments that took different counts
   of shifts for ``race_shift``, the top and tiles 1 and 3 cleared with
-  tiles 0 and 2 kept for ``race_overlap`` (R22). On 1.5 they R24_RACE.
+  tiles 0 and 2 kept for ``race_overlap`` (R22). On 1.5 every run passes at both corners (R24, ``doc/checks.rst``).
 - ``make eco-fault``: the ``frame_flag`` change with its register's reset
   taken from the ring reset port must stop, run by ``make signoff`` on the
   released layouts.
+- Own check ``clock-insertion`` (71398b9): the macro's mean insertion of
+  each clock at each corner, read flat, within 0.10 ns of 1.4's, with
+  ``clock-insertion-fault`` failing on that base moved 0.15 ns early; both
+  in ``make own-checks``. It failed on R22's layouts (``clk`` slow
+  +0.101 ns) and passes on R23's.
 
 Layout changes:
 

@@ -585,3 +585,12 @@ not reached.
      - -
      - -
      - -
+   * - R24
+     - both levels, release 1.5 (make signoff in two parts, dcb4b66 and af51d2c)
+     - SIGNOFF PASS at both bars and both drills; 36 of 36 gate-level runs; own checks, hand-off views and what-if runs pass
+     - +0.886
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - -
