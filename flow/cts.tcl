@@ -57,31 +57,8 @@ foreach inst [$block getInsts] {
 # clock tree
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size {*}$cts_options
 
-# The tree builder sizes the chain from a clock port to the tree's first branching by its load
-# and may leave small cells there, which delay every register of the clock alike. At full drive
-# the mean insertion falls and the skew stays.
-foreach port $clock_ports {
-  set net [[$block findBTerm $port] getNet]
-  while {1} {
-    set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-    if {[llength $loads] != 1} break
-    set inst [[lindex $loads 0] getInst]
-    if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} break
-    set strong [[ord::get_db] findMaster sg13g2_${kind}_16]
-    if {[$inst getMaster] ne $strong} {
-      puts "cts: [$inst getName] on the root of $port from [[$inst getMaster] getName] to sg13g2_${kind}_16"
-      $inst swapMaster $strong
-    }
-    set net [[lindex [lmap iterm [$inst getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
-  }
-}
-
-# The tree builder cuts the trunk from a clock port to the tree's first branching at its own
-# segment length, which puts more stages on it than the full-drive cells need: a stage costs
-# every register of the clock its delay. Where trunk_segment_limit is set, stages of the trunk
-# are taken out, inverters in pairs so that the polarity stays, down to the fewest that leave no
-# wire between kept stages (from the port's buffer on, Manhattan) longer than the limit; of
-# those, the choice whose longest wire is shortest. The first stage, the port's buffer, stays.
+# The trunk of a clock: the chain of buffers and inverters from its port, each with one load, up
+# to the tree's first branching, and the net at its end.
 proc trunk_chain {net} {
   set chain {}
   while {1} {
@@ -94,6 +71,26 @@ proc trunk_chain {net} {
   }
   list $chain $net
 }
+
+# The tree builder sizes the trunk by its load and may leave small cells there, which delay every
+# register of the clock alike. At full drive the mean insertion falls and the skew stays.
+foreach port $clock_ports {
+  foreach inst [lindex [trunk_chain [[$block findBTerm $port] getNet]] 0] {
+    regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind
+    set strong [[ord::get_db] findMaster sg13g2_${kind}_16]
+    if {[$inst getMaster] ne $strong} {
+      puts "cts: [$inst getName] on the root of $port from [[$inst getMaster] getName] to sg13g2_${kind}_16"
+      $inst swapMaster $strong
+    }
+  }
+}
+
+# The tree builder cuts the trunk from a clock port to the tree's first branching at its own
+# segment length, which puts more stages on it than the full-drive cells need: a stage costs
+# every register of the clock its delay. Where trunk_segment_limit is set, stages of the trunk
+# are taken out, inverters in pairs so that the polarity stays, down to the fewest that leave no
+# wire between kept stages (from the port's buffer on, Manhattan) longer than the limit; of
+# those, the choice whose longest wire is shortest. The first stage, the port's buffer, stays.
 
 proc inst_centre {inst} {
   set box [$inst getBBox]
