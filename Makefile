@@ -433,7 +433,11 @@ clock-insertion-fault: clock-report
 	@awk '/^[^#]/ && NF == 3 { printf "%s %s %.3f\n", $$1, $$2, $$3 - 0.15; next } { print }' $(CLOCK_BASE) \
 	  > $(OWN_OUT)/clock/base_fault.txt
 	@if python3 scripts/clock_insertion.py $(OWN_OUT)/clock/base_fault.txt $(OWN_OUT)/clock/clock_report.txt \
-	  $(CLOCK_MOVE_NS); then echo "clock-insertion-fault: the check passed a base 0.15 ns early"; exit 1; fi; \
+	  $(CLOCK_MOVE_NS) > $(OWN_OUT)/clock/fault.log 2>&1; then \
+	  echo "clock-insertion-fault: the check passed a base 0.15 ns early"; exit 1; fi; \
+	cat $(OWN_OUT)/clock/fault.log; \
+	grep -q '^clock insertion: 4 of 4 means moved more than' $(OWN_OUT)/clock/fault.log \
+	  || { echo "clock-insertion-fault: the check failed, but not on the four moved means"; exit 1; }; \
 	echo "clock-insertion-fault: the check failed on a base 0.15 ns early, as it must"
 
 own-checks:
