@@ -258,7 +258,9 @@ on a miss, on a base row that the report lacks, on a malformed base line and
 on a report without flat rows. It failed on the layouts of ``26200fa``,
 whose ``clk`` came 0.101 ns late at the slow corner.
 ``make clock-insertion-fault`` passes only if the check fails on the base
-moved 0.15 ns early; it failed there on all four means.
+moved 0.15 ns early, and on all four means, so that a failure of another
+kind (a malformed base, a missing report) does not count; it failed there
+on all four means, and a malformed base made the fault run fail.
 
 The spare reach (``make spare-reach``) reads each level's routed DEF and
 the PDK's cell LEF, groups the cells named ``spare_<group>_<kind>_<k>`` and

@@ -20,7 +20,9 @@ clone of ``af51d2c``, 11 of 11 in 17 minutes. The tile's layout was first
 built and recorded in R22 (``runs/r22-ring-resets.rst``) and the top's in
 R23 (``runs/r23-clock-trunk.rst``), and R24 rebuilt them to the same
 hashes. Release 1.4 stays buildable from ``61f16ef``: rebuilt from an empty
-build folder beside R23, its GDS of both levels hash as in R20.
+build folder beside R23, its GDS of both levels hash as in R20. Two later
+commits (``c340808``, ``71da2e5``) tidy the clock tree script and tighten
+``clock-insertion-fault``; both levels rebuild at them to R24's hashes.
 
 The release times both resets at a ``ring_clk`` edge inside the ring,
 gives each spare tie-high cell a net of its own so that both metal-only

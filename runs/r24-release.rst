@@ -100,3 +100,9 @@ the second), each with an empty home folder.
 
 Not run here: the layout study (R23, on the same layouts), the typical
 corner at gate level, the tile alone and the drills at gate level.
+
+After this run, ``c340808`` gave the clock tree script's full-drive sizing
+of the trunk the trunk cut's own walk in place of a second one, and
+``71da2e5`` made ``clock-insertion-fault`` count only the failure on the
+four moved means. Both levels rebuilt at ``c340808`` to the hashes above,
+and ``clock-insertion`` and its fault run passed there.

@@ -568,6 +568,15 @@ not reached.
      - -
      - -
    * - R23
+     - top, clk trunk at three stages (66c36f9), first layout
+     - routed, SIGNOFF FAIL on electrical alone: two SRAM address pins 0.4046 and 0.3908 ns against 0.38 ns (fast corner)
+     - +0.872
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 306,013
+   * - R23
      - top, clk trunk at three stages, slew repair buffers beside the SRAM pins
      - routed, sign-off record without the bench's checks (26 passed), 84.043 mW with the tiles; mean insertion of clk within 0.041 ns of 1.4's
      - +0.886
