@@ -210,6 +210,8 @@ module ctp_accept
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) queue_count <= (QUEUE_W + 1)'(ACCEPT_QUEUE_DEPTH));
+  // in shift every clock gate is open and every flip-flop takes scan data, so the assertion holds
+  // in func alone
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) queue_count <= (QUEUE_W + 1)'(ACCEPT_QUEUE_DEPTH));
 
 endmodule

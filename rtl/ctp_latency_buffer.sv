@@ -92,6 +92,8 @@ module ctp_latency_buffer
     read_data <= sram_data;
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(record_write && read_request));
+  // in shift every clock gate is open and every flip-flop takes scan data, so the assertion holds
+  // in func alone
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) !(record_write && read_request));
 
 endmodule

@@ -260,7 +260,9 @@ module ctp_readout
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) fetch_valid |-> !keep2_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) record_valid |-> !held);
+  // in shift every clock gate is open and every flip-flop takes scan data, so the assertions hold
+  // in func alone
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) fetch_valid |-> !keep2_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) record_valid |-> !held);
 
 endmodule

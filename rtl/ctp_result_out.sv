@@ -68,7 +68,8 @@ module ctp_result_out
     end
   end
 
-  // records come at least four cycles apart, so the beats never overlap
-  assert property (@(posedge clk) disable iff (!rst_n) hold_valid |-> !sending);
+  // records come at least four cycles apart, so the beats never overlap; in shift every clock gate
+  // is open and every flip-flop takes scan data, so this holds in func alone
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en) hold_valid |-> !sending);
 
 endmodule

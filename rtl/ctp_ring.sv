@@ -157,7 +157,8 @@ module ctp_ring
   // low at once while either reset is applied, except during a commit
   assign ring_out = busy_out | ((request | status[0]) & ring_mask_rst_n & core_mask_rst_n);
 
-  // the core and the tiles read the ring only while a commit holds it
-  assert property (@(posedge ring_clk) disable iff (!core_rst_n) commit |-> !shift && keep);
+  // the core and the tiles read the ring only while a commit holds it; in shift every clock gate is
+  // open and every flip-flop takes scan data, so this holds in func alone
+  assert property (@(posedge ring_clk) disable iff (!core_rst_n || scan_en) commit |-> !shift && keep);
 
 endmodule

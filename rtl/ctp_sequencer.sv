@@ -199,9 +199,10 @@ module ctp_sequencer
     assign halo_take_et[c] = control[c].halo_take_et;
   end
 
-  // the program shadow moves only at a load or at an apply without an event
+  // the program shadow moves only at a load or at an apply without an event; in shift every clock
+  // gate is open and every flip-flop takes scan data, so this holds in func alone
   // verilator lint_off SYNCASYNCNET
-  shadow_load_only : assert property (@(posedge clk) disable iff (!rst_n) $changed(program_shadow) |-> $past(load || apply_alone));
+  shadow_load_only : assert property (@(posedge clk) disable iff (!rst_n || scan_en) $changed(program_shadow) |-> $past(load || apply_alone));
   // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -203,12 +203,14 @@ module ctp_sort
 
   assign beat_expected = |start_line[3:1];
 
-  assert property (@(posedge clk) disable iff (!rst_n || !checking) $onehot0(code_valid));
-  assert property (@(posedge clk) disable iff (!rst_n || !checking) start_line[0] |-> !beat_expected);
-  assert property (@(posedge clk) disable iff (!rst_n || !checking) !start_line[0] |-> beat_valid == beat_expected);
+  // in shift every clock gate is open and every flip-flop takes scan data, so the assertions hold
+  // in func alone
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || !checking) $onehot0(code_valid));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || !checking) start_line[0] |-> !beat_expected);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || !checking) !start_line[0] |-> beat_valid == beat_expected);
 
   // total Et written before its record is built, and never more than eight ahead
-  assert property (@(posedge clk) disable iff (!rst_n || !checking) start_line[6] |-> total_count != next_event[3:0]);
-  assert property (@(posedge clk) disable iff (!rst_n || !checking) total_valid && !start_line[6] |-> 4'(total_count - next_event[3:0]) < 4'd8);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || !checking) start_line[6] |-> total_count != next_event[3:0]);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_en || !checking) total_valid && !start_line[6] |-> 4'(total_count - next_event[3:0]) < 4'd8);
 
 endmodule
