@@ -65,8 +65,8 @@ came nearest the planned 18,000 cells a tile (run R01).
    * - Result beat
      - record / 4
      - 40 bits
-   * - Latency-buffer SRAMs
-     - record / 32
+   * - Words of a buffered record, and latency-buffer SRAMs
+     - (record bits + 12) / 32, rounded up
      - 5
 
 Towers and events
@@ -212,10 +212,9 @@ with its north, east and north-east neighbours, the isolation sum of the
 other five towers of its 3 x 3 window, and the local-maximum flag. Diagonal
 neighbours are reached by passing values through the output registers: after
 a pass from the north, the east neighbour's ``O`` holds the north-east tower
-Et. The local maximum is a strict order, so that exactly one tower of a
-plateau bounded by lower towers wins: a tower beats an equal neighbour to
-its north (N, NE, NW) and to its east (E), and must exceed its W, S, SE and
-SW neighbours.
+Et. The local maximum is a strict order, so that of two equal neighbouring
+towers at most one wins: a tower beats an equal neighbour to its north (N,
+NE, NW) and to its east (E), and must exceed its W, S, SE and SW neighbours.
 
 .. list-table::
    :header-rows: 1
@@ -414,12 +413,13 @@ event number again takes the top 12 bits of its last word.
 ``accept_event`` carries the 12-bit number of an accepted event while
 ``accept_valid`` is high. An accept for event ``e`` is in the window while
 the record of ``e`` has been written and fewer than 256 later records have
-been written since. The window is checked when the accept arrives, and
-again in every cycle in which the accept is at the head of the queue, also
-while the readout stalls. An accept that is outside the window at either
-check is dropped and counted in ``window_drops``. One that finds the
-eight-entry accept queue full is dropped and counted in ``queue_drops``. An
-accept is ignored, and not counted, while ``accept_enable`` is 0.
+been written since. The window is checked when the accept arrives, and again
+in every cycle in which the accept is at the head of the queue, also while
+the readout stalls. An accept that is outside the window at either check is
+dropped and counted in ``window_drops``, also when the queue is full. One in
+the window that finds the eight-entry accept queue full is dropped and
+counted in ``queue_drops``. An accept is ignored, and not counted, while
+``accept_enable`` is 0.
 
 Every entry was in the window when it arrived and reaches the head of the
 queue within about 256 records, since each entry ahead of it leaves at the
@@ -436,25 +436,32 @@ the order is free. The same holds for the write of ``e + 256``, which ends
 the window of ``e``.
 
 Reads of the latency buffer use the cycles in which no record is written.
-The queue is served in order. A record is read only when the FIFO has five
-free words; all five SRAMs are read at once and the five words enter the FIFO
-in order, word 0 first.
+The queue is served in order. A record is read only when the FIFO's SRAM has
+a record's words free (five at 7 columns). All the SRAMs are read at once and
+the words enter the FIFO in order, word 0 first.
 
 Readout
 -------
 
-The FIFO holds 256 words. It is written on port A and read on port B of the
-two-port SRAM, both on ``clk``. ``readout_valid`` and ``readout_ready``
-follow the usual handshake: a word moves at a rising edge at which both are
-high, and once ``readout_valid`` is high it stays high, with ``readout_data``
-and ``readout_last`` unchanged, until the word moves. ``readout_last`` marks
-word 4 of each record. A reader matches every record to its accept by the
-event number in bits 31:20 of word 4. Accepts that were dropped leave no
+The FIFO is written on port A and read on port B of the two-port SRAM, both
+on ``clk``. The FIFO's SRAM holds 256 words, and up to three more wait in
+the port's output registers, so the port holds at most 259.
+``readout_valid`` and ``readout_ready`` follow the usual handshake: a word
+moves at a rising edge at which both are high, and once ``readout_valid`` is
+high it stays high, with ``readout_data`` and ``readout_last`` unchanged,
+until the word moves. ``readout_last`` marks the last word of each record
+(word 4 at 7 columns). A reader matches every record to its accept by the
+event number in bits 31:20 of that word. Accepts that were dropped leave no
 record, so the numbers also show where drops occurred. With
-``readout_ready`` held high the port delivers one
-word every cycle. Since a record takes five cycles to enter the FIFO, the
-readout sustains at most four accepts in every five events; further accepts
-fill the queue and are dropped.
+``readout_ready`` held high the port delivers one word every cycle. Since a
+record takes a cycle for each of its words to enter the FIFO, the readout
+sustains at most four accepts in as many events as a record has words, and
+further accepts fill the queue and are dropped. While ``readout_ready`` is
+high, the reader samples the first word of an accepted record at most 9
+``clk`` edges after the later of the edge that samples the accept and the
+edge that takes the last word of the record before it (8 when no record
+write takes the read's cycle), and one edge more for each accept ahead of it
+that is dropped at the head of the queue.
 
 Configuration and the ring
 --------------------------
@@ -504,16 +511,23 @@ between ``ctp_ring`` on ``ring_clk`` and ``ctp_config`` on ``clk``:
    update.
 #. ``ctp_config`` synchronizes ``ring_commit``, waits four more cycles so
    that every tile's own synchronizer has settled, and chooses the switching
-   event ``N``, the next event whose beat 0 arrives.
-#. The top's masks and ``accept_enable`` switch as beat 0 of event ``N``
-   arrives. Each tile switches at the load of its first event numbered ``N``
-   or later; ``cfg_apply`` accompanies beat 0 of that event on the tile's
-   feed. Because the control word of step 1 is fetched in the load cycle
-   itself, a tile that switches at a load takes that word from its ring
-   segment, which the commit holds still, and the shadow store receives the
-   whole segment at the same edge. A tile that has no event in progress
-   switches at once on a ``cfg_apply`` without ``feed_valid``. With no events
-   at all, every tile switches within a few cycles of the choice of ``N``.
+   event ``N`` at the seventh ``clk`` edge after the ``ring_clk`` edge that
+   raises ``ring_commit``, or at the eighth where its synchronizer takes one
+   edge more. ``N`` is the first event whose beat 0 is sampled at that edge
+   or later.
+#. The top's masks and ``accept_enable`` switch at the edge after the choice
+   if no event is partly received then, else at the edge after the beat 0
+   that starts that event again, or at the second edge after its beat 3. An
+   accept sampled at the switching edge or later sees the new
+   ``accept_enable``, an earlier one the old. Each tile switches at the load
+   of its first event numbered ``N`` or later; ``cfg_apply`` accompanies
+   beat 0 of that event on the tile's feed. Because the control word of step
+   1 is fetched in the load cycle itself, a tile that switches at a load
+   takes that word from its ring segment, which the commit holds still, and
+   the shadow store receives the whole segment at the same edge. A tile that
+   has no event in progress switches at once on a ``cfg_apply`` without
+   ``feed_valid``. With no events at all, every tile switches within a few
+   cycles of the choice of ``N``.
 #. Once every tile has switched, ``ctp_config`` captures the status counters
    and raises its acknowledgment. ``ctp_ring`` synchronizes it, loads the
    status segment, and lowers ``ring_commit``. ``ctp_config`` then lowers
@@ -523,13 +537,13 @@ Every event below ``N`` is processed entirely with the old configuration and
 every event from ``N`` on entirely with the new one, in every tile. The
 status segment records ``N``.
 
-``ring_out`` is high from the edge after ``ring_update`` until the commit
-ends. The status segment then presents its first bit, which is always 0, so
-a controller polls ``ring_out`` without shifting until it reads 0. A commit
-ends within 64 ``ring_clk`` cycles of ``ring_update``, provided that ``clk``
-runs, the core is not in reset, and no incomplete event waits at the input.
-An incomplete event holds back the commit of its own tile until its beat 3
-arrives.
+``ring_out`` is high from the edge that takes ``ring_update`` until the
+commit ends. The status segment then presents its first bit, which is always
+0, so a controller polls ``ring_out`` without shifting until it reads 0. A
+commit ends within 64 ``ring_clk`` cycles of ``ring_update``, provided that
+``clk`` runs, the core is not in reset, and no incomplete event waits at the
+input. An incomplete event holds back the commit until its beat 3 arrives,
+and the 64 cycles then count from the ``ring_clk`` edge after that beat.
 
 Resets
 ------
@@ -562,7 +576,8 @@ Ring reset (``ring_rst_n``)
    Clears every ring bit and holds ``ring_out`` at 0, while no commit is in
    progress. During a commit the ring bits and the handshake are left alone,
    so the commit completes with the data it started with, and the reset takes
-   effect when the commit ends if it is still asserted then. The core keeps
+   effect after the commit if it is still sampled low at the edge that
+   lowers ``ring_commit`` (section "Resets on the ring clock"). The core keeps
    running on its shadow configuration. Shifts and updates are ignored while
    the ring reset is applied.
 
@@ -613,11 +628,13 @@ register.
      - a shift at edge S still moves the ring, and every ring bit is
        cleared at S + 1 and at each edge while the reset is sampled low.
        An update at S starts no commit. An update at S - 1 starts its
-       commit at S, which then completes, and the reset acts when it ends.
+       commit at S, which then completes, as in the next row.
    * - ``ring_rst_n`` falls during a commit
-     - no effect until the commit ends. If the reset is still sampled low
-       at the edge that lowers ``ring_commit``, every ring bit is cleared
-       from the next edge, including the status just loaded.
+     - no effect until the edge that lowers ``ring_commit``, the fourth
+       edge before the first edge F that samples ``ring_out`` low. If the
+       reset is still sampled low there, every ring bit is cleared from the
+       next edge, including the status just loaded, which is the case when
+       R is F - 5 or later. Else the reset has no effect.
    * - ``ring_rst_n`` rises
      - ``keep`` rises at R + 2. The first shift or update is taken at
        R + 3, the fourth edge that samples the reset high, one edge later
@@ -645,6 +662,12 @@ register.
      - ``core_ok`` rises at R + 2. The status segment shifts again from
        R + 3, where an update is first taken, one edge later than in
        release 1.4, and its commit starts at R + 4.
+
+The rows for a reset during a commit apply until the edge that lowers
+``ring_commit``. From that edge on the ring samples the ring reset as when
+idle, so "else none is" in the row of a core reset with the ring reset
+sampled low holds only for a commit that has not yet lowered
+``ring_commit``.
 
 Release 1.4 formed the ring's clear and the enables of its shifts and
 updates from the released resets and from registers that the core reset
@@ -763,7 +786,9 @@ their timing is given from the fall at the port.
    * - ``ring_out``
      - 0 within 6.8 ns, and 0 after the release until a shift brings a
        ring bit out, since the status segment is cleared
-     - 0 within 6.8 ns, or, during a commit, from the end of the commit
+     - 0 within 6.8 ns, or, during a commit, from the end of the commit.
+       After an update at the edge before S, 0 from the fall until the
+       commit starts at S, then high until it ends
    * - ``scan_out``
      - no meaning in ``func``; the chains whose last register has a reset
        show 0 within 6.8 ns
@@ -934,10 +959,11 @@ Clocks and timing
      - 50 ns
      - 50 ns
 
-The clocks are asynchronous. Setup uncertainty is 225 ps and hold
-uncertainty 50 ps in both modes, at the slow corner (1.08 V, 125 C) and the
-fast corner (1.32 V, -40 C) with 5% on-chip variation. Port budgets count
-from the mean clock arrival at the registers.
+The clocks are asynchronous. ``ring_clk`` may run slower than 20 MHz and may
+stop between commits, but must run at power-up. Setup uncertainty is 225 ps
+and hold uncertainty 50 ps in both modes, at the slow corner (1.08 V, 125 C)
+and the fast corner (1.32 V, -40 C) with 5% on-chip variation. Port budgets
+count from the mean clock arrival at the registers.
 
 .. list-table::
    :header-rows: 1
