@@ -112,10 +112,11 @@ Clocks
 
 ``clk`` runs at 133.3 MHz from the timing system, four times the crossing
 rate, and ``ring_clk`` at 20 MHz. The two are asynchronous and every
-crossing inside the macro is synchronized. The insertion delay from each
-clock pin to the macro's flip-flops, which the chip's clock tree must
-balance against, is given below (own check ``clock-report``, read flat,
-midway between early and late arrival).
+crossing inside the macro is synchronized. ``ring_clk`` may run slower than
+20 MHz and may stop between commits, but must run at power-up. The insertion
+delay from each clock pin to the macro's flip-flops, which the chip's clock
+tree must balance against, is given below (own check ``clock-report``, read
+flat, midway between early and late arrival).
 
 .. list-table::
    :header-rows: 1

@@ -90,14 +90,14 @@ Ports of ctp_core
      - 1
      - ``clk``
      - east
-     - the word is word 4 of a record
+     - the word is the last of a record (word 4 at 7 columns)
    * - ``readout_data``
      - out
      - 32
      - ``clk``
      - east
      - buffered record bits ``32k + 31 .. 32k`` in word ``k``, the event
-       number in bits 31:20 of word 4
+       number in bits 31:20 of the last word
    * - ``readout_ready``
      - in
      - 1
@@ -476,18 +476,22 @@ Where requests meet
        queued. Two or more edges later: dropped. One edge later: either
    * - Accept for an event never written since the core reset, or 256 or
        more records old
-     - dropped at arrival, ``window_drops`` + 1
+     - dropped at arrival, ``window_drops`` + 1, also when the queue is
+       full
    * - Queued accept whose record is overwritten before it is read
      - dropped at the read, ``window_drops`` + 1, nothing enters the FIFO,
        however many records have been written meanwhile (also 4,096 or more)
    * - Accept while the queue holds eight accepts
-     - dropped, ``queue_drops`` + 1
+     - dropped, ``queue_drops`` + 1 if it is in the window. An accept
+       outside the window is counted in ``window_drops``, also when the
+       queue is full
    * - Accept while ``accept_enable`` is 0
      - ignored, not counted
    * - Two accepts for one event
      - both are served; the record is read out twice, with the same event
        number
-   * - Queued accept while the FIFO has fewer than five free words
+   * - Queued accept while the FIFO's SRAM has fewer free words than a
+       record has (five at 7 columns)
      - waits in the queue
    * - Latency-buffer read and record write in one cycle
      - cannot happen: reads use only the cycles without a write
@@ -499,10 +503,13 @@ Where requests meet
    * - ``ring_shift`` and ``ring_update`` at one edge
      - the ring shifts, then the commit starts with the shifted data
    * - ``ring_update`` or ``ring_shift`` during a commit
-     - ignored
+     - ignored, also at the edge that ends it. The first is taken at the
+       first edge that samples ``ring_out`` low
    * - Ring reset during a commit
-     - the commit completes with its data; the ring is cleared at its end
-       only if the ring reset is still asserted then
+     - the commit completes with its data. The ring is cleared after it if
+       the ring reset is still sampled low at the edge that lowers
+       ``ring_commit``, the fourth edge before the first edge that samples
+       ``ring_out`` low
    * - Core reset during a commit
      - the commit is abandoned; ``ring_commit`` falls, no status is
        captured and the status segment is cleared
@@ -510,6 +517,9 @@ Where requests meet
      - the commit starts only if the ring's ``keep`` register sampled the
        reset high at that edge; else no commit starts and the ring is
        cleared
+   * - Accept near the switch of ``accept_enable`` in a commit
+     - sampled at the switching edge or later, the new value; earlier, the
+       old (specification, "Commit")
    * - A status counter at 65535
      - holds at 65535
 
@@ -621,10 +631,12 @@ of the ring, and reads as 0 after the ring reset.
 Commit timing
 ~~~~~~~~~~~~~
 
-``ring_out`` is high from the edge that samples ``ring_update`` until the
+``ring_out`` is high from the edge that takes ``ring_update`` until the
 edge that ends the commit, and then shows place 0 (``done``, 0). A commit
 ends within 64 ``ring_clk`` cycles of ``ring_update`` while ``clk`` runs,
-the core is out of reset and no incomplete event waits at the input.
+the core is out of reset and no incomplete event waits at the input. An
+incomplete event holds back the commit until its beat 3 arrives, and the
+64 cycles then count from the ``ring_clk`` edge after that beat.
 
 Latency and throughput
 ----------------------
@@ -639,6 +651,14 @@ Latency and throughput
    * - Events
      - one every four cycles, sustained
    * - Accepts read out
-     - at most four in every five events, sustained
+     - at most four in as many events as a record has words (five at 7
+       columns), sustained
    * - Readout
      - one word every cycle while ``readout_ready`` is high
+   * - Readout service
+     - the first word of an accepted record is sampled at most 9 ``clk``
+       edges after the later of the edge that samples the accept and the
+       edge that takes the last word of the record before it (8 when no
+       record write takes the read's cycle), and one edge more for each
+       accept ahead of it that is dropped at the head of the queue, while
+       ``readout_ready`` is high
