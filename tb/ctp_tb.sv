@@ -154,6 +154,7 @@ module ctp_tb;
       "switch": watchdog_us = 1200.0;
       "stall": watchdog_us = 450.0;
       "commit_reset": watchdog_us = 1200.0;
+      "shift_mode": watchdog_us = 150.0;
       default: watchdog_us = 250.0;
     endcase
     #(watchdog_us * 1000.0);
@@ -162,14 +163,17 @@ module ctp_tb;
   end
 
   // clocks
-  // clk_held stops clk low at its next falling edge
+  // clk_held and ring_clk_held stop their clock low at its next falling edge
   bit clk_held = 0;
+  bit ring_clk_held = 0;
+  real func_period_ns = 7.5;
 
   // ring_clk is offset so that its edges never meet an edge of clk or a drive time
   initial begin
     string text;
     if ($value$plusargs("period_ns=%s", text))
       period_ns = text.atoreal();
+    func_period_ns = period_ns;
     drive_delay_ns = period_ns * 0.2;
     forever begin
       #(period_ns / 2.0);
@@ -181,15 +185,21 @@ module ctp_tb;
   initial begin
     #(RING_PHASE_NS);
     forever begin
-      ring_clk = 1'b1;
+      if (!ring_clk_held)
+        ring_clk = 1'b1;
       #(RING_PERIOD_NS / 2.0);
       ring_clk = 1'b0;
       #(RING_PERIOD_NS / 2.0);
     end
   end
 
+  int ring_clk_count = 0;
+
   always @(posedge clk)
     cycle <= cycle + 1;
+
+  always @(posedge ring_clk)
+    ring_clk_count++;
 
   // inputs change 20% into the cycle and the monitors sample at the falling edge, away from every design edge
   task automatic tick();
@@ -1182,7 +1192,8 @@ module ctp_tb;
     end
   endfunction
 
-  always @(posedge ring_clk) begin
+  // the model stops with the ring checks
+  always @(posedge ring_clk iff ring_checks_on) begin
     bit keep;
     bit core_ok;
     bit idle;
@@ -2671,6 +2682,157 @@ module ctp_tb;
     wait_readout_drain();
   endtask
 
+  // shift mode
+  localparam real SHIFT_PERIOD_NS = 50.0;
+
+  // The outputs are don't-care while the chains shift, so the port monitors, the ring checks and
+  // the ring model are held off from here until the reset that returns to func re-arms them.
+  task automatic enter_shift();
+    core_checks_on = 0;
+    ring_checks_on = 0;
+    tower_valid = 1'b0;
+
+    // both clocks stop before the mode changes
+    ring_clk_held = 1;
+    if (ring_clk === 1'b1)
+      @(negedge ring_clk);
+    clk_held = 1;
+    if (clk === 1'b1)
+      @(negedge clk);
+    scan_en = 1'b1;
+    test_mode = 1'b1;
+    period_ns = SHIFT_PERIOD_NS;
+    drive_delay_ns = SHIFT_PERIOD_NS * 0.2;
+  endtask
+
+  // the tower port takes random beats too, since every gated bank loads while scan_en is 1
+  task automatic shift_clk(int count);
+    int first_cycle;
+    int first_ring;
+    realtime start;
+
+    clk_held = 0;
+    tick();
+    first_cycle = cycle;
+    first_ring = ring_clk_count;
+    start = $realtime;
+    repeat (count) begin
+      scan_in = CORE_SCAN_CHAINS'(random_next(RANDOM_TEST));
+      tower_valid = random_next(RANDOM_TOWER) & 1;
+      tower_start = random_next(RANDOM_TOWER) & 1;
+      tower_data = random_beat();
+      tick();
+    end
+    tower_valid = 1'b0;
+    $display("shift on clk: %0d cycles in %0.1f ns, %0d ring_clk edges, rst_n %b", cycle - first_cycle,
+             $realtime - start, ring_clk_count - first_ring, rst_n);
+    if ($realtime - start - count * SHIFT_PERIOD_NS > 0.01 || count * SHIFT_PERIOD_NS - ($realtime - start) > 0.01 ||
+        ring_clk_count != first_ring)
+      fail("bench: clk not at 20 MHz or ring_clk not stopped in shift");
+  endtask
+
+  task automatic shift_ring_clk(int count);
+    int first_cycle;
+    int first_ring;
+    realtime start;
+
+    clk_held = 1;
+    if (clk === 1'b1)
+      @(negedge clk);
+    ring_clk_held = 0;
+    @(negedge ring_clk);
+    first_cycle = cycle;
+    first_ring = ring_clk_count;
+    start = $realtime;
+    repeat (count) begin
+      scan_in = CORE_SCAN_CHAINS'(random_next(RANDOM_TEST));
+      @(negedge ring_clk);
+    end
+    $display("shift on ring_clk: %0d cycles in %0.1f ns, %0d clk edges", ring_clk_count - first_ring,
+             $realtime - start, cycle - first_cycle);
+    if ($realtime - start - count * RING_PERIOD_NS > 0.01 || count * RING_PERIOD_NS - ($realtime - start) > 0.01 ||
+        cycle != first_cycle)
+      fail("bench: clk not stopped in shift");
+  endtask
+
+  // both resets go low in shift, and the clocks stop while the mode changes
+  task automatic leave_shift();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    ring_clk_held = 1;
+    if (ring_clk === 1'b1)
+      @(negedge ring_clk);
+    clk_held = 1;
+    if (clk === 1'b1)
+      @(negedge clk);
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+
+    period_ns = func_period_ns;
+    drive_delay_ns = func_period_ns * 0.2;
+    clk_held = 0;
+    ring_clk_held = 0;
+    reset_all();
+  endtask
+
+  task automatic send_spaced(int count, string where);
+    for (int i = 0; i < count; i++) begin
+      send_event(WORKLOAD, i, 2);
+      idle_cycles(random_below(RANDOM_TEST, 6));
+    end
+    wait_records();
+    if (launched != count)
+      fail($sformatf("%s: %0d records for %0d events", where, launched, count));
+  endtask
+
+  // records, readout, a commit and the status after the return to func
+  task automatic check_func(int phase, string where);
+    logic [STATUS_W-1:0] status;
+    int cycles;
+
+    accept_phase = phase;
+    accept_policy = POLICY_THREE_IN_FIVE;
+    accept_policy_flags = KEEP;
+    send_spaced(30, where);
+    accept_policy = POLICY_NONE;
+    wait_readout_drain();
+    $display("%s: %0d records, %0d accepts, %0d read out", where, launched, accepted_in_phase[phase],
+             read_in_phase[phase]);
+    if (accepted_in_phase[phase] == 0 || read_in_phase[phase] != accepted_in_phase[phase])
+      fail($sformatf("%s: %0d of %0d accepts read out", where, read_in_phase[phase], accepted_in_phase[phase]));
+
+    ring_align();
+    ring_commit(cycles);
+    read_status(status);
+    check_status(status, last_switch(), frame_errors, drops, where);
+  endtask
+
+  task automatic test_shift_mode();
+    ready_mode = READY_HIGH;
+    send_spaced(20, "before shift");
+    idle_cycles(50);
+
+    // clk chains with ring_clk stopped, then the ring_clk chain with clk stopped
+    enter_shift();
+    shift_clk(300);
+    shift_ring_clk(300);
+    leave_shift();
+    check_func(1, "func after shift");
+
+    // rst_n held low into shift and released there
+    tick();
+    #(CORE_RESET_DELAY_NS);
+    rst_n = 1'b0;
+    ticks(4);
+    enter_shift();
+    shift_clk(40);
+    release_core_reset();
+    shift_clk(200);
+    leave_shift();
+    check_func(2, "func after a core reset released in shift");
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -2685,6 +2847,7 @@ module ctp_tb;
       "core_pulse": test_core_pulse();
       "stall": test_stall();
       "commit_reset": test_commit_reset();
+      "shift_mode": test_shift_mode();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
