@@ -73,7 +73,8 @@
       "+test=switch",
       "+test=core_pulse",
       "+test=stall",
-      "+test=commit_reset"
+      "+test=commit_reset",
+      "+test=shift_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -20,6 +20,7 @@ runs=(
   "+test=core_pulse"
   "+test=stall"
   "+test=commit_reset"
+  "+test=shift_mode"
 )
 if [ $# -gt 0 ]; then
   runs=()
