@@ -112,8 +112,3 @@ lib = { slow = "$build/ctp_tile/views/ctp_tile_slow.lib", typical = "$build/ctp_
 module = "ctp_config"
 text = ["if (!commit_sync) begin"]
 reason = "ring_commit falls only at the status load, which needs the acknowledgment of the ACK state, or with the core reset, which resets this state machine at the same time, so SETTLE and ARMED never see it fall"
-
-[[coverage.exclude]]
-module = "ctp_reset_sync"
-text = ["test_mode ? async_rst_n : stage2"]
-reason = "test_mode is 1 only in the shift mode, and the functional bench runs in func"
