@@ -68,7 +68,14 @@ them at every landing.
        ``framing`` run sends, holds a candidate of Et 32 that must rank
        above the zero codes of lower positions in its row, so that a pair
        differing only in Et bit 5 meets at the compare of lanes 3 and 5 in
-       the second half of the sort network.
+       the second half of the sort network. The ``shift_mode`` run shifts
+       300 ``clk`` cycles at 50 ns with ``ring_clk`` stopped and then 300
+       ``ring_clk`` cycles with ``clk`` stopped, driving random ``scan_in``
+       and tower beats, and a second time with ``rst_n`` released in
+       shift. The RTL's assertions are left enabled, while the port and
+       ring checks are held off in shift. After each return to ``func``
+       through both resets, 30 events must give their records and readout,
+       and a commit its status.
      - A flipped record bit in one case file, and an expected latency moved
        by one cycle, in a scratch copy. The tile's bench fails on scratch
        copies of the RTL with a start taken without a valid beat, and with
@@ -81,7 +88,10 @@ them at every landing.
        (``switch``, configuration D). A wrong event-number bit in the
        readout (``workload``, ``stall``). A rank compare of that lane
        pair that takes Et bit 5 as equal whenever bit 4 is equal (``framing``,
-       the Et 32 candidate out of order in both records).
+       the Et 32 candidate out of order in both records). The RTL of
+       ``055cd9a``, whose assertions were not disabled while ``scan_en`` is
+       1 (``shift_mode`` stops on ``shadow_load_only`` at the second
+       ``clk`` edge of shift).
    * - Flow checks in the placement stage
      - No unconstrained endpoint, no constraint that matches nothing, every
        macro inside the core, on the grid and clear of the others, every
@@ -317,8 +327,9 @@ Gate-level runs with the timer's delays
 
 ``make gls`` runs the routed netlists of both levels in the simulator with
 the delays and timing checks that the timer writes for the slow and the fast
-corner: the twelve runs of the top-level bench, the scan flush, the ring
-crossing run and the four race runs at each corner, six at a time
+corner: every run of the top-level bench except ``shift_mode`` (its
+``clk`` leaves the functional period, which the harness holds), the scan
+flush, the ring crossing run and the four race runs at each corner, six at a time
 (``GLS_JOBS``), the long runs first as their inputs are ready. The layouts
 must be built first, and the own check ``reset-path``, whose arrivals the reset rules read, is made as
 needed. Each run leaves its log, the simulator's report of timing-check
