@@ -73,8 +73,7 @@
       "+test=switch",
       "+test=core_pulse",
       "+test=stall",
-      "+test=commit_reset",
-      "+test=shift_mode"
+      "+test=commit_reset"
     ]
   },
   "spec": "doc/specification.rst",

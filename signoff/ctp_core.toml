@@ -107,6 +107,13 @@ lef = "$build/ctp_tile/views/ctp_tile.lef"
 gds = "$build/ctp_tile/final.gds"
 lib = { slow = "$build/ctp_tile/views/ctp_tile_slow.lib", typical = "$build/ctp_tile/views/ctp_tile_typ.lib", fast = "$build/ctp_tile/views/ctp_tile_fast.lib" }
 
+# The sign-off bench takes twelve runs at most, which design.json's fill, so the shift-mode run
+# stands here, where it counts for coverage and mutants.
+[[extra_bench]]
+top = "ctp_tb"
+files = ["tb/ctp_tb.sv"]
+plusargs = ["+test=shift_mode"]
+
 # coverage
 [[coverage.exclude]]
 module = "ctp_config"
