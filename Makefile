@@ -250,6 +250,31 @@ unit:
 	BUILD_DIR=$(BUILD)/tb_unit tb/unit/run.sh
 	BUILD_DIR=$(BUILD)/tb_power_up tb/power_up/run.sh
 
+# The shift-mode run, which the sign-off takes as an extra bench, in Verilator and in the simulator.
+# Its fault run leaves shadow_load_only on while scan_en is 1 in a copy of the RTL, and passes
+# only if the run then fails on that assertion in both.
+SHIFT_BENCH := $(BUILD)/tb_shift
+.PHONY: bench-shift bench-shift-fault
+bench-shift:
+	BUILD_DIR=$(SHIFT_BENCH)/verilator tb/run.sh shift_mode
+	SIM_CMD="$(SIMULATOR)" BUILD_DIR=$(SHIFT_BENCH)/simulator tb/run.sh shift_mode
+
+bench-shift-fault:
+	@scratch=$(SHIFT_BENCH)/fault; rm -rf $$scratch && mkdir -p $$scratch; \
+	cp -r $(RTL_DIR) tb $$scratch/ && ln -s $(CURDIR)/tests $$scratch/tests; \
+	sed -i 's/disable iff (!rst_n || scan_en) $$changed(program_shadow)/disable iff (!rst_n) $$changed(program_shadow)/' \
+	  $$scratch/rtl/ctp_sequencer.sv; \
+	grep -q 'disable iff (!rst_n) $$changed(program_shadow)' $$scratch/rtl/ctp_sequencer.sv \
+	  || { echo "bench-shift-fault: the planted change does not apply"; exit 1; }; \
+	for run in verilator simulator; do \
+	  if [ $$run = simulator ]; then sim="$(SIMULATOR)"; else sim=; fi; \
+	  SIM_CMD="$$sim" BUILD_DIR=$$scratch/$$run $$scratch/tb/run.sh shift_mode \
+	    && { echo "bench-shift-fault: shift_mode passed in $$run on the planted RTL"; exit 1; }; \
+	  grep -q 'shadow_load_only' $$scratch/$$run/logs/test_shift_mode.log \
+	    || { echo "bench-shift-fault: shift_mode failed in $$run, but not on shadow_load_only"; exit 1; }; \
+	  echo "bench-shift-fault: shift_mode failed in $$run on shadow_load_only, as it must"; \
+	done
+
 # every width follows the column count: the core elaborates at each count the specification allows
 elaborate-columns:
 	@for columns in $(COLUMN_COUNTS); do \

@@ -11,6 +11,8 @@ mkdir -p "$logs"
 checks=(
   model-check
   unit
+  bench-shift
+  bench-shift-fault
   elaborate-columns
   front-core
   front-tile
