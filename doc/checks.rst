@@ -75,7 +75,12 @@ them at every landing.
        shift. The RTL's assertions are left enabled, while the port and
        ring checks are held off in shift. After each return to ``func``
        through both resets, 30 events must give their records and readout,
-       and a commit its status.
+       and a commit its status. The sign-off bench takes twelve runs at
+       most, which ``design.json`` fills, so ``shift_mode`` is the
+       sign-off's extra bench (``signoff/ctp_core.toml``), where it counts
+       for coverage and mutants but not at the release bars, and ``make
+       bench-shift`` runs it in Verilator and in the simulator at every
+       landing.
      - A flipped record bit in one case file, and an expected latency moved
        by one cycle, in a scratch copy. The tile's bench fails on scratch
        copies of the RTL with a start taken without a valid beat, and with
@@ -91,7 +96,10 @@ them at every landing.
        the Et 32 candidate out of order in both records). The RTL of
        ``055cd9a``, whose assertions were not disabled while ``scan_en`` is
        1 (``shift_mode`` stops on ``shadow_load_only`` at the second
-       ``clk`` edge of shift).
+       ``clk`` edge of shift). ``make bench-shift-fault`` repeats this on a
+       copy of the RTL with that assertion left on in shift and passes only
+       if both simulators stop on it. It failed, as it must, with a bench
+       that held ``scan_en`` low in shift.
    * - Flow checks in the placement stage
      - No unconstrained endpoint, no constraint that matches nothing, every
        macro inside the core, on the grid and clear of the others, every
