@@ -1,6 +1,79 @@
 Releases
 ========
 
+1.6
+---
+
+Release 1.6 is commit ``b57b560``. ``make signoff`` ran whole on it, in a
+clone of its own with an empty ``build/`` and an empty home folder (run
+R25, ``runs/r25-release.rst``). Both levels gave ``SIGNOFF PASS`` at the
+ordinary and the release bars (tile 28 checks, top 30), and both drills
+under their own configurations with no goal raised. The lock check stood
+not applicable in those runs, since the clone's folder lacked the locked
+limits beside it, and passed for both levels when run on its own in the
+same clone. All 36 gate-level runs passed and the three that must fail
+failed, the project's own checks passed, the 24 hand-off views were read
+back and the what-if runs reran 174 of 174 inputs. CI passed on a fresh
+clone of ``b57b560``, 13 of 13 in 11 minutes.
+
+The release turns the RTL's assertions off in ``shift``, adds a bench run
+in that mode, and corrects the documents where they said something false
+or too little about the design at its ports. Synthesis reads no
+assertion, so the netlists, layouts and views of both levels are those of
+1.5 byte for byte, and R25 rebuilt them to R24's hashes.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+RTL change:
+
+- Every concurrent assertion of the RTL (12, in ``ctp_sequencer``,
+  ``ctp_sort``, ``ctp_result_out``, ``ctp_latency_buffer``, ``ctp_accept``,
+  ``ctp_readout`` and ``ctp_ring``) is disabled while ``scan_en`` is 1
+  (``510ece6``). In ``shift`` every clock gate is open, since its test
+  enable is ``scan_en``, and every flip-flop takes scan data, so these
+  properties hold in ``func`` alone. ``shadow_load_only`` stopped the
+  simulation at the first ``clk`` edge of ``shift`` with ``rst_n``
+  released, because the sequencer's shadow register then loads at every
+  edge. No assertion changed in ``func``.
+
+Bench and checks:
+
+- The top-level bench's ``shift_mode`` run shifts on ``clk`` with
+  ``ring_clk`` stopped and on ``ring_clk`` with ``clk`` stopped, with the
+  RTL's assertions on, once with ``rst_n`` released before ``shift`` and
+  once with it released in ``shift``, and returns to ``func`` through a
+  reset each time, where records, readout and a commit are checked. It
+  stops on ``shadow_load_only`` on the RTL of 1.5. The sign-off bench takes
+  twelve runs at most, which the functional runs fill, so ``shift_mode``
+  is the sign-off's extra bench (coverage and mutants) and ``make
+  bench-shift`` runs it at every landing, with ``bench-shift-fault``.
+- The coverage exclusion of ``ctp_reset_sync``'s test bypass is gone: every
+  run raises ``test_mode`` under both resets, so both arms were reached
+  already, and coverage stays at 100%.
+
+Documents (specification, interface, integration notes):
+
+- The commit: when ``ctp_config`` chooses the switching event and which
+  event that is, the edge at which the top's masks and ``accept_enable``
+  switch, and which ``accept_enable`` an accept near it sees.
+- A ring reset during a commit is decided at the edge that lowers
+  ``ring_commit``, the fourth before the first edge that samples
+  ``ring_out`` low, and the rows of the ring-clock table for a commit apply
+  until that edge.
+- ``ring_out`` is high from the edge that takes ``ring_update``, and after
+  a ring reset that falls just after an update it is 0 until the commit
+  starts. An update or shift at the edge that ends a commit is ignored.
+- The commit's bound of 64 ``ring_clk`` cycles with an incomplete event at
+  the input, and ``ring_clk`` slower than 20 MHz or stopped between
+  commits.
+- An accept outside the window is counted in ``window_drops``, also with
+  the queue full. The words of a buffered record, the FIFO's free words,
+  the port's 259 words, ``readout_last`` and the accept rate are given at
+  every column count, and the readout's service time is bounded.
+- The default program's order lets at most one of two equal neighbouring
+  towers win; a plateau of three can give two winners.
+
 1.5
 ---
 

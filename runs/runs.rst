@@ -603,3 +603,12 @@ not reached.
      - 0
      - 0
      - -
+   * - R25
+     - both levels, release 1.6 (make signoff at b57b560, layouts as R24)
+     - SIGNOFF PASS at both bars and both drills (lock run on its own); 36 of 36 gate-level runs; own checks, hand-off views and what-if runs pass
+     - +0.886
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - -
