@@ -2685,6 +2685,16 @@ module ctp_tb;
   // shift mode
   localparam real SHIFT_PERIOD_NS = 50.0;
 
+  // both clocks stop low before the mode changes
+  task automatic stop_clocks();
+    ring_clk_held = 1;
+    if (ring_clk === 1'b1)
+      @(negedge ring_clk);
+    clk_held = 1;
+    if (clk === 1'b1)
+      @(negedge clk);
+  endtask
+
   // The outputs are don't-care while the chains shift, so the port monitors, the ring checks and
   // the ring model are held off from here until the reset that returns to func re-arms them.
   task automatic enter_shift();
@@ -2692,13 +2702,7 @@ module ctp_tb;
     ring_checks_on = 0;
     tower_valid = 1'b0;
 
-    // both clocks stop before the mode changes
-    ring_clk_held = 1;
-    if (ring_clk === 1'b1)
-      @(negedge ring_clk);
-    clk_held = 1;
-    if (clk === 1'b1)
-      @(negedge clk);
+    stop_clocks();
     scan_en = 1'b1;
     test_mode = 1'b1;
     period_ns = SHIFT_PERIOD_NS;
@@ -2759,12 +2763,7 @@ module ctp_tb;
   task automatic leave_shift();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
-    ring_clk_held = 1;
-    if (ring_clk === 1'b1)
-      @(negedge ring_clk);
-    clk_held = 1;
-    if (clk === 1'b1)
-      @(negedge clk);
+    stop_clocks();
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
