@@ -36,7 +36,6 @@ layouts.
    SIGNOFF PASS ctp_core: 30 passed; not applicable: lock, frozen, rebuilt, faults                   (--release)
    SIGNOFF PASS ctp_tile-halo_pass: 29 passed; not applicable: lock, macros, rebuilt, levels, faults
    SIGNOFF PASS ctp_core-frame_flag: 32 passed; not applicable: rebuilt, faults
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    eco-fault: frame_flag with frame_seen on the ring reset was refused, as it must be
    gls took 3297 s
    gls: 36 passed, 0 failed
