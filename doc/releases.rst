@@ -14,7 +14,10 @@ limits beside it, and passed for both levels when run on its own in the
 same clone. All 36 gate-level runs passed and the three that must fail
 failed, the project's own checks passed, the 24 hand-off views were read
 back and the what-if runs reran 174 of 174 inputs. CI passed on a fresh
-clone of ``b57b560``, 13 of 13 in 11 minutes.
+clone of ``b57b560``, 13 of 13 in 11 minutes. Two later commits touch no
+design file: ``905f1fc`` restates the pending row of the flip-flop model
+with R25's figures, and ``f669333`` gives ``shift_mode``'s two clock
+stops one task of the bench, with every run's log as before.
 
 The release turns the RTL's assertions off in ``shift``, adds a bench run
 in that mode, and corrects the documents where they said something false
