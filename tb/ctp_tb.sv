@@ -154,7 +154,7 @@ module ctp_tb;
       "switch": watchdog_us = 1200.0;
       "stall": watchdog_us = 450.0;
       "commit_reset": watchdog_us = 1200.0;
-      "shift_mode": watchdog_us = 150.0;
+      "shift_mode": watchdog_us = 300.0;
       default: watchdog_us = 250.0;
     endcase
     #(watchdog_us * 1000.0);
@@ -2775,6 +2775,35 @@ module ctp_tb;
     reset_all();
   endtask
 
+  // A configuration waits in the ring with no update, so every tile's segment differs from its
+  // shadow program; the one clk edge in shift reloads each shadow through its open clock gate.
+  // scan_en then falls with rst_n still high, as at a scan capture, and clk runs on.
+  task automatic capture_after_shift(logic capture_test_mode, int edges);
+    logic [RING_W-1:0] waiting = shift_pattern();
+    logic [RING_W-1:0] in_use = latest_config();
+    int first_cycle;
+
+    for (int tile = 0; tile < 4; tile++) begin
+      int base = STATUS_W + (3 - tile) * TILE_SEGMENT_W;
+      if (waiting[base +: STEPS * INSTRUCTION_W] === in_use[base +: STEPS * INSTRUCTION_W])
+        fail($sformatf("bench: the waiting configuration repeats tile %0d's program", tile));
+    end
+    ring_load(waiting);
+    idle_cycles(20);
+
+    enter_shift();
+    clk_held = 0;
+    first_cycle = cycle;
+    tick();
+    scan_en = 1'b0;
+    test_mode = capture_test_mode;
+    ticks(edges);
+    $display("capture after shift: one clk edge in shift, then %0d with scan_en 0, test_mode %b, rst_n %b",
+             cycle - first_cycle - 1, test_mode, rst_n);
+    if (cycle - first_cycle != edges + 1 || rst_n !== 1'b1 || ring_rst_n !== 1'b1)
+      fail("bench: the capture did not run as planned");
+  endtask
+
   task automatic send_spaced(int count, string where);
     for (int i = 0; i < count; i++) begin
       send_event(WORKLOAD, i, 2);
@@ -2830,6 +2859,14 @@ module ctp_tb;
     shift_clk(200);
     leave_shift();
     check_func(2, "func after a core reset released in shift");
+
+    // capture edges straight after one shift edge, in func and with test_mode still 1
+    capture_after_shift(1'b0, 4);
+    leave_shift();
+    check_func(3, "func after a capture in func");
+    capture_after_shift(1'b1, 4);
+    leave_shift();
+    check_func(4, "func after a capture with test_mode 1");
   endtask
 
   task automatic run_test();
