@@ -199,10 +199,12 @@ module ctp_sequencer
     assign halo_take_et[c] = control[c].halo_take_et;
   end
 
-  // the program shadow moves only at a load or at an apply without an event; in shift every clock
-  // gate is open and every flip-flop takes scan data, so this holds in func alone
+  // in func the program shadow moves only at a load or at an apply without an event; in shift
+  // every clock gate is open and every flip-flop takes scan data, so the property is off at the
+  // edges where scan_en is 1 and does not judge, at the first edge after, a change that a shift
+  // edge made
   // verilator lint_off SYNCASYNCNET
-  shadow_load_only : assert property (@(posedge clk) disable iff (!rst_n || scan_en) $changed(program_shadow) |-> $past(load || apply_alone));
+  shadow_load_only : assert property (@(posedge clk) disable iff (!rst_n || scan_en) $changed(program_shadow) |-> $past(load || apply_alone || scan_en));
   // verilator lint_on SYNCASYNCNET
 
 endmodule
