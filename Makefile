@@ -251,28 +251,33 @@ unit:
 	BUILD_DIR=$(BUILD)/tb_power_up tb/power_up/run.sh
 
 # The shift-mode run, which the sign-off takes as an extra bench, in Verilator and in the simulator.
-# Its fault run leaves shadow_load_only on while scan_en is 1 in a copy of the RTL, and passes
-# only if the run then fails on that assertion in both.
+# Its fault runs plant, each in a copy of the RTL, one of two wrong forms of shadow_load_only: on
+# while scan_en is 1 (shift), or judging at the first edge after shift the change that the shift
+# edge made (capture). Each passes only if the run then fails on that assertion in both.
 SHIFT_BENCH := $(BUILD)/tb_shift
+SHIFT_ASSERTION := disable iff (!rst_n || scan_en) $$changed(program_shadow) |-> $$past(load || apply_alone || scan_en)
+SHIFT_FAULT_shift := disable iff (!rst_n) $$changed(program_shadow) |-> $$past(load || apply_alone)
+SHIFT_FAULT_capture := disable iff (!rst_n || scan_en) $$changed(program_shadow) |-> $$past(load || apply_alone)
 .PHONY: bench-shift bench-shift-fault
 bench-shift:
 	BUILD_DIR=$(SHIFT_BENCH)/verilator tb/run.sh shift_mode
 	SIM_CMD="$(SIMULATOR)" BUILD_DIR=$(SHIFT_BENCH)/simulator tb/run.sh shift_mode
 
 bench-shift-fault:
-	@scratch=$(SHIFT_BENCH)/fault; rm -rf $$scratch && mkdir -p $$scratch; \
-	cp -r $(RTL_DIR) tb $$scratch/ && ln -s $(CURDIR)/tests $$scratch/tests; \
-	sed -i 's/disable iff (!rst_n || scan_en) $$changed(program_shadow)/disable iff (!rst_n) $$changed(program_shadow)/' \
-	  $$scratch/rtl/ctp_sequencer.sv; \
-	grep -q 'disable iff (!rst_n) $$changed(program_shadow)' $$scratch/rtl/ctp_sequencer.sv \
-	  || { echo "bench-shift-fault: the planted change does not apply"; exit 1; }; \
-	for run in verilator simulator; do \
-	  if [ $$run = simulator ]; then sim="$(SIMULATOR)"; else sim=; fi; \
-	  SIM_CMD="$$sim" BUILD_DIR=$$scratch/$$run $$scratch/tb/run.sh shift_mode \
-	    && { echo "bench-shift-fault: shift_mode passed in $$run on the planted RTL"; exit 1; }; \
-	  grep -q 'shadow_load_only' $$scratch/$$run/logs/test_shift_mode.log \
-	    || { echo "bench-shift-fault: shift_mode failed in $$run, but not on shadow_load_only"; exit 1; }; \
-	  echo "bench-shift-fault: shift_mode failed in $$run on shadow_load_only, as it must"; \
+	@for fault in shift capture; do \
+	  scratch=$(SHIFT_BENCH)/fault_$$fault; rm -rf $$scratch && mkdir -p $$scratch; \
+	  cp -r $(RTL_DIR) tb $$scratch/ && ln -s $(CURDIR)/tests $$scratch/tests; \
+	  if [ $$fault = shift ]; then planted='$(SHIFT_FAULT_shift)'; else planted='$(SHIFT_FAULT_capture)'; fi; \
+	  python3 scripts/plant_text.py $$scratch/rtl/ctp_sequencer.sv '$(SHIFT_ASSERTION)' "$$planted" \
+	    || { echo "bench-shift-fault: the planted $$fault change does not apply"; exit 1; }; \
+	  for run in verilator simulator; do \
+	    if [ $$run = simulator ]; then sim="$(SIMULATOR)"; else sim=; fi; \
+	    SIM_CMD="$$sim" BUILD_DIR=$$scratch/$$run $$scratch/tb/run.sh shift_mode \
+	      && { echo "bench-shift-fault: shift_mode passed in $$run on the planted $$fault RTL"; exit 1; }; \
+	    grep -q 'shadow_load_only' $$scratch/$$run/logs/test_shift_mode.log \
+	      || { echo "bench-shift-fault: shift_mode failed in $$run on the planted $$fault RTL, but not on shadow_load_only"; exit 1; }; \
+	    echo "bench-shift-fault: shift_mode failed in $$run on shadow_load_only with the planted $$fault RTL, as it must"; \
+	  done; \
 	done
 
 # every width follows the column count: the core elaborates at each count the specification allows
