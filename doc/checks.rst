@@ -72,10 +72,15 @@ them at every landing.
        300 ``clk`` cycles at 50 ns with ``ring_clk`` stopped and then 300
        ``ring_clk`` cycles with ``clk`` stopped, driving random ``scan_in``
        and tower beats, and a second time with ``rst_n`` released in
-       shift. The RTL's assertions are left enabled, while the port and
-       ring checks are held off in shift. After each return to ``func``
-       through both resets, 30 events must give their records and readout,
-       and a commit its status. The sign-off bench takes twelve runs at
+       shift. Twice more it shifts a configuration into the ring with no
+       update, runs one ``clk`` edge in shift with ``rst_n`` high, and
+       then four ``clk`` edges with ``scan_en`` low and the resets still
+       released, as at a scan capture: once in ``func`` and once with
+       ``test_mode`` still 1. The RTL's assertions are left enabled, while
+       the port and ring checks are held off in shift and in these
+       captures. After each return to ``func`` through both resets, 30
+       events must give their records and readout, and a commit its
+       status. The sign-off bench takes twelve runs at
        most, which ``design.json`` fills, so ``shift_mode`` is the
        sign-off's extra bench (``signoff/ctp_core.toml``), where it counts
        for coverage and mutants but not at the release bars, and ``make
@@ -96,10 +101,13 @@ them at every landing.
        the Et 32 candidate out of order in both records). The RTL of
        ``055cd9a``, whose assertions were not disabled while ``scan_en`` is
        1 (``shift_mode`` stops on ``shadow_load_only`` at the second
-       ``clk`` edge of shift). ``make bench-shift-fault`` repeats this on a
-       copy of the RTL with that assertion left on in shift and passes only
-       if both simulators stop on it. It failed, as it must, with a bench
-       that held ``scan_en`` low in shift.
+       ``clk`` edge of shift), and that of ``b57b560``, whose
+       ``shadow_load_only`` judged at the first edge after shift the change
+       that the shift edge made (it stops at the first capture edge).
+       ``make bench-shift-fault`` plants each of these two forms of the
+       assertion in a copy of the RTL and passes only if both simulators
+       stop on it with each. It failed, as it must, with a bench that held
+       ``scan_en`` low in shift, and with a bench that had no capture.
    * - Flow checks in the placement stage
      - No unconstrained endpoint, no constraint that matches nothing, every
        macro inside the core, on the grid and clear of the others, every
