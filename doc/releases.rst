@@ -1,6 +1,54 @@
 Releases
 ========
 
+1.7
+---
+
+Release 1.7 is commit ``99889ae``. ``make signoff`` ran whole on it, in a
+clone of its own beside the locked limits, with an empty ``build/`` and an
+empty home folder (run R26, ``runs/r26-release.rst``). Both levels gave
+``SIGNOFF PASS`` at the ordinary and the release bars (tile 29 checks, top
+31, the lock check among them), and both drills under their own
+configurations with no goal raised. All 36 gate-level runs passed and the
+three that must fail failed, the project's own checks passed, the 24
+hand-off views were read back and the what-if runs reran 174 of 174
+inputs. CI passed on a fresh clone of ``99889ae``, 13 of 13 in 13 minutes.
+
+The release mends one RTL assertion and extends the bench's
+``shift_mode`` run. Synthesis reads no assertion, so the netlists,
+layouts and views of both levels are those of 1.5 and 1.6 byte for byte,
+and R26 rebuilt them to R24's hashes.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+RTL change:
+
+- ``shadow_load_only`` in ``ctp_sequencer`` (``ea1fbfc``) is off while
+  ``scan_en`` is 1, and now also allows a change of the program shadow
+  after an edge at which ``scan_en`` was 1. It looks back one edge, so at
+  the first ``clk`` edge after ``shift`` it took the shadow's reload
+  through its open clock gate at the last shift edge for a change in
+  ``func``, and stopped the simulation when capture edges followed one
+  shift edge with ``rst_n`` released. Edges wholly in ``func`` are judged
+  as before. No other assertion of the RTL looks back over an edge.
+
+Bench and checks:
+
+- ``shift_mode`` (``308ca52``) shifts a configuration into the ring with
+  no update, runs one ``clk`` edge in ``shift`` with ``rst_n`` high and
+  then four ``clk`` edges with ``scan_en`` low and the resets released,
+  once in ``func`` and once with ``test_mode`` still 1, before the return
+  to ``func`` through a reset and its checks. Both captures stop on
+  ``shadow_load_only`` in all four tiles on the RTL of 1.6, in Verilator
+  and in the simulator, and pass on 1.7.
+- ``make bench-shift-fault`` (``87f749f``) plants two wrong forms of the
+  assertion, each in a copy of the RTL: that of 1.5, on in ``shift``, and
+  that of 1.6, which judges the first capture edge. ``shift_mode`` must
+  stop on the assertion with each, in both simulators. The change that it
+  planted in 1.6, the disable clause alone, can no longer fail, since the
+  mended consequent already allows a change after any shift edge.
+
 1.6
 ---
 

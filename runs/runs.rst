@@ -612,3 +612,12 @@ not reached.
      - 0
      - 0
      - -
+   * - R26
+     - both levels, release 1.7 (make signoff at 99889ae, layouts as R24)
+     - SIGNOFF PASS at both bars and both drills, lock included; 36 of 36 gate-level runs; own checks, hand-off views and what-if runs pass
+     - +0.886
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - -
