@@ -14,6 +14,12 @@ module ctp_tb;
   localparam int NEVER = 32'h3fff_ffff;
   localparam int TOP_BASE = STATUS_W + 4 * TILE_SEGMENT_W;
   localparam int ENABLE_PLACE = TOP_BASE + GRID_TOWERS;
+
+  // the lowest place of a tile's ring segment: tile 0's lies next to the top's, tile 3's next to
+  // the status segment
+  function automatic int segment_base(int tile);
+    return STATUS_W + (3 - tile) * TILE_SEGMENT_W;
+  endfunction
   localparam int COUNTER_MAX = (1 << COUNTER_W) - 1;
   localparam int FIFO_WORDS = 256;
   localparam int FIFO_RECORDS = FIFO_WORDS / WORDS;
@@ -344,7 +350,7 @@ module ctp_tb;
   function automatic logic [RING_W-1:0] make_default_ring();
     logic [RING_W-1:0] value = '0;
     for (int tile = 0; tile < 4; tile++) begin
-      int base = STATUS_W + (3 - tile) * TILE_SEGMENT_W;
+      int base = segment_base(tile);
       value[base +: STEPS * INSTRUCTION_W] = DEFAULT_PROGRAM;
       value[base + STEPS * INSTRUCTION_W +: ET_W] = DEFAULT_SEED_THRESHOLD;
       value[base + STEPS * INSTRUCTION_W + ET_W +: ET_W] = DEFAULT_ISOLATION_THRESHOLD;
@@ -1476,7 +1482,7 @@ module ctp_tb;
       fail($sformatf("%s: top configuration segment %h, expected %h", where, image[RING_W-1:TOP_BASE],
                      expected[RING_W-1:TOP_BASE]));
     for (int tile = 0; tile < 4; tile++) begin
-      int base = STATUS_W + (3 - tile) * TILE_SEGMENT_W;
+      int base = segment_base(tile);
       if (image[base +: TILE_SEGMENT_W] !== expected[base +: TILE_SEGMENT_W])
         fail($sformatf("%s: tile %0d segment %h, expected %h", where, tile, image[base +: TILE_SEGMENT_W],
                        expected[base +: TILE_SEGMENT_W]));
@@ -2784,7 +2790,7 @@ module ctp_tb;
     int first_cycle;
 
     for (int tile = 0; tile < 4; tile++) begin
-      int base = STATUS_W + (3 - tile) * TILE_SEGMENT_W;
+      int base = segment_base(tile);
       if (waiting[base +: STEPS * INSTRUCTION_W] === in_use[base +: STEPS * INSTRUCTION_W])
         fail($sformatf("bench: the waiting configuration repeats tile %0d's program", tile));
     end
