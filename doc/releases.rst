@@ -13,9 +13,11 @@ configurations with no goal raised. All 36 gate-level runs passed and the
 three that must fail failed, the project's own checks passed, the 24
 hand-off views were read back and the what-if runs reran 174 of 174
 inputs. CI passed on a fresh clone of ``99889ae``, 13 of 13 in 13 minutes.
-Two later commits touch no design file: ``2f6ebaa`` records R26 and
-restates the pending rows, and ``bc8f4e1`` adds the shift run's limits to
-the README; CI passed on a fresh clone of ``bc8f4e1`` too.
+Later commits touch no design file: ``2f6ebaa`` records R26 and restates
+the pending rows, ``bc8f4e1`` adds the shift run's limits to the README
+(CI passed on a fresh clone of it too), and ``afe6a2c`` gives the bench
+one function for a tile's ring-segment base in place of three copies,
+with every run's log as before.
 
 The release mends one RTL assertion and extends the bench's
 ``shift_mode`` run. Synthesis reads no assertion, so the netlists,
